@@ -1,0 +1,660 @@
+.. ===========================================================================
+.. specification.rst  Lodwar-HRPD block specification
+.. ===========================================================================
+
+================================
+Lodwar-HRPD block specification
+================================
+
+1 Design
+========
+
+Lodwar-HRPD is the harmonic-rejection predistorter of one transmit chain of a
+multiphase digital polar transmitter. The forward path turns each polar sample
+into eight 10-bit phase-cell codes in a fixed number of core cycles. It adds
+third- and fifth-harmonic replicas, whose complex coefficients are adapted, to
+the amplitude times each phase's weight and trim. The estimation side captures
+the reference samples and the feedback receiver's samples in eight SRAM macros,
+correlates them in a readout pass and updates the coefficients, the trims and
+the loop-delay estimate through shadow registers. A daisy-chained register ring
+on its own clock configures the block and reads its state.
+
+The block is one flat level, ``hrpd``, closed in ASAP7 at a 1.0 GHz core clock.
+The transceiver carries four instances, one for each transmit chain, with the
+digital front end to the west and the phase-cell drivers to the east.
+
+The number of replica lags is the top-level parameter ``N_LAG`` (1 to 5). Every
+value elaborates and has a defined behaviour (section 7.7). The built value is
+given in section 13.
+
+2 Ports
+=======
+
+Ports are grouped by the edge that faces their peer. The prefixes are fixed.
+
+==================== ===== ====== ========== ======================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== ======================================
+``s_axis_tdata``     in    32     clk        [27:16] amplitude A, [15:0] phase θ
+``s_axis_tvalid``    in    1      clk        sample valid; no TREADY
+``pa_code``          out   80     clk        code of LO phase p in [10p+9:10p]
+``pa_phase``         out   16     clk        delayed phase word
+``pa_valid``         out   1      clk        delayed valid
+``fb_i``, ``fb_q``   in    12     clk        feedback receiver I and Q, one a cycle
+``ring_in_data``     in    8      ring_clk   ring byte from the previous node
+``ring_in_frame``    in    1      ring_clk   frame of the incoming byte
+``ring_out_data``    out   8      ring_clk   ring byte to the next node
+``ring_out_frame``   out   1      ring_clk   frame of the outgoing byte
+``clk``              in    1      ..         core clock, 1.0 GHz
+``rst_n``            in    1      async      core reset, active low
+``ring_clk``         in    1      ..         ring clock, 250 MHz
+``ring_rst_n``       in    1      async      ring reset, active low
+``scan_en``          in    1      both       scan shift enable
+``test_mode``        in    1      both       test mode
+``scan_in``          in    16     both       chain inputs, 15 on clk and 1 on ring_clk
+``scan_out``         out   16     both       chain outputs; tied low in the RTL
+==================== ===== ====== ========== ======================================
+
+Bits 31:28 of TDATA are ignored. ``fb_i`` and ``fb_q`` are two's complement.
+``scan_in[15]`` and ``scan_out[15]`` belong to the ``ring_clk`` chain.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+============ ============ ============ ==================== ===========================
+Clock        func         shift        Uncertainty          Logic
+============ ============ ============ ==================== ===========================
+``clk``      1.000 ns     10 ns        8 ps hold, 30 ps     forward path, estimation,
+                                       setup                coefficient bank, core side
+                                                            of the crossings
+``ring_clk`` 4.000 ns     10 ns        100 ps hold and      ring node, ring register
+                                       setup                file
+============ ============ ============ ==================== ===========================
+
+The modes are ``func`` and ``shift``. The sign-off SDC of ``shift`` holds
+``scan_en`` and ``test_mode`` at 1. The flow's SDC leaves both free, because
+OpenSTA passes no edge through an ICG whose test enable is held at 1 and the
+flow would otherwise neither time nor hold-repair the shift paths of gated
+registers.
+
+3.2 Resets
+----------
+
+Each reset port enters two-flop synchronizers (``hrpd_reset_sync``), and the
+logic behind them is reset synchronously. Both clocks run during reset. The
+reset ports and their synchronized copies are the following.
+
+=================== ============ ==========================================================
+Synchronized reset  Source       Resets
+=================== ============ ==========================================================
+core reset          ``rst_n``    forward pipeline, estimation side, coefficient bank
+                    on clk       (weight, trim and coefficient shadows and actives), the
+                                 core side of the crossings
+core config reset   ``ring_rst_n`` core copies of the ring's configuration registers
+                    on clk       (section 8.4)
+ring reset          ``ring_rst_n`` ring node, ring register file, ring side of the
+                    on ring_clk  crossings
+core status         ``rst_n``    not a reset: the ring's view of the core reset, used to
+                    on ring_clk  refuse writes
+=================== ============ ==========================================================
+
+``rst_n`` must be held low for at least 32 ``clk`` cycles and ``ring_rst_n``
+for at least 4 ``ring_clk`` cycles. Data registers of the forward path carry
+no reset, because the input register presents bubbles during reset and 32
+cycles flush the pipeline.
+
+Let E1, E2 and E3 be the first three rising ``clk`` edges after ``rst_n``
+falls. The synchronized reset is asserted at E2, and at E3 ``pa_code``,
+``pa_phase`` and ``pa_valid`` are zero. Let F1, F2 and F3 be the first three
+rising edges after ``rst_n`` rises. The synchronized reset is released at F2.
+The input register ignores the sample presented before F3 and accepts the
+sample registered at F3. The same three-edge rule holds for ``ring_rst_n`` on
+``ring_clk``: ``ring_out_frame`` is low from the third edge after the fall,
+and the byte registered at the third edge after the rise is the first that
+the node reads.
+
+A core reset alone clears the forward pipeline, the estimation side and the
+weight, trim and coefficient shadows and actives, so the codes are zero until
+the ring writes the weights and commands a switch. The delay estimate returns
+to the core copy of ``DELAY_INIT``. The ring keeps its registers and refuses
+writes from the edge at which it sees the core reset (two ``ring_clk`` edges
+after ``rst_n`` falls) until two edges after ``rst_n`` rises.
+
+A ring reset alone returns the ring node to idle, resets the ring register file
+and, through the core config reset, the core copies of the configuration
+(section 8.4), which also clears ``adapt_enable`` and cancels a running
+iteration. The core keeps its weights, trims and coefficients and runs on.
+
+A crossing's request and its held data leave reset only when no transfer is
+outstanding, so a reset on one side never cuts a transfer in half. A write that
+the ring accepted before the core reset is applied after the core reset ends.
+
+3.3 Clock gating
+----------------
+
+The estimation side is clock-gated when idle. Three gates (``hrpd_clock_gate``,
+an ICG cell with its test enable on ``scan_en``) feed the capture logic, the
+readout datapath and the LMS unit, and each macro has its own gate beside its
+clock pin. The sequencer enables each gate one cycle before the unit is needed.
+The synchronized core reset is ORed into every gate enable.
+
+4 Numeric formats
+=================
+
+Products truncate (arithmetic shift right, towards minus infinity). ``>>>`` below
+is that shift. Codes round half up and then saturate. The table gives every
+datapath quantity.
+
+=========================== ========= ========= ==========================================
+Quantity                    Width     Signed    Definition
+=========================== ========= ========= ==========================================
+A                           12        no        TDATA[27:16], Q0.12; 0 for a bubble
+θ                           16        no        TDATA[15:0], turns/65536; 0 for a bubble
+θ3, θ5                      16        no        (θ + 2θ) mod 2^16, (θ + 4θ) mod 2^16
+A2                          16        no        (A·A) >>> 8
+A3                          16        no        (A2·A) >>> 12
+A4                          16        no        (A2·A2) >>> 16
+A5                          16        no        (A4·A) >>> 12
+g3, g5                      16        no        replica gain, Q0.16
+φ3, φ5                      16        no        replica phase, turns/65536
+α3, α5                      16        no        (θ3 + φ3) mod 2^16, (θ5 + φ5) mod 2^16
+M3, M5                      14        no        (g3·A3) >>> 18, (g5·A5) >>> 18
+x3, y3, x5, y5              16        yes       rotator outputs (section 5.2)
+w_p                         12        no        nominal weight of phase p (ring-owned)
+t_p                         10        yes       trim of phase p (LMS-owned)
+s_p                         14        yes       w_p + t_p
+P_p                         26        yes       A · s_p
+proj_p(x, y)                18        yes       section 5.3
+S_p                         20        yes       (P_p >>> 10) + proj_p(x3,y3) + proj_p(x5,y5) + 8
+code_p                      10        no        clamp(S_p >>> 4, 0, 1023)
+I, Q feedback               12        yes       ``fb_i``, ``fb_q``
+interpolated feedback       14        yes       section 7.4
+weight basis bw             16+16     yes       CORDIC of (A·4, 0) by θ
+replica basis bk            16+16     yes       CORDIC of (Ak >>> 2, 0) by (kθ + φk) mod 2^16
+correlation C               40+40     yes       section 7.5
+basis energy E              40        no        section 7.5
+delay estimate d            11        no        eighths of a sample, 0 to 2047
+=========================== ========= ========= ==========================================
+
+5 Forward path
+==============
+
+5.1 Function
+------------
+
+A sample is presented on the west port in every cycle, valid or not. The input
+register (stage 0) holds A, θ, θ3, θ5 and the valid, with A, θ, θ3 and θ5
+zeroed when TVALID is low. The output register (stage L) holds the eight codes,
+the phase word θ and the valid of the same sample. Sample n, presented in
+cycle n, is on ``pa_*`` in cycle n + 1 + L. L is constant (section 13), and the
+forward path accepts one sample in every cycle.
+
+For each sample and each phase p = 0 to 7::
+
+    M3 = (g3·A3) >>> 18              M5 = (g5·A5) >>> 18
+    (x3, y3) = rotate(M3, α3)        (x5, y5) = rotate(M5, α5)
+    P_p = A · (w_p + t_p)
+    S_p = (P_p >>> 10) + proj_p(x3, y3) + proj_p(x5, y5) + 8
+    code_p = clamp(S_p >>> 4, 0, 1023)
+
+A bubble has A = 0 and so gives zero codes, a zero phase word and a low
+``pa_valid``.
+
+5.2 Rotator
+-----------
+
+``rotate(M, α)`` is shared by the forward path and the basis generator. It is a
+16-bit CORDIC in rotation mode with 12 iterations and uncompensated gain
+(about 1.6468).
+
+1. Quadrant: q = ((α + 8192) mod 65536) >>> 14 and r = α − 16384·q, taken as a
+   signed value in −8192 to 8191.
+2. Pre-rotation by q·90°: (x0, y0) is (M, 0), (0, M), (−M, 0) or (0, −M) for q
+   = 0, 1, 2, 3, and z0 = r.
+3. For i = 0 to 11, with d_i = +1 when z_i ≥ 0 and −1 otherwise::
+
+       x_{i+1} = x_i − d_i·(y_i >>> i)
+       y_{i+1} = y_i + d_i·(x_i >>> i)
+       z_{i+1} = z_i − d_i·atan_i
+
+   with atan_i = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+4. The result is (x12, y12). x and y are 16-bit two's complement and never
+   overflow, because M < 2^14.
+
+The direction bits d_i depend only on α, so ``hrpd_cordic_angle`` computes them
+ahead of the vector path.
+
+5.3 Projection
+--------------
+
+The constant 1/√2 is the fixed shift-and-add
+c(s) = (s >>> 1) + (s >>> 3) + (s >>> 4) + (s >>> 6) + (s >>> 8). With
+u = c(x + y) and v = c(y − x), the projection of (x, y) on LO phase p·45° is
+given in the table below.
+
+===== ====== ====== ====== ====== ====== ====== ====== ======
+p     0      1      2      3      4      5      6      7
+===== ====== ====== ====== ====== ====== ====== ====== ======
+proj  x      u      y      v      −x     −u     −y     −v
+===== ====== ====== ====== ====== ====== ====== ====== ======
+
+5.4 Stages
+----------
+
+The stages are cut from west to east. The table is the current cut; the
+measured per-stage slack is in runs/.
+
+======= ======================= ==============================================================
+Stage   Module                  Work
+======= ======================= ==============================================================
+0       ``hrpd_axis_in``        bubble zeroing, θ3 and θ5 pre-adds, input port register
+1       ``hrpd_fwd_head``       distribution registers of A and θ, α3 and α5, first partial
+                                products of A2
+1-9     ``hrpd_cordic_angle``   quadrant and the 12 direction bits of each rotator
+2-7     ``hrpd_power_chain``    A2, then A3 and A4, then A5
+6-9     ``hrpd_replica_gain``   M3 and M5
+10-15   ``hrpd_cordic_rotator`` pre-rotation and 12 iterations, two a stage
+14-16   ``hrpd_trim_mult``      P_p, with A carried east in a delay line
+16      ``hrpd_phase_project``  proj_p of both replicas
+L = 17  ``hrpd_code_out``       sum, rounding and saturation into the output port register
+======= ======================= ==============================================================
+
+6 Coefficient bank and switch
+=============================
+
+Every coefficient (w_p, t_p, g_k, φ_k) has a shadow register, which is written,
+and an active register in each stage that consumes it, which the forward path
+uses. A switch copies shadows into actives through a token that travels with
+one sample, so every coefficient changes at exactly one sample.
+
+The token has two bits.
+
+============== ====================== =================================================
+Token bit      Launched by            Copies
+============== ====================== =================================================
+``tok_w``      ring ``SWITCH`` write  the weight shadows
+``tok_c``      LMS unit after an       the trim and coefficient shadows; a ring
+               update, or ring         ``SWITCH`` sets it only while ``adapt_enable`` is
+               ``SWITCH``              0 in the core
+============== ====================== =================================================
+
+A launch in cycle t tags sample t, the sample presented on the west port in
+cycle t. A ``SWITCH`` write applied by the core in cycle x launches its token in
+cycle x + 1, and is never held. A shadow write applied in cycle x changes the
+shadow at the end of cycle x. Sample t and every later sample use the new values; every earlier
+sample uses the old ones. Tokens launched in different cycles are independent.
+A token launched in cycle t occupies stages 0 to L−1 in cycles t+1 to t+L. A
+shadow write that a token in flight would copy is held until no such token
+occupies stages 0 to L−1, and is then applied in the first free cycle. Ring
+writes to weights wait for ``tok_w`` tokens and ring writes to trims and
+coefficients for ``tok_c`` tokens. The LMS unit never meets a token of its own
+kind in flight, because its updates are an iteration apart.
+
+The ring owns the weight shadows and the LMS unit owns the trim and coefficient
+shadows. A ring write to a trim or coefficient is refused while ``adapt_enable``
+is 1 in the ring (section 8.3). Clearing ``adapt_enable`` cancels the running
+iteration at once, so no later LMS write or switch follows it (section 7.8).
+
+7 Estimation side
+=================
+
+7.1 Iteration
+-------------
+
+While ``adapt_enable`` is 1 the estimation side runs iterations back to back.
+Captures are numbered c = 0, 1, 2 and so on from the core reset, and capture c
+works on harmonic k = 3 when c is even and k = 5 when c is odd. An iteration
+captures, reads out, updates and switches.
+
+Let S be the first cycle of capture and o = d >> 3 the offset, with d the delay
+estimate at S. The schedule is fixed.
+
+====================== ===================================================================
+Cycle                  Event
+====================== ===================================================================
+a                      ``adapt_enable`` is 1 in the core and the sequencer is idle
+a + 1                  gates enabled (prepare)
+S = a + 2              capture starts
+S + n, n < 2048        reference sample n is sample S + n (A, θ, valid after zeroing)
+S + o + n, n < 2048    feedback sample n is (``fb_i``, ``fb_q``) presented in that cycle
+S + o + 2048 onwards   readout, correlation, delay tracking and LMS computation
+S + o + 4160           shadow commit of trims and coefficients at the end of the
+                       cycle, and ``tok_c`` launch, which tags sample S + o + 4160
+S + o + 4161           next capture starts here when enabled
+S + o + 4162           snapshot request high
+====================== ===================================================================
+
+The figure ``iteration_cycles`` is the launch cycle less S, o + 4160, which is
+4415 at o = 255.
+
+7.2 Capture and macros
+----------------------
+
+Reference words (valid, A, θ; 29 bits in a 32-bit half) fill ref0 to ref3 and
+feedback samples (Q in bits 27:16 and I in bits 11:0 of a half) fill fb0 to fb3.
+Sample n is in macro n[10:9] of its group, at address n[8:1], in the half n[0]
+(bits 31:0 for even n). A word is written once its second sample is present.
+
+The macro model is the project's own (``hrpd_fakeram_256x64_model``): a write
+replaces the word, the read data is the old word and appears after the clock,
+and the read data is unknown in a cycle without ``ce_in``.
+
+7.3 Readout
+-----------
+
+The readout reads each group every second cycle and unpacks one sample a cycle.
+It keeps a window of six feedback samples, so that correlation covers reference
+samples n = 2 to 2044, whose windows lie inside the capture at every lag.
+
+7.4 Interpolation
+-----------------
+
+With the delay fraction f = d & 7 and a lag λ in eighths, let q = f + λ,
+i = floor(q / 8) and j = q mod 8. For reference sample n the interpolated
+feedback is, separately for I and Q::
+
+    y[n] = (h0(j)·fb[n+i−1] + h1(j)·fb[n+i] + h2(j)·fb[n+i+1] + h3(j)·fb[n+i+2]) >>> 10
+
+with the Catmull-Rom taps in 1/1024 below.
+
+==== ===== ===== ===== =====
+j    h0    h1    h2    h3
+==== ===== ===== ===== =====
+0    0     1024  0     0
+1    −49   987   93    −7
+2    −72   888   232   −24
+3    −75   745   399   −45
+4    −64   576   576   −64
+5    −45   399   745   −75
+6    −24   232   888   −72
+7    −7    93    987   −49
+==== ===== ===== ===== =====
+
+7.5 Correlators and energy
+--------------------------
+
+Each correlator sums, over n = 2 to 2044, the complex product of interpolated
+feedback y and a conjugated basis b, in 40-bit accumulators::
+
+    Re C += (yI·bI + yQ·bQ) >>> 2
+    Im C += (yQ·bI − yI·bQ) >>> 2
+
+The replica correlators use bk and the lags of section 7.7. The weight
+correlator uses bw and the interpolated feedback of the lag nearest on-time in
+the same capture (lag 0 when it is measured). The energies are
+Ew = Σ ((bwI² + bwQ²) >>> 3) and, with N_LAG = 1, Ek = Σ ((bkI² + bkQ²) >>> 3),
+both over the same n. The basis uses φk as held by the LMS unit at S.
+
+7.6 Metrics and ratio comparison
+--------------------------------
+
+The metric of a lag is M = min(|Re C| + |Im C|, 2^40 − 1). Two ratios Na/Da and
+Nb/Db are compared through 16-bit mantissas. For x > 0, e(x) is the index of its
+leading one and m(x) its 16 bits from the leading one down (x shifted so that
+m lies in 2^15 to 2^16 − 1). Then Pa = m(Na)·m(Db) with ea = e(Na) + e(Db), and
+Pb = m(Nb)·m(Da) with eb = e(Nb) + e(Da). a is larger when ea ≥ eb + 2, or when
+ea = eb + 1 and 2·Pa > Pb, or ea = eb and Pa > Pb, or ea = eb − 1 and
+Pa > 2·Pb. b is larger in the mirrored cases, and otherwise they are equal. A
+zero denominator makes the comparison undecided, and a zero numerator loses to
+any non-zero one.
+
+7.7 Lags and delay tracking
+---------------------------
+
+Lag −1 is early, 0 on-time and +1 late. A step is taken only when the larger of
+the early and late metrics is at least ``DELAY_THRESH``·2^16, so that a
+converged loop, whose residual is noise at every lag, holds its estimate. The
+estimate is then d = clamp(d + step, 0, 2047).
+
+======= =============================== ===============================================
+N_LAG   Lags of capture c               Step
+======= =============================== ===============================================
+1       harmonic capture j = c >> 1:    at j mod 3 = 1, compare M(+1)/Ek with the
+        −1, +1, 0 for j mod 3 = 0, 1, 2 stored M(−1)/Ek of the same harmonic's previous
+                                        capture; −1 if early is larger, +1 if late
+2       0 and σ, σ = −1 when            compare M(σ)/M(0) with the stored M(−σ)/M(0)
+        (c >> 1) is even, else +1       of the same harmonic's previous capture
+3       −1, 0, +1                       compare M(−1) with M(+1)
+4       −1, 0, +1 and 2σ                ±2 toward 2σ if M(2σ) > M(0), else as for 3
+5       −2 to +2                        ±2 toward the larger outer lag if it exceeds
+                                        M(0), else as for 3
+======= =============================== ===============================================
+
+The stored ratios are cleared by the core reset and by a write of
+``DELAY_INIT``, and a comparison without a stored partner takes no step. With
+N_LAG = 1 a capture at lag −1 leaves g and φ of its harmonic unchanged, so that
+no coefficient update falls between the early and the late capture of one
+harmonic.
+
+7.8 LMS update
+--------------
+
+At the end of cycle S + o + 4160 the LMS unit commits, unless its settle count is non-zero::
+
+    C* = replica correlation of the lag nearest on-time
+    gk = clamp(gk − (Re C* >>> STEP_G), 0, 65535)
+    φk = (φk − (Im C* >>> STEP_PHI)) mod 2^16
+    εr = Re Cw − (Ew >>> TARGET_SHIFT)      εi = Im Cw
+    t_p = clamp(t_p − (proj_p(εr, εi) >>> STEP_TRIM), −512, 511),  p = 0 to 7
+
+proj_p here is the projection of section 5.3 on full-width values. A ``tok_c`` launch in
+the same cycle tags sample S + o + 4160, which is the first sample to use the
+new values. The settle count is loaded from ``SETTLE`` at
+the end of the core reset and at a ``DELAY_INIT`` write, and each iteration with
+a non-zero count decrements it, commits nothing and launches no token. The
+delay estimate, the capture number c and the iteration count update at
+S + o + 4160 in every iteration that is not cancelled.
+
+A write that clears ``adapt_enable``, applied by the core in cycle x, returns
+the sequencer to idle from cycle x + 1. Every event of the running iteration in
+cycle x or later is cancelled, so an iteration whose commit falls in cycle x or
+later writes nothing, launches nothing and sends no snapshot.
+
+A ``DELAY_INIT`` write during an iteration is applied at that iteration's
+S + o + 4160 in place of the tracker's result; while idle it is applied at
+once. The core reset also loads d from the core copy of ``DELAY_INIT``.
+
+7.9 Snapshot
+------------
+
+At the end of cycle S + o + 4161 the core loads the snapshot data (g3, φ3, g5,
+φ5, t0 to t7 from the shadows, d and the iteration count of completed
+iterations, 16 bits) and sets its snapshot request, which is high from cycle
+S + o + 4162. The data is held stable until the handshake completes. The ring captures them into its read registers. A snapshot due while
+the previous one is still crossing is skipped.
+
+8 Control ring
+==============
+
+8.1 Packets
+-----------
+
+The node passes one byte and frame bit a ``ring_clk`` cycle through a register.
+A packet is five framed bytes, with at least one frame-low cycle between
+packets.
+
+===== ========== ==========================================================
+Byte  Name       Content
+===== ========== ==========================================================
+0     header     [7] done, [6:4] hop count, [3:2] command (1 read, 2 write)
+1     address    register address
+2     data high  write data [15:8], or read data from the executing node
+3     data low   write data [7:0], or read data
+4     status     sent as 0; filled by the executing node
+===== ========== ==========================================================
+
+A header is only the first framed byte after a frame-low cycle. A node forwards
+a packet whose done bit is set unchanged. Otherwise it executes the packet when
+the hop count is 0 and sets done, and else forwards it with the hop count less
+one. The executing node replaces bytes 2 and 3 of a read with the register's
+value and byte 4 with the status below. A packet that ends before byte 4 is
+forwarded without being executed. Bytes after byte 4 are forwarded unchanged.
+After its reset a node holds ``ring_out_frame`` low and reads nothing until it
+has seen a frame-low cycle on its input, so the rest of a packet cut by the
+reset is dropped.
+
+======= ==================================================================
+Status  Meaning
+======= ==================================================================
+[0]     executed
+[1]     refused
+[3:2]   reason of a refusal: 0 core in reset, 1 earlier write still
+        crossing, 2 trim or coefficient while ``adapt_enable`` is 1,
+        3 unknown or read-only address, or unknown command
+======= ==================================================================
+
+8.2 Register map
+----------------
+
+Addresses and data are as sent in bytes 1 to 3. Configuration registers are held
+in the ring and copied to the core by every accepted write.
+
+======= ================= ====== ============ ===================================================
+Addr    Name              Access Reset        Function
+======= ================= ====== ============ ===================================================
+0x00    ``CTRL``          rw     0x0000       [0] ``adapt_enable``
+0x01    ``STATUS``        r      ..           [0] core in reset (ring's view), [1] write crossing
+0x02    ``STEP_G``        rw     0x0014       [5:0] gain step exponent
+0x03    ``STEP_PHI``      rw     0x0014       [5:0] phase step exponent
+0x04    ``STEP_TRIM``     rw     0x0018       [5:0] trim step exponent
+0x05    ``TARGET_SHIFT``  rw     0x0004       [5:0] fundamental target shift
+0x06    ``SETTLE``        rw     0x0002       [3:0] captures without update after reset
+0x07    ``DELAY_THRESH``  rw     0x0010       [15:0] tracker threshold, in units of 2^16
+0x08    ``DELAY_INIT``    rw     0x00C0       [10:0] designed loop delay, eighths
+0x09    ``SWITCH``        w      ..           any write launches a ring token
+0x10+p  ``WEIGHT[p]``     rw     0x0000       [11:0] w_p shadow; reads return the ring copy
+0x18+p  ``TRIM[p]``       rw     0x0000       [9:0] t_p shadow; reads return the snapshot
+0x20    ``G3``            rw     0x0000       g3 shadow; reads return the snapshot
+0x21    ``PHI3``          rw     0x0000       φ3 shadow; reads return the snapshot
+0x22    ``G5``            rw     0x0000       g5 shadow; reads return the snapshot
+0x23    ``PHI5``          rw     0x0000       φ5 shadow; reads return the snapshot
+0x28    ``DELAY``         r      0x0000       [10:0] snapshot of d
+0x29    ``ITER``          r      0x0000       snapshot of the iteration count
+======= ================= ====== ============ ===================================================
+
+Unused bits read 0. A read of any other address returns 0 with status refused,
+reason 3.
+
+8.3 Writes and refusals
+-----------------------
+
+A write is decided at the ring edge that samples byte 4. The status leaves on
+``ring_out_data`` in the next cycle, and an accepted write sets the crossing
+request and the ring copy at that edge. A read is decided at the edge that
+samples byte 1. The register's value is latched at that edge and leaves in
+bytes 2 and 3.
+
+A write is refused when the ring sees the core in reset, when an earlier write is still crossing, when it targets a
+trim or coefficient while ``adapt_enable`` in the ring is 1, or when its address
+is unknown or read-only. An accepted write updates the ring copy at once and
+starts a crossing, which the core applies as section 6 allows and then
+acknowledges.
+
+8.4 Crossings
+-------------
+
+The crossings are four-phase request and acknowledge handshakes (``hrpd_sync``)
+with the data held stable and captured as a qualified crossing.
+
+=========== =========== ============================== ===============
+From        To          Signal                         Scheme
+=========== =========== ============================== ===============
+ring_clk    clk         write request                  synchronizer
+ring_clk    clk         write address and data         qualified
+clk         ring_clk    write acknowledge              synchronizer
+clk         ring_clk    snapshot request               synchronizer
+ring_clk    clk         snapshot acknowledge           synchronizer
+clk         ring_clk    snapshot data                  qualified
+``rst_n``   ring_clk    core status                    synchronizer
+ports       both        ``rst_n``, ``ring_rst_n``      reset
+=========== =========== ============================== ===============
+
+Every synchronizer has exactly two flops. The handshake registers follow the
+rules below, evaluated at each edge of their own clock. The first rule that
+holds wins. ``req_sync`` and ``ack_sync`` are the synchronized copies of the
+other side's register.
+
+================================ ================================================
+Register                         Next value
+================================ ================================================
+write request (ring)             0 if ``ack_sync``; 0 if ring reset; 1 when a
+                                 write is accepted, with address and data loaded
+write acknowledge (core)         0 if not ``req_sync``; 1 when the write is
+                                 applied
+snapshot request (core)          0 if ``ack_sync``; 0 if core reset; 1 when a
+                                 snapshot is loaded and neither the request nor
+                                 ``ack_sync`` is high (else it is skipped)
+snapshot acknowledge (ring)      0 if not ``req_sync``; 1 if the acknowledge is
+                                 low and the ring is not in reset, capturing the
+                                 data into the read registers
+================================ ================================================
+
+The core applies a write in the first cycle in which ``req_sync`` is high, the
+acknowledge is low, neither the core reset nor the core config reset is
+asserted and section 6 allows it. The write crossing counts as busy in the ring
+while its request or ``ack_sync`` is high. Held address, data and snapshot data
+are loaded only, never reset, so a reset cannot change them under a transfer. The core copies of ``CTRL``, the step and
+shift registers, ``SETTLE``, ``DELAY_THRESH`` and ``DELAY_INIT`` are reset by
+the core config reset, not by the core reset.
+
+9 Test
+======
+
+The design is fully scanned. Flops are synthesized as DFFHQN cells and swapped
+to SDFH cells of the same threshold voltage after floorplanning. Chains are
+stitched by location, 15 on ``clk`` and one on ``ring_clk``. SDFH has only an
+inverted output, so a chain inverts at every flop. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with ``scan_out``
+tied low.
+
+10 Floorplan, power and clock
+=============================
+
+The outline is 2:1 with its long side west to east, at 54% utilization of
+cells and macros. The macros stand along the south edge in four face-to-face
+pairs, the reference pairs west and the feedback pairs east, with a 12 um
+channel inside each pair and a 10 um gap in the middle of the south edge for the
+feedback pins. The forward path fills the north band in stage order from west
+to east, and the estimation datapath the band between the macros and the
+forward path, split by synthesized area. The ring node is at the north-west
+corner. West and east pins are on M4, north and south pins on M5.
+
+The grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M8
+horizontal and M9 vertical straps; M7 carries only vias. The M9 straps are the
+block's power pins, and IR drop is taken with feed points on them at a 40 um
+pitch. The ``clk`` root is at the middle of the north edge.
+
+11 Budgets
+==========
+
+A forward stage at SS has 1,000 ps less 30 ps of uncertainty, about 40 ps of
+skew, 95 ps of loaded scan-flop clock-to-output, 35 ps of setup and 15 ps of
+derate on the unshared clock path, which leaves about 785 ps, or about 750 ps
+of logic and wire after the 5% derate. A 16-bit CORDIC iteration takes about
+290 ps, so a stage holds two. The input port register has 600 ps after its
+400 ps budget, the feedback port register 500 ps and the code outputs 550 ps.
+The ring ports have 2.4 ns of their 4 ns.
+
+12 Verification
+===============
+
+The reference model (model/) is bit-exact with the RTL in every output and every
+cycle. The testbench drives ``clk`` with rising edges at multiples of the period
+T and ``ring_clk`` with rising edges at 4kT + T/2, and changes inputs a quarter
+of their clock's period after its rising edge, so that every crossing has a
+fixed latency in simulation.
+
+13 Built configuration
+======================
+
+======================== ========
+Item                     Value
+======================== ========
+``N_LAG``                3
+Forward latency L        17
+======================== ========
