@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl  Slow-corner views, threads and wire model for every stage
+# ============================================================================
+
+set platform  $::env(PLATFORM_DIR)
+set lib_dir   $platform/lib/NLDM
+set flow_out  $::env(FLOW_OUT)
+
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Liberty at SS, kit cells first so that the session's units are ps and fF
+# ----------------------------------------------------------------------------
+
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Design settings, once a design is linked
+# ----------------------------------------------------------------------------
+
+# Fractional drives crowd the pins, DFFHQx4 has no scan twin, and the
+# negative-edge, set-reset and clock-gate cells are placed by hand only.
+# Signals stay on M2 to M7, because M8 and M9 carry only power.
+proc design_settings {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*}
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  read_sdc constraints/flow.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Stage checkpoints
+# ----------------------------------------------------------------------------
+
+proc read_stage {name} {
+  read_db $::flow_out/$name.odb
+  design_settings
+}
+
+proc write_stage {name} {
+  write_db $::flow_out/$name.odb
+}

@@ -1,0 +1,251 @@
+// ============================================================================
+// hrpd_coef_bank.sv  Core configuration, coefficient shadows and crossings
+// ============================================================================
+
+module hrpd_coef_bank (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             config_rst,
+
+  // Write crossing
+  input  logic             write_request,
+  input  logic [7:0]       held_address,
+  input  logic [15:0]      held_data,
+  output logic             write_acknowledge,
+
+  // Snapshot crossing
+  output logic             snapshot_request,
+  input  logic             snapshot_acknowledge,
+  output logic [79:0]      snapshot_trim,
+  output logic [15:0]      snapshot_g3,
+  output logic [15:0]      snapshot_phi3,
+  output logic [15:0]      snapshot_g5,
+  output logic [15:0]      snapshot_phi5,
+  output logic [10:0]      snapshot_delay,
+  output logic [15:0]      snapshot_iteration,
+
+  // Forward path
+  output logic [8*12-1:0]  weight_shadow,
+  output logic [8*10-1:0]  trim_shadow,
+  output logic [15:0]      g3_shadow,
+  output logic [15:0]      phi3_shadow,
+  output logic [15:0]      g5_shadow,
+  output logic [15:0]      phi5_shadow,
+  output logic             launch_w,
+  output logic             launch_c,
+  input  logic             busy_w,
+  input  logic             busy_c,
+
+  // Estimation side
+  output logic             adapt_enable,
+  output logic             adapt_stop,
+  output logic [5:0]       step_g,
+  output logic [5:0]       step_phi,
+  output logic [5:0]       step_trim,
+  output logic [5:0]       target_shift,
+  output logic [3:0]       settle,
+  output logic [15:0]      delay_thresh,
+  output logic [10:0]      delay_init,
+  output logic             delay_init_write,
+  input  logic             lms_write,
+  input  logic [8*10-1:0]  lms_trim,
+  input  logic [15:0]      lms_g3,
+  input  logic [15:0]      lms_phi3,
+  input  logic [15:0]      lms_g5,
+  input  logic [15:0]      lms_phi5,
+  input  logic             lms_launch,
+  input  logic             snapshot_load,
+  input  logic [10:0]      delay_estimate,
+  input  logic [15:0]      iteration_count
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0] ADDRESS_CTRL         = 8'h00;
+  localparam logic [7:0] ADDRESS_STEP_G       = 8'h02;
+  localparam logic [7:0] ADDRESS_STEP_PHI     = 8'h03;
+  localparam logic [7:0] ADDRESS_STEP_TRIM    = 8'h04;
+  localparam logic [7:0] ADDRESS_TARGET_SHIFT = 8'h05;
+  localparam logic [7:0] ADDRESS_SETTLE       = 8'h06;
+  localparam logic [7:0] ADDRESS_DELAY_THRESH = 8'h07;
+  localparam logic [7:0] ADDRESS_DELAY_INIT   = 8'h08;
+  localparam logic [7:0] ADDRESS_SWITCH       = 8'h09;
+  localparam logic [7:0] ADDRESS_G3           = 8'h20;
+  localparam logic [7:0] ADDRESS_PHI3         = 8'h21;
+  localparam logic [7:0] ADDRESS_G5           = 8'h22;
+  localparam logic [7:0] ADDRESS_PHI5         = 8'h23;
+
+  logic request_sync;
+  logic acknowledge_sync;
+  logic is_weight;
+  logic is_trim;
+  logic is_coefficient;
+  logic is_switch;
+  logic write_held;
+  logic apply;
+  logic switch_launch_w;
+  logic switch_launch_c;
+  logic snapshot_take;
+
+  // ==========================================================================
+  // Write crossing, core side
+  // ==========================================================================
+
+  hrpd_sync u_request_sync (
+    .clk (clk),
+    .d   (write_request),
+    .q   (request_sync)
+  );
+
+  assign is_weight      = held_address[7:3] == 5'b00010;
+  assign is_trim        = held_address[7:3] == 5'b00011;
+  assign is_coefficient = held_address[7:2] == 6'b001000;
+  assign is_switch      = held_address == ADDRESS_SWITCH;
+
+  // A shadow write waits while a token that copies it is in flight
+  assign write_held = (is_weight && busy_w) || ((is_trim || is_coefficient) && busy_c);
+
+  assign apply = request_sync && !write_acknowledge && !rst && !config_rst && !write_held;
+
+  always_ff @(posedge clk) begin
+    if (!request_sync)
+      write_acknowledge <= 1'b0;
+    else if (apply)
+      write_acknowledge <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Configuration copies
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (config_rst) begin
+      adapt_enable <= 1'b0;
+      step_g       <= 6'h14;
+      step_phi     <= 6'h14;
+      step_trim    <= 6'h18;
+      target_shift <= 6'h04;
+      settle       <= 4'h2;
+      delay_thresh <= 16'h0010;
+      delay_init   <= 11'h0C0;
+    end else if (apply) begin
+      case (held_address)
+        ADDRESS_CTRL:         adapt_enable <= held_data[0];
+        ADDRESS_STEP_G:       step_g       <= held_data[5:0];
+        ADDRESS_STEP_PHI:     step_phi     <= held_data[5:0];
+        ADDRESS_STEP_TRIM:    step_trim    <= held_data[5:0];
+        ADDRESS_TARGET_SHIFT: target_shift <= held_data[5:0];
+        ADDRESS_SETTLE:       settle       <= held_data[3:0];
+        ADDRESS_DELAY_THRESH: delay_thresh <= held_data;
+        ADDRESS_DELAY_INIT:   delay_init   <= held_data[10:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign adapt_stop = config_rst || (apply && held_address == ADDRESS_CTRL && !held_data[0]);
+
+  always_ff @(posedge clk) begin
+    delay_init_write <= apply && held_address == ADDRESS_DELAY_INIT;
+  end
+
+  // ==========================================================================
+  // Weight shadows
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_shadow <= '0;
+    end else if (apply && is_weight) begin
+      for (int p = 0; p < 8; p++) begin
+        if (held_address[2:0] == 3'(p))
+          weight_shadow[12*p +: 12] <= held_data[11:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Trim and coefficient shadows
+  // ==========================================================================
+
+  // The two writers never meet, because a ring write to these is refused while adapting
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trim_shadow <= '0;
+      g3_shadow   <= '0;
+      phi3_shadow <= '0;
+      g5_shadow   <= '0;
+      phi5_shadow <= '0;
+    end else if (lms_write) begin
+      trim_shadow <= lms_trim;
+      g3_shadow   <= lms_g3;
+      phi3_shadow <= lms_phi3;
+      g5_shadow   <= lms_g5;
+      phi5_shadow <= lms_phi5;
+    end else if (apply) begin
+      for (int p = 0; p < 8; p++) begin
+        if (is_trim && held_address[2:0] == 3'(p))
+          trim_shadow[10*p +: 10] <= held_data[9:0];
+      end
+      if (held_address == ADDRESS_G3)
+        g3_shadow <= held_data;
+      if (held_address == ADDRESS_PHI3)
+        phi3_shadow <= held_data;
+      if (held_address == ADDRESS_G5)
+        g5_shadow <= held_data;
+      if (held_address == ADDRESS_PHI5)
+        phi5_shadow <= held_data;
+    end
+  end
+
+  // ==========================================================================
+  // Switch launch
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    switch_launch_w <= apply && is_switch;
+    switch_launch_c <= apply && is_switch && !adapt_enable;
+  end
+
+  assign launch_w = switch_launch_w;
+  assign launch_c = switch_launch_c || lms_launch;
+
+  // ==========================================================================
+  // Snapshot crossing, core side
+  // ==========================================================================
+
+  hrpd_sync u_acknowledge_sync (
+    .clk (clk),
+    .d   (snapshot_acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // A snapshot due while the previous one is still crossing is skipped
+  assign snapshot_take = snapshot_load && !snapshot_request && !acknowledge_sync;
+
+  always_ff @(posedge clk) begin
+    if (acknowledge_sync)
+      snapshot_request <= 1'b0;
+    else if (rst)
+      snapshot_request <= 1'b0;
+    else if (snapshot_take)
+      snapshot_request <= 1'b1;
+  end
+
+  // Held snapshot data has no reset, so a core reset cannot change it under a transfer
+  always_ff @(posedge clk) begin
+    if (snapshot_take) begin
+      snapshot_trim      <= trim_shadow;
+      snapshot_g3        <= g3_shadow;
+      snapshot_phi3      <= phi3_shadow;
+      snapshot_g5        <= g5_shadow;
+      snapshot_phi5      <= phi5_shadow;
+      snapshot_delay     <= delay_estimate;
+      snapshot_iteration <= iteration_count;
+    end
+  end
+
+endmodule

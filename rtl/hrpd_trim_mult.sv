@@ -1,0 +1,133 @@
+// ============================================================================
+// hrpd_trim_mult.sv  Amplitude times weight plus trim for the eight phases
+// ============================================================================
+
+module hrpd_trim_mult (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [11:0]         amplitude,
+  input  logic                token_w,
+  input  logic                token_c,
+  input  logic [8*12-1:0]     weight_shadow,
+  input  logic [8*10-1:0]     trim_shadow,
+  output logic [8*16-1:0]     product
+);
+
+  // ==========================================================================
+  // Amplitude delay line, stages 2 to 14
+  // ==========================================================================
+
+  logic [11:0] st02_amplitude;
+  logic [11:0] st03_amplitude;
+  logic [11:0] st04_amplitude;
+  logic [11:0] st05_amplitude;
+  logic [11:0] st06_amplitude;
+  logic [11:0] st07_amplitude;
+  logic [11:0] st08_amplitude;
+  logic [11:0] st09_amplitude;
+  logic [11:0] st10_amplitude;
+  logic [11:0] st11_amplitude;
+  logic [11:0] st12_amplitude;
+  logic [11:0] st13_amplitude;
+  logic [11:0] st14_amplitude;
+
+  always_ff @(posedge clk) begin
+    st02_amplitude <= amplitude;
+    st03_amplitude <= st02_amplitude;
+    st04_amplitude <= st03_amplitude;
+    st05_amplitude <= st04_amplitude;
+    st06_amplitude <= st05_amplitude;
+    st07_amplitude <= st06_amplitude;
+    st08_amplitude <= st07_amplitude;
+    st09_amplitude <= st08_amplitude;
+    st10_amplitude <= st09_amplitude;
+    st11_amplitude <= st10_amplitude;
+    st12_amplitude <= st11_amplitude;
+    st13_amplitude <= st12_amplitude;
+    st14_amplitude <= st13_amplitude;
+  end
+
+  // ==========================================================================
+  // Weights and trims
+  // ==========================================================================
+
+  // Both are used in stage 14, so the active copies live there and follow
+  // the token as it leaves stage 13.
+  logic [11:0]        st14_weight [8];
+  logic signed [9:0]  st14_trim [8];
+  logic [11:0]        weight [8];
+  logic signed [9:0]  trim [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      weight[p] = token_w ? weight_shadow[12*p +: 12] : st14_weight[p];
+      trim[p]   = token_c ? trim_shadow[10*p +: 10] : st14_trim[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (rst) begin
+        st14_weight[p] <= 12'd0;
+        st14_trim[p]   <= 10'sd0;
+      end else begin
+        st14_weight[p] <= weight[p];
+        st14_trim[p]   <= trim[p];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 14, weight plus trim
+  // ==========================================================================
+
+  logic signed [13:0] st14_scale [8];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      st14_scale[p] <= signed'({2'b00, weight[p]}) + 14'(trim[p]);
+    end
+  end
+
+  // ==========================================================================
+  // Stage 15, partial products
+  // ==========================================================================
+
+  logic signed [17:0] st15_product_slice0 [8];
+  logic signed [17:0] st15_product_slice1 [8];
+  logic signed [17:0] st15_product_slice2 [8];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      st15_product_slice0[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[3:0]});
+      st15_product_slice1[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[7:4]});
+      st15_product_slice2[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[11:8]});
+    end
+  end
+
+  // ==========================================================================
+  // Stage 16, product sum and truncation
+  // ==========================================================================
+
+  logic signed [25:0] full_product [8];
+  logic signed [15:0] st16_product [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      full_product[p] = 26'(st15_product_slice0[p]) + (26'(st15_product_slice1[p]) <<< 4) + (26'(st15_product_slice2[p]) <<< 8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      st16_product[p] <= full_product[p][25:10];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      product[16*p +: 16] = st16_product[p];
+    end
+  end
+
+endmodule

@@ -1,0 +1,435 @@
+// ============================================================================
+// hrpd_tb.sv  Self-checking top-level testbench of hrpd
+// ============================================================================
+
+module hrpd_tb;
+
+  // ==========================================================================
+  // Case sizes and limits
+  // ==========================================================================
+
+  localparam int MAX_CORE_CYCLES = 48000;
+  localparam int MAX_RING_CYCLES = MAX_CORE_CYCLES / 4;
+  localparam int MAX_REPORTED    = 10;
+  localparam int PHASE_COUNT     = 8;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic [79:0] pa_code;
+  logic [15:0] pa_phase;
+  logic        pa_valid;
+  logic [11:0] fb_i;
+  logic [11:0] fb_q;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  hrpd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .pa_code        (pa_code),
+    .pa_phase       (pa_phase),
+    .pa_valid       (pa_valid),
+    .fb_i           (fb_i),
+    .fb_q           (fb_q),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] length [0:2];
+  logic [63:0] stim_core [0:MAX_CORE_CYCLES-1];
+  logic [99:0] expect_core [0:MAX_CORE_CYCLES-1];
+  logic [15:0] stim_ring [0:MAX_RING_CYCLES-1];
+  logic [11:0] expect_ring [0:MAX_RING_CYCLES-1];
+
+  string test_name;
+  string case_dir;
+  real   period_ns;
+  int    core_cycles;
+  int    ring_cycles;
+  int    iteration_cycles;
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  int mismatches;
+  int checked_core;
+  int checked_ring;
+  bit failed;
+
+  // Latency tracking: input cycles of accepted valid samples still in flight
+  int   pending [$];
+  logic [15:0] sample_phase [0:MAX_CORE_CYCLES-1];
+  bit   sample_valid [0:MAX_CORE_CYCLES-1];
+  bit   sample_seen [0:MAX_CORE_CYCLES-1];
+  int   reset_high_run;
+  int   matched_samples;
+  int   orphan_outputs;
+  int   min_latency;
+  int   max_latency;
+
+  // ==========================================================================
+  // Failure report
+  // ==========================================================================
+
+  event halt;
+
+  // $finish ends the run only at the end of the time step, so the caller is parked here
+  task automatic finish_fail(input string reason);
+    $display("BENCH FAIL: %s", reason);
+    $finish;
+    @(halt);
+  endtask
+
+  task automatic report_mismatch(input string domain, input int cycle, input string port,
+                                 input logic [79:0] expected, input logic [79:0] got);
+    mismatches++;
+    failed = 1'b1;
+    if (mismatches <= MAX_REPORTED) begin
+      $display("MISMATCH %s cycle %0d %s expected 0x%0h got 0x%0h", domain, cycle, port, expected, got);
+    end
+    if (mismatches == MAX_REPORTED) begin
+      finish_fail($sformatf("%0d mismatches, stopped at %s cycle %0d", mismatches, domain, cycle));
+    end
+  endtask
+
+  // ==========================================================================
+  // Loading
+  // ==========================================================================
+
+  task automatic load_case();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      finish_fail("no +test=NAME given");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (period_ns <= 0.0) begin
+      finish_fail("period_ns must be positive");
+    end
+    case_dir = {"tests/cases/", test_name, "/"};
+
+    // Marker bits in the always-zero fields expose a file that is missing or short
+    length[0] = '0;
+    length[1] = '0;
+    length[2] = '0;
+    for (int index = 0; index < MAX_CORE_CYCLES; index++) begin
+      stim_core[index]   = 64'h3f;
+      expect_core[index] = 100'h3;
+    end
+    for (int index = 0; index < MAX_RING_CYCLES; index++) begin
+      stim_ring[index]   = 16'h3f;
+      expect_ring[index] = 12'h3;
+    end
+
+    $readmemh({case_dir, "length.hex"}, length);
+    core_cycles      = int'(length[0]);
+    ring_cycles      = int'(length[1]);
+    iteration_cycles = int'(length[2]);
+    if (core_cycles <= 0) begin
+      finish_fail({"no core cycles in ", case_dir, "length.hex"});
+    end
+    if (core_cycles > MAX_CORE_CYCLES) begin
+      finish_fail($sformatf("%0d core cycles exceed the bench's %0d", core_cycles, MAX_CORE_CYCLES));
+    end
+    if (ring_cycles != core_cycles / 4) begin
+      finish_fail($sformatf("ring cycles %0d do not match core cycles %0d", ring_cycles, core_cycles));
+    end
+
+    $readmemh({case_dir, "stim_core.hex"}, stim_core, 0, core_cycles - 1);
+    $readmemh({case_dir, "expect_core.hex"}, expect_core, 0, core_cycles - 1);
+    $readmemh({case_dir, "stim_ring.hex"}, stim_ring, 0, ring_cycles - 1);
+    $readmemh({case_dir, "expect_ring.hex"}, expect_ring, 0, ring_cycles - 1);
+
+    for (int index = 0; index < core_cycles; index++) begin
+      if (stim_core[index][5:0] !== 6'h0 || expect_core[index][1:0] !== 2'h0) begin
+        finish_fail($sformatf("core case files short or malformed at line %0d", index + 1));
+      end
+    end
+    for (int index = 0; index < ring_cycles; index++) begin
+      if (stim_ring[index][5:0] !== 6'h0 || expect_ring[index][1:0] !== 2'h0) begin
+        finish_fail($sformatf("ring case files short or malformed at line %0d", index + 1));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Core cycle: drive and check
+  // ==========================================================================
+
+  task automatic drive_core(input int cycle);
+    logic [63:0] word;
+    word          = stim_core[cycle];
+    rst_n         = word[63];
+    s_axis_tvalid = word[62];
+    s_axis_tdata  = word[61:30];
+    fb_i          = word[29:18];
+    fb_q          = word[17:6];
+
+    // A sample counts once the input register has left reset (third edge after the rise)
+    reset_high_run = rst_n ? reset_high_run + 1 : 0;
+    sample_valid[cycle] = s_axis_tvalid && (reset_high_run >= 3);
+    sample_phase[cycle] = s_axis_tdata[15:0];
+    sample_seen[cycle]  = 1'b0;
+    if (sample_valid[cycle]) begin
+      pending.push_back(cycle);
+    end
+  endtask
+
+  task automatic check_core(input int cycle);
+    logic [99:0] word;
+    int          sample;
+    int          latency;
+    word = expect_core[cycle];
+    if (!word[99]) begin
+      return;
+    end
+    checked_core++;
+
+    if (pa_valid !== word[98]) begin
+      report_mismatch("core", cycle, "pa_valid", 80'(word[98]), 80'(pa_valid));
+    end
+    if (pa_phase !== word[97:82]) begin
+      report_mismatch("core", cycle, "pa_phase", 80'(word[97:82]), 80'(pa_phase));
+    end
+    for (int phase = 0; phase < PHASE_COUNT; phase++) begin
+      if (pa_code[10*phase +: 10] !== word[2+10*phase +: 10]) begin
+        report_mismatch("core", cycle, $sformatf("pa_code[%0d]", phase),
+                        80'(word[2+10*phase +: 10]), 80'(pa_code[10*phase +: 10]));
+      end
+    end
+
+    // Match a valid output to the oldest sample of its phase word; older ones were flushed by a reset
+    if (pa_valid === 1'b1) begin
+      while (pending.size() > 0 && sample_phase[pending[0]] !== pa_phase) begin
+        void'(pending.pop_front());
+      end
+      if (pending.size() == 0) begin
+        orphan_outputs++;
+      end else begin
+        sample  = pending.pop_front();
+        latency = cycle - sample - 1;
+        sample_seen[sample] = 1'b1;
+        matched_samples++;
+        if (matched_samples == 1 || latency < min_latency) begin
+          min_latency = latency;
+        end
+        if (matched_samples == 1 || latency > max_latency) begin
+          max_latency = latency;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring cycle: drive and check
+  // ==========================================================================
+
+  task automatic drive_ring(input int cycle);
+    logic [15:0] word;
+    word          = stim_ring[cycle];
+    ring_rst_n    = word[15];
+    ring_in_frame = word[14];
+    ring_in_data  = word[13:6];
+  endtask
+
+  task automatic check_ring(input int cycle);
+    logic [11:0] word;
+    word = expect_ring[cycle];
+    if (!word[11]) begin
+      return;
+    end
+    checked_ring++;
+    if (ring_out_frame !== word[10]) begin
+      report_mismatch("ring", cycle, "ring_out_frame", 80'(word[10]), 80'(ring_out_frame));
+    end
+    if (ring_out_data !== word[9:2]) begin
+      report_mismatch("ring", cycle, "ring_out_data", 80'(word[9:2]), 80'(ring_out_data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  // Longest stretch of accepted valid inputs whose outputs fall inside the run
+  task automatic report_throughput();
+    int last_input;
+    int stretch_start;
+    int best_start;
+    int best_length;
+    int outputs;
+    last_input    = core_cycles - 2 - max_latency;
+    stretch_start = -1;
+    best_start    = 0;
+    best_length   = 0;
+    for (int cycle = 0; cycle <= last_input; cycle++) begin
+      if (sample_valid[cycle]) begin
+        if (stretch_start < 0) begin
+          stretch_start = cycle;
+        end
+        if (cycle - stretch_start + 1 > best_length) begin
+          best_start  = stretch_start;
+          best_length = cycle - stretch_start + 1;
+        end
+      end else begin
+        stretch_start = -1;
+      end
+    end
+    if (best_length == 0) begin
+      finish_fail("workload has no continuous valid input");
+    end
+    outputs = 0;
+    for (int cycle = best_start; cycle < best_start + best_length; cycle++) begin
+      if (sample_seen[cycle]) begin
+        outputs++;
+      end
+    end
+    $display("NOTE forward stream of %0d cycles from input cycle %0d gave %0d valid outputs",
+             best_length, best_start, outputs);
+    $display("FIGURE forward_samples_per_cycle %0.4f", real'(outputs) / real'(best_length));
+  endtask
+
+  task automatic report_results();
+    $display("NOTE %s: %0d core and %0d ring cycles, %0d core and %0d ring checks, %0d samples matched",
+             test_name, core_cycles, ring_cycles, checked_core, checked_ring, matched_samples);
+    if (failed) begin
+      finish_fail($sformatf("%0d mismatches", mismatches));
+    end
+    if (checked_core == 0 || checked_ring == 0) begin
+      finish_fail("a case without checked cycles proves nothing");
+    end
+    if (orphan_outputs > 0) begin
+      finish_fail($sformatf("%0d valid outputs match no presented sample", orphan_outputs));
+    end
+    if (matched_samples > 0) begin
+      if (min_latency != max_latency) begin
+        finish_fail($sformatf("forward latency varies from %0d to %0d cycles", min_latency, max_latency));
+      end
+      $display("FIGURE forward_latency_cycles %0d", max_latency);
+    end
+    if (test_name == "workload") begin
+      if (matched_samples == 0) begin
+        finish_fail("workload streamed no samples");
+      end
+      report_throughput();
+    end
+    if (iteration_cycles != 0) begin
+      $display("FIGURE iteration_cycles %0d", iteration_cycles);
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // Time runs in quarter core periods. clk rises at tick 4c, core inputs change
+  // at 4c+1 and core outputs are checked at 4c+3. ring_clk rises at 16k+2, ring
+  // inputs change at 16k+6 and ring outputs are checked at 16k+14.
+  initial begin : sequencer
+    real quarter;
+    int  last_tick;
+    int  cycle;
+
+    clk            = 1'b0;
+    ring_clk       = 1'b0;
+    rst_n          = 1'b0;
+    ring_rst_n     = 1'b0;
+    s_axis_tvalid  = 1'b0;
+    s_axis_tdata   = '0;
+    fb_i           = '0;
+    fb_q           = '0;
+    ring_in_frame  = 1'b0;
+    ring_in_data   = '0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+    mismatches     = 0;
+    checked_core   = 0;
+    checked_ring   = 0;
+    failed         = 1'b0;
+    reset_high_run = 0;
+    matched_samples = 0;
+    orphan_outputs = 0;
+    min_latency    = 0;
+    max_latency    = 0;
+
+    load_case();
+    quarter   = period_ns / 4.0;
+    last_tick = 4 * core_cycles - 1;
+
+    // Watchdog
+    fork
+      begin
+        #(real'(core_cycles + 64) * period_ns * 1ns);
+        finish_fail("watchdog: the run did not end in time");
+      end
+    join_none
+
+    for (int tick = 0; tick <= last_tick; tick++) begin
+      cycle = tick / 4;
+      case (tick % 4)
+        0: begin
+          if (tick > 0) begin
+            clk = 1'b1;
+          end
+        end
+        1: begin
+          drive_core(cycle);
+        end
+        2: begin
+          clk = 1'b0;
+          if (tick % 16 == 2) begin
+            ring_clk = 1'b1;
+          end
+          if (tick % 16 == 10) begin
+            ring_clk = 1'b0;
+          end
+          if (tick % 16 == 6 && tick / 16 < ring_cycles) begin
+            drive_ring(tick / 16);
+          end
+          if (tick % 16 == 14 && tick / 16 < ring_cycles) begin
+            check_ring(tick / 16);
+          end
+        end
+        default: begin
+          check_core(cycle);
+        end
+      endcase
+      #(quarter * 1ns);
+    end
+
+    report_results();
+  end
+
+endmodule

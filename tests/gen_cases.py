@@ -1,0 +1,941 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Generates the testbench case folders under tests/cases
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import hrpd_arith as arith  # noqa: E402
+from model.hrpd_env import Environment  # noqa: E402
+from model.hrpd_model import (  # noqa: E402
+    ADDR_CTRL, ADDR_DELAY, ADDR_DELAY_INIT, ADDR_DELAY_THRESH, ADDR_G3, ADDR_G5, ADDR_ITER,
+    ADDR_PHI3, ADDR_PHI5, ADDR_SETTLE, ADDR_STATUS, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM,
+    ADDR_SWITCH, ADDR_TARGET_SHIFT, ADDR_TRIM0, ADDR_WEIGHT0, Scenario, pack_tdata, read,
+    ring_packets, run, write)
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+# ============================================================================
+# Timing of the stimulus
+# ============================================================================
+
+POWER_UP_CORE   = 40
+POWER_UP_RING   = 6
+FIRST_RING      = 16
+CORE_RESET      = 32
+RING_RESET      = 4
+LATENCY         = 17
+PACKET_CYCLES   = 6
+STATUS_EXECUTED = 0x01
+
+REFUSED_CORE_RESET = 0x02
+REFUSED_BUSY       = 0x06
+REFUSED_OWNER      = 0x0A
+REFUSED_ADDRESS    = 0x0E
+
+SNAPSHOT_READS = [ADDR_G3, ADDR_PHI3, ADDR_G5, ADDR_PHI5, ADDR_DELAY, ADDR_ITER] + \
+                 [ADDR_TRIM0 + p for p in range(8)]
+
+
+class GenerationError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise GenerationError(message)
+
+
+def decision_edge(start):
+    """Ring edge that samples byte 4 of a packet whose header is in ring cycle start."""
+    return start + 5
+
+
+def apply_cycle(start):
+    """Core cycle in which a write accepted at decision_edge(start) is applied when nothing holds it."""
+    return 4 * decision_edge(start) + 2
+
+
+def start_for_apply(cycle):
+    require(cycle % 4 == 2, "a ring write is applied only in core cycles 4k + 2, not %d" % cycle)
+    return (cycle - 2) // 4 - 5
+
+
+def first_ring_edge_after(core_cycle):
+    """First ring edge after an input change in core cycle core_cycle."""
+    return (4 * core_cycle - 1) // 16 + 1
+
+
+# ============================================================================
+# Case under construction
+# ============================================================================
+
+class Case:
+    def __init__(self, cycles, environment=None):
+        self.sc = Scenario(cycles, latency=LATENCY)
+        self.sc.rst_n[:POWER_UP_CORE] = 0
+        self.sc.ring_rst_n[:POWER_UP_RING] = 0
+        self.sc.environment = environment
+        self.environment = environment
+        self.ring = FIRST_RING
+        self.busy = np.zeros(self.sc.n_ring, dtype=bool)
+        self.theta_start = 0
+
+    @property
+    def cycles(self):
+        return self.sc.n_core
+
+    def send(self, packets, at=None, gap=1):
+        return self.send_bytes(ring_packets(packets, gap), at)
+
+    def send_bytes(self, byte_list, at=None):
+        start = self.ring if at is None else at
+        end = start + len(byte_list)
+        require(not self.busy[start:end].any(), "ring traffic at %d overlaps earlier traffic" % start)
+        self.sc.put_ring(start, byte_list)
+        self.busy[start:end] = True
+        self.ring = max(self.ring, end)
+        return start
+
+    def send_each(self, packets, at=None):
+        """Sends packets back to back and returns the header cycle of each."""
+        starts = []
+        for packet in packets:
+            starts.append(self.send([packet], at=at))
+            at = None
+        return starts
+
+    def core_reset(self, start, length=CORE_RESET):
+        self.sc.rst_n[start:start + length] = 0
+
+    def ring_reset(self, start, length=RING_RESET):
+        self.sc.ring_rst_n[start:start + length] = 0
+
+    # Phase words advance by an odd step, so no two samples within 65,536 share one
+    def stream(self, start, end, seed, valid_fraction=1.0, amplitude=None):
+        count = end - start
+        rng = np.random.default_rng(seed)
+        if amplitude is None:
+            amplitude = rng.integers(0, 4096, count)
+        theta = (self.theta_start + 40503 * np.arange(count)) & 0xFFFF
+        self.theta_start = int((self.theta_start + 40503 * count) & 0xFFFF)
+        unused = rng.integers(0, 16, count) << 28
+        self.sc.tdata[start:end] = pack_tdata(amplitude, theta) | unused
+        if valid_fraction >= 1.0:
+            self.sc.tvalid[start:end] = 1
+        else:
+            self.sc.tvalid[start:end] = (rng.random(count) < valid_fraction).astype(np.int64)
+
+    def stream_environment(self, start, end):
+        amplitude, theta = self.environment.stream(end - start, start)
+        self.sc.tdata[start:end] = pack_tdata(amplitude, theta)
+        self.sc.tvalid[start:end] = 1
+
+    def simulate(self, name=None, iteration_cycles=0):
+        return run(self.sc, name=name, cases_dir=CASES_DIR, iteration_cycles=iteration_cycles)
+
+
+# ============================================================================
+# Result queries
+# ============================================================================
+
+def packet_from(result, start):
+    """The packet that left the node for the one whose header was sent in ring cycle start."""
+    for packet in result.packets:
+        if packet["start"] == start + 1:
+            return packet
+    return None
+
+
+def status_of(result, start):
+    packet = packet_from(result, start)
+    require(packet is not None, "no packet left the node for the one sent at ring cycle %d" % start)
+    return packet["status"]
+
+
+def read_value(result, start):
+    packet = packet_from(result, start)
+    require(packet is not None and packet["status"] == STATUS_EXECUTED,
+            "read sent at ring cycle %d was not executed" % start)
+    return packet["read_data"]
+
+
+def expect_status(result, start, status, what):
+    got = status_of(result, start)
+    require(got == status, "%s: status 0x%02x, intended 0x%02x" % (what, got if got is not None else -1, status))
+
+
+def completed(result):
+    return [it for it in result.iterations if not it["cancelled"] and it.get("d_next") is not None]
+
+
+def applied_at(result, address):
+    return [cycle for cycle, target, _ in result.writes_applied if target == address]
+
+
+def sample_codes(case, sample, state):
+    """Codes of a sample under a state (weights, trims, coefficients g3, phi3, g5, phi5)."""
+    weights, trims, coefficients = state
+    amplitude = int(case.sc.tdata[sample] >> 16) & 0xFFF
+    theta = int(case.sc.tdata[sample]) & 0xFFFF
+    codes, _, _ = arith.forward_sample(amplitude, theta, weights, trims, *coefficients)
+    return [int(value) for value in codes]
+
+
+def require_switch_at(case, result, sample, old, new, what):
+    """The codes prove the switch sample: the sample before it and the sample itself each tell old from new."""
+    for index, state, other in ((sample - 1, old, new), (sample, new, old)):
+        out = index + 1 + LATENCY
+        require(out < case.cycles and case.sc.tvalid[index], "%s: sample %d is not out in the run" % (what, index))
+        expected = sample_codes(case, index, state)
+        require([int(v) for v in result.pa_code[out]] == expected,
+                "%s: sample %d does not use the intended values" % (what, index))
+        require(expected != sample_codes(case, index, other), "%s: sample %d cannot tell old from new" % (what, index))
+
+
+def after_commit(iteration, state):
+    """State after an iteration's commit."""
+    weights, _, coefficients = state
+    coefficients = list(coefficients)
+    harmonic = 0 if iteration["k"] == 3 else 2
+    coefficients[harmonic:harmonic + 2] = [iteration["g"], iteration["phi"]]
+    return list(weights), list(iteration["trims"]), coefficients
+
+
+# ============================================================================
+# Common ring sequences
+# ============================================================================
+
+NOMINAL_WEIGHTS = [3712, 3648, 3776, 3680, 3744, 3616, 3808, 3584]
+
+
+def weight_writes(weights):
+    return [write(ADDR_WEIGHT0 + p, value) for p, value in enumerate(weights)]
+
+
+def trim_writes(trims):
+    return [write(ADDR_TRIM0 + p, value & 0x3FF) for p, value in enumerate(trims)]
+
+
+def coefficient_writes(g3, phi3, g5, phi5):
+    return [write(ADDR_G3, g3), write(ADDR_PHI3, phi3), write(ADDR_G5, g5), write(ADDR_PHI5, phi5)]
+
+
+def snapshot_reads():
+    return [read(address) for address in SNAPSHOT_READS]
+
+
+def read_after_snapshots(case, first_pass, reads=None):
+    """Reads the snapshot registers once each snapshot has reached the ring."""
+    reads = snapshot_reads() if reads is None else reads
+    starts = []
+    for snapshot in first_pass.snapshots:
+        if snapshot["ring_cycle"] is None:
+            continue
+        at = snapshot["ring_cycle"] + 1
+        while case.busy[at:at + PACKET_CYCLES * len(reads)].any():
+            at += 1
+        if at + PACKET_CYCLES * len(reads) >= case.sc.n_ring:
+            continue
+        starts.append(case.send(reads, at=at))
+    return starts
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+RUNS = {}
+RESULTS = {}
+
+
+def case_run(function):
+    RUNS[function.__name__] = function
+    return function
+
+
+# ----------------------------------------------------------------------------
+# Register ring: every address, writes, refusals, hops and packet shapes
+# ----------------------------------------------------------------------------
+
+CONFIG_ADDRESSES = [ADDR_CTRL, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM, ADDR_TARGET_SHIFT,
+                    ADDR_SETTLE, ADDR_DELAY_THRESH, ADDR_DELAY_INIT]
+
+
+def header(hop, command, done=0):
+    return (done << 7) | ((hop & 7) << 4) | ((command & 3) << 2)
+
+
+def framed(*data):
+    return [(1, value) for value in data]
+
+
+def idle(count=1):
+    return [(0, 0)] * count
+
+
+@case_run
+def ring_access():
+    case = Case(3600)
+    case.stream(0, case.cycles, seed=11)
+
+    # Reset values of every address
+    addresses = list(range(0x00, 0x0B)) + [0x0F] + list(range(0x10, 0x25)) + [0x27, 0x28, 0x29, 0x2A, 0x40, 0x80, 0xFF]
+    reset_reads = case.send_each([read(address) for address in addresses])
+
+    # Field masks, then distinct patterns
+    ones = [write(address, 0xFFFE if address == ADDR_CTRL else 0xFFFF) for address in CONFIG_ADDRESSES]
+    ones += [write(ADDR_WEIGHT0 + p, 0xF000 | (0x111 * (p + 1))) for p in range(8)]
+    mask_writes = case.send_each(ones)
+    mask_reads = case.send_each([read(address) for address in CONFIG_ADDRESSES] +
+                                [read(ADDR_WEIGHT0 + p) for p in range(8)])
+    patterns = {ADDR_STEP_G: 0x5A15, ADDR_STEP_PHI: 0x002A, ADDR_STEP_TRIM: 0x0C09, ADDR_TARGET_SHIFT: 0x0033,
+                ADDR_SETTLE: 0x00A5, ADDR_DELAY_THRESH: 0xA55A, ADDR_DELAY_INIT: 0x0123}
+    pattern_writes = case.send_each([write(address, value) for address, value in patterns.items()])
+    pattern_reads = case.send_each([read(address) for address in patterns])
+
+    # Busy crossing seen in STATUS right after an accepted write
+    busy_write, busy_read = case.send_each([write(ADDR_WEIGHT0 + 5, 0x0ABC), read(ADDR_STATUS)])
+
+    # LMS-owned shadows: accepted while adapt_enable is 0, reads return the snapshot
+    owned = case.send_each([write(ADDR_TRIM0 + 3, 0x0155), write(ADDR_G3, 0x8001), write(ADDR_PHI5, 0x7FFE),
+                            read(ADDR_TRIM0 + 3), read(ADDR_G3), read(ADDR_PHI5)])
+
+    # Refusals
+    enable = case.send([write(ADDR_CTRL, 0x0001)])
+    refused_owner = case.send_each([write(ADDR_TRIM0, 0x0001), write(ADDR_TRIM0 + 7, 0x03FF), write(ADDR_G3, 1),
+                                    write(ADDR_PHI3, 2), write(ADDR_G5, 3), write(ADDR_PHI5, 4)])
+    weight_while_enabled = case.send([write(ADDR_WEIGHT0 + 6, 0x0321)])
+    disable = case.send([write(ADDR_CTRL, 0x0000)])
+    trim_after = case.send([write(ADDR_TRIM0 + 1, 0x0200)])
+    refused_address = case.send_each([write(address, 0x1234) for address in (0x01, 0x0A, 0x0F, 0x24, 0x28, 0x29, 0x2A, 0xFF)])
+    unknown_command = case.send_each([(0, 0, ADDR_WEIGHT0, 0x0111), (0, 3, ADDR_WEIGHT0, 0x0222)])
+
+    # Packets for other nodes, done packets, short and long packets
+    hops = case.send_each([write(ADDR_WEIGHT0, 0x0100 + hop, hop=hop) for hop in range(1, 8)] +
+                          [read(ADDR_DELAY_INIT, hop=2)])
+    done = case.send_bytes(framed(header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00) + idle())
+    done_read = case.send_bytes(framed(header(0, 1, done=1), ADDR_CTRL, 0xAB, 0xCD, 0x5A) + idle())
+    short_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 2, 0x06, 0x66) + idle())
+    short_read = case.send_bytes(framed(header(0, 1), ADDR_DELAY_INIT, 0x00) + idle())
+    long_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 3, 0x03, 0x33, 0x00, 0xC3, 0x3C, 0x81) + idle(3))
+    after_shapes = case.send_each([read(ADDR_WEIGHT0 + p) for p in range(8)] + [read(ADDR_STATUS)])
+    require(case.ring < case.sc.n_ring - 4, "ring_access: traffic does not fit")
+
+    result = case.simulate("ring_access")
+
+    # Intent
+    readable = set(range(0x00, 0x09)) | set(range(0x10, 0x24)) | {0x28, 0x29}
+    for address, start in zip(addresses, reset_reads):
+        expect_status(result, start, STATUS_EXECUTED if address in readable else REFUSED_ADDRESS,
+                      "reset read of 0x%02x" % address)
+    require(read_value(result, reset_reads[addresses.index(ADDR_DELAY_INIT)]) == 0x00C0, "DELAY_INIT reset value")
+    for start in mask_writes + pattern_writes + [busy_write, enable, weight_while_enabled, disable, trim_after]:
+        expect_status(result, start, STATUS_EXECUTED, "write at ring cycle %d" % start)
+    require(read_value(result, mask_reads[CONFIG_ADDRESSES.index(ADDR_DELAY_INIT)]) == 0x07FF, "DELAY_INIT mask")
+    require(read_value(result, pattern_reads[-1]) == 0x0123, "DELAY_INIT write")
+    require(read_value(result, busy_read) & 2, "STATUS shows the write crossing")
+    for start in owned[:3]:
+        expect_status(result, start, STATUS_EXECUTED, "owned write with adaptation off")
+    for start in refused_owner:
+        expect_status(result, start, REFUSED_OWNER, "owned write with adaptation on")
+    for start in refused_address + unknown_command:
+        expect_status(result, start, REFUSED_ADDRESS, "write to a bad address or command")
+    for hop, start in enumerate(hops[:7], 1):
+        packet = packet_from(result, start)
+        require(packet["bytes"][0] == header(hop - 1, 2) and packet["status"] == 0, "hop %d forwarded" % hop)
+    require(packet_from(result, done)["bytes"] == [header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00],
+            "done packet forwarded unchanged")
+    require(len(packet_from(result, short_write)["bytes"]) == 4, "short write forwarded")
+    require(packet_from(result, long_write)["bytes"][5:] == [0xC3, 0x3C, 0x81], "long packet tail forwarded")
+    weights = [read_value(result, start) for start in after_shapes[:8]]
+    require(weights[0] == 0x111 and weights[1] == 0x222 and weights[2] == 0x333 and weights[3] == 0x333,
+            "hop, done and short packets must not write, the long packet must: %s" % weights)
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Core reset alone in mid-traffic
+# ----------------------------------------------------------------------------
+
+MIXED_TRIMS = [-37, 52, -511, 511, 0, 129, -200, 7]
+
+
+def require_first_sample(case, result, rise, what):
+    """The sample presented two cycles after rst_n rises is the first one out."""
+    for sample, valid in ((rise + 1, 0), (rise + 2, 1)):
+        require(case.sc.tvalid[sample] == 1, "%s: no sample presented in cycle %d" % (what, sample))
+        require(result.pa_valid[sample + 1 + LATENCY] == valid, "%s: sample %d valid should be %d" % (what, sample, valid))
+
+
+@case_run
+def core_reset():
+    case = Case(3200)
+    case.stream(0, case.cycles, seed=21)
+    weights = [0x0E00, 0x0A10, 0x0FFF, 0x0C40, 0x0B00, 0x0D80, 0x0900, 0x0F00]
+    case.send(weight_writes(weights) + trim_writes(MIXED_TRIMS) +
+              coefficient_writes(0x6000, 0x1000, 0x3000, 0xA000) + [write(ADDR_SWITCH, 0)])
+
+    # First reset: a write accepted just before the ring sees it is applied after it
+    fall = 700
+    rise = fall + 96
+    case.core_reset(fall, rise - fall)
+    edge = first_ring_edge_after(fall)
+    held = case.send([write(ADDR_WEIGHT0 + 3, 0x0F0F)], at=edge + 1 - 5)
+    during = case.send_each([write(ADDR_WEIGHT0 + 4, 0x0444), read(ADDR_STATUS), read(ADDR_WEIGHT0)])
+    edge = first_ring_edge_after(rise)
+    busy = case.send([write(ADDR_WEIGHT0 + 5, 0x0555)], at=edge + 2 - 5)
+    restore = [write(ADDR_WEIGHT0 + p, weights[p]) for p in range(8) if p != 3]
+    case.send(restore + [write(ADDR_SWITCH, 0)])
+    first = (fall, rise, held, during, busy)
+
+    # Second reset: the first and the last refused edges
+    fall = 1300
+    rise = fall + CORE_RESET
+    case.core_reset(fall, rise - fall)
+    first_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0666)], at=first_ring_edge_after(fall) + 2 - 5)
+    last_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0777)], at=first_ring_edge_after(rise) + 1 - 5)
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
+    second = (fall, rise, first_refused, last_refused)
+
+    # Third reset: the first accepted edge, with nothing crossing
+    fall = 2100
+    rise = fall + 48
+    case.core_reset(fall, rise - fall)
+    first_accepted = case.send([write(ADDR_WEIGHT0 + 1, 0x0123)], at=first_ring_edge_after(rise) + 2 - 5)
+    case.send(weight_writes([0x0E00, 0x0123] + weights[2:]) + [write(ADDR_SWITCH, 0), read(ADDR_WEIGHT0 + 1)])
+    third = (fall, rise, first_accepted)
+    require(case.ring < case.sc.n_ring - 4, "core_reset: traffic does not fit")
+
+    result = case.simulate("core_reset")
+
+    # Intent
+    fall, rise, held, during, busy = first
+    expect_status(result, held, STATUS_EXECUTED, "write just before the ring sees the reset")
+    require(rise + 2 in applied_at(result, ADDR_WEIGHT0 + 3), "held write applied as the core reset ends")
+    expect_status(result, during[0], REFUSED_CORE_RESET, "write during the core reset")
+    require(read_value(result, during[1]) == 3, "STATUS shows the core reset and the held write")
+    require(read_value(result, during[2]) == weights[0], "ring copy kept through the core reset")
+    expect_status(result, busy, REFUSED_BUSY, "write while the held write still crosses")
+    require_first_sample(case, result, rise, "first reset")
+    fall, rise, first_refused, last_refused = second
+    expect_status(result, first_refused, REFUSED_CORE_RESET, "first refused edge")
+    expect_status(result, last_refused, REFUSED_CORE_RESET, "last refused edge")
+    require_first_sample(case, result, rise, "second reset")
+    fall, rise, first_accepted = third
+    expect_status(result, first_accepted, STATUS_EXECUTED, "first accepted edge")
+    require_first_sample(case, result, rise, "third reset")
+    require(int(result.pa_code[case.cycles - 1].max()) > 0, "codes back after the switch")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Ring reset alone in mid-packet, with back-to-back packets
+# ----------------------------------------------------------------------------
+
+@case_run
+def ring_reset():
+    case = Case(2400)
+    case.stream(0, case.cycles, seed=31)
+    weights = [0x0C00, 0x0C80, 0x0D00, 0x0D80, 0x0E00, 0x0E80, 0x0F00, 0x0F80]
+    case.send(weight_writes(weights) + trim_writes(MIXED_TRIMS) + [write(ADDR_SWITCH, 0)])
+    settings = [write(ADDR_STEP_G, 0x0003), write(ADDR_SETTLE, 0x0005), write(ADDR_DELAY_THRESH, 0x1234),
+                write(ADDR_DELAY_INIT, 0x0155)]
+    checks = [read(ADDR_DELAY_THRESH), read(ADDR_STEP_G), read(ADDR_SETTLE), read(ADDR_DELAY_INIT),
+              read(ADDR_WEIGHT0 + 2)]
+
+    # First reset: the first byte read is a header, so that packet is dropped
+    case.send(settings)
+    stream = case.send_each(checks * 4)
+    cut = stream[3]
+    case.ring_reset(cut + 2, 8)
+    dropped, first_after = stream[5], stream[6]
+    require(cut + 2 + 8 + 2 == dropped, "ring_reset: first byte read is not the dropped header")
+
+    # Second reset: the first byte read is frame low, so the next header is read
+    case.send(settings)
+    stream = case.send_each(checks * 4)
+    cut = stream[3]
+    case.ring_reset(cut + 2, 7)
+    synced = stream[5]
+    require(cut + 2 + 7 + 2 == synced - 1, "ring_reset: first byte read is not frame low")
+    require(case.ring < case.sc.n_ring - 4, "ring_reset: traffic does not fit")
+
+    result = case.simulate("ring_reset")
+
+    # Intent
+    require(packet_from(result, dropped) is None, "header read first after the ring reset must be dropped")
+    require(read_value(result, first_after) == 0x0014, "STEP_G back to its reset value")
+    require(read_value(result, synced) == 0x0010, "packet after a frame-low first byte is executed")
+    require(read_value(result, synced + 6) == 0x0014, "STEP_G back to its reset value")
+    require(read_value(result, synced + 24) == 0x0000, "ring copy of a weight back to its reset value")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Forward datapath edges
+# ----------------------------------------------------------------------------
+
+EDGE_CONFIGS = [
+    # Mixed weights and trims, bubbles
+    ("bubbles",  [0x0800, 0x0400, 0x0FFF, 0x0001, 0x0C00, 0x0A00, 0x0600, 0x0200], MIXED_TRIMS, (0, 0, 0, 0)),
+    # Saturation at 1023
+    ("high",     [0x0FFF] * 8, [511] * 8, (0, 0, 0, 0)),
+    # Saturation at 0
+    ("low",      [0, 1, 2, 0, 100, 0, 5, 0], [-512, -512, -100, -1, -200, -7, -6, -512], (0, 0, 0, 0)),
+    # Largest replicas, both ends
+    ("replicas", [0x0800] * 8, [0] * 8, (0xFFFF, 0x0000, 0xFFFF, 0x8000)),
+    # Rounding ties: code = (A + 8) >> 4
+    ("ties",     [0x0400] * 8, [0] * 8, (0, 0, 0, 0)),
+    # Moderate replicas at odd phases, bubbles
+    ("mixed",    NOMINAL_WEIGHTS, MIXED_TRIMS, (0x9000, 0x4321, 0x5000, 0xE123)),
+]
+
+
+def edge_samples(kind, count, rng):
+    amplitude = rng.integers(0, 4096, count)
+    valid = np.ones(count, dtype=np.int64)
+    if kind in ("bubbles", "mixed"):
+        valid = (rng.random(count) < 0.7).astype(np.int64)
+        valid[0:8] = [1, 0, 1, 1, 0, 0, 1, 0]
+    elif kind in ("high", "replicas"):
+        amplitude[0::2] = 4095 - rng.integers(0, 600, (count + 1) // 2)
+        amplitude[1::4] = 4095
+    elif kind == "ties":
+        amplitude = 16 * rng.integers(0, 256, count) + np.where(np.arange(count) % 2 == 0, 8, 7)
+        amplitude[0:4] = [8, 7, 4088, 4095]
+    return amplitude, valid
+
+
+@case_run
+def datapath_edges():
+    case = Case(3000)
+    rng = np.random.default_rng(41)
+    case.stream(0, case.cycles, seed=41)
+    boundaries = [0]
+    trims = [0] * 8
+    coefficients = (0, 0, 0, 0)
+    for kind, weights, new_trims, new_coefficients in EDGE_CONFIGS:
+        packets = weight_writes(weights)
+        if new_trims != trims:
+            packets += trim_writes(new_trims)
+        if new_coefficients != coefficients:
+            packets += coefficient_writes(*new_coefficients)
+        packets.append(write(ADDR_SWITCH, 0))
+        starts = case.send_each(packets)
+        boundaries.append(apply_cycle(starts[-1]) + 1)
+        trims, coefficients = new_trims, new_coefficients
+    boundaries.append(case.cycles)
+    require(case.ring < case.sc.n_ring - 4, "datapath_edges: traffic does not fit")
+
+    # Each configuration's own samples, from its switch to the next one
+    kinds = ["bubbles"] + [config[0] for config in EDGE_CONFIGS]
+    for kind, start, end in zip(kinds, boundaries[:-1], boundaries[1:]):
+        amplitude, valid = edge_samples(kind, end - start, rng)
+        case.sc.tdata[start:end] = (case.sc.tdata[start:end] & ~0x0FFF0000) | (amplitude << 16)
+        case.sc.tvalid[start:end] = valid
+
+    result = case.simulate("datapath_edges")
+
+    # Intent
+    codes = result.pa_code[result.pa_valid == 1]
+    require((codes == 1023).any() and (codes == 0).any(), "datapath_edges: no saturation at both ends")
+    replica_start = boundaries[4] + 1 + LATENCY
+    replica_codes = result.pa_code[replica_start:boundaries[5]][result.pa_valid[replica_start:boundaries[5]] == 1]
+    require((replica_codes == 1023).any() and (replica_codes == 0).any(), "datapath_edges: replicas reach both ends")
+    ties = [c for c in range(boundaries[5], boundaries[6] - LATENCY - 1)
+            if case.sc.tvalid[c] and (int(case.sc.tdata[c]) >> 16) & 15 == 8]
+    require(len(ties) > 50, "datapath_edges: too few rounding ties")
+    launches = [cycle for cycle, kind, _ in result.launches if kind == "w"]
+    require(launches == boundaries[1:-1], "datapath_edges: switches not where planned")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Adaptation
+# ----------------------------------------------------------------------------
+
+def adaptation_setup(weights, settle=0, delay_init=0x00C0):
+    """Weights switched in, then adaptation enabled with the settle count loaded through DELAY_INIT."""
+    return weight_writes(weights) + [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, settle),
+                                     write(ADDR_DELAY_INIT, delay_init), write(ADDR_CTRL, 1)]
+
+
+def loop_case(cycles):
+    case = Case(cycles, environment=Environment())
+    case.stream_environment(0, cycles)
+    return case
+
+
+def require_snapshot_reads(result, starts, snapshot, what):
+    data = snapshot["data"]
+    values = [data["g3"], data["phi3"], data["g5"], data["phi5"], data["d"], data["iter"]] + \
+             [value & 0x3FF for value in data["trims"]]
+    got = [read_value(result, start) for start in starts]
+    require(got == values, "%s: snapshot reads %s, intended %s" % (what, got, values))
+
+
+# ----------------------------------------------------------------------------
+# One iteration at feedback offset 255
+# ----------------------------------------------------------------------------
+
+@case_run
+def offset255():
+    case = loop_case(5300)
+    case.send(adaptation_setup(NOMINAL_WEIGHTS, delay_init=255 * 8 + 5))
+    first = case.simulate()
+    iteration = completed(first)[0]
+    snapshot_start = case.send(snapshot_reads(), at=first.snapshots[0]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "offset255: traffic does not fit")
+
+    result = case.simulate("offset255", iteration_cycles="auto")
+
+    # Intent
+    iteration = completed(result)[0]
+    require(iteration["o"] == 255 and iteration["committed"], "offset255: iteration not committed at offset 255")
+    require(iteration["iteration_cycles"] == 4415, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
+    old = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
+    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "offset255 commit")
+    starts = [snapshot_start + PACKET_CYCLES * index for index in range(len(SNAPSHOT_READS))]
+    require_snapshot_reads(result, starts, result.snapshots[0], "offset255")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Gated units through a core reset
+# ----------------------------------------------------------------------------
+
+@case_run
+def gated_reset():
+    case = loop_case(9900)
+    weights = NOMINAL_WEIGHTS
+    case.send(adaptation_setup(weights))
+    first = case.simulate()
+
+    # Core reset in the capture of the first iteration
+    start = first.iterations[0]["S"]
+    capture_fall = start + 700
+    case.core_reset(capture_fall)
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)], at=first_ring_edge_after(capture_fall + CORE_RESET) + 4)
+    second = case.simulate()
+
+    # Core reset in the update of the restarted iteration, while the LMS unit computes
+    restarted = [it for it in second.iterations if it["S"] > capture_fall][0]
+    update_fall = restarted["S"] + restarted["o"] + 4150
+    case.core_reset(update_fall)
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)], at=first_ring_edge_after(update_fall + CORE_RESET) + 4)
+    third = case.simulate()
+    snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
+
+    result = case.simulate("gated_reset")
+
+    # Intent
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(len(cancelled) == 2 and cancelled[0]["cancel_cycle"] == capture_fall + 2 and
+            cancelled[1]["cancel_cycle"] == update_fall + 2, "gated_reset: both iterations cut by the core reset")
+    iteration = completed(result)[0]
+    require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
+            "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
+    old = (weights, [0] * 8, [0, 0, 0, 0])
+    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "gated_reset commit")
+    starts = [snapshot_start + PACKET_CYCLES * index for index in range(len(SNAPSHOT_READS))]
+    require_snapshot_reads(result, starts, result.snapshots[0], "gated_reset")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Resets during a write crossing and during a snapshot
+# ----------------------------------------------------------------------------
+
+RING_RESET_OFFSETS = (-1, 0, 1, 2)
+CORE_RESET_OFFSETS = (-8, -4, 0, 1)
+
+
+@case_run
+def crossing_resets():
+    case = loop_case(14700)
+    weights = NOMINAL_WEIGHTS
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
+
+    # Ring reset around the edge that accepts a weight write
+    ring_variants = []
+    for phase, offset in enumerate(RING_RESET_OFFSETS):
+        value = 0x0100 + 0x0155 * phase
+        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
+        case.ring_reset(decision_edge(start) + offset)
+        case.ring = decision_edge(start) + offset + RING_RESET + 4
+        switch = case.send([write(ADDR_SWITCH, 0)])
+        ring_variants.append((phase, value, start, switch))
+
+    # Core reset around the same edge
+    core_variants = []
+    for phase, offset in enumerate(CORE_RESET_OFFSETS, 4):
+        value = 0x0800 + 0x0111 * phase
+        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
+        fall = 4 * decision_edge(start) + offset
+        case.core_reset(fall)
+        case.ring = first_ring_edge_after(fall + CORE_RESET) + 3
+        switch = case.send([write(ADDR_SWITCH, 0)])
+        core_variants.append((phase, value, start, fall, switch))
+
+    # Snapshot cut by a ring reset
+    case.send(adaptation_setup(weights))
+    first = case.simulate()
+    taken = first.snapshots[0]["ring_cycle"]
+    case.ring_reset(taken - 3)
+    case.ring = taken + RING_RESET + 4
+    ring_cut_reads = case.send(snapshot_reads())
+    case.send([write(ADDR_CTRL, 1)])
+    second = case.simulate()
+
+    # Snapshot cut by a core reset
+    snapshot = second.snapshots[1]
+    core_fall = snapshot["load_cycle"] + 5
+    case.core_reset(core_fall)
+    case.ring = first_ring_edge_after(core_fall) + 2
+    core_cut_reads = case.send(snapshot_reads())
+    third = case.simulate()
+
+    # The handshake recovered: the next snapshot crosses
+    recovered_reads = case.send(snapshot_reads(), at=third.snapshots[2]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "crossing_resets: traffic does not fit")
+
+    result = case.simulate("crossing_resets")
+
+    # Intent
+    applied = {(address, data) for _, address, data in result.writes_applied}
+    for phase, value, start, switch in ring_variants:
+        expect_status(result, switch, STATUS_EXECUTED, "switch after ring reset %d" % phase)
+    require(sum((ADDR_WEIGHT0 + phase, value) in applied for phase, value, _, _ in ring_variants) == 3,
+            "crossing_resets: the write cut before the core saw it is lost, the others land")
+    outcomes = []
+    for phase, value, start, fall, switch in core_variants:
+        status = status_of(result, start)
+        landed = [cycle for cycle, address, data in result.writes_applied if (address, data) == (ADDR_WEIGHT0 + phase, value)]
+        outcomes.append((status, bool(landed) and landed[0] > fall + 2))
+    require(outcomes == [(REFUSED_CORE_RESET, False), (STATUS_EXECUTED, True), (STATUS_EXECUTED, True),
+                         (STATUS_EXECUTED, False)], "crossing_resets: core reset outcomes %s" % outcomes)
+    cut = result.snapshots[0]
+    require(cut["taken"] and cut["ring_cycle"] > taken, "crossing_resets: ring reset delays the snapshot capture")
+    require_snapshot_reads(result, ring_cut_reads + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), cut,
+                           "snapshot after a ring reset")
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(len(cancelled) == 2 and cancelled[0]["S"] == cut["load_cycle"], "crossing_resets: ring reset cancels the next iteration")
+    for index, starts in ((1, core_cut_reads), (2, recovered_reads)):
+        require(result.snapshots[index]["taken"], "crossing_resets: snapshot %d not taken" % index)
+        require_snapshot_reads(result, starts + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), result.snapshots[index],
+                               "snapshot %d" % index)
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Coefficient switch ownership
+# ----------------------------------------------------------------------------
+
+def last_slot(cycle):
+    """Latest core cycle at or before cycle in which a ring write can be applied."""
+    return cycle - (cycle - 2) % 4
+
+
+@case_run
+def switch_ownership():
+    case = loop_case(13400)
+    first_weights = NOMINAL_WEIGHTS
+    second_weights = [value - 0x0300 for value in NOMINAL_WEIGHTS]
+    third_weights = [value + 0x00C0 for value in NOMINAL_WEIGHTS]
+
+    # Offset 25 puts the third commit in a cycle that a ring write can reach
+    case.send(adaptation_setup(first_weights, delay_init=207))
+    first = case.simulate()
+
+    # Weight load across the first LMS commit, switched only afterwards
+    commit = completed(first)[0]["commit_cycle"]
+    load = [write(ADDR_WEIGHT0 + p, value) for p, value in enumerate(second_weights)]
+    load_start = start_for_apply(last_slot(commit - 1)) - 3 * PACKET_CYCLES
+    load_starts = case.send_each(load + [write(ADDR_SWITCH, 0)], at=load_start)
+    load_switch = apply_cycle(load_starts[-1]) + 1
+    second = case.simulate()
+
+    # Switch command applied during the second LMS update
+    commit = completed(second)[1]["commit_cycle"]
+    update_switch = last_slot(commit)
+    case.send(weight_writes(third_weights), at=start_for_apply(update_switch) - 9 * PACKET_CYCLES)
+    case.send([write(ADDR_SWITCH, 0)], at=start_for_apply(update_switch))
+    third = case.simulate()
+
+    # Adaptation cleared in the third commit cycle itself, then ring trims stand
+    commit = completed(third)[2]["commit_cycle"]
+    stop = last_slot(commit)
+    case.send([write(ADDR_CTRL, 0)], at=start_for_apply(stop))
+    ring_trims = [5, -5, 100, -100, 511, -512, 0, 37]
+    trim_starts = case.send_each(trim_writes(ring_trims) + [write(ADDR_G3, 0x4000), write(ADDR_SWITCH, 0)])
+    trim_switch = apply_cycle(trim_starts[-1]) + 1
+    require(case.ring < case.sc.n_ring - 4, "switch_ownership: traffic does not fit")
+
+    result = case.simulate("switch_ownership")
+
+    # Intent
+    done = completed(result)
+    require(len(done) == 2 and all(it["committed"] for it in done), "switch_ownership: two commits")
+    first_commit, second_commit = done[0]["commit_cycle"], done[1]["commit_cycle"]
+    require(load_switch > first_commit > apply_cycle(load_starts[0]), "switch_ownership: load spans the commit")
+    start = ([0] * 8, [0, 0, 0, 0])
+    state = (first_weights,) + start
+    after_first = after_commit(done[0], state)
+    require_switch_at(case, result, first_commit, state, after_first, "LMS commit during a weight load")
+    loaded = (second_weights,) + after_first[1:]
+    require_switch_at(case, result, load_switch, after_first, loaded, "weights after the load")
+    require(second_commit - 20 <= update_switch <= second_commit, "switch_ownership: switch inside the update")
+    switched = (third_weights,) + loaded[1:]
+    after_second = after_commit(done[1], switched)
+    if update_switch + 1 < second_commit:
+        require_switch_at(case, result, update_switch + 1, loaded, switched, "switch during the LMS update")
+        require_switch_at(case, result, second_commit, switched, after_second, "LMS commit after the switch")
+    else:
+        require_switch_at(case, result, second_commit, loaded, after_commit(done[1], loaded), "LMS commit")
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(cancelled and cancelled[0]["cancel_cycle"] == stop == cancelled[0]["commit_cycle"],
+            "switch_ownership: clearing adapt_enable cancels the commit")
+    coefficients = list(after_second[2])
+    coefficients[0] = 0x4000
+    require_switch_at(case, result, trim_switch, after_second, (third_weights, ring_trims, coefficients),
+                      "ring trims after the cancelled commit")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Closed-loop workload
+# ----------------------------------------------------------------------------
+
+LOOP_WEIGHTS = [3000, 2619, 1700, 781, 400, 781, 1700, 2619]
+LOOP_STEPS = [write(ADDR_STEP_G, 17), write(ADDR_STEP_PHI, 15), write(ADDR_STEP_TRIM, 22), write(ADDR_DELAY_THRESH, 0x20)]
+WORKLOAD_ITERATIONS = 10
+
+
+@case_run
+def workload():
+    case = loop_case(43000)
+    case.send(LOOP_STEPS + adaptation_setup(LOOP_WEIGHTS, settle=1))
+    first = case.simulate()
+    reads = read_after_snapshots(case, first)
+
+    result = case.simulate("workload")
+
+    # Intent
+    done = completed(result)
+    require(len(done) >= WORKLOAD_ITERATIONS, "workload: %d iterations" % len(done))
+    require(len(reads) >= WORKLOAD_ITERATIONS, "workload: snapshots not all read")
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), snapshot, "workload")
+    require(done[-1]["d_next"] == done[-1]["d"], "workload: delay estimate still moving")
+    for last, before in ((done[-1], done[-3]), (done[-2], done[-4])):
+        require(abs(last["g"] - before["g"]) <= before["g"] // 200 and abs(last["phi"] - before["phi"]) <= 64,
+                "workload: harmonic %d coefficients still moving" % last["k"])
+    require(max(abs(a - b) for a, b in zip(done[-1]["trims"], done[-3]["trims"])) <= 2, "workload: trims still moving")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Delay tracker: hold, delay writes and the correlation range
+# ----------------------------------------------------------------------------
+
+class PinnedFeedback(Environment):
+    """Closed loop whose feedback is replaced by fixed values in chosen cycles."""
+
+    def __init__(self):
+        super().__init__()
+        self.pinned = {}
+
+    def feedback(self, cycle):
+        if cycle in self.pinned:
+            return self.pinned[cycle]
+        return super().feedback(cycle)
+
+
+# Full-scale values just outside every capture window
+OUTSIDE_OFFSETS = (-3, -2, -1, 2047, 2048, 2049, 2050)
+EXTREMES = ((2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048))
+
+
+def pin_outside(environment, iterations, inward=0):
+    environment.pinned = {}
+    for iteration in iterations:
+        first = iteration["S"] + iteration["o"]
+        for index, offset in enumerate(OUTSIDE_OFFSETS):
+            shift = inward if offset < 0 else -inward
+            environment.pinned[first + offset + shift] = EXTREMES[index % len(EXTREMES)]
+
+
+@case_run
+def tracker():
+    converged = RESULTS["workload"] if "workload" in RESULTS else workload()
+    state = converged.snapshots[-1]["data"]
+    environment = PinnedFeedback()
+    case = Case(18200, environment=environment)
+    case.stream_environment(0, case.cycles)
+    case.send(LOOP_STEPS + weight_writes(LOOP_WEIGHTS) + trim_writes(state["trims"]) +
+              coefficient_writes(state["g3"], state["phi3"], state["g5"], state["phi5"]) +
+              [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0), write(ADDR_DELAY_INIT, state["d"]), write(ADDR_CTRL, 1)])
+    first = case.simulate()
+
+    # Delay writes during the second and third iterations, at whole samples and at seven eighths
+    writes = ((1, 200), (2, 199))
+    result = first
+    for index, value in writes:
+        iteration = completed(result)[index]
+        case.send([write(ADDR_DELAY_INIT, value)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
+        result = case.simulate()
+    reads = read_after_snapshots(case, result)
+
+    # Sensitivity: the same values one sample inside the windows change the correlations
+    pin_outside(environment, completed(result), inward=1)
+    inside = case.simulate()
+    pin_outside(environment, completed(result))
+    require(case.ring < case.sc.n_ring - 4, "tracker: traffic does not fit")
+
+    result = case.simulate("tracker")
+
+    # Intent
+    done = completed(result)
+    require(len(done) == 4, "tracker: %d iterations" % len(done))
+    metric = max(done[0]["metrics"][-1], done[0]["metrics"][1])
+    require(done[0]["d"] == state["d"] == done[0]["d_next"] and metric < 0x20 << 16,
+            "tracker: converged loop does not hold its estimate")
+    require([it["d"] for it in done[2:]] == [200, 199], "tracker: delay writes not applied at the commits")
+    require(done[1]["d_next"] == done[1]["d"], "tracker: the estimate held before the delay write replaced it")
+    require(done[2]["d"] & 7 == 0 and done[3]["d"] & 7 == 7, "tracker: capture windows not at both ends")
+    for index in (2, 3):
+        require(inside.iterations[index].get("corr") != done[index]["corr"], "tracker: window edge %d not tight" % index)
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), snapshot, "tracker")
+    return result
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench case folders.")
+    parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(RUNS)
+    for name in names:
+        if name not in RUNS:
+            parser.error("unknown run %s (runs: %s)" % (name, ", ".join(RUNS)))
+    for name in names:
+        result = RUNS[name]()
+        RESULTS[name] = result
+        print("%-18s %6d core cycles %5d ring cycles" % (name, result.scenario.n_core, result.scenario.n_ring))
+
+
+if __name__ == "__main__":
+    main()
