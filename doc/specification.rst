@@ -30,33 +30,10 @@ given in section 13.
 2 Ports
 =======
 
-Ports are grouped by the edge that faces their peer. The prefixes are fixed.
-
-==================== ===== ====== ========== ======================================
-Port                 Dir   Width  Clock      Function
-==================== ===== ====== ========== ======================================
-``s_axis_tdata``     in    32     clk        [27:16] amplitude A, [15:0] phase θ
-``s_axis_tvalid``    in    1      clk        sample valid; no TREADY
-``pa_code``          out   80     clk        code of LO phase p in [10p+9:10p]
-``pa_phase``         out   16     clk        delayed phase word
-``pa_valid``         out   1      clk        delayed valid
-``fb_i``, ``fb_q``   in    12     clk        feedback receiver I and Q, one a cycle
-``ring_in_data``     in    8      ring_clk   ring byte from the previous node
-``ring_in_frame``    in    1      ring_clk   frame of the incoming byte
-``ring_out_data``    out   8      ring_clk   ring byte to the next node
-``ring_out_frame``   out   1      ring_clk   frame of the outgoing byte
-``clk``              in    1      ..         core clock, 1.0 GHz
-``rst_n``            in    1      async      core reset, active low
-``ring_clk``         in    1      ..         ring clock, 250 MHz
-``ring_rst_n``       in    1      async      ring reset, active low
-``scan_en``          in    1      both       scan shift enable
-``test_mode``        in    1      both       test mode
-``scan_in``          in    16     both       chain inputs, 15 on clk and 1 on ring_clk
-``scan_out``         out   16     both       chain outputs; tied low in the RTL
-==================== ===== ====== ========== ======================================
-
-Bits 31:28 of TDATA are ignored. ``fb_i`` and ``fb_q`` are two's complement.
-``scan_in[15]`` and ``scan_out[15]`` belong to the ``ring_clk`` chain.
+The ports, their edges and budgets, the ring packet format and the register
+map are given in doc/interface.rst. TDATA carries A in bits 27:16 (unsigned,
+Q0.12) and θ in bits 15:0 (unsigned, in turns). ``pa_code[10p+9:10p]`` is the
+code of LO phase p·45°.
 
 3 Clocks, resets and modes
 ==========================
@@ -96,7 +73,7 @@ core reset          ``rst_n``    forward pipeline, estimation side, coefficient 
                     on clk       (weight, trim and coefficient shadows and actives), the
                                  core side of the crossings
 core config reset   ``ring_rst_n`` core copies of the ring's configuration registers
-                    on clk       (section 8.4)
+                    on clk       (section 8.2)
 ring reset          ``ring_rst_n`` ring node, ring register file, ring side of the
                     on ring_clk  crossings
 core status         ``rst_n``    not a reset: the ring's view of the core reset, used to
@@ -127,7 +104,7 @@ after ``rst_n`` falls) until two edges after ``rst_n`` rises.
 
 A ring reset alone returns the ring node to idle, resets the ring register file
 and, through the core config reset, the core copies of the configuration
-(section 8.4), which also clears ``adapt_enable`` and cancels a running
+(section 8.2), which also clears ``adapt_enable`` and cancels a running
 iteration. The core keeps its weights, trims and coefficients and runs on.
 
 A crossing's request and its held data leave reset only when no transfer is
@@ -253,16 +230,20 @@ measured per-stage slack is in runs/.
 Stage   Module                  Work
 ======= ======================= ==============================================================
 0       ``hrpd_axis_in``        bubble zeroing, θ3 and θ5 pre-adds, input port register
-1       ``hrpd_fwd_head``       distribution registers of A and θ, α3 and α5, first partial
-                                products of A2
-1-9     ``hrpd_cordic_angle``   quadrant and the 12 direction bits of each rotator
-2-7     ``hrpd_power_chain``    A2, then A3 and A4, then A5
-6-9     ``hrpd_replica_gain``   M3 and M5
-10-15   ``hrpd_cordic_rotator`` pre-rotation and 12 iterations, two a stage
-14-16   ``hrpd_trim_mult``      P_p, with A carried east in a delay line
-16      ``hrpd_phase_project``  proj_p of both replicas
-L = 17  ``hrpd_code_out``       sum, rounding and saturation into the output port register
+1       ``hrpd_fwd_head``       distribution registers of A and θ, α3 and α5 (φ used here)
+1-6     ``hrpd_power_chain``    A2 partial products and sum, then A3 and A4, then A5
+2-8     ``hrpd_cordic_angle``   quadrant and the 12 direction bits of each rotator
+5-8     ``hrpd_replica_gain``   M3 (g3 used in stage 5) and M5 (g5 used in stage 7)
+9-14    ``hrpd_cordic_rotator`` pre-rotation and 12 iterations, two a stage
+2-16    ``hrpd_trim_mult``      A delay line, w_p + t_p in stage 14, P_p in stages 15 and 16
+15-16   ``hrpd_phase_project``  proj_p of both replicas
+L = 17  ``hrpd_code_out``       sum, rounding and saturation into the output port register,
+                                with the phase word and valid carried from stage 2
 ======= ======================= ==============================================================
+
+Every multiply is split into 4-bit slices of one operand, registered, and summed
+in the next stage. Sample n, presented in cycle n, is on ``pa_*`` in cycle
+n + 18.
 
 6 Coefficient bank and switch
 =============================
@@ -297,7 +278,7 @@ kind in flight, because its updates are an iteration apart.
 
 The ring owns the weight shadows and the LMS unit owns the trim and coefficient
 shadows. A ring write to a trim or coefficient is refused while ``adapt_enable``
-is 1 in the ring (section 8.3). Clearing ``adapt_enable`` cancels the running
+is 1 in the ring (doc/interface.rst section 4.2). Clearing ``adapt_enable`` cancels the running
 iteration at once, so no later LMS write or switch follows it (section 7.8).
 
 7 Estimation side
@@ -340,7 +321,7 @@ feedback samples (Q in bits 27:16 and I in bits 11:0 of a half) fill fb0 to fb3.
 Sample n is in macro n[10:9] of its group, at address n[8:1], in the half n[0]
 (bits 31:0 for even n). A word is written once its second sample is present.
 
-The macro model is the project's own (``hrpd_fakeram_256x64_model``): a write
+The macro model is the project's own (tb/models/fakeram_256x64.sv): a write
 replaces the word, the read data is the old word and appears after the clock,
 and the read data is unknown in a cycle without ``ce_in``.
 
@@ -408,7 +389,10 @@ any non-zero one.
 
 Lag −1 is early, 0 on-time and +1 late. A step is taken only when the larger of
 the early and late metrics is at least ``DELAY_THRESH``·2^16, so that a
-converged loop, whose residual is noise at every lag, holds its estimate. The
+converged loop, whose residual is noise at every lag, holds its estimate. A
+step of two also needs the on-time metric to reach that threshold, because once
+the replicas cancel the harmonic the on-time metric falls below the outer ones
+and the outer rule would otherwise walk the estimate away. The
 estimate is then d = clamp(d + step, 0, 2047).
 
 ======= =============================== ===============================================
@@ -420,9 +404,11 @@ N_LAG   Lags of capture c               Step
 2       0 and σ, σ = −1 when            compare M(σ)/M(0) with the stored M(−σ)/M(0)
         (c >> 1) is even, else +1       of the same harmonic's previous capture
 3       −1, 0, +1                       compare M(−1) with M(+1)
-4       −1, 0, +1 and 2σ                ±2 toward 2σ if M(2σ) > M(0), else as for 3
+4       −1, 0, +1 and 2σ                ±2 toward 2σ if M(2σ) > M(0) and M(0) reaches
+                                        the threshold, else as for 3
 5       −2 to +2                        ±2 toward the larger outer lag if it exceeds
-                                        M(0), else as for 3
+                                        M(0) and M(0) reaches the threshold, else as
+                                        for 3
 ======= =============================== ===============================================
 
 The stored ratios are cleared by the core reset and by a write of
@@ -471,91 +457,18 @@ the previous one is still crossing is skipped.
 8 Control ring
 ==============
 
-8.1 Packets
------------
+8.1 Ring node
+-------------
 
-The node passes one byte and frame bit a ``ring_clk`` cycle through a register.
-A packet is five framed bytes, with at least one frame-low cycle between
-packets.
+The ring node passes one byte and frame bit a ``ring_clk`` cycle through a
+register. Each node decrements the hop count, and the node that sees zero
+executes the command, so the four instances need no strap. Reads are served
+from ring-domain registers. Writes cross to the core, and the core's state
+crosses back as a snapshot after each iteration. The packet format, the status
+byte, the refusals and the register map are given in doc/interface.rst
+section 4.
 
-===== ========== ==========================================================
-Byte  Name       Content
-===== ========== ==========================================================
-0     header     [7] done, [6:4] hop count, [3:2] command (1 read, 2 write)
-1     address    register address
-2     data high  write data [15:8], or read data from the executing node
-3     data low   write data [7:0], or read data
-4     status     sent as 0; filled by the executing node
-===== ========== ==========================================================
-
-A header is only the first framed byte after a frame-low cycle. A node forwards
-a packet whose done bit is set unchanged. Otherwise it executes the packet when
-the hop count is 0 and sets done, and else forwards it with the hop count less
-one. The executing node replaces bytes 2 and 3 of a read with the register's
-value and byte 4 with the status below. A packet that ends before byte 4 is
-forwarded without being executed. Bytes after byte 4 are forwarded unchanged.
-After its reset a node holds ``ring_out_frame`` low and reads nothing until it
-has seen a frame-low cycle on its input, so the rest of a packet cut by the
-reset is dropped.
-
-======= ==================================================================
-Status  Meaning
-======= ==================================================================
-[0]     executed
-[1]     refused
-[3:2]   reason of a refusal: 0 core in reset, 1 earlier write still
-        crossing, 2 trim or coefficient while ``adapt_enable`` is 1,
-        3 unknown or read-only address, or unknown command
-======= ==================================================================
-
-8.2 Register map
-----------------
-
-Addresses and data are as sent in bytes 1 to 3. Configuration registers are held
-in the ring and copied to the core by every accepted write.
-
-======= ================= ====== ============ ===================================================
-Addr    Name              Access Reset        Function
-======= ================= ====== ============ ===================================================
-0x00    ``CTRL``          rw     0x0000       [0] ``adapt_enable``
-0x01    ``STATUS``        r      ..           [0] core in reset (ring's view), [1] write crossing
-0x02    ``STEP_G``        rw     0x0014       [5:0] gain step exponent
-0x03    ``STEP_PHI``      rw     0x0014       [5:0] phase step exponent
-0x04    ``STEP_TRIM``     rw     0x0018       [5:0] trim step exponent
-0x05    ``TARGET_SHIFT``  rw     0x0004       [5:0] fundamental target shift
-0x06    ``SETTLE``        rw     0x0002       [3:0] captures without update after reset
-0x07    ``DELAY_THRESH``  rw     0x0010       [15:0] tracker threshold, in units of 2^16
-0x08    ``DELAY_INIT``    rw     0x00C0       [10:0] designed loop delay, eighths
-0x09    ``SWITCH``        w      ..           any write launches a ring token
-0x10+p  ``WEIGHT[p]``     rw     0x0000       [11:0] w_p shadow; reads return the ring copy
-0x18+p  ``TRIM[p]``       rw     0x0000       [9:0] t_p shadow; reads return the snapshot
-0x20    ``G3``            rw     0x0000       g3 shadow; reads return the snapshot
-0x21    ``PHI3``          rw     0x0000       φ3 shadow; reads return the snapshot
-0x22    ``G5``            rw     0x0000       g5 shadow; reads return the snapshot
-0x23    ``PHI5``          rw     0x0000       φ5 shadow; reads return the snapshot
-0x28    ``DELAY``         r      0x0000       [10:0] snapshot of d
-0x29    ``ITER``          r      0x0000       snapshot of the iteration count
-======= ================= ====== ============ ===================================================
-
-Unused bits read 0. A read of any other address returns 0 with status refused,
-reason 3.
-
-8.3 Writes and refusals
------------------------
-
-A write is decided at the ring edge that samples byte 4. The status leaves on
-``ring_out_data`` in the next cycle, and an accepted write sets the crossing
-request and the ring copy at that edge. A read is decided at the edge that
-samples byte 1. The register's value is latched at that edge and leaves in
-bytes 2 and 3.
-
-A write is refused when the ring sees the core in reset, when an earlier write is still crossing, when it targets a
-trim or coefficient while ``adapt_enable`` in the ring is 1, or when its address
-is unknown or read-only. An accepted write updates the ring copy at once and
-starts a crossing, which the core applies as section 6 allows and then
-acknowledges.
-
-8.4 Crossings
+8.2 Crossings
 -------------
 
 The crossings are four-phase request and acknowledge handshakes (``hrpd_sync``)
@@ -655,6 +568,6 @@ fixed latency in simulation.
 ======================== ========
 Item                     Value
 ======================== ========
-``N_LAG``                3
+``N_LAG``                1
 Forward latency L        17
 ======================== ========

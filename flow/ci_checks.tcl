@@ -27,12 +27,19 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# The synchronizer inputs from the reset ports are timed by set_max_delay
+# alone, which check_setup still lists, so an endpoint counts as
+# unconstrained only when no path to it is timed at all
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
 foreach line [split [string trim $unconstrained] "\n"] {
-  if {[string trim $line] ne "" && ![string match "Warning: There*" $line]} {
-    lappend failures "unconstrained: [string trim $line]"
+  set endpoint [string trim $line]
+  if {$endpoint eq "" || [string match "Warning: There*" $endpoint]} {
+    continue
+  }
+  if {![llength [find_timing_paths -to [get_pins $endpoint] -path_delay max]]} {
+    lappend failures "unconstrained: $endpoint"
   }
 }
 
@@ -88,8 +95,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not yet legal after global placement, so only the grid and the
+# fixed instances are traced here
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "supply: $net grid: $message"
   }
 }

@@ -28,7 +28,7 @@ proc distribution {flop} {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set driver {}
-  if {[llength $loads] == 1 && [regexp {^(INV|BUF)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(INV|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set driver [[lindex $loads 0] getInst]
     set net [[$driver findITerm Y] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -54,7 +54,7 @@ foreach flop [$block getInsts] {
   set ys [lmap iterm $loads {lindex [location $iterm] 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set slack  [sta::time_sta_ui [sta::pin_slack [sta::get_port_pin_error pin [get_pins [$flop getName]/QN]] max]]
+  set slack  [get_property [get_pins [$flop getName]/QN] slack_max]
   if {$width + $height > $span_limit || $slack < 0} {
     lappend candidates [list $slack [expr {$width + $height}] $flop $driver $net $loads [expr {$width >= $height}]]
   }

@@ -7,7 +7,6 @@ read_stage 2_3_pdn
 
 global_placement \
   -timing_driven \
-  -routability_driven \
   -density $::env(PLACE_DENSITY) \
   -pad_left 1 \
   -pad_right 1

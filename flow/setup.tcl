@@ -45,6 +45,8 @@ proc read_stage {name} {
   design_settings
 }
 
+# Cells added by a stage join the supply nets before the checkpoint
 proc write_stage {name} {
+  global_connect
   write_db $::flow_out/$name.odb
 }

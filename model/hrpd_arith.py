@@ -253,7 +253,7 @@ def track_delay(n_lag, capture, metrics, replica_energy, delay, threshold, histo
                 outer = 2 * sigma
             elif n_lag == 5 and metrics[-2] != metrics[2]:
                 outer = -2 if metrics[-2] > metrics[2] else 2
-            if outer is not None and metrics[outer] > metrics[0]:
+            if outer is not None and metrics[outer] > metrics[0] and metrics[0] >= limit:
                 step = outer
 
     return clamp(delay + step, 0, 2047), store

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hrpd #(
-  parameter int N_LAG = 3
+  parameter int N_LAG = 1
 ) (
   // Forward stream, west
   input  logic [31:0] s_axis_tdata,

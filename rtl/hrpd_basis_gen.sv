@@ -14,7 +14,7 @@ module hrpd_basis_gen (
   output logic signed [15:0] bk_q
 );
 
-  // Latencies of the forward-path units, as they publish them
+  // Forward-path unit latencies
   localparam int ANGLE_LATENCY   = 7;
   localparam int ROTATOR_LATENCY = 6;
 

@@ -16,7 +16,7 @@ module hrpd_capture (
   input  logic [11:0]   ref_amplitude,
   input  logic [15:0]   ref_phase,
 
-  // Macro writes: group 0 reference, group 1 feedback, macro 4g+m
+  // Writes of macro 4g+m, group 0 reference and group 1 feedback
   output logic [7:0]    ram_write,
   output logic [7:0]    ram_enable,
   output logic [15:0]   ram_address,

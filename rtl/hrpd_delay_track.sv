@@ -143,14 +143,17 @@ module hrpd_delay_track #(
         assign on_time_metric = late_side ? metric[1] : metric[2];
         assign late_metric    = late_side ? metric[2] : metric[3];
         assign outer_metric   = late_side ? metric[3] : metric[0];
-        assign chosen_step    = (outer_metric > on_time_metric) ? (late_side ? 3'sd2 : -3'sd2) : inner_step;
+        // A step of two needs a live on-time peak; a converged loop leaves a null there
+        assign chosen_step    = ((outer_metric > on_time_metric) && (on_time_metric >= threshold)) ? (late_side ? 3'sd2 : -3'sd2) : inner_step;
       end else begin : symmetric_five
         logic outer_early_wins;
         logic outer_late_wins;
+        logic on_time_live;
         assign early_metric     = metric[1];
         assign late_metric      = metric[3];
-        assign outer_early_wins = (metric[0] > metric[4]) && (metric[0] > metric[2]);
-        assign outer_late_wins  = (metric[4] > metric[0]) && (metric[4] > metric[2]);
+        assign on_time_live     = metric[2] >= threshold;
+        assign outer_early_wins = (metric[0] > metric[4]) && (metric[0] > metric[2]) && on_time_live;
+        assign outer_late_wins  = (metric[4] > metric[0]) && (metric[4] > metric[2]) && on_time_live;
         assign chosen_step      = outer_early_wins ? -3'sd2 : (outer_late_wins ? 3'sd2 : inner_step);
       end
 

@@ -173,8 +173,8 @@ module hrpd_est #(
   // Macros
   // ==========================================================================
 
-  // Macro 4g+m: group 0 reference (ref0 to ref3), group 1 feedback (fb0 to
-  // fb3). A group may read one macro while it still writes another.
+  // Macro 4g+m is ref0 to ref3 for group 0 and fb0 to fb3 for group 1. A
+  // group may read one macro while it still writes another.
   logic [7:0]   readout_read;
   logic [7:0]   readout_ram_enable;
   logic [15:0]  readout_address;

@@ -9,7 +9,7 @@ module hrpd_readout (
   input  logic            reference_start,
   input  logic            feedback_start,
 
-  // Macro reads: group 0 reference, group 1 feedback, macro 4g+m
+  // Reads of macro 4g+m, group 0 reference and group 1 feedback
   output logic [7:0]      ram_read,
   output logic [7:0]      ram_enable,
   output logic [15:0]     ram_address,
@@ -30,7 +30,7 @@ module hrpd_readout (
   // Macro reads and unpacking
   // ==========================================================================
 
-  // Sample r of a group is unpacked in the cycle r + 4 after its start.
+  // Sample r of a group is unpacked in the cycle r + 4 after its start
   logic        start        [2];
   logic [31:0] sample       [2];
   logic        sample_valid [2];

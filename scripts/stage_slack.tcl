@@ -25,8 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set stage [scan $stage %d]
-  set pin [sta::get_port_pin_error pin [get_pins [$inst getName]/D]]
-  set slack [sta::time_sta_ui [sta::pin_slack $pin max]]
+  set slack [get_property [get_pins [$inst getName]/D] slack_max]
   dict incr count $stage
   if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
     dict set worst $stage $slack

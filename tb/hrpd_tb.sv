@@ -4,6 +4,9 @@
 
 module hrpd_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ==========================================================================
   // Case sizes and limits
   // ==========================================================================
@@ -63,10 +66,10 @@ module hrpd_tb;
   // Case data
   // ==========================================================================
 
-  logic [31:0] length [0:2];
-  logic [63:0] stim_core [0:MAX_CORE_CYCLES-1];
+  logic [31:0] length      [0:2];
+  logic [63:0] stim_core   [0:MAX_CORE_CYCLES-1];
   logic [99:0] expect_core [0:MAX_CORE_CYCLES-1];
-  logic [15:0] stim_ring [0:MAX_RING_CYCLES-1];
+  logic [15:0] stim_ring   [0:MAX_RING_CYCLES-1];
   logic [11:0] expect_ring [0:MAX_RING_CYCLES-1];
 
   string test_name;
@@ -80,21 +83,21 @@ module hrpd_tb;
   // Results
   // ==========================================================================
 
-  int mismatches;
-  int checked_core;
-  int checked_ring;
-  bit failed;
+  int          mismatches;
+  int          checked_core;
+  int          checked_ring;
+  bit          failed;
 
-  // Latency tracking: input cycles of accepted valid samples still in flight
-  int   pending [$];
+  // Forward samples, by the cycle in which they were presented
   logic [15:0] sample_phase [0:MAX_CORE_CYCLES-1];
-  bit   sample_valid [0:MAX_CORE_CYCLES-1];
-  bit   sample_seen [0:MAX_CORE_CYCLES-1];
-  int   reset_high_run;
-  int   matched_samples;
-  int   orphan_outputs;
-  int   min_latency;
-  int   max_latency;
+  bit          sample_valid [0:MAX_CORE_CYCLES-1];
+  bit          sample_seen  [0:MAX_CORE_CYCLES-1];
+  int          pending      [$];
+  int          reset_high_run;
+  int          matched_samples;
+  int          orphan_outputs;
+  int          min_latency;
+  int          max_latency;
 
   // ==========================================================================
   // Failure report
@@ -182,7 +185,7 @@ module hrpd_tb;
   endtask
 
   // ==========================================================================
-  // Core cycle: drive and check
+  // Core cycles, drive and check
   // ==========================================================================
 
   task automatic drive_core(input int cycle);
@@ -227,7 +230,8 @@ module hrpd_tb;
       end
     end
 
-    // Match a valid output to the oldest sample of its phase word; older ones were flushed by a reset
+    // A valid output belongs to the oldest pending sample with its phase word.
+    // Pending samples ahead of that one were flushed by a core reset.
     if (pa_valid === 1'b1) begin
       while (pending.size() > 0 && sample_phase[pending[0]] !== pa_phase) begin
         void'(pending.pop_front());
@@ -250,7 +254,7 @@ module hrpd_tb;
   endtask
 
   // ==========================================================================
-  // Ring cycle: drive and check
+  // Ring cycles, drive and check
   // ==========================================================================
 
   task automatic drive_ring(input int cycle);
@@ -361,28 +365,28 @@ module hrpd_tb;
     int  last_tick;
     int  cycle;
 
-    clk            = 1'b0;
-    ring_clk       = 1'b0;
-    rst_n          = 1'b0;
-    ring_rst_n     = 1'b0;
-    s_axis_tvalid  = 1'b0;
-    s_axis_tdata   = '0;
-    fb_i           = '0;
-    fb_q           = '0;
-    ring_in_frame  = 1'b0;
-    ring_in_data   = '0;
-    scan_en        = 1'b0;
-    test_mode      = 1'b0;
-    scan_in        = '0;
-    mismatches     = 0;
-    checked_core   = 0;
-    checked_ring   = 0;
-    failed         = 1'b0;
-    reset_high_run = 0;
+    clk             = 1'b0;
+    ring_clk        = 1'b0;
+    rst_n           = 1'b0;
+    ring_rst_n      = 1'b0;
+    s_axis_tvalid   = 1'b0;
+    s_axis_tdata    = '0;
+    fb_i            = '0;
+    fb_q            = '0;
+    ring_in_frame   = 1'b0;
+    ring_in_data    = '0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    mismatches      = 0;
+    checked_core    = 0;
+    checked_ring    = 0;
+    failed          = 1'b0;
+    reset_high_run  = 0;
     matched_samples = 0;
-    orphan_outputs = 0;
-    min_latency    = 0;
-    max_latency    = 0;
+    orphan_outputs  = 0;
+    min_latency     = 0;
+    max_latency     = 0;
 
     load_case();
     quarter   = period_ns / 4.0;

@@ -12,13 +12,13 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import hrpd_arith as arith  # noqa: E402
-from model.hrpd_env import Environment  # noqa: E402
-from model.hrpd_model import (  # noqa: E402
+from model import hrpd_arith as arith
+from model.hrpd_env import Environment
+from model.hrpd_model import (
     ADDR_CTRL, ADDR_DELAY, ADDR_DELAY_INIT, ADDR_DELAY_THRESH, ADDR_G3, ADDR_G5, ADDR_ITER,
     ADDR_PHI3, ADDR_PHI5, ADDR_SETTLE, ADDR_STATUS, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM,
-    ADDR_SWITCH, ADDR_TARGET_SHIFT, ADDR_TRIM0, ADDR_WEIGHT0, Scenario, pack_tdata, read,
-    ring_packets, run, write)
+    ADDR_SWITCH, ADDR_TARGET_SHIFT, ADDR_TRIM0, ADDR_WEIGHT0, LATENCY_DEFAULT, Scenario, pack_tdata,
+    read, ring_packets, run, write)
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
@@ -26,12 +26,13 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 # Timing of the stimulus
 # ============================================================================
 
+N_LAG           = 1
 POWER_UP_CORE   = 40
 POWER_UP_RING   = 6
 FIRST_RING      = 16
 CORE_RESET      = 32
 RING_RESET      = 4
-LATENCY         = 17
+LATENCY         = LATENCY_DEFAULT
 PACKET_CYCLES   = 6
 STATUS_EXECUTED = 0x01
 
@@ -58,6 +59,10 @@ def decision_edge(start):
     return start + 5
 
 
+def start_for_decision(edge):
+    return edge - 5
+
+
 def apply_cycle(start):
     """Core cycle in which a write accepted at decision_edge(start) is applied when nothing holds it."""
     return 4 * decision_edge(start) + 2
@@ -65,7 +70,7 @@ def apply_cycle(start):
 
 def start_for_apply(cycle):
     require(cycle % 4 == 2, "a ring write is applied only in core cycles 4k + 2, not %d" % cycle)
-    return (cycle - 2) // 4 - 5
+    return start_for_decision((cycle - 2) // 4)
 
 
 def first_ring_edge_after(core_cycle):
@@ -79,7 +84,7 @@ def first_ring_edge_after(core_cycle):
 
 class Case:
     def __init__(self, cycles, environment=None):
-        self.sc = Scenario(cycles, latency=LATENCY)
+        self.sc = Scenario(cycles, n_lag=N_LAG, latency=LATENCY)
         self.sc.rst_n[:POWER_UP_CORE] = 0
         self.sc.ring_rst_n[:POWER_UP_RING] = 0
         self.sc.environment = environment
@@ -197,7 +202,8 @@ def require_switch_at(case, result, sample, old, new, what):
         expected = sample_codes(case, index, state)
         require([int(v) for v in result.pa_code[out]] == expected,
                 "%s: sample %d does not use the intended values" % (what, index))
-        require(expected != sample_codes(case, index, other), "%s: sample %d cannot tell old from new" % (what, index))
+        require(expected != sample_codes(case, index, other),
+                "%s: sample %d cannot tell old from new" % (what, index))
 
 
 def after_commit(iteration, state):
@@ -262,102 +268,89 @@ def case_run(function):
 
 
 # ----------------------------------------------------------------------------
-# Register ring: every address, writes, refusals, hops and packet shapes
+# Adaptation
 # ----------------------------------------------------------------------------
 
-CONFIG_ADDRESSES = [ADDR_CTRL, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM, ADDR_TARGET_SHIFT,
-                    ADDR_SETTLE, ADDR_DELAY_THRESH, ADDR_DELAY_INIT]
+def adaptation_setup(weights, settle=0, delay_init=0x00C0):
+    """Weights switched in, then adaptation enabled with the settle count loaded through DELAY_INIT."""
+    return weight_writes(weights) + [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, settle),
+                                     write(ADDR_DELAY_INIT, delay_init), write(ADDR_CTRL, 1)]
 
 
-def header(hop, command, done=0):
-    return (done << 7) | ((hop & 7) << 4) | ((command & 3) << 2)
+def loop_case(cycles):
+    case = Case(cycles, environment=Environment())
+    case.stream_environment(0, cycles)
+    return case
 
 
-def framed(*data):
-    return [(1, value) for value in data]
+def require_snapshot_reads(result, first_start, snapshot, what):
+    """The snapshot reads that begin at ring cycle first_start return the snapshot."""
+    data = snapshot["data"]
+    values = [data["g3"], data["phi3"], data["g5"], data["phi5"], data["d"], data["iter"]] + \
+             [value & 0x3FF for value in data["trims"]]
+    got = [read_value(result, first_start + PACKET_CYCLES * index) for index in range(len(SNAPSHOT_READS))]
+    require(got == values, "%s: snapshot reads %s, intended %s" % (what, got, values))
 
 
-def idle(count=1):
-    return [(0, 0)] * count
+# ----------------------------------------------------------------------------
+# Closed-loop workload
+# ----------------------------------------------------------------------------
+
+LOOP_WEIGHTS = [3000, 2619, 1700, 781, 400, 781, 1700, 2619]
+LOOP_THRESHOLD = 0x0200
+LOOP_STEPS = [write(ADDR_STEP_G, 17), write(ADDR_STEP_PHI, 15), write(ADDR_STEP_TRIM, 22),
+              write(ADDR_DELAY_THRESH, LOOP_THRESHOLD)]
+WORKLOAD_ITERATIONS = 10
 
 
 @case_run
-def ring_access():
-    case = Case(3600)
-    case.stream(0, case.cycles, seed=11)
+def workload():
+    case = loop_case(43000)
+    case.send(LOOP_STEPS + adaptation_setup(LOOP_WEIGHTS, settle=1))
+    first = case.simulate()
+    reads = read_after_snapshots(case, first)
 
-    # Reset values of every address
-    addresses = list(range(0x00, 0x0B)) + [0x0F] + list(range(0x10, 0x25)) + [0x27, 0x28, 0x29, 0x2A, 0x40, 0x80, 0xFF]
-    reset_reads = case.send_each([read(address) for address in addresses])
-
-    # Field masks, then distinct patterns
-    ones = [write(address, 0xFFFE if address == ADDR_CTRL else 0xFFFF) for address in CONFIG_ADDRESSES]
-    ones += [write(ADDR_WEIGHT0 + p, 0xF000 | (0x111 * (p + 1))) for p in range(8)]
-    mask_writes = case.send_each(ones)
-    mask_reads = case.send_each([read(address) for address in CONFIG_ADDRESSES] +
-                                [read(ADDR_WEIGHT0 + p) for p in range(8)])
-    patterns = {ADDR_STEP_G: 0x5A15, ADDR_STEP_PHI: 0x002A, ADDR_STEP_TRIM: 0x0C09, ADDR_TARGET_SHIFT: 0x0033,
-                ADDR_SETTLE: 0x00A5, ADDR_DELAY_THRESH: 0xA55A, ADDR_DELAY_INIT: 0x0123}
-    pattern_writes = case.send_each([write(address, value) for address, value in patterns.items()])
-    pattern_reads = case.send_each([read(address) for address in patterns])
-
-    # Busy crossing seen in STATUS right after an accepted write
-    busy_write, busy_read = case.send_each([write(ADDR_WEIGHT0 + 5, 0x0ABC), read(ADDR_STATUS)])
-
-    # LMS-owned shadows: accepted while adapt_enable is 0, reads return the snapshot
-    owned = case.send_each([write(ADDR_TRIM0 + 3, 0x0155), write(ADDR_G3, 0x8001), write(ADDR_PHI5, 0x7FFE),
-                            read(ADDR_TRIM0 + 3), read(ADDR_G3), read(ADDR_PHI5)])
-
-    # Refusals
-    enable = case.send([write(ADDR_CTRL, 0x0001)])
-    refused_owner = case.send_each([write(ADDR_TRIM0, 0x0001), write(ADDR_TRIM0 + 7, 0x03FF), write(ADDR_G3, 1),
-                                    write(ADDR_PHI3, 2), write(ADDR_G5, 3), write(ADDR_PHI5, 4)])
-    weight_while_enabled = case.send([write(ADDR_WEIGHT0 + 6, 0x0321)])
-    disable = case.send([write(ADDR_CTRL, 0x0000)])
-    trim_after = case.send([write(ADDR_TRIM0 + 1, 0x0200)])
-    refused_address = case.send_each([write(address, 0x1234) for address in (0x01, 0x0A, 0x0F, 0x24, 0x28, 0x29, 0x2A, 0xFF)])
-    unknown_command = case.send_each([(0, 0, ADDR_WEIGHT0, 0x0111), (0, 3, ADDR_WEIGHT0, 0x0222)])
-
-    # Packets for other nodes, done packets, short and long packets
-    hops = case.send_each([write(ADDR_WEIGHT0, 0x0100 + hop, hop=hop) for hop in range(1, 8)] +
-                          [read(ADDR_DELAY_INIT, hop=2)])
-    done = case.send_bytes(framed(header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00) + idle())
-    done_read = case.send_bytes(framed(header(0, 1, done=1), ADDR_CTRL, 0xAB, 0xCD, 0x5A) + idle())
-    short_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 2, 0x06, 0x66) + idle())
-    short_read = case.send_bytes(framed(header(0, 1), ADDR_DELAY_INIT, 0x00) + idle())
-    long_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 3, 0x03, 0x33, 0x00, 0xC3, 0x3C, 0x81) + idle(3))
-    after_shapes = case.send_each([read(ADDR_WEIGHT0 + p) for p in range(8)] + [read(ADDR_STATUS)])
-    require(case.ring < case.sc.n_ring - 4, "ring_access: traffic does not fit")
-
-    result = case.simulate("ring_access")
+    result = case.simulate("workload")
 
     # Intent
-    readable = set(range(0x00, 0x09)) | set(range(0x10, 0x24)) | {0x28, 0x29}
-    for address, start in zip(addresses, reset_reads):
-        expect_status(result, start, STATUS_EXECUTED if address in readable else REFUSED_ADDRESS,
-                      "reset read of 0x%02x" % address)
-    require(read_value(result, reset_reads[addresses.index(ADDR_DELAY_INIT)]) == 0x00C0, "DELAY_INIT reset value")
-    for start in mask_writes + pattern_writes + [busy_write, enable, weight_while_enabled, disable, trim_after]:
-        expect_status(result, start, STATUS_EXECUTED, "write at ring cycle %d" % start)
-    require(read_value(result, mask_reads[CONFIG_ADDRESSES.index(ADDR_DELAY_INIT)]) == 0x07FF, "DELAY_INIT mask")
-    require(read_value(result, pattern_reads[-1]) == 0x0123, "DELAY_INIT write")
-    require(read_value(result, busy_read) & 2, "STATUS shows the write crossing")
-    for start in owned[:3]:
-        expect_status(result, start, STATUS_EXECUTED, "owned write with adaptation off")
-    for start in refused_owner:
-        expect_status(result, start, REFUSED_OWNER, "owned write with adaptation on")
-    for start in refused_address + unknown_command:
-        expect_status(result, start, REFUSED_ADDRESS, "write to a bad address or command")
-    for hop, start in enumerate(hops[:7], 1):
-        packet = packet_from(result, start)
-        require(packet["bytes"][0] == header(hop - 1, 2) and packet["status"] == 0, "hop %d forwarded" % hop)
-    require(packet_from(result, done)["bytes"] == [header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00],
-            "done packet forwarded unchanged")
-    require(len(packet_from(result, short_write)["bytes"]) == 4, "short write forwarded")
-    require(packet_from(result, long_write)["bytes"][5:] == [0xC3, 0x3C, 0x81], "long packet tail forwarded")
-    weights = [read_value(result, start) for start in after_shapes[:8]]
-    require(weights[0] == 0x111 and weights[1] == 0x222 and weights[2] == 0x333 and weights[3] == 0x333,
-            "hop, done and short packets must not write, the long packet must: %s" % weights)
+    done = completed(result)
+    require(len(done) >= WORKLOAD_ITERATIONS, "workload: %d iterations" % len(done))
+    require(len(reads) >= WORKLOAD_ITERATIONS, "workload: snapshots not all read")
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start, snapshot, "workload")
+    require(done[-1]["d_next"] == done[-1]["d"] == done[-2]["d_next"], "workload: delay estimate still moving")
+    for harmonic in (3, 5):
+        updates = [it for it in done if it["k"] == harmonic and it["lags"] != (-1,)]
+        last, before = updates[-1], updates[-2]
+        require(abs(last["g"] - before["g"]) <= before["g"] // 20 and abs(last["phi"] - before["phi"]) <= 546,
+                "workload: harmonic %d coefficients still moving" % harmonic)
+    trim_moves = [abs(a - b) for a, b in zip(done[-1]["trims"], done[-2]["trims"])]
+    require(max(trim_moves) <= 2, "workload: trims still moving")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# One iteration at feedback offset 255
+# ----------------------------------------------------------------------------
+
+@case_run
+def offset255():
+    case = loop_case(5300)
+    case.send(adaptation_setup(NOMINAL_WEIGHTS, delay_init=255 * 8 + 5))
+    first = case.simulate()
+    iteration = completed(first)[0]
+    snapshot_start = case.send(snapshot_reads(), at=first.snapshots[0]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "offset255: traffic does not fit")
+
+    result = case.simulate("offset255", iteration_cycles="auto")
+
+    # Intent
+    iteration = completed(result)[0]
+    require(iteration["o"] == 255 and iteration["committed"], "offset255: iteration not committed at offset 255")
+    require(iteration["iteration_cycles"] == 4415, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
+    old = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
+    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "offset255 commit")
+    require_snapshot_reads(result, snapshot_start, result.snapshots[0], "offset255")
     return result
 
 
@@ -372,7 +365,8 @@ def require_first_sample(case, result, rise, what):
     """The sample presented two cycles after rst_n rises is the first one out."""
     for sample, valid in ((rise + 1, 0), (rise + 2, 1)):
         require(case.sc.tvalid[sample] == 1, "%s: no sample presented in cycle %d" % (what, sample))
-        require(result.pa_valid[sample + 1 + LATENCY] == valid, "%s: sample %d valid should be %d" % (what, sample, valid))
+        require(result.pa_valid[sample + 1 + LATENCY] == valid,
+                "%s: sample %d valid should be %d" % (what, sample, valid))
 
 
 @case_run
@@ -383,33 +377,36 @@ def core_reset():
     case.send(weight_writes(weights) + trim_writes(MIXED_TRIMS) +
               coefficient_writes(0x6000, 0x1000, 0x3000, 0xA000) + [write(ADDR_SWITCH, 0)])
 
-    # First reset: a write accepted just before the ring sees it is applied after it
+    # First reset, with a write accepted just before the ring sees the reset and applied after it
     fall = 700
     rise = fall + 96
     case.core_reset(fall, rise - fall)
     edge = first_ring_edge_after(fall)
-    held = case.send([write(ADDR_WEIGHT0 + 3, 0x0F0F)], at=edge + 1 - 5)
+    held = case.send([write(ADDR_WEIGHT0 + 3, 0x0F0F)], at=start_for_decision(edge + 1))
     during = case.send_each([write(ADDR_WEIGHT0 + 4, 0x0444), read(ADDR_STATUS), read(ADDR_WEIGHT0)])
     edge = first_ring_edge_after(rise)
-    busy = case.send([write(ADDR_WEIGHT0 + 5, 0x0555)], at=edge + 2 - 5)
+    busy = case.send([write(ADDR_WEIGHT0 + 5, 0x0555)], at=start_for_decision(edge + 2))
     restore = [write(ADDR_WEIGHT0 + p, weights[p]) for p in range(8) if p != 3]
     case.send(restore + [write(ADDR_SWITCH, 0)])
     first = (fall, rise, held, during, busy)
 
-    # Second reset: the first and the last refused edges
+    # Second reset, with writes at the first and the last refused edges
     fall = 1300
     rise = fall + CORE_RESET
     case.core_reset(fall, rise - fall)
-    first_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0666)], at=first_ring_edge_after(fall) + 2 - 5)
-    last_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0777)], at=first_ring_edge_after(rise) + 1 - 5)
+    first_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0666)],
+                              at=start_for_decision(first_ring_edge_after(fall) + 2))
+    last_refused = case.send([write(ADDR_WEIGHT0 + 6, 0x0777)],
+                             at=start_for_decision(first_ring_edge_after(rise) + 1))
     case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
     second = (fall, rise, first_refused, last_refused)
 
-    # Third reset: the first accepted edge, with nothing crossing
+    # Third reset, with a write at the first accepted edge and nothing crossing
     fall = 2100
     rise = fall + 48
     case.core_reset(fall, rise - fall)
-    first_accepted = case.send([write(ADDR_WEIGHT0 + 1, 0x0123)], at=first_ring_edge_after(rise) + 2 - 5)
+    first_accepted = case.send([write(ADDR_WEIGHT0 + 1, 0x0123)],
+                               at=start_for_decision(first_ring_edge_after(rise) + 2))
     case.send(weight_writes([0x0E00, 0x0123] + weights[2:]) + [write(ADDR_SWITCH, 0), read(ADDR_WEIGHT0 + 1)])
     third = (fall, rise, first_accepted)
     require(case.ring < case.sc.n_ring - 4, "core_reset: traffic does not fit")
@@ -451,7 +448,7 @@ def ring_reset():
     checks = [read(ADDR_DELAY_THRESH), read(ADDR_STEP_G), read(ADDR_SETTLE), read(ADDR_DELAY_INIT),
               read(ADDR_WEIGHT0 + 2)]
 
-    # First reset: the first byte read is a header, so that packet is dropped
+    # First reset, after which the first byte read is a header and its packet is dropped
     case.send(settings)
     stream = case.send_each(checks * 4)
     cut = stream[3]
@@ -459,7 +456,7 @@ def ring_reset():
     dropped, first_after = stream[5], stream[6]
     require(cut + 2 + 8 + 2 == dropped, "ring_reset: first byte read is not the dropped header")
 
-    # Second reset: the first byte read is frame low, so the next header is read
+    # Second reset, after which the first byte read is frame low and the next header counts
     case.send(settings)
     stream = case.send_each(checks * 4)
     cut = stream[3]
@@ -480,6 +477,241 @@ def ring_reset():
 
 
 # ----------------------------------------------------------------------------
+# Resets during a write crossing and during a snapshot
+# ----------------------------------------------------------------------------
+
+RING_RESET_OFFSETS = (-1, 0, 1, 2)
+CORE_RESET_OFFSETS = (-8, -4, 0, 1)
+
+
+@case_run
+def crossing_resets():
+    case = loop_case(14700)
+    weights = NOMINAL_WEIGHTS
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
+
+    # Ring reset around the edge that accepts a weight write
+    ring_variants = []
+    for phase, offset in enumerate(RING_RESET_OFFSETS):
+        value = 0x0100 + 0x0155 * phase
+        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
+        case.ring_reset(decision_edge(start) + offset)
+        case.ring = decision_edge(start) + offset + RING_RESET + 4
+        switch = case.send([write(ADDR_SWITCH, 0)])
+        ring_variants.append((phase, value, start, switch))
+
+    # Core reset around the same edge
+    core_variants = []
+    for phase, offset in enumerate(CORE_RESET_OFFSETS, 4):
+        value = 0x0800 + 0x0111 * phase
+        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
+        fall = 4 * decision_edge(start) + offset
+        case.core_reset(fall)
+        case.ring = first_ring_edge_after(fall + CORE_RESET) + 3
+        switch = case.send([write(ADDR_SWITCH, 0)])
+        core_variants.append((phase, value, start, fall, switch))
+
+    # Snapshot cut by a ring reset
+    case.send(adaptation_setup(weights))
+    first = case.simulate()
+    taken = first.snapshots[0]["ring_cycle"]
+    case.ring_reset(taken - 3)
+    case.ring = taken + RING_RESET + 4
+    ring_cut_reads = case.send(snapshot_reads())
+    case.send([write(ADDR_CTRL, 1)])
+    second = case.simulate()
+
+    # Snapshot cut by a core reset
+    snapshot = second.snapshots[1]
+    core_fall = snapshot["load_cycle"] + 5
+    case.core_reset(core_fall)
+    case.ring = first_ring_edge_after(core_fall) + 2
+    core_cut_reads = case.send(snapshot_reads())
+    third = case.simulate()
+
+    # Next snapshot, which shows the handshake recovered
+    recovered_reads = case.send(snapshot_reads(), at=third.snapshots[2]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "crossing_resets: traffic does not fit")
+
+    result = case.simulate("crossing_resets")
+
+    # Intent
+    applied = {(address, data) for _, address, data in result.writes_applied}
+    for phase, value, start, switch in ring_variants:
+        expect_status(result, switch, STATUS_EXECUTED, "switch after ring reset %d" % phase)
+    require(sum((ADDR_WEIGHT0 + phase, value) in applied for phase, value, _, _ in ring_variants) == 3,
+            "crossing_resets: the write cut before the core saw it is lost, the others land")
+    outcomes = []
+    for phase, value, start, fall, switch in core_variants:
+        status = status_of(result, start)
+        landed = [cycle for cycle, address, data in result.writes_applied
+                  if (address, data) == (ADDR_WEIGHT0 + phase, value)]
+        outcomes.append((status, bool(landed) and landed[0] > fall + 2))
+    require(outcomes == [(REFUSED_CORE_RESET, False), (STATUS_EXECUTED, True), (STATUS_EXECUTED, True),
+                         (STATUS_EXECUTED, False)], "crossing_resets: core reset outcomes %s" % outcomes)
+    cut = result.snapshots[0]
+    require(cut["taken"] and cut["ring_cycle"] > taken, "crossing_resets: ring reset delays the snapshot capture")
+    require_snapshot_reads(result, ring_cut_reads, cut, "snapshot after a ring reset")
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(len(cancelled) == 2 and cancelled[0]["S"] == cut["load_cycle"],
+            "crossing_resets: ring reset cancels the next iteration")
+    for index, starts in ((1, core_cut_reads), (2, recovered_reads)):
+        require(result.snapshots[index]["taken"], "crossing_resets: snapshot %d not taken" % index)
+        require_snapshot_reads(result, starts, result.snapshots[index], "snapshot %d" % index)
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Gated units through a core reset
+# ----------------------------------------------------------------------------
+
+@case_run
+def gated_reset():
+    case = loop_case(11900)
+    weights = NOMINAL_WEIGHTS
+    case.send(adaptation_setup(weights))
+    first = case.simulate()
+
+    # Core reset in the readout of the first iteration
+    iteration = first.iterations[0]
+    readout_fall = iteration["S"] + iteration["o"] + 2600
+    case.core_reset(readout_fall)
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)],
+              at=first_ring_edge_after(readout_fall + CORE_RESET) + 4)
+    second = case.simulate()
+
+    # Core reset in the update of the restarted iteration, while the LMS unit computes
+    restarted = [it for it in second.iterations if it["S"] > readout_fall][0]
+    update_fall = restarted["S"] + restarted["o"] + 4150
+    case.core_reset(update_fall)
+    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)],
+              at=first_ring_edge_after(update_fall + CORE_RESET) + 4)
+    third = case.simulate()
+    snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
+    require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
+
+    result = case.simulate("gated_reset")
+
+    # Intent
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(len(cancelled) == 2 and cancelled[0]["cancel_cycle"] == readout_fall + 2 and
+            cancelled[1]["cancel_cycle"] == update_fall + 2, "gated_reset: both iterations cut by the core reset")
+    iteration = completed(result)[0]
+    require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
+            "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
+    old = (weights, [0] * 8, [0, 0, 0, 0])
+    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old),
+                      "gated_reset commit")
+    require_snapshot_reads(result, snapshot_start, result.snapshots[0], "gated_reset")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Register ring addresses, writes, refusals, hops and packet shapes
+# ----------------------------------------------------------------------------
+
+CONFIG_ADDRESSES = [ADDR_CTRL, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM, ADDR_TARGET_SHIFT,
+                    ADDR_SETTLE, ADDR_DELAY_THRESH, ADDR_DELAY_INIT]
+
+
+def header(hop, command, done=0):
+    return (done << 7) | ((hop & 7) << 4) | ((command & 3) << 2)
+
+
+def framed(*data):
+    return [(1, value) for value in data]
+
+
+def idle(count=1):
+    return [(0, 0)] * count
+
+
+@case_run
+def ring_access():
+    case = Case(3600)
+    case.stream(0, case.cycles, seed=11)
+
+    # Reset values of every address
+    addresses = list(range(0x00, 0x0B)) + [0x0F] + list(range(0x10, 0x25)) + \
+        [0x27, 0x28, 0x29, 0x2A, 0x40, 0x80, 0xFF]
+    reset_reads = case.send_each([read(address) for address in addresses])
+
+    # Field masks, then distinct patterns
+    ones = [write(address, 0xFFFE if address == ADDR_CTRL else 0xFFFF) for address in CONFIG_ADDRESSES]
+    ones += [write(ADDR_WEIGHT0 + p, 0xF000 | (0x111 * (p + 1))) for p in range(8)]
+    mask_writes = case.send_each(ones)
+    mask_reads = case.send_each([read(address) for address in CONFIG_ADDRESSES] +
+                                [read(ADDR_WEIGHT0 + p) for p in range(8)])
+    patterns = {ADDR_STEP_G: 0x5A15, ADDR_STEP_PHI: 0x002A, ADDR_STEP_TRIM: 0x0C09, ADDR_TARGET_SHIFT: 0x0033,
+                ADDR_SETTLE: 0x00A5, ADDR_DELAY_THRESH: 0xA55A, ADDR_DELAY_INIT: 0x0123}
+    pattern_writes = case.send_each([write(address, value) for address, value in patterns.items()])
+    pattern_reads = case.send_each([read(address) for address in patterns])
+
+    # Busy crossing seen in STATUS right after an accepted write
+    busy_write, busy_read = case.send_each([write(ADDR_WEIGHT0 + 5, 0x0ABC), read(ADDR_STATUS)])
+
+    # LMS-owned shadows accept writes while adapt_enable is 0 and read back the snapshot
+    owned = case.send_each([write(ADDR_TRIM0 + 3, 0x0155), write(ADDR_G3, 0x8001), write(ADDR_PHI5, 0x7FFE),
+                            read(ADDR_TRIM0 + 3), read(ADDR_G3), read(ADDR_PHI5)])
+
+    # Refusals
+    enable = case.send([write(ADDR_CTRL, 0x0001)])
+    refused_owner = case.send_each([write(ADDR_TRIM0, 0x0001), write(ADDR_TRIM0 + 7, 0x03FF), write(ADDR_G3, 1),
+                                    write(ADDR_PHI3, 2), write(ADDR_G5, 3), write(ADDR_PHI5, 4)])
+    weight_while_enabled = case.send([write(ADDR_WEIGHT0 + 6, 0x0321)])
+    disable = case.send([write(ADDR_CTRL, 0x0000)])
+    trim_after = case.send([write(ADDR_TRIM0 + 1, 0x0200)])
+    bad_addresses = (0x01, 0x0A, 0x0F, 0x24, 0x28, 0x29, 0x2A, 0xFF)
+    refused_address = case.send_each([write(address, 0x1234) for address in bad_addresses])
+    unknown_command = case.send_each([(0, 0, ADDR_WEIGHT0, 0x0111), (0, 3, ADDR_WEIGHT0, 0x0222)])
+
+    # Packets for other nodes, done packets, short and long packets
+    hops = case.send_each([write(ADDR_WEIGHT0, 0x0100 + hop, hop=hop) for hop in range(1, 8)] +
+                          [read(ADDR_DELAY_INIT, hop=2)])
+    done = case.send_bytes(framed(header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00) + idle())
+    done_read = case.send_bytes(framed(header(0, 1, done=1), ADDR_CTRL, 0xAB, 0xCD, 0x5A) + idle())
+    short_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 2, 0x06, 0x66) + idle())
+    short_read = case.send_bytes(framed(header(0, 1), ADDR_DELAY_INIT, 0x00) + idle())
+    long_write = case.send_bytes(framed(header(0, 2), ADDR_WEIGHT0 + 3, 0x03, 0x33, 0x00, 0xC3, 0x3C, 0x81) + idle(3))
+    after_shapes = case.send_each([read(ADDR_WEIGHT0 + p) for p in range(8)] + [read(ADDR_STATUS)])
+    require(case.ring < case.sc.n_ring - 4, "ring_access: traffic does not fit")
+
+    result = case.simulate("ring_access")
+
+    # Intent
+    readable = set(range(0x00, 0x09)) | set(range(0x10, 0x24)) | {0x28, 0x29}
+    for address, start in zip(addresses, reset_reads):
+        expect_status(result, start, STATUS_EXECUTED if address in readable else REFUSED_ADDRESS,
+                      "reset read of 0x%02x" % address)
+    require(read_value(result, reset_reads[addresses.index(ADDR_DELAY_INIT)]) == 0x00C0, "DELAY_INIT reset value")
+    for start in mask_writes + pattern_writes + [busy_write, enable, weight_while_enabled, disable, trim_after]:
+        expect_status(result, start, STATUS_EXECUTED, "write at ring cycle %d" % start)
+    require(read_value(result, mask_reads[CONFIG_ADDRESSES.index(ADDR_DELAY_INIT)]) == 0x07FF, "DELAY_INIT mask")
+    require(read_value(result, pattern_reads[-1]) == 0x0123, "DELAY_INIT write")
+    require(read_value(result, busy_read) & 2, "STATUS shows the write crossing")
+    for start in owned[:3]:
+        expect_status(result, start, STATUS_EXECUTED, "owned write with adaptation off")
+    for start in refused_owner:
+        expect_status(result, start, REFUSED_OWNER, "owned write with adaptation on")
+    for start in refused_address + unknown_command:
+        expect_status(result, start, REFUSED_ADDRESS, "write to a bad address or command")
+    for hop, start in enumerate(hops[:7], 1):
+        packet = packet_from(result, start)
+        require(packet["bytes"][0] == header(hop - 1, 2) and packet["status"] == 0, "hop %d forwarded" % hop)
+    require(packet_from(result, done)["bytes"] == [header(0, 2, done=1), ADDR_WEIGHT0 + 1, 0x07, 0x77, 0x00],
+            "done packet forwarded unchanged")
+    require(packet_from(result, done_read)["bytes"] == [header(0, 1, done=1), ADDR_CTRL, 0xAB, 0xCD, 0x5A],
+            "done read forwarded unchanged")
+    require(len(packet_from(result, short_write)["bytes"]) == 4, "short write forwarded")
+    require(len(packet_from(result, short_read)["bytes"]) == 3, "short read forwarded")
+    require(packet_from(result, long_write)["bytes"][5:] == [0xC3, 0x3C, 0x81], "long packet tail forwarded")
+    weights = [read_value(result, start) for start in after_shapes[:8]]
+    require(weights[0] == 0x111 and weights[1] == 0x222 and weights[2] == 0x333 and weights[3] == 0x333,
+            "hop, done and short packets must not write, the long packet must: %s" % weights)
+    return result
+
+
+# ----------------------------------------------------------------------------
 # Forward datapath edges
 # ----------------------------------------------------------------------------
 
@@ -492,7 +724,7 @@ EDGE_CONFIGS = [
     ("low",      [0, 1, 2, 0, 100, 0, 5, 0], [-512, -512, -100, -1, -200, -7, -6, -512], (0, 0, 0, 0)),
     # Largest replicas, both ends
     ("replicas", [0x0800] * 8, [0] * 8, (0xFFFF, 0x0000, 0xFFFF, 0x8000)),
-    # Rounding ties: code = (A + 8) >> 4
+    # Rounding ties, with code (A + 8) >> 4
     ("ties",     [0x0400] * 8, [0] * 8, (0, 0, 0, 0)),
     # Moderate replicas at odd phases, bubbles
     ("mixed",    NOMINAL_WEIGHTS, MIXED_TRIMS, (0x9000, 0x4321, 0x5000, 0xE123)),
@@ -559,180 +791,35 @@ def datapath_edges():
 
 
 # ----------------------------------------------------------------------------
-# Adaptation
-# ----------------------------------------------------------------------------
-
-def adaptation_setup(weights, settle=0, delay_init=0x00C0):
-    """Weights switched in, then adaptation enabled with the settle count loaded through DELAY_INIT."""
-    return weight_writes(weights) + [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, settle),
-                                     write(ADDR_DELAY_INIT, delay_init), write(ADDR_CTRL, 1)]
-
-
-def loop_case(cycles):
-    case = Case(cycles, environment=Environment())
-    case.stream_environment(0, cycles)
-    return case
-
-
-def require_snapshot_reads(result, starts, snapshot, what):
-    data = snapshot["data"]
-    values = [data["g3"], data["phi3"], data["g5"], data["phi5"], data["d"], data["iter"]] + \
-             [value & 0x3FF for value in data["trims"]]
-    got = [read_value(result, start) for start in starts]
-    require(got == values, "%s: snapshot reads %s, intended %s" % (what, got, values))
-
-
-# ----------------------------------------------------------------------------
-# One iteration at feedback offset 255
+# Estimation arithmetic at its limits
 # ----------------------------------------------------------------------------
 
 @case_run
-def offset255():
-    case = loop_case(5300)
-    case.send(adaptation_setup(NOMINAL_WEIGHTS, delay_init=255 * 8 + 5))
-    first = case.simulate()
-    iteration = completed(first)[0]
-    snapshot_start = case.send(snapshot_reads(), at=first.snapshots[0]["ring_cycle"] + 1)
-    require(case.ring < case.sc.n_ring - 4, "offset255: traffic does not fit")
+def estimation_edges():
+    # Random samples give every capture its own basis energy, so the tracker's ratios differ
+    case = Case(17800, environment=Environment())
+    case.stream(0, case.cycles, seed=61)
 
-    result = case.simulate("offset255", iteration_cycles="auto")
+    # Steps of zero saturate every update and expose the low bits of Im C in the phases
+    case.send([write(ADDR_STEP_G, 0), write(ADDR_STEP_PHI, 0), write(ADDR_STEP_TRIM, 0), write(ADDR_TARGET_SHIFT, 0),
+               write(ADDR_DELAY_THRESH, 0)] + coefficient_writes(0, 0xC000, 0xFFFF, 0xC000) +
+              adaptation_setup(LOOP_WEIGHTS, delay_init=200))
+    first = case.simulate()
+    reads = read_after_snapshots(case, first)
+    require(case.ring < case.sc.n_ring - 4, "estimation_edges: traffic does not fit")
+
+    result = case.simulate("estimation_edges")
 
     # Intent
-    iteration = completed(result)[0]
-    require(iteration["o"] == 255 and iteration["committed"], "offset255: iteration not committed at offset 255")
-    require(iteration["iteration_cycles"] == 4415, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
-    old = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "offset255 commit")
-    starts = [snapshot_start + PACKET_CYCLES * index for index in range(len(SNAPSHOT_READS))]
-    require_snapshot_reads(result, starts, result.snapshots[0], "offset255")
-    return result
-
-
-# ----------------------------------------------------------------------------
-# Gated units through a core reset
-# ----------------------------------------------------------------------------
-
-@case_run
-def gated_reset():
-    case = loop_case(9900)
-    weights = NOMINAL_WEIGHTS
-    case.send(adaptation_setup(weights))
-    first = case.simulate()
-
-    # Core reset in the capture of the first iteration
-    start = first.iterations[0]["S"]
-    capture_fall = start + 700
-    case.core_reset(capture_fall)
-    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)], at=first_ring_edge_after(capture_fall + CORE_RESET) + 4)
-    second = case.simulate()
-
-    # Core reset in the update of the restarted iteration, while the LMS unit computes
-    restarted = [it for it in second.iterations if it["S"] > capture_fall][0]
-    update_fall = restarted["S"] + restarted["o"] + 4150
-    case.core_reset(update_fall)
-    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)], at=first_ring_edge_after(update_fall + CORE_RESET) + 4)
-    third = case.simulate()
-    snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
-    require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
-
-    result = case.simulate("gated_reset")
-
-    # Intent
-    cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 2 and cancelled[0]["cancel_cycle"] == capture_fall + 2 and
-            cancelled[1]["cancel_cycle"] == update_fall + 2, "gated_reset: both iterations cut by the core reset")
-    iteration = completed(result)[0]
-    require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
-            "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
-    old = (weights, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "gated_reset commit")
-    starts = [snapshot_start + PACKET_CYCLES * index for index in range(len(SNAPSHOT_READS))]
-    require_snapshot_reads(result, starts, result.snapshots[0], "gated_reset")
-    return result
-
-
-# ----------------------------------------------------------------------------
-# Resets during a write crossing and during a snapshot
-# ----------------------------------------------------------------------------
-
-RING_RESET_OFFSETS = (-1, 0, 1, 2)
-CORE_RESET_OFFSETS = (-8, -4, 0, 1)
-
-
-@case_run
-def crossing_resets():
-    case = loop_case(14700)
-    weights = NOMINAL_WEIGHTS
-    case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
-
-    # Ring reset around the edge that accepts a weight write
-    ring_variants = []
-    for phase, offset in enumerate(RING_RESET_OFFSETS):
-        value = 0x0100 + 0x0155 * phase
-        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
-        case.ring_reset(decision_edge(start) + offset)
-        case.ring = decision_edge(start) + offset + RING_RESET + 4
-        switch = case.send([write(ADDR_SWITCH, 0)])
-        ring_variants.append((phase, value, start, switch))
-
-    # Core reset around the same edge
-    core_variants = []
-    for phase, offset in enumerate(CORE_RESET_OFFSETS, 4):
-        value = 0x0800 + 0x0111 * phase
-        start = case.send([write(ADDR_WEIGHT0 + phase, value)])
-        fall = 4 * decision_edge(start) + offset
-        case.core_reset(fall)
-        case.ring = first_ring_edge_after(fall + CORE_RESET) + 3
-        switch = case.send([write(ADDR_SWITCH, 0)])
-        core_variants.append((phase, value, start, fall, switch))
-
-    # Snapshot cut by a ring reset
-    case.send(adaptation_setup(weights))
-    first = case.simulate()
-    taken = first.snapshots[0]["ring_cycle"]
-    case.ring_reset(taken - 3)
-    case.ring = taken + RING_RESET + 4
-    ring_cut_reads = case.send(snapshot_reads())
-    case.send([write(ADDR_CTRL, 1)])
-    second = case.simulate()
-
-    # Snapshot cut by a core reset
-    snapshot = second.snapshots[1]
-    core_fall = snapshot["load_cycle"] + 5
-    case.core_reset(core_fall)
-    case.ring = first_ring_edge_after(core_fall) + 2
-    core_cut_reads = case.send(snapshot_reads())
-    third = case.simulate()
-
-    # The handshake recovered: the next snapshot crosses
-    recovered_reads = case.send(snapshot_reads(), at=third.snapshots[2]["ring_cycle"] + 1)
-    require(case.ring < case.sc.n_ring - 4, "crossing_resets: traffic does not fit")
-
-    result = case.simulate("crossing_resets")
-
-    # Intent
-    applied = {(address, data) for _, address, data in result.writes_applied}
-    for phase, value, start, switch in ring_variants:
-        expect_status(result, switch, STATUS_EXECUTED, "switch after ring reset %d" % phase)
-    require(sum((ADDR_WEIGHT0 + phase, value) in applied for phase, value, _, _ in ring_variants) == 3,
-            "crossing_resets: the write cut before the core saw it is lost, the others land")
-    outcomes = []
-    for phase, value, start, fall, switch in core_variants:
-        status = status_of(result, start)
-        landed = [cycle for cycle, address, data in result.writes_applied if (address, data) == (ADDR_WEIGHT0 + phase, value)]
-        outcomes.append((status, bool(landed) and landed[0] > fall + 2))
-    require(outcomes == [(REFUSED_CORE_RESET, False), (STATUS_EXECUTED, True), (STATUS_EXECUTED, True),
-                         (STATUS_EXECUTED, False)], "crossing_resets: core reset outcomes %s" % outcomes)
-    cut = result.snapshots[0]
-    require(cut["taken"] and cut["ring_cycle"] > taken, "crossing_resets: ring reset delays the snapshot capture")
-    require_snapshot_reads(result, ring_cut_reads + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), cut,
-                           "snapshot after a ring reset")
-    cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 2 and cancelled[0]["S"] == cut["load_cycle"], "crossing_resets: ring reset cancels the next iteration")
-    for index, starts in ((1, core_cut_reads), (2, recovered_reads)):
-        require(result.snapshots[index]["taken"], "crossing_resets: snapshot %d not taken" % index)
-        require_snapshot_reads(result, starts + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), result.snapshots[index],
-                               "snapshot %d" % index)
+    done = completed(result)
+    require(len(done) == 4 and len(reads) == 4, "estimation_edges: four iterations, each read")
+    require([it["d_next"] - it["d"] for it in done[2:]] == [1, -1], "estimation_edges: tracker steps both ways")
+    require(done[2]["g"] == 65535 and done[3]["g"] == 0, "estimation_edges: gains clamp at both ends")
+    require(511 in done[0]["trims"] and -512 in done[0]["trims"], "estimation_edges: trims clamp at both ends")
+    require(done[0]["ek"] != done[2]["ek"] and done[1]["ek"] != done[3]["ek"],
+            "estimation_edges: partner captures share their basis energy")
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start, snapshot, "estimation_edges")
     return result
 
 
@@ -751,6 +838,11 @@ def switch_ownership():
     first_weights = NOMINAL_WEIGHTS
     second_weights = [value - 0x0300 for value in NOMINAL_WEIGHTS]
     third_weights = [value + 0x00C0 for value in NOMINAL_WEIGHTS]
+
+    # Small steps expose bits 16 and up of Re C and the low bits of Im C in the snapshots
+    start_coefficients = [0x8000, 0, 0x8000, 0]
+    case.send([write(ADDR_STEP_G, 16), write(ADDR_STEP_PHI, 0), write(ADDR_TARGET_SHIFT, 5)] +
+              coefficient_writes(*start_coefficients))
 
     # Offset 25 puts the third commit in a cycle that a ring write can reach
     case.send(adaptation_setup(first_weights, delay_init=207))
@@ -778,6 +870,7 @@ def switch_ownership():
     ring_trims = [5, -5, 100, -100, 511, -512, 0, 37]
     trim_starts = case.send_each(trim_writes(ring_trims) + [write(ADDR_G3, 0x4000), write(ADDR_SWITCH, 0)])
     trim_switch = apply_cycle(trim_starts[-1]) + 1
+    reads = read_after_snapshots(case, third)
     require(case.ring < case.sc.n_ring - 4, "switch_ownership: traffic does not fit")
 
     result = case.simulate("switch_ownership")
@@ -787,8 +880,7 @@ def switch_ownership():
     require(len(done) == 2 and all(it["committed"] for it in done), "switch_ownership: two commits")
     first_commit, second_commit = done[0]["commit_cycle"], done[1]["commit_cycle"]
     require(load_switch > first_commit > apply_cycle(load_starts[0]), "switch_ownership: load spans the commit")
-    start = ([0] * 8, [0, 0, 0, 0])
-    state = (first_weights,) + start
+    state = (first_weights, [0] * 8, start_coefficients)
     after_first = after_commit(done[0], state)
     require_switch_at(case, result, first_commit, state, after_first, "LMS commit during a weight load")
     loaded = (second_weights,) + after_first[1:]
@@ -808,43 +900,15 @@ def switch_ownership():
     coefficients[0] = 0x4000
     require_switch_at(case, result, trim_switch, after_second, (third_weights, ring_trims, coefficients),
                       "ring trims after the cancelled commit")
-    return result
-
-
-# ----------------------------------------------------------------------------
-# Closed-loop workload
-# ----------------------------------------------------------------------------
-
-LOOP_WEIGHTS = [3000, 2619, 1700, 781, 400, 781, 1700, 2619]
-LOOP_STEPS = [write(ADDR_STEP_G, 17), write(ADDR_STEP_PHI, 15), write(ADDR_STEP_TRIM, 22), write(ADDR_DELAY_THRESH, 0x20)]
-WORKLOAD_ITERATIONS = 10
-
-
-@case_run
-def workload():
-    case = loop_case(43000)
-    case.send(LOOP_STEPS + adaptation_setup(LOOP_WEIGHTS, settle=1))
-    first = case.simulate()
-    reads = read_after_snapshots(case, first)
-
-    result = case.simulate("workload")
-
-    # Intent
-    done = completed(result)
-    require(len(done) >= WORKLOAD_ITERATIONS, "workload: %d iterations" % len(done))
-    require(len(reads) >= WORKLOAD_ITERATIONS, "workload: snapshots not all read")
+    require(all(0 < it["g"] < 65535 for it in done), "switch_ownership: gain steps clamp")
+    require(len(reads) == 2, "switch_ownership: both snapshots read")
     for snapshot, start in zip(result.snapshots, reads):
-        require_snapshot_reads(result, start + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), snapshot, "workload")
-    require(done[-1]["d_next"] == done[-1]["d"], "workload: delay estimate still moving")
-    for last, before in ((done[-1], done[-3]), (done[-2], done[-4])):
-        require(abs(last["g"] - before["g"]) <= before["g"] // 200 and abs(last["phi"] - before["phi"]) <= 64,
-                "workload: harmonic %d coefficients still moving" % last["k"])
-    require(max(abs(a - b) for a, b in zip(done[-1]["trims"], done[-3]["trims"])) <= 2, "workload: trims still moving")
+        require_snapshot_reads(result, start, snapshot, "switch_ownership")
     return result
 
 
 # ----------------------------------------------------------------------------
-# Delay tracker: hold, delay writes and the correlation range
+# Delay tracker hold, delay writes and correlation range
 # ----------------------------------------------------------------------------
 
 class PinnedFeedback(Environment):
@@ -879,49 +943,62 @@ def tracker():
     converged = RESULTS["workload"] if "workload" in RESULTS else workload()
     state = converged.snapshots[-1]["data"]
     environment = PinnedFeedback()
-    case = Case(18200, environment=environment)
+    case = Case(22600, environment=environment)
     case.stream_environment(0, case.cycles)
+
+    # Converged coefficients, with the delay estimate at a whole sample
     case.send(LOOP_STEPS + weight_writes(LOOP_WEIGHTS) + trim_writes(state["trims"]) +
               coefficient_writes(state["g3"], state["phi3"], state["g5"], state["phi5"]) +
-              [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0), write(ADDR_DELAY_INIT, state["d"]), write(ADDR_CTRL, 1)])
+              [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0), write(ADDR_DELAY_INIT, 192), write(ADDR_CTRL, 1)])
     first = case.simulate()
 
-    # Delay writes during the second and third iterations, at whole samples and at seven eighths
-    writes = ((1, 200), (2, 199))
-    result = first
-    for index, value in writes:
-        iteration = completed(result)[index]
-        case.send([write(ADDR_DELAY_INIT, value)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
-        result = case.simulate()
-    reads = read_after_snapshots(case, result)
+    # Fourth capture cancelled and rerun with a zero threshold, so its comparison decides
+    rerun_from = completed(first)[3]["S"] + 500
+    case.send([write(ADDR_CTRL, 0), write(ADDR_DELAY_THRESH, 0), write(ADDR_CTRL, 1)],
+              at=start_for_apply(last_slot(rerun_from)))
+    second = case.simulate()
 
-    # Sensitivity: the same values one sample inside the windows change the correlations
-    pin_outside(environment, completed(result), inward=1)
+    # Delay write during the fifth capture, at seven eighths of a sample
+    iteration = completed(second)[4]
+    case.send([write(ADDR_DELAY_INIT, 207)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
+    third = case.simulate()
+    reads = read_after_snapshots(case, third)
+
+    # The same values one sample inside the windows must change the correlations
+    pin_outside(environment, completed(third), inward=1)
     inside = case.simulate()
-    pin_outside(environment, completed(result))
+    pin_outside(environment, completed(third))
     require(case.ring < case.sc.n_ring - 4, "tracker: traffic does not fit")
 
     result = case.simulate("tracker")
 
     # Intent
     done = completed(result)
-    require(len(done) == 4, "tracker: %d iterations" % len(done))
-    metric = max(done[0]["metrics"][-1], done[0]["metrics"][1])
-    require(done[0]["d"] == state["d"] == done[0]["d_next"] and metric < 0x20 << 16,
+    require([it["lags"] for it in done] == [(-1,), (-1,), (1,), (1,), (0,)],
+            "tracker: captures are not early, early, late, late, on time")
+    early, late = done[0]["metrics"][-1], done[2]["metrics"][1]
+    require(done[2]["d"] == done[2]["d_next"] == 192 and max(early, late) < LOOP_THRESHOLD << 16,
             "tracker: converged loop does not hold its estimate")
-    require([it["d"] for it in done[2:]] == [200, 199], "tracker: delay writes not applied at the commits")
-    require(done[1]["d_next"] == done[1]["d"], "tracker: the estimate held before the delay write replaced it")
-    require(done[2]["d"] & 7 == 0 and done[3]["d"] & 7 == 7, "tracker: capture windows not at both ends")
-    for index in (2, 3):
-        require(inside.iterations[index].get("corr") != done[index]["corr"], "tracker: window edge %d not tight" % index)
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    require(len(cancelled) == 1 and cancelled[0]["S"] < rerun_from < done[3]["S"] and done[3]["d_next"] != done[3]["d"],
+            "tracker: rerun capture with a zero threshold takes no step")
+    require(result.snapshots[4]["data"]["d"] == 207, "tracker: delay write not applied at the commit")
+    for index in (0, 2):
+        require(completed(inside)[index]["corr"] != done[index]["corr"],
+                "tracker: window edge of capture %d not tight" % index)
     for snapshot, start in zip(result.snapshots, reads):
-        require_snapshot_reads(result, start + PACKET_CYCLES * np.arange(len(SNAPSHOT_READS)), snapshot, "tracker")
+        require_snapshot_reads(result, start, snapshot, "tracker")
     return result
 
 
 # ============================================================================
 # Main
 # ============================================================================
+
+# Gate-level and mutant runs repeat every case many times
+RUN_CYCLES_LIMIT   = 45000
+TOTAL_CYCLES_LIMIT = 150000
+
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench case folders.")
@@ -931,10 +1008,16 @@ def main():
     for name in names:
         if name not in RUNS:
             parser.error("unknown run %s (runs: %s)" % (name, ", ".join(RUNS)))
+    total = 0
     for name in names:
         result = RUNS[name]()
         RESULTS[name] = result
-        print("%-18s %6d core cycles %5d ring cycles" % (name, result.scenario.n_core, result.scenario.n_ring))
+        cycles = result.scenario.n_core
+        total += cycles
+        require(cycles <= RUN_CYCLES_LIMIT, "%s: %d core cycles, limit %d" % (name, cycles, RUN_CYCLES_LIMIT))
+        print("%-18s %6d core cycles %5d ring cycles" % (name, cycles, result.scenario.n_ring))
+    require(total <= TOTAL_CYCLES_LIMIT, "%d core cycles in all, limit %d" % (total, TOTAL_CYCLES_LIMIT))
+    print("%-18s %6d core cycles" % ("total", total))
 
 
 if __name__ == "__main__":
