@@ -76,6 +76,7 @@
       "+test=ring_access",
       "+test=datapath_edges",
       "+test=estimation_edges",
+      "+test=ratio_edges",
       "+test=switch_ownership",
       "+test=tracker"
     ]

@@ -132,27 +132,27 @@ proc stage_of {name} {
   return -1
 }
 
-set forward_cells   {}
-set estimate_cells  {}
-set forward_area    0.0
-set estimate_area   0.0
-set free_area       0.0
+# Cells go to one of four groups by their instance path
+set groups [dict create forward {} estimation {} ring {} control {}]
+set group_area [dict create forward 0.0 estimation 0.0 ring 0.0 control 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     continue
   }
-  set name [$inst getName]
-  if {[string match u_forward.* $name]} {
-    lappend forward_cells $inst
-    set forward_area [expr {$forward_area + [placed_area $inst]}]
-  } elseif {[string match u_est.* $name]} {
-    lappend estimate_cells $inst
-    set estimate_area [expr {$estimate_area + [placed_area $inst]}]
-  } else {
-    set free_area [expr {$free_area + [placed_area $inst]}]
+  switch -glob -- [$inst getName] {
+    u_forward.*        { set group forward }
+    u_est.*            { set group estimation }
+    u_ring_node.*      -
+    u_ring_regs.*      -
+    u_ring_reset_sync* { set group ring }
+    default            { set group control }
   }
+  dict lappend groups $group $inst
+  dict set group_area $group [expr {[dict get $group_area $group] + [placed_area $inst]}]
 }
+set forward_cells [dict get $groups forward]
+set forward_area  [dict get $group_area forward]
 
 # Each forward cell takes the earliest stage whose register it feeds, found
 # by walking back from the register inputs through the logic in front of them
@@ -205,22 +205,30 @@ foreach inst $forward_cells {
     [expr {[dict get $stage_area [dict get $stage $inst]] + [placed_area $inst]}]
 }
 
-# Bands are sized at one density over the free core. The ring corner and the
-# control strip between the bands hold the cells of no group.
+# Every band is sized at the same density over the core left free by the
+# macros. The forward band runs along the north edge, the ring takes its
+# north-west corner, the control strip lies under it, and the estimation
+# side fills the rest down to the south edge around the macros.
 set macro_zone   [expr {$macro_height + $halo}]
 set open_area    [expr {$core_width * $core_height - 8 * ($macro_width + 2 * $halo) * $macro_zone}]
-set density      [expr {($forward_area + $estimate_area + $free_area) / $open_area}]
-set forward_h    [expr {$forward_area / $density / $core_width}]
-set free_h       [expr {max(4.0, $free_area / $density / $core_width)}]
+set density      [expr {[tcl::mathop::+ {*}[dict values $group_area]] / $open_area}]
+set forward_h    [expr {($forward_area + [dict get $group_area ring]) / $density / $core_width}]
+set control_h    [expr {max(2.0, [dict get $group_area control] / $density / $core_width)}]
 set forward_y0   [expr {$row_height * round(($core_y1 - $forward_h) / $row_height)}]
-set estimate_y1  [expr {$row_height * round(($forward_y0 - $free_h) / $row_height)}]
+set estimate_y1  [expr {$row_height * round(($forward_y0 - $control_h) / $row_height)}]
+set ring_x1      [expr {$site_width * round(($core_x0 + [dict get $group_area ring] / $density / ($core_y1 - $forward_y0)) / $site_width)}]
 
-proc fence {name x0 y0 x1 y1 cells} {
+# Regions are inclusive: their members must stay inside, and the repair
+# buffers of the later stages, which join no group, may enter them
+proc region {name boxes cells} {
   set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region \
-    [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
-  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region \
+      [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  }
+  $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
@@ -228,9 +236,10 @@ proc fence {name x0 y0 x1 y1 cells} {
 }
 
 # Forward stages in order from west to east, each column as wide as its area
-set x $core_x0
+set x $ring_x1
+set forward_width [expr {$core_x1 - $ring_x1}]
 for {set s 0} {$s <= $last_stage} {incr s} {
-  set width [expr {$core_width * [dict get $stage_area $s] / $forward_area}]
+  set width [expr {$forward_width * [dict get $stage_area $s] / $forward_area}]
   set x1 [expr {$s == $last_stage ? $core_x1 : $site_width * round(($x + $width) / $site_width)}]
   set members {}
   foreach inst $forward_cells {
@@ -238,13 +247,16 @@ for {set s 0} {$s <= $last_stage} {incr s} {
       lappend members $inst
     }
   }
-  fence [format forward_stage%02d $s] $x $forward_y0 $x1 $core_y1 $members
+  region [format forward_stage%02d $s] [list [list $x $forward_y0 $x1 $core_y1]] $members
   set x $x1
 }
 
-fence estimation $core_x0 $core_y0 $core_x1 $estimate_y1 $estimate_cells
-puts [format "floorplan: forward band %.2f um, control strip %.2f um, estimation %.2f um, density %.3f" \
-  [expr {$core_y1 - $forward_y0}] [expr {$forward_y0 - $estimate_y1}] [expr {$estimate_y1 - $core_y0}] $density]
+region ring       [list [list $core_x0 $forward_y0 $ring_x1 $core_y1]]     [dict get $groups ring]
+region control    [list [list $core_x0 $estimate_y1 $core_x1 $forward_y0]] [dict get $groups control]
+region estimation [list [list $core_x0 $core_y0 $core_x1 $estimate_y1]]    [dict get $groups estimation]
+puts [format "floorplan: forward band %.2f um with a %.2f um ring corner, control strip %.2f um, estimation %.2f um, density %.3f" \
+  [expr {$core_y1 - $forward_y0}] [expr {$ring_x1 - $core_x0}] [expr {$forward_y0 - $estimate_y1}] \
+  [expr {$estimate_y1 - $core_y0}] $density]
 
 # ============================================================================
 # Pins

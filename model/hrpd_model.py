@@ -114,6 +114,7 @@ class Scenario:
         self.fb_i = np.zeros(n_core, dtype=np.int64)
         self.fb_q = np.zeros(n_core, dtype=np.int64)
         self.ring_rst_n = np.ones(self.n_ring, dtype=np.int64)
+        self.test_mode = np.zeros(n_core, dtype=np.int64)
         self.ring_frame = np.zeros(self.n_ring, dtype=np.int64)
         self.ring_data = np.zeros(self.n_ring, dtype=np.int64)
         self.environment = None
@@ -152,6 +153,7 @@ class Model:
         self.cfg_rst[3:] = ~ring_rst_n[np.minimum((cycles[3:] - 3) // 4, k - 1)]
         self.ring_rst = np.ones(k + 2, dtype=bool)
         self.ring_rst[2:] = ~ring_rst_n[np.minimum(np.arange(k + 2)[2:] - 2, k - 1)]
+        self._bypass_resets(cycles)
 
         # Core side: crossings and coefficient bank
         self.req_sync = [0, 0]
@@ -228,6 +230,30 @@ class Model:
         self.writes_applied = []
         self.snapshots = []
         self.trace = {"cycle": [], "d": [], "g3": [], "phi3": [], "g5": [], "phi5": [], "trims": []}
+
+    # ------------------------------------------------------------------
+    def _bypass_resets(self, cycles):
+        """Test mode takes each synchronized reset straight from its port.
+
+        The core edge that ends cycle c sees rst_n of cycle c and the ring_rst_n
+        of the last ring cycle that began before it, (c - 1) // 4. The ring edge
+        that ends ring cycle k sees test_mode of core cycle 4k + 4.
+        """
+        scenario = self.scenario
+        n, k = scenario.n_core, scenario.n_ring
+        test_mode = scenario.test_mode.astype(bool)
+        if not test_mode.any():
+            return
+        core_test = test_mode[np.minimum(cycles, n - 1)]
+        direct = ~scenario.rst_n[np.minimum(cycles, n - 1)].astype(bool)
+        self.rst[core_test] = direct[core_test]
+        ring_cycle = (cycles - 1) // 4
+        direct = np.where(ring_cycle < 0, True, ~scenario.ring_rst_n[np.clip(ring_cycle, 0, k - 1)].astype(bool))
+        self.cfg_rst[core_test] = direct[core_test]
+        ring_cycles = np.arange(k + 2)
+        ring_test = test_mode[np.minimum(4 * ring_cycles + 4, n - 1)]
+        direct = ~scenario.ring_rst_n[np.minimum(ring_cycles, k - 1)].astype(bool)
+        self.ring_rst[ring_test] = direct[ring_test]
 
     # ------------------------------------------------------------------
     def _check_resets(self):
@@ -788,6 +814,7 @@ class Result:
                 word |= (int(scenario.tdata[c]) & 0xFFFFFFFF) << 30
                 word |= (int(self.fb_i[c]) & 0xFFF) << 18
                 word |= (int(self.fb_q[c]) & 0xFFF) << 6
+                word |= (int(scenario.test_mode[c]) & 1) << 5
                 f.write("%016x\n" % word)
 
         with open(os.path.join(case_dir, "stim_ring.hex"), "w") as f:

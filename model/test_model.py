@@ -314,6 +314,21 @@ def test_reset_rule_and_latency():
     assert result.pa_valid[260:318].all()
 
 
+def test_test_mode_bypasses_reset_synchronizers():
+    scenario = small_scenario()
+    scenario.tvalid[100:300] = 1
+    scenario.tdata[100:300] = hm.pack_tdata(2000, 1234)
+    scenario.rst_n[200:240] = 0
+    scenario.test_mode[150:250] = 1
+    scenario.put_ring(20, [(1, 0x80)] + [(1, 0x11)] * 11)
+    scenario.ring_rst_n[25:29] = 0
+    scenario.test_mode[4 * 20:4 * 32] = 1
+    result = hm.run(scenario)
+    assert result.pa_valid[118:201].all() and not result.pa_valid[201:258].any()
+    assert result.pa_valid[258:318].all()
+    assert result.ring_out_frame[21:26].all() and not result.ring_out_frame[26:40].any()
+
+
 def test_ring_read_and_refusals():
     scenario = small_scenario(800)
     packets = [hm.read(hm.ADDR_DELAY_INIT), hm.write(hm.ADDR_STATUS, 1), hm.read(0x30), hm.write(0x44, 1)]

@@ -11,7 +11,7 @@ set limit_pct 25.0
 set cells [dict create LVT 0 SLVT 0 RVT 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   switch -regexp -- [$master getName] {

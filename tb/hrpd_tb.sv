@@ -93,7 +93,8 @@ module hrpd_tb;
   bit          sample_valid [0:MAX_CORE_CYCLES-1];
   bit          sample_seen  [0:MAX_CORE_CYCLES-1];
   int          pending      [$];
-  int          reset_high_run;
+  logic [1:0]  rst_n_history;
+  logic        core_reset;
   int          matched_samples;
   int          orphan_outputs;
   int          min_latency;
@@ -145,7 +146,7 @@ module hrpd_tb;
     length[1] = '0;
     length[2] = '0;
     for (int index = 0; index < MAX_CORE_CYCLES; index++) begin
-      stim_core[index]   = 64'h3f;
+      stim_core[index]   = 64'h1f;
       expect_core[index] = 100'h3;
     end
     for (int index = 0; index < MAX_RING_CYCLES; index++) begin
@@ -173,7 +174,7 @@ module hrpd_tb;
     $readmemh({case_dir, "expect_ring.hex"}, expect_ring, 0, ring_cycles - 1);
 
     for (int index = 0; index < core_cycles; index++) begin
-      if (stim_core[index][5:0] !== 6'h0 || expect_core[index][1:0] !== 2'h0) begin
+      if (stim_core[index][4:0] !== 5'h0 || expect_core[index][1:0] !== 2'h0) begin
         finish_fail($sformatf("core case files short or malformed at line %0d", index + 1));
       end
     end
@@ -196,10 +197,13 @@ module hrpd_tb;
     s_axis_tdata  = word[61:30];
     fb_i          = word[29:18];
     fb_q          = word[17:6];
+    test_mode     = word[5];
 
-    // A sample counts once the input register has left reset (third edge after the rise)
-    reset_high_run = rst_n ? reset_high_run + 1 : 0;
-    sample_valid[cycle] = s_axis_tvalid && (reset_high_run >= 3);
+    // A sample counts when the core reset is low in its cycle. That reset is
+    // the port itself in test mode and the port two cycles back otherwise.
+    core_reset          = test_mode ? !rst_n : !rst_n_history[1];
+    rst_n_history       = {rst_n_history[0], rst_n};
+    sample_valid[cycle] = s_axis_tvalid && !core_reset;
     sample_phase[cycle] = s_axis_tdata[15:0];
     sample_seen[cycle]  = 1'b0;
     if (sample_valid[cycle]) begin
@@ -382,7 +386,8 @@ module hrpd_tb;
     checked_core    = 0;
     checked_ring    = 0;
     failed          = 1'b0;
-    reset_high_run  = 0;
+    rst_n_history   = 2'b00;
+    core_reset      = 1'b1;
     matched_samples = 0;
     orphan_outputs  = 0;
     min_latency     = 0;

@@ -463,6 +463,27 @@ def ring_reset():
     case.ring_reset(cut + 2, 7)
     synced = stream[5]
     require(cut + 2 + 7 + 2 == synced - 1, "ring_reset: first byte read is not frame low")
+
+    # Test mode takes each reset straight from its port, two edges sooner. The
+    # node then reads frame low in the cycle the ring reset ends, where the
+    # synchronizer would still hold it in reset, and runs the next packet.
+    test_from = 4 * case.ring
+    case.send(settings)
+    stream = case.send_each(checks * 2)
+    cut = stream[3]
+    case.ring_reset(cut + 2, 9)
+    bypassed = stream[5]
+    require(cut + 2 + 9 == bypassed - 1, "ring_reset: test mode reads frame low first")
+
+    # Core reset in test mode, with the first sample in the cycle rst_n rises
+    fall = 4 * case.ring + 16
+    rise = fall + CORE_RESET
+    case.core_reset(fall)
+    case.ring = first_ring_edge_after(rise) + 2
+    restore = case.send_each(weight_writes(weights) + [write(ADDR_SWITCH, 0)])
+    test_to = 4 * case.ring + 64
+    case.sc.test_mode[test_from:test_to] = 1
+    after_test = case.send([read(ADDR_DELAY_THRESH)], at=test_to // 4 + 4)
     require(case.ring < case.sc.n_ring - 4, "ring_reset: traffic does not fit")
 
     result = case.simulate("ring_reset")
@@ -473,6 +494,14 @@ def ring_reset():
     require(read_value(result, synced) == 0x0010, "packet after a frame-low first byte is executed")
     require(read_value(result, synced + 6) == 0x0014, "STEP_G back to its reset value")
     require(read_value(result, synced + 24) == 0x0000, "ring copy of a weight back to its reset value")
+    require(read_value(result, bypassed) == 0x0010, "test mode: packet after the bypassed ring reset is executed")
+    for sample, valid in ((rise - 1, 0), (rise, 1)):
+        require(result.pa_valid[sample + 1 + LATENCY] == valid,
+                "test mode: sample %d valid should be %d" % (sample, valid))
+    for start in restore:
+        expect_status(result, start, STATUS_EXECUTED, "test mode: write after the core reset")
+    require(int(result.pa_code[test_to].max()) > 0, "test mode: codes back after the switch")
+    require(read_value(result, after_test) == 0x0010, "read after test mode")
     return result
 
 
@@ -824,6 +853,136 @@ def estimation_edges():
 
 
 # ----------------------------------------------------------------------------
+# Ratio comparison at its limits
+# ----------------------------------------------------------------------------
+
+# Offset 1 keeps the iterations short
+RATIO_DELAY   = 9
+RATIO_CENTRE  = 1024
+CAPTURE_FIRST = 2
+CAPTURE_LAST  = 2044
+EXPONENT_BIT  = 1 << 2
+ENERGY_BIT    = 1 << 28
+
+
+def replica_terms(amplitude, theta, harmonic, phi):
+    """Replica basis of each reference sample and its term of Ek."""
+    _, a3, _, a5 = arith.power_chain(np.asarray(amplitude, dtype=np.int64))
+    power = a3 if harmonic == 3 else a5
+    b_i, b_q = arith.rotate_array(power >> 2, (harmonic * np.asarray(theta, dtype=np.int64) + phi) & 0xFFFF)
+    return b_i, b_q, (b_i * b_i + b_q * b_q) >> 3
+
+
+def shape_ratio_capture(case, iteration, lag, metric, energy_low, energy_high):
+    """Reference amplitudes and one feedback impulse that set a capture's metric and Ek.
+
+    The impulse meets a basis sample through the largest interpolator tap
+    only, because the samples under its other taps carry zero amplitude. All
+    other correlated samples share two neighbouring amplitudes, split so
+    that Ek falls in [energy_low, energy_high).
+    """
+    start, offset, harmonic = iteration["S"], iteration["o"], iteration["k"]
+    shift, taps = arith.lag_taps(iteration["d"] & 7, lag)
+    main = max(range(4), key=lambda t: taps[t])
+    impulse = RATIO_CENTRE + shift - 1 + main
+    quiet = [impulse - shift + 1 - t for t in range(4) if t != main]
+
+    # Impulse that makes the interpolated sample 1, then the amplitude that gives the metric
+    level = -(-1024 // taps[main])
+    require(taps[main] * level >> 10 == 1, "ratio_edges: impulse level")
+    theta = int(case.sc.tdata[start + RATIO_CENTRE]) & 0xFFFF
+    amplitudes = np.arange(4096)
+    b_i, b_q, _ = replica_terms(amplitudes, np.full(4096, theta), harmonic, 0)
+    metrics = np.abs(b_i >> 2) + np.abs(-b_q >> 2)
+    found = np.flatnonzero(metrics == metric)
+    require(found.size > 0, "ratio_edges: no amplitude gives metric %d" % metric)
+    centre_amplitude = int(found[0])
+
+    # Ek from two neighbouring amplitudes
+    window = np.arange(CAPTURE_FIRST, CAPTURE_LAST + 1)
+    bulk = np.array([n for n in window if n != RATIO_CENTRE and n not in quiet])
+    thetas = case.sc.tdata[start + bulk] & 0xFFFF
+    fixed = int(replica_terms([centre_amplitude], [theta], harmonic, 0)[2][0])
+
+    def total(level_amplitude, raised):
+        amplitude = np.full(bulk.size, level_amplitude)
+        amplitude[:raised] += 1
+        return fixed + int(replica_terms(amplitude, thetas, harmonic, 0)[2].sum())
+
+    low, high = 0, 4094
+    while low < high:
+        middle = (low + high + 1) // 2
+        if total(middle, 0) < energy_low:
+            low = middle
+        else:
+            high = middle - 1
+    base = low
+    raised = 0
+    step = max(1, bulk.size // 64)
+    while total(base, raised + step) < energy_low and raised + step <= bulk.size:
+        raised += step
+    while total(base, raised) < energy_low:
+        raised += 1
+    require(total(base, raised) < energy_high, "ratio_edges: Ek cannot be placed")
+
+    amplitude = np.full(2048, base)
+    amplitude[bulk[:raised]] += 1
+    amplitude[RATIO_CENTRE] = centre_amplitude
+    amplitude[quiet] = 0
+    cycles = slice(start, start + 2048)
+    case.sc.tdata[cycles] = (case.sc.tdata[cycles] & ~0x0FFF0000) | (amplitude << 16)
+    case.sc.fb_i[start + offset + impulse] = level
+
+
+def ratio_keys(iteration, lag):
+    return iteration["metrics"][lag], iteration["ek"]
+
+
+@case_run
+def ratio_edges():
+    case = Case(12720)
+    case.stream(0, case.cycles, seed=71)
+    case.send([write(ADDR_DELAY_THRESH, 0), write(ADDR_DELAY_INIT, RATIO_DELAY), write(ADDR_CTRL, 1)])
+    first = case.simulate()
+    iterations = completed(first)
+    require(len(iterations) >= 3, "ratio_edges: three captures")
+
+    # Early side: a metric of 64 over Ek just below 2^29. Late side: 31 over
+    # Ek just above 2^28. Early wins by about 7 %, on an exponent difference
+    # of two against a mantissa product under half the late one.
+    shape_ratio_capture(case, iterations[0], -1, 64, (1 << 29) - (1 << 24), 1 << 29)
+    shape_ratio_capture(case, iterations[2], 1, 31, 1 << 28, (1 << 28) + (1 << 23))
+    reads = read_after_snapshots(case, first, reads=[read(ADDR_DELAY), read(ADDR_ITER)])
+    require(case.ring < case.sc.n_ring - 4, "ratio_edges: traffic does not fit")
+
+    result = case.simulate("ratio_edges")
+
+    # Intent
+    done = completed(result)
+    early, early_energy = ratio_keys(done[0], -1)
+    late, late_energy = ratio_keys(done[2], 1)
+    require(done[2]["lags"] == (1,) and done[0]["k"] == done[2]["k"] == 3, "ratio_edges: captures 0 and 2 pair")
+    require((early, late) == (64, 31), "ratio_edges: metrics %d and %d" % (early, late))
+    for value in (early, late):
+        require(arith.leading_one(value) < 8 and arith.leading_one(value) & EXPONENT_BIT,
+                "ratio_edges: metric exponents must have bit 2 set")
+    require(late_energy & ENERGY_BIT and late_energy < ENERGY_BIT + (1 << 24) and early_energy & ENERGY_BIT,
+            "ratio_edges: Ek of both captures must carry bit 28")
+    exponent_difference = (arith.leading_one(early) + arith.leading_one(late_energy)) - \
+                          (arith.leading_one(late) + arith.leading_one(early_energy))
+    early_product = arith.mantissa(early) * arith.mantissa(late_energy)
+    late_product = arith.mantissa(late) * arith.mantissa(early_energy)
+    require(exponent_difference == 2 and 2 * early_product <= late_product,
+            "ratio_edges: the decision must rest on the exponents alone")
+    require(done[2]["d_next"] == RATIO_DELAY - 1, "ratio_edges: the early side must win")
+    require(len(reads) == 3, "ratio_edges: every snapshot read")
+    for snapshot, start in zip(result.snapshots, reads):
+        require([read_value(result, start), read_value(result, start + PACKET_CYCLES)] ==
+                [snapshot["data"]["d"], snapshot["data"]["iter"]], "ratio_edges: snapshot reads")
+    return result
+
+
+# ----------------------------------------------------------------------------
 # Coefficient switch ownership
 # ----------------------------------------------------------------------------
 
@@ -997,7 +1156,7 @@ def tracker():
 
 # Gate-level and mutant runs repeat every case many times
 RUN_CYCLES_LIMIT   = 45000
-TOTAL_CYCLES_LIMIT = 150000
+TOTAL_CYCLES_LIMIT = 160000
 
 
 def main():

@@ -1,0 +1,71 @@
+# ============================================================================
+# backend_setup.tcl  Two-corner views and settings after placement
+# ============================================================================
+
+set platform  $::env(PLATFORM_DIR)
+set lib_dir   $platform/lib/NLDM
+set flow_out  $::env(FLOW_OUT)
+
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Liberty at SS and FF
+# ----------------------------------------------------------------------------
+
+# SS times setup and hold, FF hold. The SRAM has only its typical view,
+# which stands in at both corners under the SDC's SRAM derate.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design settings
+# ----------------------------------------------------------------------------
+
+# The cell bans, wire model and layers are those of the placement stages.
+# Once the tree stands, the SDC is read with clock_tree_built set, so that
+# the port budgets count from the mean arrival at the registers.
+proc design_settings {tree_built} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*}
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set ::clock_tree_built $tree_built
+  read_sdc constraints/flow.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Stage checkpoints
+# ----------------------------------------------------------------------------
+
+proc read_stage {name {tree_built 1}} {
+  read_db $::flow_out/$name.odb
+  design_settings $tree_built
+}
+
+proc write_stage {name} {
+  global_connect
+  write_db $::flow_out/$name.odb
+}
+
+# Setup at SS, hold at SS and FF, in ps
+proc report_corners {label} {
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack_corner [sta::find_corner $corner] max]
+    set hold  [sta::worst_slack_corner [sta::find_corner $corner] min]
+    puts [format "%s %s: setup WNS %8.1f ps, hold WNS %8.1f ps" $label $corner \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+  puts [format "%s: setup TNS %.1f ps, hold TNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}

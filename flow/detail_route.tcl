@@ -1,0 +1,24 @@
+# ============================================================================
+# detail_route.tcl  Detailed routing on M2 to M7 along the global guides
+# ============================================================================
+
+source flow/backend_setup.tcl
+read_stage 5_1_global_route
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $flow_out/5_2_route_drc.rpt \
+  -output_maze $flow_out/5_2_route_maze.log \
+  -drc_report_iter_step 8 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $flow_out/5_2_antenna.rpt]
+set violations [detailed_route_num_drvs]
+puts "detail_route: $violations DRC violations, $antenna_nets antenna nets"
+
+write_stage 5_2_route

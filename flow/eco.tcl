@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed database, routed again in place
+# ============================================================================
+
+source flow/backend_setup.tcl
+read_stage 5_2_route
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::flow_out/$name.spef
+  read_spef $::flow_out/$name.spef
+}
+
+proc worst_slacks {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set hold  [sta::time_sta_ui [tcl::mathfunc::min \
+    [sta::worst_slack_scene [sta::find_scene ss] min] \
+    [sta::worst_slack_scene [sta::find_scene ff] min]]]
+  return [list $setup $hold]
+}
+
+extract 5_3_eco_before
+report_corners "eco before repair"
+lassign [worst_slacks] setup hold
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every instance's master and place, and every net's pins, so that the nets
+# that a repair touches can be found and routed again
+proc snapshot {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return [list $places $pins]
+}
+
+if {$setup >= 0 && $hold >= 0} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps met, the routed database stands" $setup $hold]
+} else {
+  lassign [snapshot] places_before pins_before
+
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+  }
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -max_utilization 90
+  detailed_placement
+  check_placement -verbose
+
+  # Wires of a net whose pins changed, moved or were resized no longer
+  # reach them, so they are removed and the net is routed afresh
+  lassign [snapshot] places_after pins_after
+  set moved {}
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      lappend moved $name
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $moved} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco: [llength $moved] instances added or moved, $touched nets to route again"
+
+  global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $flow_out/5_3_route_drc.rpt \
+    -verbose 1
+  puts "eco: [detailed_route_num_drvs] DRC violations after routing again"
+
+  extract 5_3_eco_after
+  report_corners "eco after repair"
+}
+
+report_design_area
+write_stage 5_3_eco
