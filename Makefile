@@ -128,3 +128,5 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 FORCE:
+
+include ci.mk

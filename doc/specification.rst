@@ -66,19 +66,19 @@ Each reset port enters two-flop synchronizers (``hrpd_reset_sync``), and the
 logic behind them is reset synchronously. Both clocks run during reset. The
 reset ports and their synchronized copies are the following.
 
-=================== ============ ==========================================================
-Synchronized reset  Source       Resets
-=================== ============ ==========================================================
-core reset          ``rst_n``    forward pipeline, estimation side, coefficient bank
-                    on clk       (weight, trim and coefficient shadows and actives), the
-                                 core side of the crossings
+=================== ============== ========================================================
+Synchronized reset  Source         Resets
+=================== ============== ========================================================
+core reset          ``rst_n``      forward pipeline, estimation side, coefficient bank
+                    on clk         (weight, trim and coefficient shadows and actives), the
+                                   core side of the crossings
 core config reset   ``ring_rst_n`` core copies of the ring's configuration registers
-                    on clk       (section 8.2)
+                    on clk         (section 8.2)
 ring reset          ``ring_rst_n`` ring node, ring register file, ring side of the
-                    on ring_clk  crossings
-core status         ``rst_n``    not a reset: the ring's view of the core reset, used to
-                    on ring_clk  refuse writes
-=================== ============ ==========================================================
+                    on ring_clk    crossings
+core status         ``rst_n``      not a reset but the ring's view of the core reset,
+                    on ring_clk    which refuses writes
+=================== ============== ========================================================
 
 ``rst_n`` must be held low for at least 32 ``clk`` cycles and ``ring_rst_n``
 for at least 4 ``ring_clk`` cycles. Data registers of the forward path carry
@@ -374,7 +374,7 @@ both over the same n. The basis uses φk as held by the LMS unit at S.
 7.6 Metrics and ratio comparison
 --------------------------------
 
-The metric of a lag is M = min(|Re C| + |Im C|, 2^40 − 1). Two ratios Na/Da and
+The metric of a lag is M = min(abs(Re C) + abs(Im C), 2^40 − 1). Two ratios Na/Da and
 Nb/Db are compared through 16-bit mantissas. For x > 0, e(x) is the index of its
 leading one and m(x) its 16 bits from the leading one down (x shifted so that
 m lies in 2^15 to 2^16 − 1). Then Pa = m(Na)·m(Db) with ea = e(Na) + e(Db), and

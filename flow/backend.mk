@@ -1,0 +1,103 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, ECO, GDS and the sign-off run
+# ============================================================================
+
+# Included by the root Makefile after its settings, digest rule and
+# placement stages
+
+FLOW_OUT       ?= build/flow
+THREADS        ?= 8
+PYTHON_EXE     ?= python3
+SIGNOFF_OUT    ?= build/signoff_full
+BACKEND_SETUP  := flow/backend_setup.tcl
+
+.PHONY: cts global-route route eco final gds signoff signoff-full \
+        clock-report scan-shift scan-shift-test xcheck xcheck-test
+
+cts:          $(FLOW_OUT)/4_1_cts.odb
+global-route: $(FLOW_OUT)/5_1_global_route.odb
+route:        $(FLOW_OUT)/5_2_route.odb
+eco:          $(FLOW_OUT)/5_3_eco.odb
+final:        $(FLOW_OUT)/6_final.odb
+gds:          $(FLOW_OUT)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Input digests
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/cts.digest: $(FLOW_OUT)/3_5_place.odb FORCE
+	$(call digest,$< flow/cts.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/global_route.digest: $(FLOW_OUT)/4_1_cts.odb FORCE
+	$(call digest,$< flow/global_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
+	$(call digest,$< flow/detail_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
+	$(call digest,$< flow/eco.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/gds.digest: $(FLOW_OUT)/6_final.odb FORCE
+	$(call digest,$(FLOW_OUT)/6_final.def flow/gds.py,)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/cts.digest
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.digest
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.digest
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.digest
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# The final stage also writes the DEF, netlist and SPEF beside the database
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.digest
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.digest
+	$(PYTHON_EXE) flow/gds.py $(FLOW_OUT)/6_final.def $@ 2>&1 | tee $(LOGS)/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+
+# Every check runs even after an earlier one has failed, and the target
+# fails at the end if any did
+signoff: $(FLOW_OUT)/6_final.gds
+	@failed=""; \
+	for check in signoff-full clock-report scan-shift xcheck vt-share; do \
+	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and every project check passed"
+
+signoff-full: $(FLOW_OUT)/6_final.gds
+	signoff run signoff/hrpd.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff_full.log
+
+clock-report: $(FLOW_OUT)/6_final.odb
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
+scan-shift: $(FLOW_OUT)/6_final.odb
+	tclsh scripts/scan_shift.tcl $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift.log
+
+xcheck:
+	@mkdir -p $(LOGS)
+	tclsh scripts/xcheck.tcl 2>&1 | tee $(LOGS)/xcheck.log
+
+# Each check must fail on a known bad input: a netlist with one chain cut,
+# and a simulation whose core reset never comes
+scan-shift-test: $(FLOW_OUT)/6_final.odb
+	tclsh scripts/test_scan_shift.tcl $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_shift_test.log
+
+xcheck-test:
+	@mkdir -p $(LOGS)
+	! tclsh scripts/xcheck.tcl +skip_core_reset 2>&1 | tee $(LOGS)/xcheck_test.log
