@@ -119,10 +119,10 @@ vt-share: $(FLOW_OUT)/3_5_place.odb
 	$(OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(LOGS)/vt_share.log
 
 check-floorplan: $(FLOW_OUT)/3_3_scan_stitch.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	STAGE=3_3_scan_stitch $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
-	signoff run signoff/hrpd.toml --early $(FLOW_OUT)/3_3_scan_stitch.odb
+	signoff run signoff/hrpd.toml --early $(FLOW_OUT)/3_3_scan_stitch.odb --out build/signoff_early
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -6,7 +6,7 @@ CI_OUT     ?= build/ci
 RTL_LIST   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LAG_VALUES := 1 2 3 4 5
 
-.PHONY: ci model-test elaborate cases-check signoff-function
+.PHONY: ci model-test elaborate cases-check signoff-function check-floorplan-test
 
 ci: model-test elaborate cases-check signoff-function ci-flow signoff-early check-floorplan
 
@@ -35,3 +35,7 @@ cases-check:
 # Bench, coverage and mutants on the RTL
 signoff-function:
 	signoff run signoff/hrpd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
+
+# The floorplan check catches each deliberately broken input
+check-floorplan-test: $(FLOW_OUT)/3_3_scan_stitch.odb
+	STAGE=3_3_scan_stitch $(OPENROAD) scripts/test_check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_test.log

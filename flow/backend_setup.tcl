@@ -14,8 +14,10 @@ source $platform/liberty_suppressions.tcl
 # ----------------------------------------------------------------------------
 
 # SS times setup and hold, FF hold. The SRAM has only its typical view,
-# which stands in at both corners under the SDC's SRAM derate.
+# which stands in at both corners under the SDC's SRAM derate. Reading it
+# for the second corner warns that the library exists, which is expected.
 define_corners ss ff
+suppress_message STA 1140
 foreach {corner tag} {ss SS ff FF} {
   foreach vt {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
@@ -57,15 +59,14 @@ proc write_stage {name} {
   write_db $::flow_out/$name.odb
 }
 
-# Setup at SS, hold at SS and FF, in ps
+# Worst and total negative slack by corner, in ps
 proc report_corners {label} {
   foreach corner {ss ff} {
-    set setup [sta::worst_slack_corner [sta::find_corner $corner] max]
-    set hold  [sta::worst_slack_corner [sta::find_corner $corner] min]
-    puts [format "%s %s: setup WNS %8.1f ps, hold WNS %8.1f ps" $label $corner \
-      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %7.1f TNS %10.1f, hold WNS %7.1f TNS %10.1f" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
-  puts [format "%s: setup TNS %.1f ps, hold TNS %.1f ps" $label \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }

@@ -66,10 +66,10 @@ if {$setup >= 0 && $hold >= 0} {
   # Wires of a net whose pins changed, moved or were resized no longer
   # reach them, so they are removed and the net is routed afresh
   lassign [snapshot] places_after pins_after
-  set moved {}
+  set moved [dict create]
   dict for {name place} $places_after {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-      lappend moved $name
+      dict set moved $name 1
     }
   }
   set touched 0
@@ -81,7 +81,7 @@ if {$setup >= 0 && $hold >= 0} {
     set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
     if {!$dirty} {
       foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] in $moved} {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
           set dirty 1
           break
         }
@@ -92,7 +92,7 @@ if {$setup >= 0 && $hold >= 0} {
       incr touched
     }
   }
-  puts "eco: [llength $moved] instances added or moved, $touched nets to route again"
+  puts "eco: [dict size $moved] instances added or moved, $touched nets to route again"
 
   global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
   detailed_route \

@@ -253,7 +253,8 @@ for {set s 0} {$s <= $last_stage} {incr s} {
 
 region ring       [list [list $core_x0 $forward_y0 $ring_x1 $core_y1]]     [dict get $groups ring]
 region control    [list [list $core_x0 $estimate_y1 $core_x1 $forward_y0]] [dict get $groups control]
-region estimation [list [list $core_x0 $core_y0 $core_x1 $estimate_y1]]    [dict get $groups estimation]
+# The estimation side takes the rest of the core without a region, because
+# placement inside a region does not see the macros and piles cells on them
 puts [format "floorplan: forward band %.2f um with a %.2f um ring corner, control strip %.2f um, estimation %.2f um, density %.3f" \
   [expr {$core_y1 - $forward_y0}] [expr {$ring_x1 - $core_x0}] [expr {$forward_y0 - $estimate_y1}] \
   [expr {$estimate_y1 - $core_y0}] $density]

@@ -11,7 +11,7 @@ set target_aspect      2.0
 set pair_channel_um    12.0
 set pin_gap_um         10.0
 set macro_halo_um      1.0
-set core_chains        15
+set core_chain_count        15
 set signal_layers      {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers      {M8 M9}
 set failures           {}
@@ -94,7 +94,8 @@ proc check_macros {} {
     if {[$inst getOrient] ne $orientation} {
       fail "macros: $name is [$inst getOrient], its pins must face the pair channel ($orientation)"
     }
-    if {[$box yMin] != [$core yMin]} {
+    # place_macro puts the macro on the track grid, at most one M4 pitch up
+    if {[um [expr {[$box yMin] - [$core yMin]}]] > 0.048} {
       fail "macros: $name is not flush with the south edge of the core"
     }
   }
@@ -241,13 +242,13 @@ proc read_chains {chain_file} {
 proc check_chains {chain_file} {
   set block [ord::get_db_block]
   set chains [read_chains $chain_file]
-  if {[llength $chains] != $::core_chains + 1} {
-    fail "chains: [llength $chains] found, [expr {$::core_chains + 1}] expected"
+  if {[llength $chains] != $::core_chain_count + 1} {
+    fail "chains: [llength $chains] found, [expr {$::core_chain_count + 1}] expected"
   }
   set seen [dict create]
   foreach chain $chains {
     lassign $chain index clock input output length flops
-    set wanted [expr {$index < $::core_chains ? "clk" : "ring_clk"}]
+    set wanted [expr {$index < $::core_chain_count ? "clk" : "ring_clk"}]
     if {$clock ne $wanted} {
       fail "chains: chain $index runs on $clock, not $wanted"
     }
@@ -348,7 +349,12 @@ proc check_all {stat_file chain_file} {
   set ::failures {}
   check_outline $stat_file
   check_macros
-  check_keepouts
+  # Global placement is not legal yet, so its cells may still sit in a halo
+  if {[info exists ::legalized] && !$::legalized} {
+    puts "keep-outs: not judged, the database is not legalized"
+  } else {
+    check_keepouts
+  }
   check_pins
   check_chains $chain_file
   check_layers
@@ -360,11 +366,14 @@ proc check_all {stat_file chain_file} {
 
 if {![info exists ::check_floorplan_library]} {
   source flow/setup.tcl
-  read_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
+  set legalized [expr {$stage ni {3_1_global_place 3_2_clone 3_3_scan_stitch}}]
+  read_stage $stage
   set count [check_all $flow_out/synth_stat.rpt $flow_out/scan_chains.txt]
   if {$count} {
     puts "check_floorplan: $count failures"
     exit 1
   }
-  puts "check_floorplan: outline, macros, keep-outs, pins, chains and layers as planned"
+  set judged [expr {$legalized ? "outline, macros, keep-outs" : "outline, macros"}]
+  puts "check_floorplan: $judged, pins, chains and layers as planned"
 }
