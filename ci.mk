@@ -3,6 +3,7 @@
 # ============================================================================
 
 CI_OUT     ?= build/ci
+FLOW_HOME  ?= /opt/orfs/flow
 RTL_LIST   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LAG_VALUES := 1 2 3 4 5
 

@@ -34,6 +34,10 @@ module scan_shift_tb;
 
   hrpd dut (.*);
 
+  // Flop outputs by chain and position, written by scan_shift.tcl from the
+  // chain list: MAX_LENGTH and one assign a flop onto flop_qn
+  `include "scan_flops.svh"
+
   // --------------------------------------------------------------------------
   // Shift clocks
   // --------------------------------------------------------------------------
@@ -53,36 +57,43 @@ module scan_shift_tb;
   int finished = 0;
   int failures = 0;
   int lengths [CHAINS];
+  bit failed [CHAINS];
 
-  // Each SDFH inverts, so after rising edge k the scan output holds the bit
-  // applied before edge k - length + 1, inverted when the length is odd
+  // Every SDFH stage inverts, because each scan input is taken from QN. At
+  // the k-th falling edge the chain output holds the bit applied before the
+  // (k - length)-th one, inverted when the length is odd.
   for (genvar c = 0; c < CHAINS; c++) begin : chain
     wire shift_clk = (c == RING_CHAIN) ? ring_clk : clk;
     bit  applied [MAX_CYCLES];
     int  length;
-    int  errors;
+    int  last;
+    int  output_errors;
+    int  flop_errors;
     bit [31:0] state;
     bit  expected;
 
     initial begin
-      errors = 0;
-      state  = 32'h2545_f491 ^ (32'h9e37_79b9 * (c + 1));
+      output_errors = 0;
+      flop_errors   = 0;
+      state         = 32'h2545_f491 ^ (32'h9e37_79b9 * (c + 1));
       if (!$value$plusargs($sformatf("length%0d=%%d", c), length) || length < 1 || length + COMPARE >= MAX_CYCLES) begin
         $display("chain %0d: no usable length", c);
-        length = 0;
-        errors = 1;
+        length        = 0;
+        output_errors = 1;
       end
       lengths[c] = length;
+      last       = length + COMPARE;
 
-      for (int k = 1; k <= length + COMPARE && length > 0; k++) begin
+      // Shift and compare the output
+      for (int k = 1; k <= last && length > 0; k++) begin
         @(negedge shift_clk);
-        if (k - 1 >= length) begin
+        if (k > length) begin
           expected = applied[k - length] ^ length[0];
           if (scan_out[c] !== expected) begin
-            if (errors < 5) begin
-              $display("chain %0d: edge %0d scan_out %b, expected %b", c, k - 1, scan_out[c], expected);
+            if (output_errors < 3) begin
+              $display("chain %0d: scan_out %b after %0d shift cycles, expected %b", c, scan_out[c], k - 1, expected);
             end
-            errors = errors + 1;
+            output_errors = output_errors + 1;
           end
         end
         #(PERIOD / 4);
@@ -93,8 +104,22 @@ module scan_shift_tb;
         scan_in[c] = state[0];
       end
 
-      if (errors) begin
-        failures = failures + 1;
+      // Flop i from scan_in holds the bit applied i cycles before the last
+      for (int i = 1; i <= length; i++) begin
+        expected = applied[last - i] ^ i[0];
+        if (flop_qn[c * MAX_LENGTH + i - 1] !== expected) begin
+          if (flop_errors < 3) begin
+            $display("chain %0d: flop %0d QN %b, expected %b", c, i, flop_qn[c * MAX_LENGTH + i - 1], expected);
+          end
+          flop_errors = flop_errors + 1;
+        end
+      end
+
+      if (output_errors || flop_errors) begin
+        $display("chain %0d: FAIL, %0d of %0d scan_out bits and %0d of %0d flops wrong",
+                 c, output_errors, COMPARE, flop_errors, length);
+        failed[c] = 1'b1;
+        failures  = failures + 1;
       end
       finished = finished + 1;
     end
@@ -104,16 +129,28 @@ module scan_shift_tb;
   // Verdict
   // --------------------------------------------------------------------------
 
+  string failed_list;
+
   initial begin
     wait (finished == CHAINS);
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d length %0d", c, lengths[c]);
+      if (failed[c]) begin
+        failed_list = {failed_list, $sformatf(" %0d", c)};
+      end
     end
     if (failures == 0) begin
-      $display("SCAN PASS: %0d chains, %0d bits through each", CHAINS, COMPARE);
+      $display("SCAN PASS: %0d chains, %0d bits through each and every flop in place", CHAINS, COMPARE);
     end else begin
-      $display("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL: chains%s", failed_list);
     end
+    $finish;
+  end
+
+  // The longest chain needs fewer than MAX_CYCLES shift cycles
+  initial begin
+    #(PERIOD * (MAX_CYCLES + 16));
+    $display("SCAN FAIL: time-out after %0d shift cycles, %0d of %0d chains done", MAX_CYCLES + 16, finished, CHAINS);
     $finish;
   end
 

@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Usage: tclsh scripts/xcheck.tcl ?PLUSARGS?  (+skip_core_reset is a bad case)
-set work build/backend/xcheck
+set case [expr {[llength $argv] ? [string map {+ ""} [join $argv _]] : "reset"}]
+set work build/backend/xcheck/$case
 file mkdir $work
 
 proc fail {message} {
@@ -13,16 +14,47 @@ proc fail {message} {
 }
 
 # RTL files in the order that design.json gives
-set input [open design.json]
+if {[catch {open design.json} input]} {
+  fail "design.json: $input"
+}
 set design [read $input]
 close $input
 if {![regexp {"files":\s*\[([^\]]*)\]} $design -> listed]} {
   fail "design.json lists no files"
 }
 set files [regexp -all -inline {rtl/\w+\.sv} $listed]
+foreach file [concat $files tb/models/fakeram_256x64.sv scripts/xcheck_tb.sv] {
+  if {![file readable $file]} {
+    fail "$file is missing"
+  }
+}
 
-if {[catch {exec iverilog -g2012 -o $work/xcheck.vvp -s xcheck_tb \
-    tb/models/fakeram_256x64.sv {*}$files scripts/xcheck_tb.sv 2>@1} message]} {
+# ----------------------------------------------------------------------------
+# Elaboration
+# ----------------------------------------------------------------------------
+
+# Icarus rejects the unpacked array localparam of the interpolator's tap
+# table, so that module alone is elaborated by yosys into plain Verilog
+if {![info exists ::env(TMPDIR)]} {
+  set ::env(TMPDIR) /tmp
+}
+set elaborated rtl/hrpd_cubic_interp.sv
+set module [file rootname [file tail $elaborated]]
+if {[lsearch -exact $files $elaborated] < 0} {
+  fail "$elaborated is not in design.json"
+}
+if {[catch {exec yosys -q -p "read_slang --top $module $elaborated; setattr -unset init; proc; opt_clean; write_verilog -noattr $work/$module.v" 2>@1} message]} {
+  fail "yosys on $elaborated: $message"
+}
+set sources [lmap file $files {expr {$file eq $elaborated ? "$work/$module.v" : $file}}]
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+set lags [expr {[info exists ::env(N_LAG)] ? $::env(N_LAG) : 1}]
+if {[catch {exec iverilog -g2012 -o $work/xcheck.vvp -s xcheck_tb -Pxcheck_tb.N_LAG=$lags \
+    tb/models/fakeram_256x64.sv {*}$sources scripts/xcheck_tb.sv 2>@1} message]} {
   fail "compile: $message"
 }
 
@@ -32,7 +64,7 @@ puts $log $output
 close $log
 puts $output
 
-if {![regexp {XCHECK PASS} $output]} {
+if {![regexp -line {^XCHECK PASS} $output] || [regexp {XCHECK FAIL} $output]} {
   fail "see $work/xcheck.log"
 }
-puts "xcheck: PASS"
+puts "xcheck: PASS with N_LAG = $lags"

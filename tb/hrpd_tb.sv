@@ -11,7 +11,7 @@ module hrpd_tb;
   // Case sizes and limits
   // ==========================================================================
 
-  localparam int MAX_CORE_CYCLES = 48000;
+  localparam int MAX_CORE_CYCLES = 96000;
   localparam int MAX_RING_CYCLES = MAX_CORE_CYCLES / 4;
   localparam int MAX_REPORTED    = 10;
   localparam int PHASE_COUNT     = 8;

@@ -825,8 +825,10 @@ def datapath_edges():
 
 @case_run
 def estimation_edges():
-    # Random samples give every capture its own basis energy, so the tracker's ratios differ
-    case = Case(17800, environment=Environment())
+    # Random samples give every capture its own basis energy, so the tracker's ratios differ.
+    # The run lasts to capture 20, the first whose lag needs a reduction in
+    # the second base-4 digit of the sequencer's mod-3 sum (j = c >> 1 = 10).
+    case = Case(89000, environment=Environment())
     case.stream(0, case.cycles, seed=61)
 
     # Steps of zero saturate every update and expose the low bits of Im C in the phases
@@ -841,12 +843,14 @@ def estimation_edges():
 
     # Intent
     done = completed(result)
-    require(len(done) == 4 and len(reads) == 4, "estimation_edges: four iterations, each read")
-    require([it["d_next"] - it["d"] for it in done[2:]] == [1, -1], "estimation_edges: tracker steps both ways")
+    require(len(done) == 21 and len(reads) == 21, "estimation_edges: 21 iterations, each read")
+    require([it["d_next"] - it["d"] for it in done[2:4]] == [1, -1], "estimation_edges: tracker steps both ways")
     require(done[2]["g"] == 65535 and done[3]["g"] == 0, "estimation_edges: gains clamp at both ends")
     require(511 in done[0]["trims"] and -512 in done[0]["trims"], "estimation_edges: trims clamp at both ends")
     require(done[0]["ek"] != done[2]["ek"] and done[1]["ek"] != done[3]["ek"],
             "estimation_edges: partner captures share their basis energy")
+    require(done[20]["lags"] == (1,) and (done[20]["g"], done[20]["phi"]) != (done[18]["g"], done[18]["phi"]),
+            "estimation_edges: late capture 20 must move g3 or phi3")
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "estimation_edges")
     return result
@@ -1155,8 +1159,8 @@ def tracker():
 # ============================================================================
 
 # Gate-level and mutant runs repeat every case many times
-RUN_CYCLES_LIMIT   = 45000
-TOTAL_CYCLES_LIMIT = 160000
+RUN_CYCLES_LIMIT   = 90000
+TOTAL_CYCLES_LIMIT = 230000
 
 
 def main():
