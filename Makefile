@@ -38,6 +38,7 @@ place:     $(FLOW_OUT)/3_5_place.odb
 # ----------------------------------------------------------------------------
 
 # A stage reruns when the checksums of its inputs or its settings change.
+# Every stage that times the design reads the constraints as an input.
 # The digest file is rewritten only then, so its date marks the last change.
 define digest
 	@mkdir -p $(LOGS)
@@ -58,19 +59,19 @@ $(FLOW_OUT)/pdn.digest: $(FLOW_OUT)/2_2_scan_swap.odb FORCE
 	$(call digest,$< flow/pdn.tcl flow/setup.tcl,)
 
 $(FLOW_OUT)/global_place.digest: $(FLOW_OUT)/2_3_pdn.odb FORCE
-	$(call digest,$< flow/global_place.tcl flow/setup.tcl,THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call digest,$< flow/global_place.tcl flow/setup.tcl $(CONSTRAINTS),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
 
 $(FLOW_OUT)/clone.digest: $(FLOW_OUT)/3_1_global_place.odb FORCE
-	$(call digest,$< flow/clone.tcl flow/setup.tcl,)
+	$(call digest,$< flow/clone.tcl flow/setup.tcl $(CONSTRAINTS),)
 
 $(FLOW_OUT)/scan_stitch.digest: $(FLOW_OUT)/3_2_clone.odb FORCE
 	$(call digest,$< flow/scan_stitch.tcl flow/setup.tcl,)
 
 $(FLOW_OUT)/repair.digest: $(FLOW_OUT)/3_3_scan_stitch.odb FORCE
-	$(call digest,$< flow/repair.tcl flow/setup.tcl,THREADS=$(THREADS))
+	$(call digest,$< flow/repair.tcl flow/setup.tcl $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/detail_place.digest: $(FLOW_OUT)/3_4_repair.odb FORCE
-	$(call digest,$< flow/detail_place.tcl flow/setup.tcl,THREADS=$(THREADS))
+	$(call digest,$< flow/detail_place.tcl flow/setup.tcl $(CONSTRAINTS),THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -130,3 +131,4 @@ clean-flow:
 FORCE:
 
 include ci.mk
+include flow/backend.mk

@@ -33,7 +33,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set reset_ports [get_ports {rst_n ring_rst_n}]
 
 # Both resets enter two-flop synchronizers on each clock, and in test mode
-# they reach the registers directly, so they are bounded but not held
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+# they reach the registers directly, so they are bounded but not held. Each
+# mode file sets the bound.
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 # Asynchronous inputs have no launching edge for a hold check
 set_false_path -hold -from $reset_ports

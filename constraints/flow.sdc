@@ -7,6 +7,17 @@
 set clk_period      1000
 set ring_clk_period 4000
 
+# The reset ports reach past the synchronizers only through the test bypass,
+# which is used under the 10 ns shift clock, so the flow bounds them to that
+# period. In functional mode they reach one synchronizer stage each, which
+# func.sdc bounds to the 1 ns core period at sign-off.
+set reset_bound     10000
+
 source constraints/clocks.sdc
 source constraints/interfaces.sdc
 source constraints/crossings.sdc
+
+# Test mode is held constant in both sign-off modes by case analysis, so no
+# event starts at its port. Its paths through the reset bypass would
+# otherwise bind the repair of every reset-qualified enable.
+set_false_path -from [get_ports test_mode]

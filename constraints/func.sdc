@@ -4,6 +4,7 @@
 
 set clk_period      1000
 set ring_clk_period 4000
+set reset_bound     1000
 
 source constraints/clocks.sdc
 

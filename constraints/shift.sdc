@@ -4,6 +4,7 @@
 
 set clk_period      10000
 set ring_clk_period 10000
+set reset_bound     10000
 
 source constraints/clocks.sdc
 

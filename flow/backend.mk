@@ -74,7 +74,7 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.digest
 # fails at the end if any did
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
-	for check in signoff-full clock-report scan-shift xcheck vt-share; do \
+	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -101,3 +101,4 @@ scan-shift-test: $(FLOW_OUT)/6_final.odb
 xcheck-test:
 	@mkdir -p $(LOGS)
 	! tclsh scripts/xcheck.tcl +skip_core_reset 2>&1 | tee $(LOGS)/xcheck_test.log
+	grep -q '^xcheck: pa_valid unknown' $(LOGS)/xcheck_test.log

@@ -73,7 +73,7 @@ report_corners "cts before repair"
 set setup_margin 0
 set hold_margin  5
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1500
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 40 -max_utilization 90
 
 detailed_placement

@@ -56,8 +56,10 @@ if {$setup >= 0 && $hold >= 0} {
   lassign [snapshot] places_before pins_before
 
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+  # A setup miss of more than 50 ps is left to placement and the RTL, because
+  # its repair would move too much of a routed block
+  if {$setup < 0 && $setup > -50} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -max_iterations 1000
   }
   repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -max_utilization 90
   detailed_placement

@@ -38,7 +38,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -max_iterations 1000
 repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -max_utilization 90
 global_route -start_incremental
 detailed_placement

@@ -2,9 +2,22 @@
 # stage_slack.tcl  Worst setup slack of each forward stage at SS
 # ============================================================================
 
-source flow/setup.tcl
-read_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
-estimate_parasitics -placement
+# Before the clock tree the placement estimate and ideal clocks serve, and
+# after it the propagated tree with the stage's extracted parasitics if any
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
+if {[string match {[1-3]_*} $stage]} {
+  source flow/setup.tcl
+  read_stage $stage
+  estimate_parasitics -placement
+} else {
+  source flow/backend_setup.tcl
+  read_stage $stage 1
+  if {[file exists $flow_out/$stage.spef]} {
+    read_spef $flow_out/$stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # Every stage must keep its worst slack between zero and half the period, so
 # that none is overloaded and none is a bare transport stage
