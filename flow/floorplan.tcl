@@ -212,11 +212,16 @@ foreach inst $forward_cells {
 set macro_zone   [expr {$macro_height + $halo}]
 set open_area    [expr {$core_width * $core_height - 8 * ($macro_width + 2 * $halo) * $macro_zone}]
 set density      [expr {[tcl::mathop::+ {*}[dict values $group_area]] / $open_area}]
-set forward_h    [expr {($forward_area + [dict get $group_area ring]) / $density / $core_width}]
+
+# The ring corner gets twice the area at the band density, because its
+# registers feed the whole block from one corner, and at the common density
+# global routing overflowed there (539 edges on M2 to M7)
+set ring_density [expr {$density / 2.0}]
+set forward_h    [expr {($forward_area + 2.0 * [dict get $group_area ring]) / $density / $core_width}]
 set control_h    [expr {max(2.0, [dict get $group_area control] / $density / $core_width)}]
 set forward_y0   [expr {$row_height * round(($core_y1 - $forward_h) / $row_height)}]
 set estimate_y1  [expr {$row_height * round(($forward_y0 - $control_h) / $row_height)}]
-set ring_x1      [expr {$site_width * round(($core_x0 + [dict get $group_area ring] / $density / ($core_y1 - $forward_y0)) / $site_width)}]
+set ring_x1      [expr {$site_width * round(($core_x0 + [dict get $group_area ring] / $ring_density / ($core_y1 - $forward_y0)) / $site_width)}]
 
 # Regions are inclusive: their members must stay inside, and the repair
 # buffers of the later stages, which join no group, may enter them
