@@ -17,7 +17,7 @@ source constraints/clocks.sdc
 source constraints/interfaces.sdc
 source constraints/crossings.sdc
 
-# Test mode is held constant in both sign-off modes by case analysis, so no
-# event starts at its port. Its paths through the reset bypass would
-# otherwise bind the repair of every reset-qualified enable.
-set_false_path -from [get_ports test_mode]
+# Test mode and scan enable are held constant in both sign-off modes by case
+# analysis, so no event starts at their ports. Their paths through the reset
+# bypass and to the 8,200 scan enable pins would otherwise bind the repair.
+set_false_path -from [get_ports {test_mode scan_en}]
