@@ -10,8 +10,10 @@ set crossing_bound 1000
 # Ring to core
 # ----------------------------------------------------------------------------
 
-# Write request, held address and data and snapshot acknowledge are
-# synchronized or qualified in the core, so only their skew is bounded
+# Write request and snapshot acknowledge are synchronized in the core. The
+# held address and data are decoded into registers that load while the
+# synchronized request is low, so they must settle within one core period,
+# before the request reaches its second stage.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous crossing, no common edge for a hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

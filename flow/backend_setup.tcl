@@ -38,6 +38,10 @@ foreach {corner tag} {ss SS ff FF} {
 # the port budgets count from the mean arrival at the registers.
 proc design_settings {tree_built} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*}
+  # Hold repair needs the delay cells, which the fractional-drive ban takes
+  # too, because the ring clock's 100 ps hold uncertainty on the scan input
+  # asks for some 120 ps that BUFx2 gives in steps of 10 ps
+  unset_dont_use {HB*xp67_ASAP7*}
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7

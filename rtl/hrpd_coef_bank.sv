@@ -83,6 +83,21 @@ module hrpd_coef_bank (
   logic is_trim;
   logic is_coefficient;
   logic is_switch;
+  logic is_ctrl;
+  logic is_ctrl_clear;
+  logic is_step_g;
+  logic is_step_phi;
+  logic is_step_trim;
+  logic is_target_shift;
+  logic is_settle;
+  logic is_delay_thresh;
+  logic is_delay_init;
+  logic is_g3;
+  logic is_phi3;
+  logic is_g5;
+  logic is_phi5;
+  logic [7:0] weight_select;
+  logic [7:0] trim_select;
   logic write_held;
   logic apply;
   logic switch_launch_w;
@@ -99,10 +114,36 @@ module hrpd_coef_bank (
     .q   (request_sync)
   );
 
-  assign is_weight      = held_address[7:3] == 5'b00010;
-  assign is_trim        = held_address[7:3] == 5'b00011;
-  assign is_coefficient = held_address[7:2] == 6'b001000;
-  assign is_switch      = held_address == ADDRESS_SWITCH;
+  // The held word is decoded into registers that stop loading once
+  // request_sync is high, to keep the decode out of the crossing paths. The
+  // ring loads the word with its request and holds it until the acknowledge
+  // returns, and the one-period crossing bound settles it by the second core
+  // edge after that, the first at which request_sync can be high.
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      is_weight       <= held_address[7:3] == 5'b00010;
+      is_trim         <= held_address[7:3] == 5'b00011;
+      is_coefficient  <= held_address[7:2] == 6'b001000;
+      is_switch       <= held_address == ADDRESS_SWITCH;
+      is_ctrl         <= held_address == ADDRESS_CTRL;
+      is_ctrl_clear   <= held_address == ADDRESS_CTRL && !held_data[0];
+      is_step_g       <= held_address == ADDRESS_STEP_G;
+      is_step_phi     <= held_address == ADDRESS_STEP_PHI;
+      is_step_trim    <= held_address == ADDRESS_STEP_TRIM;
+      is_target_shift <= held_address == ADDRESS_TARGET_SHIFT;
+      is_settle       <= held_address == ADDRESS_SETTLE;
+      is_delay_thresh <= held_address == ADDRESS_DELAY_THRESH;
+      is_delay_init   <= held_address == ADDRESS_DELAY_INIT;
+      is_g3           <= held_address == ADDRESS_G3;
+      is_phi3         <= held_address == ADDRESS_PHI3;
+      is_g5           <= held_address == ADDRESS_G5;
+      is_phi5         <= held_address == ADDRESS_PHI5;
+      for (int p = 0; p < 8; p++) begin
+        weight_select[p] <= held_address == {5'b00010, 3'(p)};
+        trim_select[p]   <= held_address == {5'b00011, 3'(p)};
+      end
+    end
+  end
 
   // A shadow write waits while a token that copies it is in flight
   assign write_held = (is_weight && busy_w) || ((is_trim || is_coefficient) && busy_c);
@@ -131,25 +172,29 @@ module hrpd_coef_bank (
       delay_thresh <= 16'h0010;
       delay_init   <= 11'h0C0;
     end else if (apply) begin
-      case (held_address)
-        ADDRESS_CTRL:         adapt_enable <= held_data[0];
-        ADDRESS_STEP_G:       step_g       <= held_data[5:0];
-        ADDRESS_STEP_PHI:     step_phi     <= held_data[5:0];
-        ADDRESS_STEP_TRIM:    step_trim    <= held_data[5:0];
-        ADDRESS_TARGET_SHIFT: target_shift <= held_data[5:0];
-        ADDRESS_SETTLE:       settle       <= held_data[3:0];
-        ADDRESS_DELAY_THRESH: delay_thresh <= held_data;
-        ADDRESS_DELAY_INIT:   delay_init   <= held_data[10:0];
-        default: begin
-        end
-      endcase
+      if (is_ctrl)
+        adapt_enable <= held_data[0];
+      if (is_step_g)
+        step_g <= held_data[5:0];
+      if (is_step_phi)
+        step_phi <= held_data[5:0];
+      if (is_step_trim)
+        step_trim <= held_data[5:0];
+      if (is_target_shift)
+        target_shift <= held_data[5:0];
+      if (is_settle)
+        settle <= held_data[3:0];
+      if (is_delay_thresh)
+        delay_thresh <= held_data;
+      if (is_delay_init)
+        delay_init <= held_data[10:0];
     end
   end
 
-  assign adapt_stop = config_rst || (apply && held_address == ADDRESS_CTRL && !held_data[0]);
+  assign adapt_stop = config_rst || (apply && is_ctrl_clear);
 
   always_ff @(posedge clk) begin
-    delay_init_write <= apply && held_address == ADDRESS_DELAY_INIT;
+    delay_init_write <= apply && is_delay_init;
   end
 
   // ==========================================================================
@@ -159,9 +204,9 @@ module hrpd_coef_bank (
   always_ff @(posedge clk) begin
     if (rst) begin
       weight_shadow <= '0;
-    end else if (apply && is_weight) begin
+    end else if (apply) begin
       for (int p = 0; p < 8; p++) begin
-        if (held_address[2:0] == 3'(p))
+        if (weight_select[p])
           weight_shadow[12*p +: 12] <= held_data[11:0];
       end
     end
@@ -187,16 +232,16 @@ module hrpd_coef_bank (
       phi5_shadow <= lms_phi5;
     end else if (apply) begin
       for (int p = 0; p < 8; p++) begin
-        if (is_trim && held_address[2:0] == 3'(p))
+        if (trim_select[p])
           trim_shadow[10*p +: 10] <= held_data[9:0];
       end
-      if (held_address == ADDRESS_G3)
+      if (is_g3)
         g3_shadow <= held_data;
-      if (held_address == ADDRESS_PHI3)
+      if (is_phi3)
         phi3_shadow <= held_data;
-      if (held_address == ADDRESS_G5)
+      if (is_g5)
         g5_shadow <= held_data;
-      if (held_address == ADDRESS_PHI5)
+      if (is_phi5)
         phi5_shadow <= held_data;
     end
   end
