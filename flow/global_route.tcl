@@ -31,16 +31,17 @@ report_corners "global route before repair"
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Each repair moves cells, so the moved nets are routed again incrementally
-repair_design
+# Each repair moves cells, so the incremental router records the routing
+# before it and routes the changed nets again after it
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -max_iterations 1000
 repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -max_utilization 90
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_timing.rpt
 
