@@ -18,6 +18,7 @@ source constraints/interfaces.sdc
 source constraints/crossings.sdc
 
 # Test mode and scan enable are held constant in both sign-off modes by case
-# analysis, so no event starts at their ports. Their paths through the reset
-# bypass and to the 8,200 scan enable pins would otherwise bind the repair.
-set_false_path -from [get_ports {test_mode scan_en}]
+# analysis, and the tester changes them only under the 10 ns shift clock. Their
+# paths through the reset bypass and to the 8,200 scan enable pins are bounded
+# to that period, so that they keep a check without binding the repair.
+set_max_delay 10000 -from [get_ports {test_mode scan_en}]
