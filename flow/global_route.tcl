@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  Global routing on M2 to M7 and repair on its parasitics
+# global_route.tcl  Global routing on M2 to M7
 # ============================================================================
 
 source flow/backend_setup.tcl
@@ -25,29 +25,15 @@ global_route \
   -congestion_report_file $flow_out/5_1_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
-report_corners "global route before repair"
+report_corners "global route"
 
 # ----------------------------------------------------------------------------
-# Repair on routed parasitics
+# Repair
 # ----------------------------------------------------------------------------
 
-# Each repair moves cells, so the incremental router records the routing
-# before it and routes the changed nets again after it
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -max_iterations 1000
-repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -max_utilization 90
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_timing.rpt
-
-check_placement -verbose
-estimate_parasitics -global_routing
-report_corners "global route after repair"
+# Timing is repaired on the extracted routes by the ECO stage instead of
+# here. The incremental router stopped within repair_timing on these routes
+# with a negative edge usage (GRT-0229, usage 65535 against a limit of 3400).
 report_design_area
 
 # ----------------------------------------------------------------------------
