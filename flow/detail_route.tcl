@@ -5,11 +5,9 @@
 source flow/backend_setup.tcl
 read_stage 5_1_global_route
 
+# The layers M2 to M7 come from set_routing_layers in the design settings
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $flow_out/5_2_route_drc.rpt \
-  -output_maze $flow_out/5_2_route_maze.log \
   -drc_report_iter_step 8 \
   -verbose 1
 

@@ -98,8 +98,6 @@ if {$setup >= 0 && $hold >= 0} {
 
   global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $flow_out/5_3_route_drc.rpt \
     -verbose 1
   puts "eco: [detailed_route_num_drvs] DRC violations after routing again"

@@ -16,4 +16,10 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 01a  N_LAG = 3                 synthesis    ..        ..         ..       ..         ..    18,215       01_sizing.rst
 01b  N_LAG = 1                 synthesis    ..        ..         ..       ..         ..    15,871       01_sizing.rst
+02   c09ad65, bands as regions detail place -1,426.6  -969.5     ..       ..         ..    17,195       02_legalization.rst
+03   d77592a                   detail place -350.7    -88.0      ..       ..         ..    17,234       03_cts_and_congestion.rst
+03   d77592a                   clock tree   -42.4     -4.5       +3.9     ..         ..    17,948       03_cts_and_congestion.rst
+03   d77592a                   global route ..        ..         ..       539        ..    ..           03_cts_and_congestion.rst
+04   fb94d31, make signoff     detail place -42.5     -2.2       ..       ..         ..    17,242       04_full_pass.rst
+04   fb94d31, make signoff     clock tree   -0.2      -0.0       +4.8     ..         ..    17,719       04_full_pass.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
