@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # Plain fillers close every row. Decaps would be placed after routing and
 # could break spacing to the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 write_stage 6_final
 
