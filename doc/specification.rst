@@ -571,3 +571,23 @@ Item                     Value
 ``N_LAG``                1
 Forward latency L        17
 ======================== ========
+
+14 RTL freeze
+=============
+
+The RTL is frozen. The last change before the freeze registered the held-word
+decodes of the coefficient bank, which left every port's cycle behaviour as it
+was. A later RTL change needs a reason from a timing or sign-off report, a
+review finding or a failing test. The frozen netlist and its outline are given
+below. The outline is the one that 54% utilization gives the frozen netlist at
+2:1, with flip-flops counted at the size of their scan twins.
+
+============================== =====================================
+Item                           Value
+============================== =====================================
+``N_LAG``                      1
+Forward latency L              17 cycles
+Synthesized cells              79,639 (15,887 um², macros included)
+Die                            245.70 x 123.93 um, 30,449.6 um²
+Core                           243.54 x 121.77 um, 29,655.9 um²
+============================== =====================================
