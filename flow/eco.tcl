@@ -55,13 +55,20 @@ if {$setup >= 0 && $hold >= 0} {
 } else {
   lassign [snapshot] places_before pins_before
 
+  # The resizer cannot build trees from the routed nets (RSZ-0074), so it
+  # repairs on the placement estimate, with margins that cover the estimate's
+  # gap to the extracted slack measured above
   global_route -start_incremental
+  estimate_parasitics -placement
+  set setup_margin [expr {max(0.0, -$setup) + 10.0}]
+  set hold_margin  [expr {max(0.0, -$hold) + 10.0}]
+
   # A setup miss of more than 50 ps is left to placement and the RTL, because
   # its repair would move too much of a routed block
   if {$setup < 0 && $setup > -50} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90 -max_iterations 1000
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
   }
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -max_utilization 90
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
   detailed_placement
   check_placement -verbose
 
