@@ -7,9 +7,12 @@
 
 FLOW_OUT       ?= build/flow
 THREADS        ?= 8
+ECO_REPAIR     ?= 0
 PYTHON_EXE     ?= python3
 SIGNOFF_OUT    ?= build/signoff_full
 BACKEND_SETUP  := flow/backend_setup.tcl
+
+export ECO_REPAIR
 
 .PHONY: cts global-route route eco final gds signoff signoff-full \
         clock-report scan-shift scan-shift-test xcheck xcheck-test
@@ -35,7 +38,7 @@ $(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
 	$(call digest,$< flow/detail_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call digest,$< flow/eco.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+	$(call digest,$< flow/eco.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR))
 
 $(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))

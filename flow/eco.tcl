@@ -50,8 +50,16 @@ proc snapshot {} {
   return [list $places $pins]
 }
 
+# The repair is off unless ECO_REPAIR is 1. With the incremental router
+# active, the resizer builds the parasitics of every net it changes from
+# global routes, which a routed database no longer holds (RSZ-0074, twice in
+# run 04). The routed database then stands with its misses reported above.
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+
 if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: setup %.1f ps and hold %.1f ps met, the routed database stands" $setup $hold]
+} elseif {!$repair} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps missed, repair off, the routed database stands" $setup $hold]
 } else {
   lassign [snapshot] places_before pins_before
 
