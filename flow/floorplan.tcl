@@ -315,4 +315,13 @@ set_io_pin_constraint -region top:$east_test -group -order -pin_names $east_chai
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis leaves one tie cell of each kind, and the single TIELO reached
+# some 300 pins with a 4.3 ns slew in run 04, so each load gets its own
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 write_stage 2_1_floorplan

@@ -110,6 +110,15 @@ stage  = "layout"
 reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the stream's upper four bits are reserved and ignored, as the interface specifies"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
