@@ -46,6 +46,12 @@ foreach flop [$block getInsts] {
   if {![string match SDFH* [[$flop getMaster] getName]]} {
     continue
   }
+
+  # A synchronizer's first stage must feed one register only, so neither of
+  # its stages is cloned (run 04 cloned the write request's second stage)
+  if {[string match *sync.* [$flop getName]]} {
+    continue
+  }
   lassign [distribution $flop] driver net loads
   if {[llength $loads] < $min_fanout} {
     continue

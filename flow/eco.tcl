@@ -56,10 +56,15 @@ proc snapshot {} {
 # run 04). The routed database then stands with its misses reported above.
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
 
+# Extraction drops the router's patches from the database in memory, so a
+# database that stands is copied from the routed stage, and a repaired one
+# is written before it is extracted again
 if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: setup %.1f ps and hold %.1f ps met, the routed database stands" $setup $hold]
+  file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
 } elseif {!$repair} {
   puts [format "eco: setup %.1f ps and hold %.1f ps missed, repair off, the routed database stands" $setup $hold]
+  file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
 } else {
   lassign [snapshot] places_before pins_before
 
@@ -116,10 +121,10 @@ if {$setup >= 0 && $hold >= 0} {
     -output_drc $flow_out/5_3_route_drc.rpt \
     -verbose 1
   puts "eco: [detailed_route_num_drvs] DRC violations after routing again"
+  write_stage 5_3_eco
 
   extract 5_3_eco_after
   report_corners "eco after repair"
 }
 
 report_design_area
-write_stage 5_3_eco
