@@ -84,7 +84,7 @@ signoff: $(FLOW_OUT)/6_final.gds
 	echo "signoff: the sign-off run and every project check passed"
 
 signoff-full: $(FLOW_OUT)/6_final.gds
-	signoff run signoff/hrpd.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff_full.log
+	signoff run signoff/hrpd.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff_full.log
 
 clock-report: $(FLOW_OUT)/6_final.odb
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
