@@ -2,9 +2,9 @@
 .. 02_legalization.rst  Legalization of the banded placement
 .. ===========================================================================
 
-=========================================
+============================================
 Run 02: legalization of the banded placement
-=========================================
+============================================
 
 The flow of commit c09ad65 was run through scan stitching (``make ci-flow``)
 and then through repair and detailed placement, with the repair buffers that

@@ -2,9 +2,9 @@
 .. 03_cts_and_congestion.rst  First clock tree and global route
 .. ===========================================================================
 
-==============================================
+=========================================
 Run 03: first clock tree and global route
-==============================================
+=========================================
 
 The database of run 02, legalized without regions and repaired for setup
 (flow/detail_place.tcl of commit d77592a), was taken through the clock tree

@@ -22,4 +22,10 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 03   d77592a                   global route ..        ..         ..       539        ..    ..           03_cts_and_congestion.rst
 04   fb94d31, make signoff     detail place -42.5     -2.2       ..       ..         ..    17,242       04_full_pass.rst
 04   fb94d31, make signoff     clock tree   -0.2      -0.0       +4.8     ..         ..    17,719       04_full_pass.rst
+04   91f7452                   global route -44.6     -8.1       -9.6     0          ..    17,719       04_full_pass.rst
+04   7fc4b50                   detail route ..        ..         ..       ..         0     17,719       04_full_pass.rst
+04   2236610, signoff          final        -37.2     -2.5       -28.4    ..         0     17,579 [1]_  04_full_pass.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
+
+.. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
+   other rows give the flow's design area, taps included.

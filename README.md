@@ -24,21 +24,34 @@ The design is **not signed off**. The RTL is frozen (doc/specification.rst,
 section 14): `N_LAG` = 1, forward latency L = 17, die 245.70 x 123.93 um
 (30,449.6 um²), core 243.54 x 121.77 um.
 
+`make signoff` has run once in full at size (run 04, `runs/04_full_pass.rst`)
+and gave `SIGNOFF FAIL`. Every miss is listed with its figure and cause in
+`signoff/pending`.
+
 Closed:
 - RTL of every unit at full size, bit-exact reference model and
-  self-checking testbench (12 runs). `signoff run --only
-  lock,design,bench,coverage,mutants` passes: bench 16 of 16, coverage 99.8%
-  of lines and 99.7% of branches, mutants 26 of 30 (86.7%).
-- Placed timing at SS with scan flops, clock gates, 5% OCV and 30 ps of
-  uncertainty: WNS -42.5 ps (run 04), within the 50 ps aim. After the clock
-  tree and repair: setup WNS -0.2 ps at SS, hold met at SS and FF.
-- Global routing with no overflow on M2 to M7.
+  self-checking testbench (12 runs): bench 16 of 16, coverage 99.8% of lines
+  and 99.7% of branches, mutants 26 of 30 (86.7%).
+- In the full run: design, bench, coverage, mutants, gatesim, equiv, size,
+  structure, placement, macros, grid, power, IR drop, routing, DRC, LVS,
+  parasitics, corners, clocks, constraints, exceptions and goals pass.
+- The project's own checks on the final database: scan shift through all 16
+  chains (8,251 flops), four-state reset simulation, SLVT share 4.9%.
 
 Open:
-- Detailed routing, ECO, GDS and the full `signoff run` of run 04 (see
-  `runs/04_full_pass.rst` for how far it has come).
-- Ten forward stages lie up to 42.5 ps below zero slack in the per-stage table
-  at placement (R2 asks for 0 to 500 ps each).
+- Timing: setup -37.2 ps at SS and hold -28.4 ps at SS after routing,
+  because the ECO stage's repair fails on routed nets (RSZ-0074). Placed
+  timing met the -50 ps aim (-42.5 ps), and the clock tree stage reached
+  -0.2 ps setup with hold met.
+- Electrical: one tie cell drives every constant 0 (4.3 ns slew); 32 output
+  ports have no buffer. The tie fix is committed but not yet in a full run.
+- Crossings: cloning copied a synchronizer stage (fix committed, not yet in a
+  full run), and one crossing entry for `ring_rst_n` matches nothing.
+- Two forward stages lie below zero slack after routing (stage 5 -15.9 ps,
+  stage 15 -28.1 ps).
+- `scripts/clock_report.tcl` holds ring port registers to 30 ps of the mean,
+  stricter than the 5% of the ring period that sign-off allows, and fails on
+  five cloned ring registers at up to +41 ps.
 - The synthesized netlist has 79,639 cells against the planned 49,000
   (runs/01_sizing.rst); the locked ceiling is 98,000.
 - `N_LAG` = 2 and 4, whose outer-lag rule was changed in the specification,
@@ -46,9 +59,10 @@ Open:
 
 ## Targets and measured results
 
-Figures come from the runs listed in `runs/runs.rst`, on the commit each row
-there names. Bench figures are from the `function` group of `signoff run`
-(`make ci`, commit 948cc77).
+Figures come from run 04 (`runs/04_full_pass.rst`, commits 7bb1e4f to
+ff6d36e and the ECO stage of 2236610) and from `make ci` at commit 033b8bc,
+whose `signoff run --only lock,design,bench,coverage,mutants` gives the bench
+figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,14 +72,16 @@ there names. Bench figures are from the `function` group of `signoff run`
 | Iteration at offset 255 (cycles) | at most 4,450 | 4,415 | bench `offset255` |
 | Placed setup WNS at SS (ps) | no worse than -50 | -42.5 (TNS -2.2 ns) | run 04, detail place |
 | Setup and hold after the clock tree (ps) | 0 | setup -0.2 at SS, hold +4.8 at FF | run 04, clock tree |
-| Per-stage forward slack at placement (ps) | 0 to 500 each | -42.5 to +231.5, 10 of 18 stages below 0 | run 04, `stage-slack` |
-| SLVT share | at most 25% | 4.3% at placement | run 04, `vt-share` |
+| Setup and hold after routing (ps) | 0 | setup -37.2 at SS, hold -28.4 at SS | run 04, `signoff` slack |
+| Per-stage forward slack after routing (ps) | 0 to 500 each | -28.1 to +213.9, 2 of 18 stages below 0 | run 04, `stage-slack` |
+| SLVT share | at most 25% | 4.9% of the final cells | run 04, `vt-share` |
 | Cells | about 49,000 planned, 98,000 ceiling | 79,639 synthesized | run 04 |
-| Outline | 2:1 at 54% utilization | core 243.54 x 121.77 um, 53.6% synthesized | run 04 |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1 stitched; shift simulation passed on the stitched netlist of run 02 | `scan-shift` |
+| Outline | 2:1 at 54% utilization | die 245.70 x 123.93 um (30,450 um²), core 243.54 x 121.77 um, 59.3% after routing | run 04 |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift through all 8,251 flops passes | run 04, `scan-shift` |
 | Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` group |
 | Mutants caught | 85% | 86.7% (26 of 30) | `mutants` group |
-| IR drop | at most 3% | not measured yet | — |
+| IR drop | at most 3% | within the limit (`ir` passes) | run 04, `signoff` |
+| Power (mW) | — | 60.9 at the workload | run 04, `signoff` power |
 
 ## Layout of the repository
 
