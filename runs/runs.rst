@@ -10,6 +10,8 @@ Each run is listed with the stage it reached and its figures at that stage.
 Slack is at SS with 5% OCV and the 30 ps setup uncertainty, from the flow's own
 report unless the row names ``signoff``. A record in this folder gives the
 cause and fix of each run that decided something.
+runs/signoff.csv holds the figures of the last full sign-off run and is
+written by ``signoff run --record``, which ``make signoff`` passes.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
