@@ -56,6 +56,11 @@ Open:
   (runs/01_sizing.rst); the locked ceiling is 98,000.
 - `N_LAG` = 2 and 4, whose outer-lag rule was changed in the specification,
   are checked by the model's unit tests and by elaboration only.
+- Four mutants survive. Mutants 10, 21 and 29 (a cleared valid and load
+  after a cancel, and a capture index bit held while idle) are argued to
+  change no port, without a proof by the tool. Mutant 27 sits in the mod-3
+  count of captures and shows only after about 389 iterations, beyond the
+  bench's run length.
 
 ## Targets and measured results
 
