@@ -68,10 +68,11 @@ report_corners "cts before repair"
 # Repair at SS and FF
 # ============================================================================
 
-# Hold gets a small margin over the SDC's uncertainty, because the placement
-# estimate runs a few ps off the extracted wires
-set setup_margin 0
-set hold_margin  5
+# The margins cover the step from the placement estimate to the extracted
+# routes: in run 04 setup went from -0.2 ps here to -37.2 ps at sign-off,
+# and hold at SS from +8.7 ps to -28.4 ps
+set setup_margin 25
+set hold_margin  15
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1500
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 40 -max_utilization 90

@@ -43,6 +43,13 @@ hierarchy -check -top hrpd
 techmap -map flow/hrpd_clock_gate_map.v
 yosys proc
 
+# Register arrays become one register per element here, before synth's
+# memory passes can merge the write ports of an array into wider words. A
+# merged array names its bits by the wide word (trim_new[0][10] for element
+# 1, bit 0), so sign-off paired 118 registers with the wrong element in run
+# 04b. Unwidened, every flop keeps the name of its element and bit.
+memory -nowiden
+
 # Register variables must win the naming of their nets over module ports,
 # because the stage, scan and crossing scripts find flops by these names
 setattr -set register_output 1 t:\$*dff* %co:+\[Q\] w:* %i

@@ -17,8 +17,12 @@ set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set failures {}
 
-# Port registers must arrive within 30 ps of their clock's mean
-set port_limit_ps 30.0
+# Port registers must arrive within 5% of their clock's period or 30 ps of
+# its mean, whichever is larger: ASAP7's limit in sign-off's clocks group
+proc port_limit_ps {clock} {
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  return [expr {max(0.05 * $period, 30.0)}]
+}
 
 # ============================================================================
 # Arrivals at the sinks
@@ -194,7 +198,7 @@ dict for {clock by_corner} $sinks {
       set offset [expr {[lindex [dict get $entries $register] 1] - $mean}]
       set early [expr {min($early, $offset)}]
       set late  [expr {max($late, $offset)}]
-      if {abs($offset) > $port_limit_ps} {
+      if {abs($offset) > [port_limit_ps $clock]} {
         lappend failures [format "%s at %s: %s (%s) %+.1f ps from the mean" \
           $clock $corner $register [lindex $ports 0] $offset]
       }

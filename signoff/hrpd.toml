@@ -156,13 +156,10 @@ scheme = "qualified"
 from   = ["u_coef_bank.snapshot_*"]
 reason = "snapshot data, held by the core until the ring acknowledges"
 
-# The test-mode bypass of the reset synchronizers drives the registers'
-# resets straight from the ports while scan shifts
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers and the tester drives both resets"
+# No entry covers the shift mode: sign-off searches no crossings there,
+# since shift only moves the scan chains (an entry for it matched nothing
+# in run 04b). The test-mode bypass of the reset synchronizers is checked
+# by the reset X-check and the shift simulation instead.
 
 [[crossing]]
 scheme = "reset"
