@@ -7,7 +7,7 @@
 
 FLOW_OUT       ?= build/flow
 THREADS        ?= 8
-ECO_REPAIR     ?= 0
+ECO_REPAIR     ?= 1
 PYTHON_EXE     ?= python3
 SIGNOFF_OUT    ?= build/signoff_full
 BACKEND_SETUP  := flow/backend_setup.tcl

@@ -50,11 +50,8 @@ proc snapshot {} {
   return [list $places $pins]
 }
 
-# The repair is off unless ECO_REPAIR is 1. With the incremental router
-# active, the resizer builds the parasitics of every net it changes from
-# global routes, which a routed database no longer holds (RSZ-0074, twice in
-# run 04). The routed database then stands with its misses reported above.
-set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+# The repair is on unless ECO_REPAIR is 0
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
 # Extraction drops the router's patches from the database in memory, so a
 # database that stands is copied from the routed stage, and a repaired one
@@ -66,23 +63,51 @@ if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: setup %.1f ps and hold %.1f ps missed, repair off, the routed database stands" $setup $hold]
   file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
 } else {
-  lassign [snapshot] places_before pins_before
-
-  # The resizer cannot build trees from the routed nets (RSZ-0074), so it
-  # repairs on the placement estimate, with margins that cover the estimate's
-  # gap to the extracted slack measured above
+  # A routed database holds no global routes in memory, and the resizer
+  # builds the parasitics of each net it changes from them (RSZ-0074 in run
+  # 04 when they were missing). They are made again with the settings of
+  # the global route stage; the detailed wires stay as they are.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.20
+  global_route -congestion_iterations 100 -congestion_report_file $flow_out/5_3_congestion_before.rpt
   global_route -start_incremental
-  estimate_parasitics -placement
-  set setup_margin [expr {max(0.0, -$setup) + 10.0}]
-  set hold_margin  [expr {max(0.0, -$hold) + 10.0}]
+  estimate_parasitics -global_routing
+  report_corners "eco global-route estimate"
+  lassign [worst_slacks] setup_estimate hold_estimate
+
+  # The repair works on the global-route estimate. Its margins add the
+  # amount by which the estimate reads the worst path better than the
+  # extracted wires do, so that the extracted slack clears zero.
+  set setup_margin [expr {max(0.0, $setup_estimate - $setup) + 5.0}]
+  set hold_margin  [expr {max(0.0, $hold_estimate - $hold) + 5.0}]
+  puts [format "eco: margins setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
+
+  lassign [snapshot] places_before pins_before
 
   # A setup miss of more than 50 ps is left to placement and the RTL, because
   # its repair would move too much of a routed block
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
   if {$setup < 0 && $setup > -50} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
   }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
+
+  # Only new and resized cells move in legalization: every other cell is
+  # locked for it and placed again after it
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] &&
+        [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Wires of a net whose pins changed, moved or were resized no longer
@@ -114,13 +139,17 @@ if {$setup >= 0 && $hold >= 0} {
       incr touched
     }
   }
-  puts "eco: [dict size $moved] instances added or moved, $touched nets to route again"
+  puts "eco: [dict size $moved] instances added, resized or moved, $touched nets to route again"
 
   global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
   detailed_route \
     -output_drc $flow_out/5_3_route_drc.rpt \
     -verbose 1
-  puts "eco: [detailed_route_num_drvs] DRC violations after routing again"
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations DRC violations after routing again"
+  if {$violations} {
+    error "eco: $violations DRC violations after routing again"
+  }
   write_stage 5_3_eco
 
   extract 5_3_eco_after
