@@ -38,7 +38,7 @@ $(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
 	$(call digest,$< flow/detail_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call digest,$< flow/eco.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$< flow/eco.tcl flow/extract.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR))
 
 $(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))

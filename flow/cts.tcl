@@ -68,11 +68,13 @@ report_corners "cts before repair"
 # Repair at SS and FF
 # ============================================================================
 
-# The margins cover the step from the placement estimate to the extracted
-# routes: in run 04 setup went from -0.2 ps here to -37.2 ps at sign-off,
-# and hold at SS from +8.7 ps to -28.4 ps
-set setup_margin 25
-set hold_margin  15
+# The setup margin covers part of the step from the placement estimate to
+# the extracted routes: in run 04 setup went from -0.2 ps here to -37.2 ps
+# at sign-off. Hold keeps a small margin: a 15 ps margin took 1,075 hold
+# buffers in run 05 against 134 in run 04, and the ECO stage repairs the
+# few hold misses of the extracted wires with some 100 buffers.
+set setup_margin 15
+set hold_margin  5
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1500
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 40 -max_utilization 90

@@ -11,13 +11,12 @@ set block [ord::get_db_block]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::flow_out/$name.spef
-  read_spef $::flow_out/$name.spef
-}
+# The routed database is extracted in a session of its own, which leaves
+# the router's patches in this one
+set ::env(EXTRACT_STAGE) 5_2_route
+exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner ss $flow_out/5_2_route.spef
+read_spef -corner ff $flow_out/5_2_route.spef
 
 proc worst_slacks {} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
@@ -27,7 +26,6 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-extract 5_3_eco_before
 report_corners "eco before repair"
 lassign [worst_slacks] setup hold
 
@@ -53,9 +51,7 @@ proc snapshot {} {
 # The repair is on unless ECO_REPAIR is 0
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
-# Extraction drops the router's patches from the database in memory, so a
-# database that stands is copied from the routed stage, and a repaired one
-# is written before it is extracted again
+# A database that stands is copied from the routed stage
 if {$setup >= 0 && $hold >= 0} {
   puts [format "eco: setup %.1f ps and hold %.1f ps met, the routed database stands" $setup $hold]
   file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
@@ -74,24 +70,28 @@ if {$setup >= 0 && $hold >= 0} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   report_corners "eco global-route estimate"
-  lassign [worst_slacks] setup_estimate hold_estimate
 
-  # The repair works on the global-route estimate. Its margins add the
-  # amount by which the estimate reads the worst path better than the
-  # extracted wires do, so that the extracted slack clears zero.
-  set setup_margin [expr {max(0.0, $setup_estimate - $setup) + 5.0}]
-  set hold_margin  [expr {max(0.0, $hold_estimate - $hold) + 5.0}]
-  puts [format "eco: margins setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
+  # The extracted parasitics then replace the estimate on every net, so the
+  # repair starts from the extracted slack, and only the nets that it
+  # changes fall back to their global routes. The small margins cover the
+  # estimate on those nets.
+  read_spef -corner ss $flow_out/5_2_route.spef
+  read_spef -corner ff $flow_out/5_2_route.spef
+  report_corners "eco extracted, before repair"
+  set setup_margin 10
+  set hold_margin  10
 
   lassign [snapshot] places_before pins_before
 
-  # A setup miss of more than 50 ps is left to placement and the RTL, because
-  # its repair would move too much of a routed block
+  # Hold is repaired again after setup, whose resizing takes some of its
+  # margin
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
-  if {$setup < 0 && $setup > -50} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
+  if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
+  repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -max_buffer_percent 10 -max_utilization 90
+  report_corners "eco repaired, before routing"
 
   # Only new and resized cells move in legalization: every other cell is
   # locked for it and placed again after it
@@ -139,7 +139,13 @@ if {$setup >= 0 && $hold >= 0} {
       incr touched
     }
   }
-  puts "eco: [dict size $moved] instances added, resized or moved, $touched nets to route again"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "eco: [dict size $moved] instances added, resized or moved, $touched wires removed here, $unrouted signal nets without wires"
 
   global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
   detailed_route \
@@ -152,7 +158,10 @@ if {$setup >= 0 && $hold >= 0} {
   }
   write_stage 5_3_eco
 
-  extract 5_3_eco_after
+  set ::env(EXTRACT_STAGE) 5_3_eco
+  exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner ss $flow_out/5_3_eco.spef
+  read_spef -corner ff $flow_out/5_3_eco.spef
   report_corners "eco after repair"
 }
 

@@ -10,9 +10,11 @@ estimate_parasitics -placement
 # stitching added among them (32 ports met logic directly in run 04b)
 buffer_ports -inputs -outputs
 
-# The margins cover the step from the placement estimate to extracted
-# wires, which left 289 pins over the 320 ps slew limit at SS in run 04b
-repair_design -max_utilization 90 -slew_margin 20 -cap_margin 10
+# No slew or capacitance margin here: with a 20% slew margin the repeater
+# chain of the LMS write enable grew from 4 to 17 buffers in series, and the
+# clock tree stage ended 72 ps short on it (run 05, stopped at routing).
+# The ECO stage repairs slew and capacitance on the extracted wires instead.
+repair_design -max_utilization 90
 report_design_area
 
 write_stage 3_4_repair
