@@ -8,11 +8,12 @@
 FLOW_OUT       ?= build/flow
 THREADS        ?= 8
 ECO_REPAIR     ?= 1
+ECO_ROUNDS     ?= 2
 PYTHON_EXE     ?= python3
 SIGNOFF_OUT    ?= build/signoff_full
 BACKEND_SETUP  := flow/backend_setup.tcl
 
-export ECO_REPAIR
+export ECO_REPAIR ECO_ROUNDS
 
 .PHONY: cts global-route route eco final gds signoff signoff-full \
         clock-report scan-shift scan-shift-test xcheck xcheck-test
@@ -38,7 +39,7 @@ $(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
 	$(call digest,$< flow/detail_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$< flow/eco.tcl flow/extract.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
@@ -59,8 +60,14 @@ $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.digest
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# Each ECO round is a session of its own; a round that leaves a miss writes
+# no 5_3_eco.odb, and the next round starts from its database
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.digest
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	rm -f $@ $(FLOW_OUT)/5_3_eco_round*.odb $(LOGS)/5_3_eco.log
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  [ -f $@ ] || ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log || exit 1; \
+	done
+	test -f $@
 
 # The final stage also writes the DEF, netlist and SPEF beside the database
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.digest

@@ -2,8 +2,22 @@
 # eco.tcl  Timing repair on the routed database, routed again in place
 # ============================================================================
 
+# The stage runs in rounds, each in a session of its own that make starts
+# (flow/backend.mk). A round reads the routed database (5_2_route, or the
+# previous round's), repairs on its extracted timing, routes the changes
+# again and writes 5_3_eco_roundN. While a miss remains and rounds are left
+# (ECO_ROUNDS, 2), it writes no 5_3_eco, and make starts the next round.
+# Otherwise the last database written, or the one read where nothing was
+# missed, is copied to 5_3_eco.
+
 source flow/backend_setup.tcl
-read_stage 5_2_route
+
+set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set input  [expr {$round == 1 ? "5_2_route" : "5_3_eco_round[expr {$round - 1}]"}]
+set output 5_3_eco_round$round
+read_stage $input
+puts "eco: round $round of at most $rounds, from $input"
 
 set block [ord::get_db_block]
 
@@ -11,12 +25,18 @@ set block [ord::get_db_block]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The routed database is extracted in a session of its own, which leaves
-# the router's patches in this one
-set ::env(EXTRACT_STAGE) 5_2_route
-exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner ss $flow_out/5_2_route.spef
-read_spef -corner ff $flow_out/5_2_route.spef
+# A database is extracted in a session of its own, which leaves the
+# router's patches in this one. The first round extracts the routed stage;
+# a later round reads what the round before it extracted.
+proc extract {stage} {
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+}
+if {$round == 1} {
+  extract $input
+}
+read_spef -corner ss $flow_out/$input.spef
+read_spef -corner ff $flow_out/$input.spef
 
 proc worst_slacks {} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
@@ -26,7 +46,7 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-report_corners "eco before repair"
+report_corners "eco round $round before repair"
 lassign [worst_slacks] setup hold
 
 # ----------------------------------------------------------------------------
@@ -51,34 +71,29 @@ proc snapshot {} {
 # The repair is on unless ECO_REPAIR is 0
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
-# A database that stands is copied from the routed stage
+# A database that stands is copied to the stage's output
 if {$setup >= 0 && $hold >= 0} {
-  puts [format "eco: setup %.1f ps and hold %.1f ps met, the routed database stands" $setup $hold]
-  file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
+  puts [format "eco: setup %.1f ps and hold %.1f ps met, %s stands" $setup $hold $input]
+  file copy -force $flow_out/$input.odb $flow_out/5_3_eco.odb
 } elseif {!$repair} {
-  puts [format "eco: setup %.1f ps and hold %.1f ps missed, repair off, the routed database stands" $setup $hold]
-  file copy -force $flow_out/5_2_route.odb $flow_out/5_3_eco.odb
+  puts [format "eco: setup %.1f ps and hold %.1f ps missed, repair off, %s stands" $setup $hold $input]
+  file copy -force $flow_out/$input.odb $flow_out/5_3_eco.odb
 } else {
-  # A routed database holds no global routes in memory, and the resizer
-  # builds the parasitics of each net it changes from them (RSZ-0074 in run
-  # 04 when they were missing). They are made again with the settings of
-  # the global route stage; the detailed wires stay as they are.
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.20
-  global_route -congestion_iterations 100 -congestion_report_file $flow_out/5_3_congestion_before.rpt
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  report_corners "eco global-route estimate"
+  # The resizer takes the parasitics of each net that it changes from the
+  # placement estimate. Global routes made again from a routed database
+  # stopped it where a route missed a pin (RSZ-0074 in run 04, and in a
+  # second round on run 04's repaired database), so none are used here.
+  estimate_parasitics -placement
+  report_corners "eco placement estimate"
 
   # The extracted parasitics then replace the estimate on every net, so the
   # repair starts from the extracted slack, and only the nets that it
-  # changes fall back to their global routes. The small margins cover the
-  # estimate on those nets.
-  read_spef -corner ss $flow_out/5_2_route.spef
-  read_spef -corner ff $flow_out/5_2_route.spef
+  # changes fall back to the estimate. The margins cover the estimate on
+  # those nets.
+  read_spef -corner ss $flow_out/$input.spef
+  read_spef -corner ff $flow_out/$input.spef
   report_corners "eco extracted, before repair"
-  set setup_margin 10
+  set setup_margin 15
   set hold_margin  10
 
   lassign [snapshot] places_before pins_before
@@ -147,7 +162,12 @@ if {$setup >= 0 && $hold >= 0} {
   }
   puts "eco: [dict size $moved] instances added, resized or moved, $touched wires removed here, $unrouted signal nets without wires"
 
-  global_route -end_incremental -congestion_report_file $flow_out/5_3_congestion.rpt
+  # Guides for every net for the router, made with the settings of the
+  # global route stage
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.20
+  global_route -congestion_iterations 100 -congestion_report_file $flow_out/5_3_congestion.rpt
   detailed_route \
     -output_drc $flow_out/5_3_route_drc.rpt \
     -verbose 1
@@ -156,13 +176,19 @@ if {$setup >= 0 && $hold >= 0} {
   if {$violations} {
     error "eco: $violations DRC violations after routing again"
   }
-  write_stage 5_3_eco
+  write_stage $output
 
-  set ::env(EXTRACT_STAGE) 5_3_eco
-  exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner ss $flow_out/5_3_eco.spef
-  read_spef -corner ff $flow_out/5_3_eco.spef
-  report_corners "eco after repair"
+  extract $output
+  read_spef -corner ss $flow_out/$output.spef
+  read_spef -corner ff $flow_out/$output.spef
+  report_corners "eco round $round after repair"
+  lassign [worst_slacks] setup hold
+  if {($setup >= 0 && $hold >= 0) || $round >= $rounds} {
+    puts [format "eco: round %d ends at setup %.1f ps and hold %.1f ps, %s stands" $round $setup $hold $output]
+    file copy -force $flow_out/$output.odb $flow_out/5_3_eco.odb
+  } else {
+    puts [format "eco: round %d ends at setup %.1f ps and hold %.1f ps, next round" $round $setup $hold]
+  }
 }
 
 report_design_area
