@@ -125,73 +125,26 @@ if {$setup >= 0 && $hold >= 0} {
   }
   check_placement -verbose
 
-  # Wires of a net whose pins changed, moved or were resized no longer
-  # reach them, so they are removed and the net is routed afresh
+  # Every signal wire is removed and the whole block is routed again along
+  # fresh guides. With only the changed nets removed, the router stopped on
+  # an unchanged net that it ripped up near a change (DRT-1231, "pin does not
+  # have access point", twice in run 06), and it reroutes most of the block
+  # in either case.
   lassign [snapshot] places_after pins_after
-  set moved [dict create]
+  set moved 0
   dict for {name place} $places_after {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-      dict set moved $name 1
+      incr moved
     }
   }
-  # The router found no access point on an unchanged flop's pin beside
-  # changed cells (DRT-1231 in run 06), so the signal nets of each changed
-  # cell's neighbours in its row are routed again too
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict lappend rows $y [list $x [$inst getName]]
-  }
-  set neighbours [dict create]
-  dict for {y entries} $rows {
-    set entries [lsort -integer -index 0 $entries]
-    set count [llength $entries]
-    for {set i 0} {$i < $count} {incr i} {
-      if {[dict exists $moved [lindex $entries $i 1]]} {
-        foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
-          if {$j >= 0 && $j < $count} {
-            dict set neighbours [lindex $entries $j 1] 1
-          }
-        }
-      }
-    }
-  }
-
-  set touched 0
+  set removed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$dirty} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} {
-          set dirty 1
-          break
-        }
-      }
-    }
-    if {!$dirty && [$net getSigType] ne "CLOCK"} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $neighbours [[$iterm getInst] getName]]} {
-          set dirty 1
-          break
-        }
-      }
-    }
-    if {$dirty && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
+      incr removed
     }
   }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "eco: [dict size $moved] instances added, resized or moved, [dict size $neighbours] neighbours, $touched wires removed here, $unrouted signal nets without wires"
+  puts "eco: $moved instances added, resized or moved; the wires of $removed nets removed"
 
   # Guides for every net for the router, made with the settings of the
   # global route stage
@@ -199,37 +152,9 @@ if {$setup >= 0 && $hold >= 0} {
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-M7 0.20
   global_route -congestion_iterations 100 -congestion_report_file $flow_out/5_3_congestion.rpt
-  # A pin that still has no access point (DRT-1231) has its net's wires
-  # removed, and the routing is started again, up to twice
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $flow_out/5_3_route_drc.rpt -verbose 1} message]} {
-      break
-    }
-    # The error names only its number; the pin is in the stage's log
-    set text $message
-    set log $flow_out/logs/5_3_eco.log
-    if {[file exists $log]} {
-      set channel [open $log]
-      append text \n [read $channel]
-      close $channel
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt > 2 || ![llength $pins]} {
-      error $message
-    }
-    set pin [lindex $pins end]
-    # The database keeps the escaped name that the router prints
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: routing attempt $attempt stopped at $pin (DRT-1231), net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  detailed_route \
+    -output_drc $flow_out/5_3_route_drc.rpt \
+    -verbose 1
   set violations [detailed_route_num_drvs]
   puts "eco: $violations DRC violations after routing again"
   if {$violations} {
