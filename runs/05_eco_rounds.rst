@@ -109,3 +109,168 @@ lengthened that chain from 4 buffers in run 04. The 15 ps hold margin took
 1,075 hold buffers (run 04: 134). The run was stopped in detailed routing;
 the margins were taken back to none at repair and 15 ps setup, 5 ps hold at
 the clock tree (commit 78892b5).
+
+4 Run 06: make signoff
+======================
+
+``make signoff THREADS=8`` in a clean clone with an empty ``build/``. The
+make process was started three times; no stage was run twice from the same
+inputs except as said here:
+
+=========================== ========= =========================================
+Stages                      Commit    Why make was started at this commit
+=========================== ========= =========================================
+synthesis to global route   78892b5   first start
+detailed route, first ECO   b3211bb   ECO rounds committed; the first detailed
+attempt                               route of this run had been killed by the
+                                      kernel's out-of-memory killer, while an
+                                      ECO test by hand ran beside it
+second ECO attempt          7b0e82f   the ECO's router had stopped with
+                                      DRT-1231
+ECO to sign-off             949632f   every signal wire removed before the
+                                      ECO's routing
+=========================== ========= =========================================
+
+The commits from 78892b5 to 949632f change only flow/eco.tcl and the ECO
+rule of flow/backend.mk, so every stage before the ECO has the inputs of
+949632f, and its digests match a run at that commit.
+
+Placement and routing
+---------------------
+
+- Synthesis: 79,639 cells, as in run 04; register arrays keep their element
+  names (``u_est.u_lms.trim_new[7][9]_reg``).
+- Floorplan: 129 TIELO cells, one for each constant load group.
+- Repair: 82 input and 122 output port buffers; 545 slew and 29 capacitance
+  violations repaired with 1,335 buffers; 17,166 um² (58%).
+- Detailed placement: setup WNS -67.7 ps at SS after repair (run 04: -42.5),
+  the worst path again from the core reset synchronizer to the trim shadows.
+- Clock tree: before repair setup -95.0 ps, hold -115.9 ps (SS); after repair
+  setup -2.8 ps (TNS -3.2 ps), hold +9.9 ps (SS) and +5.1 ps (FF), with 1,894
+  hold buffers; 17,700 um² (60%).
+- Global route: no overflow (18.91% of M2 to M7 used); setup -38.1 ps, hold
+  +10.6 ps (SS) and -0.2 ps (FF) on the global-route estimate.
+- Detailed route: 26 min 35 s on 8 threads, peak 26.0 GB, 0 violations.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:11:54, elapsed time = 00:26:35, memory = 23999.11 (MB), peak = 26042.33 (MB)
+   detail_route: 0 DRC violations, 0 antenna nets
+
+ECO attempts at b3211bb and 7b0e82f
+-----------------------------------
+
+The first ECO round extracted setup -38.9 ps (TNS -4.93 ns) and hold -9.6 ps
+at SS, -7.0 ps at FF, and repaired to +8.1 ps setup and +9.3 ps hold on its
+view. Its router then stopped in the second optimization pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_est.u_basis.u_replica_rotator.st14_y\[9\]_reg_clone/SE does not have access point
+
+At 7b0e82f, with the wires of the changed cells' row neighbours removed as
+well, it stopped on the same pin; its retry, with that pin's net removed too,
+was stopped by hand. The ECO's router now starts from no signal wires at all.
+
+ECO rounds at 949632f
+---------------------
+
+Both rounds removed every signal wire after repair and routed the block
+again from fresh guides.
+
+.. code-block:: text
+
+   eco round 1 before repair ss: setup WNS   -38.9 TNS    -4928.5, hold WNS    -9.6 TNS      -17.5
+   eco round 1 before repair ff: setup WNS   268.6 TNS        0.0, hold WNS    -7.0 TNS      -31.9
+   eco repaired, before routing ss: setup WNS     8.1 TNS        0.0, hold WNS    25.3 TNS        0.0
+   eco: 720 instances added, resized or moved; the wires of 85399 nets removed
+   [INFO DRT-0267] cpu time = 02:53:08, elapsed time = 00:23:40, memory = 25726.15 (MB), peak = 28822.00 (MB)
+   eco: 0 DRC violations after routing again
+   eco round 1 after repair ss: setup WNS   -11.5 TNS     -177.3, hold WNS    22.7 TNS        0.0
+   eco round 1 after repair ff: setup WNS   259.1 TNS        0.0, hold WNS     1.9 TNS        0.0
+   eco repaired, before routing ss: setup WNS    15.2 TNS        0.0, hold WNS    24.5 TNS        0.0
+   eco: 109 instances added, resized or moved; the wires of 85992 nets removed
+   eco: 0 DRC violations after routing again
+   eco round 2 after repair ss: setup WNS    -3.8 TNS       -3.8, hold WNS    25.0 TNS        0.0
+   eco round 2 after repair ff: setup WNS   260.7 TNS        0.0, hold WNS     8.0 TNS        0.0
+   eco: round 2 ends at setup -3.8 ps and hold 8.0 ps, 5_3_eco_round2 stands
+
+Round 1 inserted 142 slew buffers, 180 hold buffers and 18 setup buffers and
+resized 134 cells; round 2 inserted 24, 43 and 1 and resized 31. Each round's
+routing from fresh guides moved the worst setup path by 20 to 27 ps against
+the repair's view (+8.1 to -11.5 ps, +15.2 to -3.8 ps), so the 15 ps setup
+margin did not cover it. Fill and the final database followed: 86,223
+instances, 17,628.7 um² of cells and macros, 59.4% of the core.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL hrpd (not signed off): 23 passed; failed: rtl, crossings,
+   slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
+   faults, record
+   figures: bench_forward_latency_cycles=17 bench_forward_samples_per_cycle=1
+   bench_iteration_cycles=4415 synth_cells=79631 die_area_um2=30450
+   core_area_um2=29656 cell_area_um2=12011 wire_length_um=4.0612e+05
+   power_mw=61.052 period_ns=1 setup_slack_ns=-0.003844
+   hold_slack_ns=0.008001 timed_endpoints=34
+   FAIL  rtl          7 of 8 items passed, 1040 s
+           fail pending/registers: nothing fails under the pending row hrpd:rtl:registers: remove the row
+   FAIL  slack        35 of 42 items passed, 262 s
+           fail setup/func/SS: -0.003844 ns (at least 0), u_forward.u_trim_mult.st14_amplitude[1]_reg/QN
+           to u_forward.u_trim_mult.st15_product_slice0[7][17]_reg/D; 1 of 17017 endpoints miss
+   FAIL  electrical   11 of 20 items passed, 260 s
+           fail slew/func/SS: 4 pins over; worst u_coef_bank.g59919/A1 0.3389 ns (at most 0.32)
+
+Against run 04b:
+
+- rtl: every register now pairs with its RTL partner and the registers item
+  passes; 338 of 25,607 compare points rest on 20,000 random cycles rather
+  than a proof (the tool's note). The group failed only on the pending row
+  that run 04b needed.
+- crossings: every item passes; the group failed only on the two pending
+  rows of run 04b.
+- slack: hold is met in both modes at every corner (worst +8.0 ps at FF);
+  setup misses by 3.8 ps at one endpoint at SS in func mode. The other
+  failing items were run 04b's pending rows.
+- electrical: the port buffers, capacitance and the tie-cell slew pass; four
+  pins at SS are up to 19 ps over the 320 ps slew limit.
+- routing, drc, lvs, ir, equiv, gatesim and mutants pass again on the new
+  layout.
+
+signoff/pending now holds only the three misses of this run. ``lock`` was
+not applicable in the clone (no locked limits beside it); ``signoff lock``
+in the project's own checkout gives LOCK PASS.
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   clock_report: PASS
+   clk       ss       7838    309.5    321.5    337.6     28.1  317.6 to 351.0
+   ring_clk  ss        419    157.6    165.0    210.3     52.7               -
+   utilization: 59.4% of logic and macros, 59.9% with taps
+   scan_shift: PASS, 16 chains and 8257 flops of build/flow/6_final.v
+   xcheck: PASS with N_LAG = 1
+   15            547         -3.8  over budget
+   stage_slack: 1 stages outside 0.0 to 500.0 ps
+   vt_share: SLVT at 6.2% of 86215 cells, within 25%
+
+``make signoff`` therefore ended with ``signoff: failed: signoff-full
+stage-slack``. After the run, ``make final`` at 949632f in the same clone ran
+no stage, so every database of the run is what that commit builds.
+
+5 Not run or not checked
+========================
+
+- A third ECO round, which the -3.8 ps miss and the four slew pins call for,
+  was not run (ECO_ROUNDS is 2). The routing from fresh guides moved slack
+  by 20 to 27 ps in each round, more than the repair's margin.
+- The ECO routes every signal net again, so its clock nets are routed anew
+  too; clock_report on the final database passes.
+- The run was made in a clean clone outside the project's checkout, so the
+  ``lock`` group was not applicable there.
+- Capture mode is not a sign-off mode of the specification and is not timed.

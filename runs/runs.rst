@@ -10,8 +10,10 @@ Each run is listed with the stage it reached and its figures at that stage.
 Slack is at SS with 5% OCV and the 30 ps setup uncertainty, from the flow's own
 report unless the row names ``signoff``. A record in this folder gives the
 cause and fix of each run that decided something.
-runs/signoff.csv holds the figures of the last full sign-off run and is
-written by ``signoff run --record``, which ``make signoff`` passes.
+runs/signoff.csv holds the figures of the last full sign-off run (run 06)
+and is written by ``signoff run --record``, which ``make signoff`` passes.
+doc/placement.png is drawn by scripts/placement_picture.py from the boxes
+that scripts/placement_boxes.tcl writes of run 06's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -27,6 +29,15 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 04   91f7452                   global route -44.6     -8.1       -9.6     0          ..    17,719       04_full_pass.rst
 04   7fc4b50                   detail route ..        ..         ..       ..         0     17,719       04_full_pass.rst
 04   2236610, signoff          final        -37.2     -2.5       -28.4    ..         0     17,579 [1]_  04_full_pass.rst
+05   b5c48c4, make signoff     clock tree   -72.4     -1.9       +14.6    ..         ..    17,894       05_eco_rounds.rst
+05   b5c48c4                   global route -96.8     -4.7       +14.4    0          ..    17,894       05_eco_rounds.rst
+06   78892b5, make signoff     detail place -67.7     -4.8       ..       ..         ..    17,210       05_eco_rounds.rst
+06   78892b5                   clock tree   -2.8      -0.0       +5.1     ..         ..    17,700       05_eco_rounds.rst
+06   78892b5                   global route -38.1     -7.2       -0.2     0          ..    17,700       05_eco_rounds.rst
+06   b3211bb                   detail route -38.9     -4.9       -9.6     ..         0     17,700       05_eco_rounds.rst
+06   949632f                   ECO round 1  -11.5     -0.2       +1.9     ..         0     ..           05_eco_rounds.rst
+06   949632f                   ECO round 2  -3.8      -0.0       +8.0     ..         0     ..           05_eco_rounds.rst
+06   949632f, signoff          final        -3.8      -0.0       +8.0     ..         0     17,629 [1]_  05_eco_rounds.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The

@@ -2,17 +2,17 @@ name,figure,value
 hrpd,bench_forward_latency_cycles,17
 hrpd,bench_forward_samples_per_cycle,1
 hrpd,bench_iteration_cycles,4415
-hrpd,cell_area_um2,11961.3
+hrpd,cell_area_um2,12010.8
 hrpd,core_area_um2,29655.9
 hrpd,die_area_um2,30449.6
-hrpd,excepted_endpoints,4840
+hrpd,excepted_endpoints,4842
 hrpd,exceptions,10
 hrpd,forward_latency_spread,0
-hrpd,hold_slack_ns,-0.028352
+hrpd,hold_slack_ns,0.008001
 hrpd,max_delays_ns,11
 hrpd,period_ns,1
-hrpd,power_mw,60.9412
-hrpd,setup_slack_ns,-0.037188
+hrpd,power_mw,61.0524
+hrpd,setup_slack_ns,-0.003844
 hrpd,synth_cells,79631
-hrpd,timed_endpoints,34252
-hrpd,wire_length_um,403110
+hrpd,timed_endpoints,34276
+hrpd,wire_length_um,406118

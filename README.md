@@ -24,34 +24,43 @@ The design is **not signed off**. The RTL is frozen (doc/specification.rst,
 section 14): `N_LAG` = 1, forward latency L = 17, die 245.70 x 123.93 um
 (30,449.6 um²), core 243.54 x 121.77 um.
 
-`make signoff` has run once in full at size (run 04, `runs/04_full_pass.rst`)
-and gave `SIGNOFF FAIL`. Every miss is listed with its figure and cause in
-`signoff/pending`.
+`make signoff` has run in full at size twice: run 04 (`runs/04_full_pass.rst`)
+and run 06 (`runs/05_eco_rounds.rst`), both `SIGNOFF FAIL`. In run 06, 23
+groups pass and the only misses are one setup endpoint at -3.8 ps and four
+pins up to 19 ps over the slew limit, both at SS. They stand with their cause
+in `signoff/pending`. Run 06's `rtl` and `crossings` groups failed only on
+run 04's pending rows, which are now removed.
 
 Closed:
 - RTL of every unit at full size, bit-exact reference model and
   self-checking testbench (12 runs): bench 16 of 16, coverage 99.8% of lines
   and 99.7% of branches, mutants 26 of 30 (86.7%).
-- In the full run: design, bench, coverage, mutants, gatesim, equiv, size,
-  structure, placement, macros, grid, power, IR drop, routing, DRC, LVS,
-  parasitics, corners, clocks, constraints, exceptions and goals pass.
-- The project's own checks on the final database: scan shift through all 16
-  chains (8,251 flops), four-state reset simulation, SLVT share 4.9%.
+- In run 06: design, bench, coverage, mutants, gatesim, equiv, rtl
+  registers, size, structure, crossings, placement, macros, grid, power, IR
+  drop (1.28%), routing, DRC, LVS, parasitics, corners, clocks, constraints,
+  exceptions and goals pass; hold is met in both modes at every corner.
+- The project's own checks on run 06's final database: clock report (skew,
+  insertion delay, port registers, utilization) passes, scan shift through
+  all 16 chains (8,257 flops) passes, the four-state reset simulation passes,
+  SLVT share 6.2%.
 
 Open:
-- Timing: setup -37.2 ps at SS and hold -28.4 ps at SS after routing,
-  because the ECO stage's repair fails on routed nets (RSZ-0074). Placed
-  timing met the -50 ps aim (-42.5 ps), and the clock tree stage reached
-  -0.2 ps setup with hold met.
-- Electrical: one tie cell drives every constant 0 (4.3 ns slew); 32 output
-  ports have no buffer. The tie fix is committed but not yet in a full run.
-- Crossings: cloning copied a synchronizer stage (fix committed, not yet in a
-  full run), and one crossing entry for `ring_rst_n` matches nothing.
-- Two forward stages lie below zero slack after routing (stage 5 -15.9 ps,
-  stage 15 -28.1 ps).
-- `scripts/clock_report.tcl` holds ring port registers to 30 ps of the mean,
-  stricter than the 5% of the ring period that sign-off allows, and fails on
-  five cloned ring registers at up to +41 ps.
+- Timing: setup -3.8 ps at SS on one endpoint in the forward trim multiplier
+  (`st14_amplitude[1]` to `st15_product_slice0[7][17]`), after the second
+  and last ECO round. Each ECO round routes the whole block again, which
+  moved the worst path by 20 to 27 ps against its repair view; a third round
+  was not run.
+- Electrical: four pins at SS at up to 0.339 ns against 0.32 ns, left by the
+  last ECO routing.
+- The per-stage table has stage 15 at -3.8 ps (the endpoint above), below its
+  range of 0 to 500 ps.
+- Placed setup after repair was -67.7 ps in run 06, beyond the -50 ps aim
+  (run 04: -42.5 ps); the clock tree and ECO stages recovered it.
+- In the `rtl` group, 338 of 25,607 compare points rest on 20,000 random
+  cycles, not a proof (the tool's own note).
+- Run 06's make was started three times, at the stage each ECO fix changed
+  (runs/05_eco_rounds.rst gives the commits); `make final` at 949632f then
+  ran no stage.
 - The synthesized netlist has 79,639 cells against the planned 49,000
   (runs/01_sizing.rst); the locked ceiling is 98,000.
 - `N_LAG` = 2 and 4, whose outer-lag rule was changed in the specification,
@@ -64,9 +73,9 @@ Open:
 
 ## Targets and measured results
 
-Figures come from run 04 (`runs/04_full_pass.rst`, commits 7bb1e4f to
-ff6d36e and the ECO stage of 2236610) and from `make ci` at commit 033b8bc,
-whose `signoff run --only lock,design,bench,coverage,mutants` gives the bench
+Figures come from run 06 (`runs/05_eco_rounds.rst`; its stages, commits
+78892b5 to 949632f, have the inputs of 949632f) and from `make ci`, whose
+`signoff run --only lock,design,bench,coverage,mutants` gives the bench
 figures.
 
 | Target | Limit | Measured | Source |
@@ -75,18 +84,18 @@ figures.
 | Forward latency spread (cycles) | 0 | 0 | bench |
 | Forward throughput (samples per cycle) | at least 1.0 | 1.0 | bench `workload` |
 | Iteration at offset 255 (cycles) | at most 4,450 | 4,415 | bench `offset255` |
-| Placed setup WNS at SS (ps) | no worse than -50 | -42.5 (TNS -2.2 ns) | run 04, detail place |
-| Setup and hold after the clock tree (ps) | 0 | setup -0.2 at SS, hold +4.8 at FF | run 04, clock tree |
-| Setup and hold after routing (ps) | 0 | setup -37.2 at SS, hold -28.4 at SS | run 04, `signoff` slack |
-| Per-stage forward slack after routing (ps) | 0 to 500 each | -28.1 to +213.9, 2 of 18 stages below 0 | run 04, `stage-slack` |
-| SLVT share | at most 25% | 4.9% of the final cells | run 04, `vt-share` |
-| Cells | about 49,000 planned, 98,000 ceiling | 79,639 synthesized | run 04 |
-| Outline | 2:1 at 54% utilization | die 245.70 x 123.93 um (30,450 um²), core 243.54 x 121.77 um, 59.3% after routing | run 04 |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift through all 8,251 flops passes | run 04, `scan-shift` |
+| Placed setup WNS at SS (ps) | no worse than -50 | -67.7 (TNS -4.8 ns), missed | run 06, detail place |
+| Setup and hold after the clock tree (ps) | 0 | setup -2.8 at SS, hold +5.1 at FF | run 06, clock tree |
+| Setup and hold after routing (ps) | 0 | setup -3.8 at SS (1 endpoint), hold +8.0 at FF | run 06, `signoff` slack |
+| Per-stage forward slack after routing (ps) | 0 to 500 each | stage 15 at -3.8, the other 17 within | run 06, `stage-slack` |
+| SLVT share | at most 25% | 6.2% of the final cells | run 06, `vt-share` |
+| Cells | about 49,000 planned, 98,000 ceiling | 79,639 synthesized, 86,215 after routing with taps | run 06 |
+| Outline | 2:1 at 54% utilization | die 245.70 x 123.93 um (30,450 um²), core 243.54 x 121.77 um, 59.4% after routing | run 06 |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift through all 8,257 flops passes | run 06, `scan-shift` |
 | Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` group |
 | Mutants caught | 85% | 86.7% (26 of 30) | `mutants` group |
-| IR drop | at most 3% | within the limit (`ir` passes) | run 04, `signoff` |
-| Power (mW) | — | 60.9 at the workload | run 04, `signoff` power |
+| IR drop | at most 3% | 1.28% (VDD), 1.14% (VSS) | run 06, `signoff` ir |
+| Power (mW) | — | 61.1 at the workload | run 06, `signoff` power |
 
 ## Layout of the repository
 
@@ -123,7 +132,10 @@ against the floorplan and scan targets. `build/` may be a link to a folder
 outside the checkout.
 
 `make place` runs the flow through detailed placement. `make signoff` rebuilds
-every stage from the checkout to GDS (`build/flow/6_final.gds`), runs
+every stage from the checkout to GDS (`build/flow/6_final.gds`). Its ECO
+stage (flow/eco.tcl) repairs the routed block on extracted parasitics in up
+to `ECO_ROUNDS` (2) rounds, each in its own session, and routes the block
+again after each; `ECO_REPAIR=0` leaves the routed database as it is. It then runs
 `signoff run signoff/hrpd.toml` in full and then the project's own checks:
 `clock-report` (skew, insertion delay and utilization), `scan-shift` (a shift
 through all 16 chains of the final netlist in Icarus), `xcheck` (a four-state
