@@ -240,7 +240,17 @@ Against run 04b:
 - routing, drc, lvs, ir, equiv, gatesim and mutants pass again on the new
   layout.
 
-signoff/pending now holds only the three misses of this run. ``lock`` was
+signoff/pending now holds only the three misses of this run. With it,
+``signoff run signoff/hrpd.toml --only slack,electrical,crossings`` on run
+06's database gave:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 66 s
+   SIGNOFF PARTIAL hrpd (not signed off): 1 passed; open: slack, electrical; not run: ...
+
+The rtl group was not run again with the new pending list; its registers item
+passed in run 06. ``lock`` was
 not applicable in the clone (no locked limits beside it); ``signoff lock``
 in the project's own checkout gives LOCK PASS.
 
