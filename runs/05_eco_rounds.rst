@@ -114,7 +114,7 @@ the clock tree (commit 78892b5).
 ======================
 
 ``make signoff THREADS=8`` in a clean clone with an empty ``build/``. The
-make process was started three times; no stage was run twice from the same
+make process was started four times; no stage was run twice from the same
 inputs except as said here:
 
 =========================== ========= =========================================

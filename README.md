@@ -58,9 +58,9 @@ Open:
   (run 04: -42.5 ps); the clock tree and ECO stages recovered it.
 - In the `rtl` group, 338 of 25,607 compare points rest on 20,000 random
   cycles, not a proof (the tool's own note).
-- Run 06's make was started three times, at the stage each ECO fix changed
-  (runs/05_eco_rounds.rst gives the commits); `make final` at 949632f then
-  ran no stage.
+- Run 06's make was started four times, each later start at the stage that
+  a fix changed (runs/05_eco_rounds.rst gives the commits); `make final` at
+  949632f then ran no stage.
 - The synthesized netlist has 79,639 cells against the planned 49,000
   (runs/01_sizing.rst); the locked ceiling is 98,000.
 - `N_LAG` = 2 and 4, whose outer-lag rule was changed in the specification,
