@@ -81,10 +81,12 @@ output_ns = [0.0, 1.6]
 # Goals
 # ---------------------------------------------------------------------------
 
-# Forward latency, input port register to output port register
+# Forward latency, input port register to output port register: at most
+# 25 cycles, frozen at RTL freeze at 17
 [[goal]]
 figure = "bench_forward_latency_cycles"
-max    = 25
+min    = 17
+max    = 17
 
 # Forward latency is the same in every run
 [[goal]]
@@ -101,3 +103,10 @@ min    = 1.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max    = 4450
+
+# Outline frozen at RTL freeze: 2:1 at 54% starting utilization,
+# die 245.70 x 123.93 um
+[[goal]]
+figure = "die_area_um2"
+min    = 30449
+max    = 30450
