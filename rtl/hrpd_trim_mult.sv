@@ -29,7 +29,6 @@ module hrpd_trim_mult (
   logic [11:0] st11_amplitude;
   logic [11:0] st12_amplitude;
   logic [11:0] st13_amplitude;
-  logic [11:0] st14_amplitude;
 
   always_ff @(posedge clk) begin
     st02_amplitude <= amplitude;
@@ -44,8 +43,38 @@ module hrpd_trim_mult (
     st11_amplitude <= st10_amplitude;
     st12_amplitude <= st11_amplitude;
     st13_amplitude <= st12_amplitude;
-    st14_amplitude <= st13_amplitude;
   end
+
+  // ==========================================================================
+  // Stage 14 amplitude, one copy per phase pair
+  // ==========================================================================
+
+  // One register reaching all eight multipliers across the east half missed
+  // setup, so each pair of phases gets its own copy. keep on the block puts
+  // the attribute on the flops, which stops opt_merge from folding the copies
+  // back into one. A register array would become a memory and lose it.
+  logic [11:0] st14_amplitude_pair0;
+  logic [11:0] st14_amplitude_pair1;
+  logic [11:0] st14_amplitude_pair2;
+  logic [11:0] st14_amplitude_pair3;
+  logic [11:0] st14_amplitude [8];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    st14_amplitude_pair0 <= st13_amplitude;
+    st14_amplitude_pair1 <= st13_amplitude;
+    st14_amplitude_pair2 <= st13_amplitude;
+    st14_amplitude_pair3 <= st13_amplitude;
+  end
+
+  assign st14_amplitude[0] = st14_amplitude_pair0;
+  assign st14_amplitude[1] = st14_amplitude_pair0;
+  assign st14_amplitude[2] = st14_amplitude_pair1;
+  assign st14_amplitude[3] = st14_amplitude_pair1;
+  assign st14_amplitude[4] = st14_amplitude_pair2;
+  assign st14_amplitude[5] = st14_amplitude_pair2;
+  assign st14_amplitude[6] = st14_amplitude_pair3;
+  assign st14_amplitude[7] = st14_amplitude_pair3;
 
   // ==========================================================================
   // Weights and trims
@@ -99,9 +128,9 @@ module hrpd_trim_mult (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      st15_product_slice0[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[3:0]});
-      st15_product_slice1[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[7:4]});
-      st15_product_slice2[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[11:8]});
+      st15_product_slice0[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][3:0]});
+      st15_product_slice1[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][7:4]});
+      st15_product_slice2[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][11:8]});
     end
   end
 
