@@ -195,12 +195,16 @@ resource.
 ========================================== ====================================================================
 Case                                       Outcome
 ========================================== ====================================================================
-Ring write to a trim or coefficient        Refused (reason 2) while ``adapt_enable`` is 1 in the ring. When
-against an LMS update                      adaptation is off no LMS update runs, so the two never meet.
+Ring write to a trim or coefficient        Refused (reason 2) while ``adapt_enable`` is 1 in the ring. The LMS
+against an LMS update                      write of a commit lands in the next cycle, and a ring write after the
+                                           clearing write needs a whole crossing, so the two never meet. The
+                                           LMS write takes precedence if they do.
 Write clearing ``adapt_enable`` during an  The core cancels the iteration in the cycle it applies the write. No
-iteration                                  LMS write, token or snapshot of that iteration follows. A trim write
-                                           after it is refused (reason 1) until the clearing write has crossed,
-                                           so it always lands after the cancellation and stands.
+iteration                                  LMS write, token or snapshot of that iteration follows. A commit in
+                                           an earlier cycle is not undone, and its write, token and snapshot
+                                           follow (doc/specification.rst section 7.8). A trim write after it is
+                                           refused (reason 1) until the clearing write has crossed, so it
+                                           always lands after the cancellation and stands.
 ``SWITCH`` while a token is in flight      A second, independent token is launched. Each token commits the
                                            shadows as they are when it passes.
 Ring weight load in progress when the LMS  The LMS token copies only trims and coefficients, so the half-loaded

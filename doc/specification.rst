@@ -235,7 +235,8 @@ Stage   Module                  Work
 2-8     ``hrpd_cordic_angle``   quadrant and the 12 direction bits of each rotator
 5-8     ``hrpd_replica_gain``   M3 (g3 used in stage 5) and M5 (g5 used in stage 7)
 9-14    ``hrpd_cordic_rotator`` pre-rotation and 12 iterations, two a stage
-2-16    ``hrpd_trim_mult``      A delay line, w_p + t_p in stage 14, P_p in stages 15 and 16
+2-16    ``hrpd_trim_mult``      A delay line, w_p + t_p in stage 14, P_p in stages 15 and 16,
+                                with one copy of the stage-14 A for each pair of phases
 15-16   ``hrpd_phase_project``  proj_p of both replicas
 L = 17  ``hrpd_code_out``       sum, rounding and saturation into the output port register,
                                 with the phase word and valid carried from stage 2
@@ -280,6 +281,9 @@ The ring owns the weight shadows and the LMS unit owns the trim and coefficient
 shadows. A ring write to a trim or coefficient is refused while ``adapt_enable``
 is 1 in the ring (doc/interface.rst section 4.2). Clearing ``adapt_enable`` cancels the running
 iteration at once, so no later LMS write or switch follows it (section 7.8).
+The LMS write of a commit is applied in the next cycle, and a ring write that
+follows the clearing write needs a whole crossing, so the two writers are never
+applied in one cycle. The LMS write takes precedence if they are.
 
 7 Estimation side
 =================
@@ -304,14 +308,17 @@ S = a + 2              capture starts
 S + n, n < 2048        reference sample n is sample S + n (A, θ, valid after zeroing)
 S + o + n, n < 2048    feedback sample n is (``fb_i``, ``fb_q``) presented in that cycle
 S + o + 2048 onwards   readout, correlation, delay tracking and LMS computation
-S + o + 4160           shadow commit of trims and coefficients at the end of the
-                       cycle, and ``tok_c`` launch, which tags sample S + o + 4160
-S + o + 4161           next capture starts here when enabled
-S + o + 4162           snapshot request high
+C = S + o + 4160       commit, with d, c, the iteration count and the settle count
+                       updated at the end of the cycle
+C + 1                  LMS write of trims and coefficients into the shadows at the end
+                       of the cycle, and ``tok_c`` launch, which tags sample C + 1;
+                       next capture starts here when enabled
+C + 2                  snapshot loaded at the end of the cycle
+C + 3                  snapshot request high
 ====================== ===================================================================
 
-The figure ``iteration_cycles`` is the launch cycle less S, o + 4160, which is
-4415 at o = 255.
+The figure ``iteration_cycles`` is the launch cycle less S, o + 4161, which is
+4416 at o = 255. Registering the LMS write added one cycle to it (4415 before).
 
 7.2 Capture and macros
 ----------------------
@@ -420,7 +427,8 @@ harmonic.
 7.8 LMS update
 --------------
 
-At the end of cycle S + o + 4160 the LMS unit commits, unless its settle count is non-zero::
+At the end of the commit cycle C = S + o + 4160 the LMS unit computes the new
+values below, unless its settle count is non-zero::
 
     C* = replica correlation of the lag nearest on-time
     gk = clamp(gk − (Re C* >>> STEP_G), 0, 65535)
@@ -428,30 +436,40 @@ At the end of cycle S + o + 4160 the LMS unit commits, unless its settle count i
     εr = Re Cw − (Ew >>> TARGET_SHIFT)      εi = Im Cw
     t_p = clamp(t_p − (proj_p(εr, εi) >>> STEP_TRIM), −512, 511),  p = 0 to 7
 
-proj_p here is the projection of section 5.3 on full-width values. A ``tok_c`` launch in
-the same cycle tags sample S + o + 4160, which is the first sample to use the
-new values. The settle count is loaded from ``SETTLE`` at
+proj_p here is the projection of section 5.3 on full-width values. The write is
+registered, and the shadows take exactly the values of cycle C at the end of
+cycle C + 1. A ``tok_c`` launch in cycle C + 1 tags sample C + 1, which is the
+first sample to use the new values. The token occupies stages 0 to L−1 in
+cycles C + 2 to C + 18. The settle count is loaded from ``SETTLE`` at
 the end of the core reset and at a ``DELAY_INIT`` write, and each iteration with
-a non-zero count decrements it, commits nothing and launches no token. The
-delay estimate, the capture number c and the iteration count update at
-S + o + 4160 in every iteration that is not cancelled.
+a non-zero count decrements it, writes nothing and launches no token. The
+delay estimate, the capture number c, the iteration count and the settle count
+update at the end of cycle C in every iteration that is not cancelled. The
+next iteration, which can start in C + 1, therefore works on the other harmonic,
+whose g and φ the write leaves unchanged.
 
 A write that clears ``adapt_enable``, applied by the core in cycle x, returns
 the sequencer to idle from cycle x + 1. Every event of the running iteration in
 cycle x or later is cancelled, so an iteration whose commit falls in cycle x or
-later writes nothing, launches nothing and sends no snapshot.
+later writes nothing, launches nothing and sends no snapshot. A commit in cycle
+C before x is not undone. Its LMS write and token in C + 1 and its snapshot in
+C + 2 follow also when x is C + 1 or C + 2. Only the core reset clears them. A
+core reset asserted in cycle C + 1 leaves no LMS write, token or snapshot, and
+one asserted in cycle C + 2 leaves the snapshot request low.
 
 A ``DELAY_INIT`` write during an iteration is applied at that iteration's
-S + o + 4160 in place of the tracker's result; while idle it is applied at
+commit cycle C in place of the tracker's result; while idle it is applied at
 once. The core reset also loads d from the core copy of ``DELAY_INIT``.
 
 7.9 Snapshot
 ------------
 
-At the end of cycle S + o + 4161 the core loads the snapshot data (g3, φ3, g5,
-φ5, t0 to t7 from the shadows, d and the iteration count of completed
-iterations, 16 bits) and sets its snapshot request, which is high from cycle
-S + o + 4162. The data is held stable until the handshake completes. The ring captures them into its read registers. A snapshot due while
+At the end of cycle C + 2 (S + o + 4162) the core loads the snapshot data and
+sets its snapshot request, which is high from cycle C + 3. The data is g3, φ3,
+g5, φ5 and t0 to t7 from the shadows, which hold the LMS write by then, and d
+and the iteration count of completed iterations (16 bits) as they stand in
+cycle C + 1. A ``DELAY_INIT`` write applied while idle in cycle C + 1 is
+therefore not in the snapshot. The data is held stable until the handshake completes. The ring captures them into its read registers. A snapshot due while
 the previous one is still crossing is skipped.
 
 8 Control ring
@@ -581,6 +599,16 @@ was. A later RTL change needs a reason from a timing or sign-off report, a
 review finding or a failing test. The frozen netlist and its outline are given
 below. The outline is the one that 54% utilization gives the frozen netlist at
 2:1, with flip-flops counted at the size of their scan twins.
+
+Two changes followed the freeze, both for run 06's timing. The LMS write and
+its values are registered in the coefficient bank before they reach the 144
+trim and coefficient shadows, because the write enable was the placed worst
+path (−67.7 ps, from the core reset through the commit into every shadow). The
+trim multiplier keeps one copy of its stage-14 amplitude for each pair of
+phases, because the single register was the routed worst endpoint (−3.8 ps at
+SS). L is unchanged. The LMS write, its token and the snapshot move one cycle
+later (section 7.8) and every other cycle stays as it was. The changes add 193
+flip-flops, which the netlist figures below do not include.
 
 ============================== =====================================
 Item                           Value

@@ -75,7 +75,6 @@ module hrpd #(
   logic [15:0]      lms_phi3;
   logic [15:0]      lms_g5;
   logic [15:0]      lms_phi5;
-  logic             lms_launch;
   logic             snapshot_load;
   logic [10:0]      delay_estimate;
   logic [15:0]      iteration_count;
@@ -197,7 +196,6 @@ module hrpd #(
     .lms_phi3         (lms_phi3),
     .lms_g5           (lms_g5),
     .lms_phi5         (lms_phi5),
-    .lms_launch       (lms_launch),
     .snapshot_load    (snapshot_load),
     .delay_estimate   (delay_estimate),
     .iteration_count  (iteration_count)
@@ -250,7 +248,6 @@ module hrpd #(
     .lms_phi3             (lms_phi3),
     .lms_g5               (lms_g5),
     .lms_phi5             (lms_phi5),
-    .lms_launch           (lms_launch),
     .snapshot_load        (snapshot_load),
     .delay_estimate       (delay_estimate),
     .iteration_count      (iteration_count)

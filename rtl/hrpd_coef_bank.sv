@@ -53,7 +53,6 @@ module hrpd_coef_bank (
   input  logic [15:0]      lms_phi3,
   input  logic [15:0]      lms_g5,
   input  logic [15:0]      lms_phi5,
-  input  logic             lms_launch,
   input  logic             snapshot_load,
   input  logic [10:0]      delay_estimate,
   input  logic [15:0]      iteration_count
@@ -103,6 +102,13 @@ module hrpd_coef_bank (
   logic switch_launch_w;
   logic switch_launch_c;
   logic snapshot_take;
+  logic commit_write;
+  logic [79:0] commit_trim;
+  logic [15:0] commit_g3;
+  logic [15:0] commit_phi3;
+  logic [15:0] commit_g5;
+  logic [15:0] commit_phi5;
+  logic [10:0] delay_estimate_previous;
 
   // ==========================================================================
   // Write crossing, core side
@@ -213,10 +219,34 @@ module hrpd_coef_bank (
   end
 
   // ==========================================================================
+  // LMS write register
+  // ==========================================================================
+
+  // The LMS write is registered so that its enable has a whole cycle to reach
+  // the 144 shadow flops. The values load in every cycle without an enable, so
+  // they are those of the commit cycle. Only the core reset clears a
+  // registered write, and a cancel in the cycle after the commit leaves it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      commit_write <= 1'b0;
+    else
+      commit_write <= lms_write;
+  end
+
+  always_ff @(posedge clk) begin
+    commit_trim <= lms_trim;
+    commit_g3   <= lms_g3;
+    commit_phi3 <= lms_phi3;
+    commit_g5   <= lms_g5;
+    commit_phi5 <= lms_phi5;
+  end
+
+  // ==========================================================================
   // Trim and coefficient shadows
   // ==========================================================================
 
-  // The two writers never meet, because a ring write to these is refused while adapting
+  // The ring writes these only while adaptation is off and then waits for the
+  // LMS token, so the two writers never meet. The LMS write wins if they do.
   always_ff @(posedge clk) begin
     if (rst) begin
       trim_shadow <= '0;
@@ -224,12 +254,12 @@ module hrpd_coef_bank (
       phi3_shadow <= '0;
       g5_shadow   <= '0;
       phi5_shadow <= '0;
-    end else if (lms_write) begin
-      trim_shadow <= lms_trim;
-      g3_shadow   <= lms_g3;
-      phi3_shadow <= lms_phi3;
-      g5_shadow   <= lms_g5;
-      phi5_shadow <= lms_phi5;
+    end else if (commit_write) begin
+      trim_shadow <= commit_trim;
+      g3_shadow   <= commit_g3;
+      phi3_shadow <= commit_phi3;
+      g5_shadow   <= commit_g5;
+      phi5_shadow <= commit_phi5;
     end else if (apply) begin
       for (int p = 0; p < 8; p++) begin
         if (trim_select[p])
@@ -256,7 +286,7 @@ module hrpd_coef_bank (
   end
 
   assign launch_w = switch_launch_w;
-  assign launch_c = switch_launch_c || lms_launch;
+  assign launch_c = switch_launch_c || commit_write;
 
   // ==========================================================================
   // Snapshot crossing, core side
@@ -280,6 +310,13 @@ module hrpd_coef_bank (
       snapshot_request <= 1'b1;
   end
 
+  // The snapshot is taken two cycles after the commit, when the shadows hold
+  // the LMS write. A DELAY_INIT write applied while idle can change d in the
+  // cycle between, so d is taken as it stood one cycle after the commit.
+  always_ff @(posedge clk) begin
+    delay_estimate_previous <= delay_estimate;
+  end
+
   // Held snapshot data has no reset, so a core reset cannot change it under a transfer
   always_ff @(posedge clk) begin
     if (snapshot_take) begin
@@ -288,7 +325,7 @@ module hrpd_coef_bank (
       snapshot_phi3      <= phi3_shadow;
       snapshot_g5        <= g5_shadow;
       snapshot_phi5      <= phi5_shadow;
-      snapshot_delay     <= delay_estimate;
+      snapshot_delay     <= delay_estimate_previous;
       snapshot_iteration <= iteration_count;
     end
   end

@@ -34,7 +34,6 @@ module hrpd_est #(
   output logic [15:0]      lms_phi3,
   output logic [15:0]      lms_g5,
   output logic [15:0]      lms_phi5,
-  output logic             lms_launch,
   output logic             snapshot_load,
   output logic [10:0]      delay_estimate,
   output logic [15:0]      iteration_count
@@ -523,7 +522,6 @@ module hrpd_est #(
     .g5_shadow           (g5_shadow),
     .phi5_shadow         (phi5_shadow),
     .lms_write           (lms_write),
-    .lms_launch          (lms_launch),
     .lms_trim            (lms_trim),
     .lms_g3              (lms_g3),
     .lms_phi3            (lms_phi3),

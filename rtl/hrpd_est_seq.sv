@@ -124,11 +124,18 @@ module hrpd_est_seq #(
   assign track_start          = (state == RUN) && (tick == 13'(TRACK_START)) && !adapt_stop;
   assign commit               = at_commit && !adapt_stop && !rst;
 
+  // The snapshot follows the registered shadow write of the coefficient
+  // bank, which lands one cycle after the commit
+  logic commit_delayed;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      snapshot_load <= 1'b0;
-    else
-      snapshot_load <= commit;
+    if (rst) begin
+      commit_delayed <= 1'b0;
+      snapshot_load  <= 1'b0;
+    end else begin
+      commit_delayed <= commit;
+      snapshot_load  <= commit_delayed;
+    end
   end
 
   // ==========================================================================

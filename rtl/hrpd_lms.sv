@@ -39,7 +39,6 @@ module hrpd_lms (
   input  logic [15:0]        g5_shadow,
   input  logic [15:0]        phi5_shadow,
   output logic               lms_write,
-  output logic               lms_launch,
   output logic [8*10-1:0]    lms_trim,
   output logic [15:0]        lms_g3,
   output logic [15:0]        lms_phi3,
@@ -264,8 +263,7 @@ module hrpd_lms (
   // Commit
   // ==========================================================================
 
-  assign lms_write  = commit && (settle_count == 4'd0);
-  assign lms_launch = lms_write;
+  assign lms_write = commit && (settle_count == 4'd0);
 
   always_comb begin
     for (int p = 0; p < 8; p++)
