@@ -57,7 +57,7 @@ module hrpd_trim_mult (
   logic [11:0] st14_amplitude_pair1;
   logic [11:0] st14_amplitude_pair2;
   logic [11:0] st14_amplitude_pair3;
-  logic [11:0] st14_amplitude [8];
+  logic [11:0] phase_amplitude [8];
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -67,14 +67,14 @@ module hrpd_trim_mult (
     st14_amplitude_pair3 <= st13_amplitude;
   end
 
-  assign st14_amplitude[0] = st14_amplitude_pair0;
-  assign st14_amplitude[1] = st14_amplitude_pair0;
-  assign st14_amplitude[2] = st14_amplitude_pair1;
-  assign st14_amplitude[3] = st14_amplitude_pair1;
-  assign st14_amplitude[4] = st14_amplitude_pair2;
-  assign st14_amplitude[5] = st14_amplitude_pair2;
-  assign st14_amplitude[6] = st14_amplitude_pair3;
-  assign st14_amplitude[7] = st14_amplitude_pair3;
+  assign phase_amplitude[0] = st14_amplitude_pair0;
+  assign phase_amplitude[1] = st14_amplitude_pair0;
+  assign phase_amplitude[2] = st14_amplitude_pair1;
+  assign phase_amplitude[3] = st14_amplitude_pair1;
+  assign phase_amplitude[4] = st14_amplitude_pair2;
+  assign phase_amplitude[5] = st14_amplitude_pair2;
+  assign phase_amplitude[6] = st14_amplitude_pair3;
+  assign phase_amplitude[7] = st14_amplitude_pair3;
 
   // ==========================================================================
   // Weights and trims
@@ -128,9 +128,9 @@ module hrpd_trim_mult (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      st15_product_slice0[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][3:0]});
-      st15_product_slice1[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][7:4]});
-      st15_product_slice2[p] <= st14_scale[p] * signed'({1'b0, st14_amplitude[p][11:8]});
+      st15_product_slice0[p] <= st14_scale[p] * signed'({1'b0, phase_amplitude[p][3:0]});
+      st15_product_slice1[p] <= st14_scale[p] * signed'({1'b0, phase_amplitude[p][7:4]});
+      st15_product_slice2[p] <= st14_scale[p] * signed'({1'b0, phase_amplitude[p][11:8]});
     end
   end
 
