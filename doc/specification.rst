@@ -308,13 +308,13 @@ S = a + 2              capture starts
 S + n, n < 2048        reference sample n is sample S + n (A, θ, valid after zeroing)
 S + o + n, n < 2048    feedback sample n is (``fb_i``, ``fb_q``) presented in that cycle
 S + o + 2048 onwards   readout, correlation, delay tracking and LMS computation
-C = S + o + 4160       commit, with d, c, the iteration count and the settle count
+U = S + o + 4160       commit, with d, c, the iteration count and the settle count
                        updated at the end of the cycle
-C + 1                  LMS write of trims and coefficients into the shadows at the end
-                       of the cycle, and ``tok_c`` launch, which tags sample C + 1;
+U + 1                  LMS write of trims and coefficients into the shadows at the end
+                       of the cycle, and ``tok_c`` launch, which tags sample U + 1;
                        next capture starts here when enabled
-C + 2                  snapshot loaded at the end of the cycle
-C + 3                  snapshot request high
+U + 2                  snapshot loaded at the end of the cycle
+U + 3                  snapshot request high
 ====================== ===================================================================
 
 The figure ``iteration_cycles`` is the launch cycle less S, o + 4161, which is
@@ -427,8 +427,8 @@ harmonic.
 7.8 LMS update
 --------------
 
-At the end of the commit cycle C = S + o + 4160 the LMS unit computes the new
-values below, unless its settle count is non-zero::
+The commit cycle is U = S + o + 4160. In it the LMS unit commits the values
+below, unless its settle count is non-zero::
 
     C* = replica correlation of the lag nearest on-time
     gk = clamp(gk − (Re C* >>> STEP_G), 0, 65535)
@@ -437,38 +437,38 @@ values below, unless its settle count is non-zero::
     t_p = clamp(t_p − (proj_p(εr, εi) >>> STEP_TRIM), −512, 511),  p = 0 to 7
 
 proj_p here is the projection of section 5.3 on full-width values. The write is
-registered, and the shadows take exactly the values of cycle C at the end of
-cycle C + 1. A ``tok_c`` launch in cycle C + 1 tags sample C + 1, which is the
+registered, so the shadows take exactly the values of cycle U at the end of
+cycle U + 1. A ``tok_c`` launch in cycle U + 1 tags sample U + 1, which is the
 first sample to use the new values. The token occupies stages 0 to L−1 in
-cycles C + 2 to C + 18. The settle count is loaded from ``SETTLE`` at
+cycles U + 2 to U + 18. The settle count is loaded from ``SETTLE`` at
 the end of the core reset and at a ``DELAY_INIT`` write, and each iteration with
 a non-zero count decrements it, writes nothing and launches no token. The
 delay estimate, the capture number c, the iteration count and the settle count
-update at the end of cycle C in every iteration that is not cancelled. The
-next iteration, which can start in C + 1, therefore works on the other harmonic,
+update at the end of cycle U in every iteration that is not cancelled. The
+next iteration, which can start in U + 1, therefore works on the other harmonic,
 whose g and φ the write leaves unchanged.
 
 A write that clears ``adapt_enable``, applied by the core in cycle x, returns
 the sequencer to idle from cycle x + 1. Every event of the running iteration in
 cycle x or later is cancelled, so an iteration whose commit falls in cycle x or
-later writes nothing, launches nothing and sends no snapshot. A commit in cycle
-C before x is not undone. Its LMS write and token in C + 1 and its snapshot in
-C + 2 follow also when x is C + 1 or C + 2. Only the core reset clears them. A
-core reset asserted in cycle C + 1 leaves no LMS write, token or snapshot, and
-one asserted in cycle C + 2 leaves the snapshot request low.
+later writes nothing, launches nothing and sends no snapshot. A commit in a cycle
+U before x is not undone. Its LMS write and token in U + 1 and its snapshot in
+U + 2 follow also when x is U + 1 or U + 2. Only the core reset clears them. A
+core reset asserted in cycle U + 1 leaves no LMS write, token or snapshot, and
+one asserted in cycle U + 2 leaves the snapshot request low.
 
 A ``DELAY_INIT`` write during an iteration is applied at that iteration's
-commit cycle C in place of the tracker's result; while idle it is applied at
+commit cycle U in place of the tracker's result; while idle it is applied at
 once. The core reset also loads d from the core copy of ``DELAY_INIT``.
 
 7.9 Snapshot
 ------------
 
-At the end of cycle C + 2 (S + o + 4162) the core loads the snapshot data and
-sets its snapshot request, which is high from cycle C + 3. The data is g3, φ3,
+At the end of cycle U + 2 (S + o + 4162) the core loads the snapshot data and
+sets its snapshot request, which is high from cycle U + 3. The data is g3, φ3,
 g5, φ5 and t0 to t7 from the shadows, which hold the LMS write by then, and d
 and the iteration count of completed iterations (16 bits) as they stand in
-cycle C + 1. A ``DELAY_INIT`` write applied while idle in cycle C + 1 is
+cycle U + 1. A ``DELAY_INIT`` write applied while idle in cycle U + 1 is
 therefore not in the snapshot. The data is held stable until the handshake completes. The ring captures them into its read registers. A snapshot due while
 the previous one is still crossing is skipped.
 
