@@ -27,7 +27,8 @@ LOGS             := $(FLOW_OUT)/logs
 export PLATFORM_DIR FLOW_OUT THREADS N_LAG CLOCK_PERIOD_PS SYNTH_VT SYNTH_KEEP_COST PLACE_DENSITY RTL_FILES
 export TMPDIR    ?= /tmp
 
-.PHONY: synth floorplan place ci-flow stage-slack vt-share check-floorplan signoff-early clean-flow FORCE
+.PHONY: synth floorplan place ci-flow stage-slack vt-share check-floorplan signoff-early clean-flow FORCE \
+        exception-count exception-count-test
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_3_pdn.odb
@@ -124,6 +125,22 @@ check-floorplan: $(FLOW_OUT)/3_3_scan_stitch.odb
 
 signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
 	signoff run signoff/hrpd.toml --early $(FLOW_OUT)/3_3_scan_stitch.odb --out build/signoff_early
+
+# Endpoints of each timing exception in the sign-off modes
+exception-count: $(FLOW_OUT)/6_final.odb
+	$(OPENROAD) scripts/exception_count.tcl 2>&1 | tee $(LOGS)/exception_count.log
+
+# The count must fail on an exception that matches nothing and on one
+# inside the core clock
+exception-count-test: $(FLOW_OUT)/6_final.odb
+	@printf '%s\n' 'source constraints/func.sdc' \
+	  'set_false_path -setup -from [get_ports {fb_i[0]}] -to [get_ports pa_valid]' \
+	  'set_multicycle_path 2 -setup -from [get_clocks clk] -to [get_clocks clk]' \
+	  > $(FLOW_OUT)/exception_count_test.sdc
+	! EXCEPTION_MODES="bad $(FLOW_OUT)/exception_count_test.sdc" $(OPENROAD) scripts/exception_count.tcl \
+	  2>&1 | tee $(LOGS)/exception_count_test.log
+	grep -q 'FAIL .* matches no endpoint' $(LOGS)/exception_count_test.log
+	grep -q 'FAIL .* inside one clock' $(LOGS)/exception_count_test.log
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
