@@ -169,6 +169,7 @@ class Model:
         self.switch_w_pulse = False
         self.switch_c_pulse = False
         self.delay_init_pulse = False
+        self.lms_pending = None
 
         # Forward path
         self.active_w = (0,) * 8
@@ -190,6 +191,7 @@ class Model:
         self.history = {}
         self.delay_init_pending = False
         self.snapshot_due = None
+        self.counts_before = (self.delay, 0)
 
         # Ring node
         self.ring_out_frame = np.zeros(k, dtype=np.int64)
@@ -317,17 +319,22 @@ class Model:
             amplitude = int(self.scenario.tdata[c] >> 16) & 0xFFF
             theta = int(self.scenario.tdata[c]) & 0xFFFF
 
-        # Snapshot data as it stands in cycle c
+        # Snapshot data: shadows as they stand in cycle c, d and the count as in cycle c - 1
         snapshot_view = None
         if self.snapshot_due == c:
+            delay, count = self.counts_before
             snapshot_view = {
                 "g3": self.shadow_c[0], "phi3": self.shadow_c[1], "g5": self.shadow_c[2], "phi5": self.shadow_c[3],
-                "trims": list(self.shadow_t), "d": self.delay, "iter": self.iteration_count,
+                "trims": list(self.shadow_t), "d": delay, "iter": count,
             }
+        self.counts_before = (self.delay, self.iteration_count)
 
-        # Estimation side
-        lms = self.estimation_cycle(c, rst, adapt_stop, self.delay_init_pulse, amplitude, theta)
-        lms_write, lms_values, snapshot_load = lms
+        # Estimation side. The shadows take an update in the cycle after its commit.
+        lms_values = None if rst else self.lms_pending
+        lms_write = lms_values is not None
+        committed, commit_values, snapshot_load = self.estimation_cycle(
+            c, rst, adapt_stop, self.delay_init_pulse, amplitude, theta)
+        self.lms_pending = commit_values if committed else None
 
         # Write acknowledge
         if not req_sync:
@@ -479,7 +486,7 @@ class Model:
                     it["fb_q"][m] = self.fb_q[c]
                 if c == it["commit_cycle"]:
                     lms_write, lms_values = self._commit(c, it)
-                    self.snapshot_due = c + 1
+                    self.snapshot_due = c + 2
                     self.iteration = self._new_iteration(c + 1)
         else:
             if delay_init_write or self.delay_init_pending:
@@ -509,7 +516,8 @@ class Model:
         it["k"] = 3 if self.capture_number & 1 == 0 else 5
         it["lags"], it["nearest"] = arith.capture_lags(self.n_lag, self.capture_number)
         it["commit_cycle"] = it["S"] + it["o"] + COMMIT_OFFSET
-        it["iteration_cycles"] = it["o"] + COMMIT_OFFSET
+        it["launch_cycle"] = it["commit_cycle"] + 1
+        it["iteration_cycles"] = it["o"] + COMMIT_OFFSET + 1
         it["phi_basis"] = self.shadow_c[1] if it["k"] == 3 else self.shadow_c[3]
         it["config"] = tuple(self.config[a] for a in ITERATION_CONFIG)
         it["ref_amplitude"] = np.zeros(CAPTURE_LENGTH, dtype=np.int64)

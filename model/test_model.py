@@ -391,6 +391,38 @@ def test_closed_loop_settles():
     assert max(abs(a - b) for a, b in zip(trace["trims"][-1], trace["trims"][-3])) <= 2
 
 
+def test_lms_shadow_write_follows_commit():
+    environment = Environment()
+    scenario = hm.Scenario(4600)
+    scenario.rst_n[:40] = 0
+    scenario.ring_rst_n[:6] = 0
+    amplitude, theta = environment.stream(scenario.n_core)
+    scenario.tdata[:] = hm.pack_tdata(amplitude, theta)
+    scenario.tvalid[:] = 1
+    scenario.environment = environment
+    packets = [hm.write(hm.ADDR_WEIGHT0 + p, 2000) for p in range(8)]
+    packets += [hm.write(hm.ADDR_SWITCH, 0), hm.write(hm.ADDR_SETTLE, 0), hm.write(hm.ADDR_DELAY_INIT, 0),
+                hm.write(hm.ADDR_CTRL, 1)]
+    scenario.put_ring(20, hm.ring_packets(packets, gap=2))
+    result = hm.run(scenario)
+    iteration = [it for it in result.iterations if it.get("d_next") is not None][0]
+    commit = iteration["commit_cycle"]
+    assert iteration["committed"] and iteration["o"] == 0
+    assert result.commits == [commit]
+    assert (commit + 1, "c", "lms") in result.launches
+    assert not [cycle for cycle, kind, _ in result.launches if kind == "c" and cycle == commit]
+    snapshot = result.snapshots[0]
+    assert snapshot["load_cycle"] == commit + 2
+    assert snapshot["data"]["trims"] == list(iteration["trims"]) and snapshot["data"]["iter"] == 1
+    assert any(iteration["trims"])
+    weights = [2000] * 8
+    for sample, trims in ((commit, [0] * 8), (commit + 1, iteration["trims"])):
+        g3 = iteration["g"] if sample > commit else 0
+        phi3 = iteration["phi"] if sample > commit else 0
+        codes = arith.forward_sample(amplitude[sample], theta[sample], weights, trims, g3, phi3, 0, 0)[0]
+        assert list(result.pa_code[sample + 18]) == list(codes)
+
+
 # ============================================================================
 # Checks seen to fail on a wrong input
 # ============================================================================

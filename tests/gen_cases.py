@@ -347,9 +347,9 @@ def offset255():
     # Intent
     iteration = completed(result)[0]
     require(iteration["o"] == 255 and iteration["committed"], "offset255: iteration not committed at offset 255")
-    require(iteration["iteration_cycles"] == 4415, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
+    require(iteration["iteration_cycles"] == 4416, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
     old = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old), "offset255 commit")
+    require_switch_at(case, result, iteration["launch_cycle"], old, after_commit(iteration, old), "offset255 commit")
     require_snapshot_reads(result, snapshot_start, result.snapshots[0], "offset255")
     return result
 
@@ -582,7 +582,7 @@ def crossing_resets():
     require(cut["taken"] and cut["ring_cycle"] > taken, "crossing_resets: ring reset delays the snapshot capture")
     require_snapshot_reads(result, ring_cut_reads, cut, "snapshot after a ring reset")
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 2 and cancelled[0]["S"] == cut["load_cycle"],
+    require(len(cancelled) == 2 and cancelled[0]["S"] == completed(result)[0]["commit_cycle"] + 1,
             "crossing_resets: ring reset cancels the next iteration")
     for index, starts in ((1, core_cut_reads), (2, recovered_reads)):
         require(result.snapshots[index]["taken"], "crossing_resets: snapshot %d not taken" % index)
@@ -629,7 +629,7 @@ def gated_reset():
     require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
             "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
     old = (weights, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["commit_cycle"], old, after_commit(iteration, old),
+    require_switch_at(case, result, iteration["launch_cycle"], old, after_commit(iteration, old),
                       "gated_reset commit")
     require_snapshot_reads(result, snapshot_start, result.snapshots[0], "gated_reset")
     return result
@@ -1011,10 +1011,10 @@ def switch_ownership():
     case.send(adaptation_setup(first_weights, delay_init=207))
     first = case.simulate()
 
-    # Weight load across the first LMS commit, switched only afterwards
-    commit = completed(first)[0]["commit_cycle"]
+    # Weight load across the first LMS launch, switched only afterwards
+    launch = completed(first)[0]["launch_cycle"]
     load = [write(ADDR_WEIGHT0 + p, value) for p, value in enumerate(second_weights)]
-    load_start = start_for_apply(last_slot(commit - 1)) - 3 * PACKET_CYCLES
+    load_start = start_for_apply(last_slot(launch - 1)) - 3 * PACKET_CYCLES
     load_starts = case.send_each(load + [write(ADDR_SWITCH, 0)], at=load_start)
     load_switch = apply_cycle(load_starts[-1]) + 1
     second = case.simulate()
@@ -1041,21 +1041,22 @@ def switch_ownership():
     # Intent
     done = completed(result)
     require(len(done) == 2 and all(it["committed"] for it in done), "switch_ownership: two commits")
-    first_commit, second_commit = done[0]["commit_cycle"], done[1]["commit_cycle"]
-    require(load_switch > first_commit > apply_cycle(load_starts[0]), "switch_ownership: load spans the commit")
+    first_launch, second_commit = done[0]["launch_cycle"], done[1]["commit_cycle"]
+    second_launch = done[1]["launch_cycle"]
+    require(load_switch > first_launch > apply_cycle(load_starts[0]), "switch_ownership: load spans the launch")
     state = (first_weights, [0] * 8, start_coefficients)
     after_first = after_commit(done[0], state)
-    require_switch_at(case, result, first_commit, state, after_first, "LMS commit during a weight load")
+    require_switch_at(case, result, first_launch, state, after_first, "LMS launch during a weight load")
     loaded = (second_weights,) + after_first[1:]
     require_switch_at(case, result, load_switch, after_first, loaded, "weights after the load")
     require(second_commit - 20 <= update_switch <= second_commit, "switch_ownership: switch inside the update")
     switched = (third_weights,) + loaded[1:]
     after_second = after_commit(done[1], switched)
-    if update_switch + 1 < second_commit:
+    if update_switch + 1 < second_launch:
         require_switch_at(case, result, update_switch + 1, loaded, switched, "switch during the LMS update")
-        require_switch_at(case, result, second_commit, switched, after_second, "LMS commit after the switch")
+        require_switch_at(case, result, second_launch, switched, after_second, "LMS launch after the switch")
     else:
-        require_switch_at(case, result, second_commit, loaded, after_commit(done[1], loaded), "LMS commit")
+        require_switch_at(case, result, second_launch, loaded, after_second, "switch and LMS launch in one token")
     cancelled = [it for it in result.iterations if it["cancelled"]]
     require(cancelled and cancelled[0]["cancel_cycle"] == stop == cancelled[0]["commit_cycle"],
             "switch_ownership: clearing adapt_enable cancels the commit")
@@ -1137,8 +1138,10 @@ def tracker():
 
     # Intent
     done = completed(result)
-    require([it["lags"] for it in done] == [(-1,), (-1,), (1,), (1,), (0,)],
-            "tracker: captures are not early, early, late, late, on time")
+    planned = [arith.capture_lags(N_LAG, it["c"])[0] for it in done]
+    if N_LAG == 1:
+        planned = [(-1,), (-1,), (1,), (1,), (0,)]
+    require([it["lags"] for it in done] == planned, "tracker: captures are not at the planned lags")
     early, late = done[0]["metrics"][-1], done[2]["metrics"][1]
     require(done[2]["d"] == done[2]["d_next"] == 192 and max(early, late) < LOOP_THRESHOLD << 16,
             "tracker: converged loop does not hold its estimate")
@@ -1164,9 +1167,14 @@ TOTAL_CYCLES_LIMIT = 230000
 
 
 def main():
+    global CASES_DIR, N_LAG
     parser = argparse.ArgumentParser(description="Writes the testbench case folders.")
     parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--n-lag", type=int, default=N_LAG, help="replica lags of the model (default: %d)" % N_LAG)
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the case folders (default: tests/cases)")
     arguments = parser.parse_args()
+    N_LAG = arguments.n_lag
+    CASES_DIR = arguments.out
     names = arguments.names or list(RUNS)
     for name in names:
         if name not in RUNS:
