@@ -83,7 +83,7 @@ figures.
 | Forward latency (cycles) | at most 25 | 17 | bench, every streaming run |
 | Forward latency spread (cycles) | 0 | 0 | bench |
 | Forward throughput (samples per cycle) | at least 1.0 | 1.0 | bench `workload` |
-| Iteration at offset 255 (cycles) | at most 4,450 | 4,415 | bench `offset255` |
+| Iteration at offset 255 (cycles) | at most 4,450 | 4,416 | bench `offset255` |
 | Placed setup WNS at SS (ps) | no worse than -50 | -67.7 (TNS -4.8 ns), missed | run 06, detail place |
 | Setup and hold after the clock tree (ps) | 0 | setup -2.8 at SS, hold +5.1 at FF | run 06, clock tree |
 | Setup and hold after routing (ps) | 0 | setup -3.8 at SS (1 endpoint), hold +8.0 at FF | run 06, `signoff` slack |
