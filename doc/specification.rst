@@ -120,6 +120,82 @@ readout datapath and the LMS unit, and each macro has its own gate beside its
 clock pin. The sequencer enables each gate one cycle before the unit is needed.
 The synchronized core reset is ORed into every gate enable.
 
+3.4 Timing constraints
+----------------------
+
+The constraints in ``constraints/`` are arranged by clock and interface. Each
+sign-off mode file (``func.sdc``, ``shift.sdc``) sets the two periods and the
+reset bound, holds ``scan_en`` and ``test_mode`` by case analysis and then
+reads ``clocks.sdc``, ``interfaces.sdc`` and ``crossings.sdc``. No multicycle
+path, clock group or ``-datapath_only`` bound is used, and no exception of
+either sign-off mode acts on a path launched and captured by one clock.
+
+Every path exception stands in ``crossings.sdc``. The table gives the
+endpoints that each one covers in run 06's final database, as counted by
+``make exception-count`` (scripts/exception_count.tcl). The script reads each
+mode on ``6_final.odb`` without parasitics, holds the exceptions back, and
+collects the endpoints of the paths that match each exception's ``-from`` and
+``-to`` objects, setup paths for a maximum delay and hold paths for a
+``-hold`` false path. The totals equal the 4,842 excepted endpoints that
+sign-off recorded for run 06.
+
+================= ============================== ======= ======= ==============================================
+SDC line          Exception                      func    shift   Reason
+================= ============================== ======= ======= ==============================================
+crossings.sdc:17  maximum delay 1 ns, clock      338     338     Write request and snapshot acknowledge are
+                  latency ignored, ``ring_clk``                  synchronized in the core. The held address and
+                  to ``clk``                                     data are decoded into registers that load while
+                                                                 the synchronized request is low, so they must
+                                                                 settle within one core period.
+crossings.sdc:19  no hold check, ``ring_clk``    338     338     The clocks are asynchronous and share no edge.
+                  to ``clk``
+crossings.sdc:27  maximum delay 1 ns, clock      173     173     Write acknowledge, snapshot request and held
+                  latency ignored, ``clk`` to                    snapshot data are synchronized or qualified in
+                  ``ring_clk``                                   the ring, so only their skew is bounded.
+crossings.sdc:29  no hold check, ``clk`` to      173     173     The clocks are asynchronous and share no edge.
+                  ``ring_clk``
+crossings.sdc:40  maximum delay from ``rst_n``   6       1,393   In ``func`` the ports reach the first stages of
+                  and ``ring_rst_n``, clock                      the four reset synchronizers and two bypass
+                  latency ignored, 1 ns in                       gates that ``test_mode`` holds. In ``shift``
+                  ``func`` and 10 ns in                          the bypass takes them to the registers
+                  ``shift``                                      directly, under the 10 ns shift clock.
+crossings.sdc:42  no hold check from ``rst_n``   6       1,393   Asynchronous inputs have no launching edge.
+                  and ``ring_rst_n``
+Total                                            1,034   3,808
+================= ============================== ======= ======= ==============================================
+
+Sign-off counts ten exceptions in run 06, the six above and the four
+constants below.
+
+================= ========================= ================================================
+SDC line          Constant                  Reason
+================= ========================= ================================================
+func.sdc:12       ``scan_en`` = 0           Scan shift is off.
+func.sdc:14       ``test_mode`` = 0         The reset synchronizers are used, not bypassed.
+shift.sdc:12      ``scan_en`` = 1           Every scan mux selects its scan input.
+shift.sdc:14      ``test_mode`` = 1         The reset synchronizers are held in their bypass.
+================= ========================= ================================================
+
+The same run checks that no exception reaches inside a clock. Every path that
+an exception matches is launched and captured by different clocks or starts
+at an unclocked reset port. With the exceptions applied, ``clk`` keeps 16,285
+endpoints of its own in ``func`` and 7,553 in ``shift``, and ``ring_clk``
+keeps 844 in each, exactly as many as without them, and none of these is
+bounded by a delay exception. Note that in ``shift`` the timer passes no
+clock through an ICG whose test enable is held at 1, so the ``shift`` figure
+for ``clk`` leaves out the gated registers. ``make exception-count-test``
+adds an exception that matches nothing and a multicycle path inside ``clk``
+to ``func.sdc``, and the script fails on both.
+
+The flow's own ``flow.sdc`` adds one exception, which no sign-off mode reads.
+Line 24 bounds every path from ``test_mode`` and ``scan_en`` to 10 ns,
+because the tester changes both ports only under the 10 ns shift clock. In
+run 06's final database it covers 9,657 endpoints, 8,900 of them captured by
+``clk`` from the ports' input delay on ``clk``, so it is an exception inside
+``clk``. No proof or testbench assertion covers it. Because both sign-off
+modes hold the two ports constant, a change of ``scan_en`` between capture
+and shift is timed in neither mode.
+
 4 Numeric formats
 =================
 
