@@ -126,6 +126,18 @@ check-floorplan: $(FLOW_OUT)/3_3_scan_stitch.odb
 signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
 	signoff run signoff/hrpd.toml --early $(FLOW_OUT)/3_3_scan_stitch.odb --out build/signoff_early
 
+# ----------------------------------------------------------------------------
+# Function checks outside CI
+# ----------------------------------------------------------------------------
+
+.PHONY: nlag-check
+
+NLAG_OUT ?= build/nlag
+
+# Closed-loop bench against the model at N_LAG 2 to 5
+nlag-check:
+	NLAG_OUT=$(NLAG_OUT) bash tests/nlag_check.sh
+
 # Endpoints of each timing exception in the sign-off modes
 exception-count: $(FLOW_OUT)/6_final.odb
 	$(OPENROAD) scripts/exception_count.tcl 2>&1 | tee $(LOGS)/exception_count.log
