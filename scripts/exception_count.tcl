@@ -14,7 +14,7 @@ if {[info exists ::env(EXCEPTION_MODES)]} {
 
 # Path exceptions are held back while the paths are counted, and constants
 # and disabled arcs are applied at once, as the mode reads them
-set held_commands   {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
+set held_commands    {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
 set applied_commands {set_case_analysis set_disable_timing}
 
 # ----------------------------------------------------------------------------
