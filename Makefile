@@ -130,13 +130,23 @@ signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
 # Function checks outside CI
 # ----------------------------------------------------------------------------
 
-.PHONY: nlag-check
+.PHONY: nlag-check mutant-tests mutant-proofs
 
-NLAG_OUT ?= build/nlag
+NLAG_OUT   ?= build/nlag
+MUTANT_OUT ?= build/mutants
+FORMAL_OUT ?= build/formal
 
 # Closed-loop bench against the model at N_LAG 2 to 5
 nlag-check:
 	NLAG_OUT=$(NLAG_OUT) bash tests/nlag_check.sh
+
+# Directed run from a preset capture count, on the design and its mutants
+mutant-tests:
+	MUTANT_OUT=$(MUTANT_OUT) bash tests/mutants/mutant_tests.sh
+
+# Equivalence proofs of the surviving mutants
+mutant-proofs:
+	FORMAL_OUT=$(FORMAL_OUT) bash tests/mutants/mutant_proofs.sh
 
 # Endpoints of each timing exception in the sign-off modes
 exception-count: $(FLOW_OUT)/6_final.odb

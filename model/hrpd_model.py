@@ -118,6 +118,7 @@ class Scenario:
         self.ring_frame = np.zeros(self.n_ring, dtype=np.int64)
         self.ring_data = np.zeros(self.n_ring, dtype=np.int64)
         self.environment = None
+        self.capture_preset = None
 
     def put_ring(self, start, byte_list):
         end = start + len(byte_list)
@@ -335,6 +336,7 @@ class Model:
         committed, commit_values, snapshot_load = self.estimation_cycle(
             c, rst, adapt_stop, self.delay_init_pulse, amplitude, theta)
         self.lms_pending = commit_values if committed else None
+        self._preset_count(c, rst)
 
         # Write acknowledge
         if not req_sync:
@@ -410,6 +412,15 @@ class Model:
         # Synchronizers
         self.req_sync = [self.write_request, self.req_sync[0]]
         self.snap_ack_sync = [self.snap_ack, self.snap_ack_sync[0]]
+
+    def _preset_count(self, c, rst):
+        """Capture number and iteration count loaded by a bench force at the end of cycle c."""
+        preset = self.scenario.capture_preset
+        if preset is None or preset[0] != c:
+            return
+        if rst or self.iteration is not None:
+            raise ScenarioError("the capture count is preset only while the sequencer is idle, not in cycle %d" % c)
+        self.capture_number = self.iteration_count = preset[1] & 0xFFFF
 
     # ------------------------------------------------------------------
     def forward(self, c, amplitude, theta):
@@ -815,6 +826,10 @@ class Result:
 
         with open(os.path.join(case_dir, "length.hex"), "w") as f:
             f.write("%08x\n%08x\n%08x\n" % (n, k, iteration_cycles))
+
+        if scenario.capture_preset is not None:
+            with open(os.path.join(case_dir, "preset.hex"), "w") as f:
+                f.write("%08x\n%08x\n" % tuple(scenario.capture_preset))
 
         with open(os.path.join(case_dir, "stim_core.hex"), "w") as f:
             for c in range(n):

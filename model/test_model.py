@@ -423,6 +423,17 @@ def test_lms_shadow_write_follows_commit():
         assert list(result.pa_code[sample + 18]) == list(codes)
 
 
+def test_capture_preset_only_while_idle():
+    scenario = small_scenario(600)
+    scenario.capture_preset = (300, 32764)
+    scenario.put_ring(20, hm.ring_packets([hm.write(hm.ADDR_CTRL, 1)], gap=2))
+    with pytest.raises(hm.ScenarioError):
+        hm.run(scenario)
+    scenario.capture_preset = (60, 32764)
+    result = hm.run(scenario)
+    assert result.iterations[0]["a"] > 60
+
+
 # ============================================================================
 # Checks seen to fail on a wrong input
 # ============================================================================

@@ -267,6 +267,15 @@ def case_run(function):
     return function
 
 
+# Runs outside the sign-off bench, generated only when named
+EXTRA_RUNS = {}
+
+
+def extra_run(function):
+    EXTRA_RUNS[function.__name__] = function
+    return function
+
+
 # ----------------------------------------------------------------------------
 # Adaptation
 # ----------------------------------------------------------------------------
@@ -1157,6 +1166,58 @@ def tracker():
     return result
 
 
+# ----------------------------------------------------------------------------
+# Capture count preset by a bench force
+# ----------------------------------------------------------------------------
+
+def residue_mod3(value, stuck_digit=None):
+    """The sequencer's mod-3 sum of base-4 digits, optionally with bit 1 of one digit's reduction stuck at 0."""
+    residue = 0
+    for digit in range(8):
+        total = residue + ((value >> (2 * digit)) & 3)
+        if total >= 3:
+            residue = (total - 3) & (1 if digit == stuck_digit else 3)
+        else:
+            residue = total
+    return residue
+
+
+# Capture 32764 has j = 0x3FFE, whose reduction gives a total of 5 in every
+# digit from 1 to 6, so a reduction bit stuck in any of them changes its lag
+PRESET_CAPTURE = 32764
+
+
+@extra_run
+def capture_preset():
+    case = loop_case(9900)
+    case.send(LOOP_STEPS + weight_writes(LOOP_WEIGHTS) + [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0),
+                                                          write(ADDR_DELAY_INIT, 192)])
+    preset_cycle = 4 * case.ring + 16
+    case.sc.capture_preset = (preset_cycle, PRESET_CAPTURE)
+    case.send([write(ADDR_CTRL, 1)], at=case.ring + 8)
+    first = case.simulate()
+    reads = read_after_snapshots(case, first)
+    require(case.ring < case.sc.n_ring - 4, "capture_preset: traffic does not fit")
+
+    result = case.simulate("capture_preset")
+
+    # Intent
+    done = completed(result)
+    require(len(done) == 2 and len(reads) == 2, "capture_preset: two iterations, each read")
+    require([it["c"] for it in done] == [PRESET_CAPTURE, PRESET_CAPTURE + 1], "capture_preset: capture numbers")
+    require(result.iterations[0]["a"] > preset_cycle, "capture_preset: preset after the sequencer left idle")
+    for iteration in done:
+        harmonic = iteration["c"] >> 1
+        require(iteration["lags"] == (0,) and iteration["committed"], "capture_preset: capture %d" % iteration["c"])
+        for digit in range(1, 7):
+            require(residue_mod3(harmonic, digit) != residue_mod3(harmonic) == harmonic % 3,
+                    "capture_preset: digit %d does not change the lag" % digit)
+    require((done[0]["g"], done[0]["phi"]) != (0, 0), "capture_preset: the on-time capture must move g3 or phi3")
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start, snapshot, "capture_preset")
+    return result
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -1176,12 +1237,13 @@ def main():
     N_LAG = arguments.n_lag
     CASES_DIR = arguments.out
     names = arguments.names or list(RUNS)
+    runs = dict(RUNS, **EXTRA_RUNS)
     for name in names:
-        if name not in RUNS:
-            parser.error("unknown run %s (runs: %s)" % (name, ", ".join(RUNS)))
+        if name not in runs:
+            parser.error("unknown run %s (runs: %s)" % (name, ", ".join(runs)))
     total = 0
     for name in names:
-        result = RUNS[name]()
+        result = runs[name]()
         RESULTS[name] = result
         cycles = result.scenario.n_core
         total += cycles
