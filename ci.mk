@@ -9,7 +9,7 @@ LAG_VALUES := 1 2 3 4 5
 
 .PHONY: ci model-test elaborate cases-check signoff-function check-floorplan-test
 
-ci: model-test elaborate cases-check signoff-function ci-flow signoff-early check-floorplan
+ci: model-test elaborate cases-check signoff-function ci-flow signoff-early check-floorplan check-floorplan-test
 
 # Reference model unit tests
 model-test:

@@ -18,28 +18,23 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Flops are counted at the size of their scan twin, which replaces them
-# after the floorplan, when the regions are sized
-set cell_area   0.0
+# The outline was frozen at RTL freeze, where 2:1 at 54% of the synthesized
+# area gave these sizes. They stay fixed, so that later RTL changes leave the
+# floorplan as frozen.
 set macro_area  0.0
 set macros      {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
   }
 }
 
-set utilization  0.54
 set row_height   0.270
 set site_width   0.054
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_height  [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)}]
-set core_width   [expr {$site_width * round(2.0 * $core_height / $site_width)}]
+set core_width   243.540
+set core_height  121.770
 
 # A margin of whole rows and sites keeps the pins off the first row
 set margin_x     [expr {20 * $site_width}]
@@ -58,8 +53,8 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $macro_area $core_width $core_height $die_width $die_height]
 
 # ============================================================================
 # Macros

@@ -8,6 +8,8 @@
 
 set target_utilization 0.54
 set target_aspect      2.0
+set frozen_core_um     {243.54 121.77}
+set frozen_die_um      {245.70 123.93}
 set pair_channel_um    12.0
 set pin_gap_um         10.0
 set macro_halo_um      1.0
@@ -38,6 +40,15 @@ proc check_outline {stat_file} {
   }
   if {$width < $height} {
     fail "outline: the long side runs south to north"
+  }
+  set die [$block getDieArea]
+  foreach {what measured frozen} [list core [list $width $height] $::frozen_core_um \
+                                       die [list [um [$die dx]] [um [$die dy]]] $::frozen_die_um] {
+    lassign $measured x y
+    lassign $frozen fx fy
+    if {abs($x - $fx) > 0.001 || abs($y - $fy) > 0.001} {
+      fail [format "outline: %s %.3f x %.3f um is not the frozen %.2f x %.2f um" $what $x $y $fx $fy]
+    }
   }
   set stat [open $stat_file]
   set text [read $stat]

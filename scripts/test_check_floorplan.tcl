@@ -5,7 +5,9 @@
 set check_floorplan_library 1
 source scripts/check_floorplan.tcl
 source flow/setup.tcl
-read_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
+set legalized [expr {$stage ni {3_1_global_place 3_2_clone 3_3_scan_stitch}}]
+read_stage $stage
 
 set stat_file  $flow_out/synth_stat.rpt
 set chain_file $flow_out/scan_chains.txt
@@ -48,13 +50,23 @@ set failures {}
 check_outline $broken/synth_stat.rpt
 expect_failure "outline" "outline:*"
 
+# Die one site wider than the frozen outline
+set failures {}
+set die [[ord::get_db_block] getDieArea]
+set wider [odb::Rect]
+$wider init [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * [[ord::get_db_block] getDbUnitsPerMicron])}] [$die yMax]
+[ord::get_db_block] setDieArea $wider
+check_outline $stat_file
+expect_failure "frozen die" "outline: die*frozen*"
+[ord::get_db_block] setDieArea $die
+
 # Two neighbours swapped in the chain file
 set chains [read_chains $chain_file]
 set target [open $broken/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain index clock input output length flops
   if {$index == 0} {
-    set flops [concat [lindex $flops 1] [lindex $flops 0] [lrange $flops 2 end]]
+    set flops [list [lindex $flops 1] [lindex $flops 0] {*}[lrange $flops 2 end]]
   }
   puts $target "chain $index $clock $input $output $length"
   puts $target [join $flops "\n"]
@@ -66,7 +78,9 @@ expect_failure "chain order" "chains:*does not follow*"
 
 # West macro of the first pair turned with its pins away from the channel
 set failures {}
-[lindex [macros_by_x] 0] setOrient R0
+set turned [lindex [macros_by_x] 0]
+$turned setPlacementStatus PLACED
+$turned setOrient R0
 check_macros
 expect_failure "macro orientation" "macros:*R0*"
 
