@@ -12,11 +12,14 @@ ECO_ROUNDS     ?= 2
 PYTHON_EXE     ?= python3
 SIGNOFF_OUT    ?= build/signoff_full
 BACKEND_SETUP  := flow/backend_setup.tcl
+VIEWS_OUT       ?= $(FLOW_OUT)/views
+VIEWS_CHECK_OUT ?= $(FLOW_OUT)/views_check
 
-export ECO_REPAIR ECO_ROUNDS
+export ECO_REPAIR ECO_ROUNDS VIEWS_OUT VIEWS_CHECK_OUT
 
 .PHONY: cts global-route route eco final gds signoff signoff-full \
-        clock-report scan-shift scan-shift-test xcheck xcheck-test
+        clock-report scan-shift scan-shift-test xcheck xcheck-test \
+        views views-check views-check-test
 
 cts:          $(FLOW_OUT)/4_1_cts.odb
 global-route: $(FLOW_OUT)/5_1_global_route.odb
@@ -84,7 +87,7 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.digest
 # fails at the end if any did
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
-	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share; do \
+	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share views views-check; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -112,3 +115,61 @@ xcheck-test:
 	@mkdir -p $(LOGS)
 	! tclsh scripts/xcheck.tcl +skip_core_reset 2>&1 | tee $(LOGS)/xcheck_test.log
 	grep -q '^xcheck: pa_valid unknown' $(LOGS)/xcheck_test.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Timing models by mode and corner. ASAP7 has one set of extraction rules,
+# so the SS and FF parasitics are the same file.
+VIEW_CORNERS := func:ss func:ff shift:ss
+
+views: $(FLOW_OUT)/6_final.gds
+	mkdir -p $(VIEWS_OUT) $(LOGS)
+	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/hrpd.gds
+	cp $(FLOW_OUT)/6_final.spef $(VIEWS_OUT)/hrpd_ss.spef
+	cp $(FLOW_OUT)/6_final.spef $(VIEWS_OUT)/hrpd_ff.spef
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
+	done
+	for view in $(VIEW_CORNERS); do \
+	  VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(OPENROAD) flow/views_model.tcl 2>&1 \
+	    | tee $(LOGS)/views_model_$${view/:/_}.log || exit 1; \
+	done
+
+# The wrapper's port slacks must match flat timing under the same
+# constraints within the tolerance, which covers the scalar input
+# constraints of the model (3.6 ps in run 06). The model holds one
+# clock-to-output arc for hold and setup, and turns the reset ports'
+# latency-free bound into a setup arc, so output hold and the reset ports
+# are reported but not judged. The gap to sign-off's own constraints,
+# whose derates the model leaves out, is summarized.
+VIEWS_TOLERANCE_PS := 5
+VIEWS_EXCLUDED     := output:hold rst_n ring_rst_n
+
+views-check:
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	for view in $(VIEW_CORNERS); do \
+	  name=hrpd_$${view/:/_}; \
+	  export VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:}; \
+	  $(OPENROAD) scripts/views_wrapper.tcl > $(LOGS)/views_wrapper_$$name.log 2>&1 \
+	    || { tail -3 $(LOGS)/views_wrapper_$$name.log; failed="$$failed $$name:wrapper"; continue; }; \
+	  VIEW_NOMINAL=1 sta -no_init -no_splash -exit scripts/views_flat.tcl > $(LOGS)/views_nominal_$$name.log 2>&1 \
+	    || { tail -3 $(LOGS)/views_nominal_$$name.log; failed="$$failed $$name:nominal"; continue; }; \
+	  sta -no_init -no_splash -exit scripts/views_flat.tcl > $(LOGS)/views_flat_$$name.log 2>&1 \
+	    || { tail -3 $(LOGS)/views_flat_$$name.log; failed="$$failed $$name:flat"; continue; }; \
+	  tclsh scripts/compare_port_slack.tcl $(VIEWS_CHECK_OUT)/$$name.nominal.tsv $(VIEWS_CHECK_OUT)/$$name.wrapper.tsv \
+	    -tolerance $(VIEWS_TOLERANCE_PS) -exclude "$(VIEWS_EXCLUDED)" 2>&1 | tee $(LOGS)/views_compare_$$name.log \
+	    || failed="$$failed $$name:compare"; \
+	  tclsh scripts/compare_port_slack.tcl $(VIEWS_CHECK_OUT)/$$name.flat.tsv $(VIEWS_CHECK_OUT)/$$name.wrapper.tsv \
+	    2>&1 | tee $(LOGS)/views_signoff_gap_$$name.log || failed="$$failed $$name:gap"; \
+	done; \
+	$(PYTHON_EXE) scripts/gds_readback.py $(VIEWS_OUT)/hrpd.gds 2>&1 | tee $(LOGS)/views_gds.log || failed="$$failed gds"; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi; \
+	echo "views-check: every view read back and matched flat timing"
+
+# The comparison must fail on a model whose pa_valid arc is 50 ps late
+views-check-test:
+	@mkdir -p $(LOGS)
+	tclsh scripts/test_views_check.tcl 2>&1 | tee $(LOGS)/views_check_test.log
