@@ -1,0 +1,505 @@
+.. ===========================================================================
+.. integration.rst  Integration datasheet of the hrpd block
+.. ===========================================================================
+
+==============================
+Lodwar-HRPD integration notes
+==============================
+
+1 Design
+========
+
+``hrpd`` is the harmonic-rejection predistorter of one transmit chain, a flat
+ASAP7 block with a 1.0 GHz core clock ``clk`` and a 250 MHz ring clock
+``ring_clk``. The transceiver carries four instances. Each takes polar
+samples from the digital front end on its west edge, drives the phase-cell
+codes of its PA on its east edge, takes the feedback receiver's samples on
+its south edge and joins the control ring on its north edge. The function,
+ports and registers are specified in doc/specification.rst and
+doc/interface.rst. This document gives what the PA owners, the front-end
+owners and chip integration need to place, connect and time the block.
+
+The figures come from run 06, the last full run (runs/05_eco_rounds.rst),
+and from the views built from its final database and read back
+(runs/09_views.rst). Run 06 is not signed off: one internal endpoint misses
+setup by 3.8 ps at SS and four pins exceed the slew limit by up to 19 ps
+(section 12). The views are to be taken again from the closing run.
+
+2 Views
+=======
+
+``make views`` writes the views of ``build/flow/6_final.odb`` into
+``build/flow/views``, and ``make views-check`` reads them back. The files
+are listed below.
+
+===================================== ================================================================
+File                                  Content
+===================================== ================================================================
+``hrpd.gds``                          layout, with the SRAM cells empty (section 3.3)
+``hrpd.lef``                          abstract: outline, pins, supply pins, obstructions
+``hrpd_func_ss.lib``                  timing model, functional mode, SS (0.63 V, 100 C)
+``hrpd_func_ff.lib``                  timing model, functional mode, FF
+``hrpd_shift_ss.lib``                 timing model, scan shift mode, SS
+``hrpd.v``                            netlist without taps and fill
+``hrpd_physical.v``                   netlist with taps, fill and supply connections
+``hrpd_ss.spef``, ``hrpd_ff.spef``    extracted parasitics, equal because the kit has one set of rules
+``hrpd_func.sdc``, ``hrpd_shift.sdc`` constraints of each mode, with the references resolved
+``hrpd_*.clocks``                     clock arrivals that the port budgets count from (section 6.4)
+===================================== ================================================================
+
+The tie cells (113 ``TIELOx1``) are in both netlists, because they drive the
+constant nets. The SDC files stand alone: each port budget names a register
+of the block as ``-reference_pin``, so they apply to ``hrpd.v`` and to a
+chip netlist that holds it flat under the instance's path.
+
+3 Outline and pins
+==================
+
+3.1 Outline
+-----------
+
+The outline is fixed since RTL freeze. Its figures are given below.
+
+=========================== ==================================
+Item                        Value
+=========================== ==================================
+Die                         245.70 x 123.93 um (30,449.6 um²)
+Core                        243.54 x 121.77 um
+Long side                   west to east
+Signal layers               M1 to M7, pins on M4 and M5
+Supply layers               M8 (horizontal straps), M9 (pins)
+Cells after routing         86,215, taps included (run 06)
+=========================== ==================================
+
+3.2 Pin map
+-----------
+
+West and east pins are on M4, north and south pins on M5. Signal pins are
+0.084 by 0.024 um, except ``clk`` and ``rst_n``, which are 1.0 um long. The
+table gives each group's edge, layer and span along the edge, in um from the
+south-west corner (x along north and south, y along west and east), as the
+abstract of run 06 holds them.
+
+=================== ====== ====== ===== ================
+Pins                Edge   Layer  Count Span (um)
+=================== ====== ====== ===== ================
+``s_axis_tdata``    west   M4     32    81.360 to 84.336
+``s_axis_tvalid``   west   M4     1     84.432
+``pa_code``         east   M4     80    80.208 to 87.792
+``pa_phase``        east   M4     16    87.888 to 89.328
+``pa_valid``        east   M4     1     89.424
+``fb_i``            south  M5     12    123.504 to 124.560
+``fb_q``            south  M5     12    124.656 to 125.712
+``ring_clk``        north  M5     1     18.960
+``ring_rst_n``      north  M5     1     19.056
+``ring_in_data``    north  M5     8     19.152 to 19.824
+``ring_in_frame``   north  M5     1     19.920
+``ring_out_data``   north  M5     8     20.016 to 20.688
+``ring_out_frame``  north  M5     1     20.784
+``scan_in[15]``     north  M5     1     20.880
+``scan_out[15]``    north  M5     1     20.976
+``scan_en``         north  M5     1     117.168
+``test_mode``       north  M5     1     117.264
+``scan_in[7:0]``    north  M5     8     117.360 to 118.704
+``scan_out[7:0]``   north  M5     8     117.456 to 118.800
+``clk``             north  M5     1     121.838
+``rst_n``           north  M5     1     123.838
+``scan_in[14:8]``   north  M5     7     213.360 to 214.512
+``scan_out[14:8]``  north  M5     7     213.456 to 214.608
+=================== ====== ====== ===== ================
+
+Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``, 0.096 um apart.
+``s_axis_tdata[31:28]`` are reserved, have a pin and reach no logic.
+
+3.3 Abstract and layout
+-----------------------
+
+The abstract obstructs the whole outline on M1 to M8 and on the implant
+layers LVTN, LVTP, SLVTN and SLVTP. M9 carries only the supply pins and is
+not obstructed, which lets the top's grid join the pins on M9. The abstract
+has no antenna figures and gives the clock pins ``USE SIGNAL``.
+
+The kit has no layout of ``fakeram_256x64``. In ``hrpd.gds`` the eight macros
+are placements of an empty cell of that name, without shapes or a box, and
+the chip's GDS merge must supply the macro layout (runs/09_views.rst).
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+The supply pins are vertical M9 straps, 1.6 um wide, from y = 1.071 to
+122.859 um. M8 straps inside the block join them. Their positions are given
+below.
+
+====== ===== =========================================
+Net    Count Left edges (um)
+====== ===== =========================================
+VDD    12    8.28 + 20k, k = 0 to 11 (8.28 to 228.28)
+VSS    12    4.28 + 20k, k = 0 to 11 (4.28 to 224.28)
+====== ===== =========================================
+
+4.2 IR drop
+-----------
+
+The static drop inside the block was taken with every M9 strap of the net
+as a source. It is given below against the specification's 3% per rail,
+from run 06's sign-off at 0.7 V.
+
+==== ============== ===================== =========================
+Rail Drop           Share of the 3% limit Left for the levels above
+==== ============== ===================== =========================
+VDD  1.28% (8.9 mV) 43%                   1.72%
+VSS  1.14%          38%                   1.86%
+==== ============== ===================== =========================
+
+The drops of the levels add. Where the chip holds the cells to 3%, its grid
+must keep its own drop at these pins within the last column. The figures
+count 3 mW for each SRAM macro, the specification's figure, and are
+estimates, because the SRAM has no power model of its own.
+
+4.3 Power at the workload
+-------------------------
+
+The bench's sustained workload (43 us, one sample a cycle with adaptation
+running) dissipates 61.1 mW in run 06's sign-off, at TT and 0.7 V. The split
+is given below.
+
+=========================== ========
+Group                       mW
+=========================== ========
+SRAM macros                 30.4
+Combinational cells         13.9
+Sequential cells            9.9
+Clock network               6.8
+Total                       61.1
+=========================== ========
+
+The SRAM share and so the total are estimates, since the SRAM has only a
+typical view without its own power model.
+
+5 Clocks
+========
+
+5.1 Clock pins
+--------------
+
+Both clocks enter on the north edge, ``clk`` at its middle, where the core
+tree's root stands, and ``ring_clk`` near the north-west corner. The two
+clocks are asynchronous. Their figures are given below.
+
+============ ========= ========= ===================== ==================
+Clock        func      shift     Uncertainty           Drives
+============ ========= ========= ===================== ==================
+``clk``      1.000 ns  10 ns     30 ps setup, 8 ps     15 scan chains,
+                                 hold                  7,838 flops, SRAMs
+``ring_clk`` 4.000 ns  10 ns     100 ps setup and hold ring node, ring
+                                                       registers, 419 flops
+============ ========= ========= ===================== ==================
+
+5.2 Insertion delay
+-------------------
+
+The insertion delay is counted from an ideal edge at the block's clock pin.
+The mean is taken over the flops, and the range over every register that the
+model's clock-tree arcs cover, as the views of run 06 give them
+(``hrpd_*.clocks`` and the models).
+
+============ ====== =========== ==================
+Clock        Corner Mean (ps)   Range (ps)
+============ ====== =========== ==================
+``clk``      SS     297.3       277.9 to 330.7
+``clk``      FF     190.2       176.0 to 207.2
+``ring_clk`` SS     144.3       132.7 to 193.1
+``ring_clk`` FF     102.3       93.5 to 141.0
+============ ====== =========== ==================
+
+A neighbour that exchanges data with the block should clock its own port
+registers at the arrival at the ``hrpd`` clock pin plus this mean. The
+sign-off figures of run 06 (321.5 ps for ``clk`` at SS, 199.8 ps at FF) are
+larger by the delay of the ``BUFx4`` cell that drives the clock port in the
+block's constraints.
+
+6 Port timing
+=============
+
+6.1 Budgets
+-----------
+
+Each port budget counts from the mean clock arrival at the block's
+registers, so it leaves the wire and the neighbour's register to the top.
+The minimum delay of every budget is 0. The budgets are given below.
+
+======================================= ==== ======== ========== =========== ================
+Ports                                   Dir  Clock    func (ns)  shift (ns)  Block keeps (ns)
+======================================= ==== ======== ========== =========== ================
+``s_axis_tdata``, ``s_axis_tvalid``     in   clk      0.40       0.40        0.60
+``pa_code``, ``pa_phase``, ``pa_valid`` out  clk      0.45       0.45        0.55
+``fb_i``, ``fb_q``                      in   clk      0.50       0.50        0.50
+``ring_in_data``, ``ring_in_frame``     in   ring_clk 1.60       1.60        2.40
+``ring_out_data``, ``ring_out_frame``   out  ring_clk 1.60       1.60        2.40
+``scan_in[14:0]``, ``scan_out[14:0]``   both clk      0.20       2.00        ..
+``scan_in[15]``, ``scan_out[15]``       both ring_clk 0.80       2.00        ..
+``scan_en``, ``test_mode``              in   clk      0.20       2.00        ..
+``rst_n``, ``ring_rst_n``               in   none     1.00 bound 10.00 bound ..
+======================================= ==== ======== ========== =========== ================
+
+6.2 Port registers
+------------------
+
+Every data port passes one buffer between its pin and its register, and the
+input ports may pass hold buffers too. The registers are listed below.
+
+==================== ===================================================================
+Ports                Port registers
+==================== ===================================================================
+``s_axis_*``         ``u_forward.u_axis_in.st00_*`` (amplitude, phase, 3θ, 5θ, valid),
+                     the input port register of stage 0
+``pa_*``             ``u_forward.u_code_out.st17_code``, ``st17_phase``, ``st17_valid``,
+                     the output port register of stage 17
+``fb_i``, ``fb_q``   ``u_est.u_capture.feedback_i``, ``feedback_q``
+``ring_in_*``        ``u_ring_node`` byte registers
+``ring_out_*``       ``u_ring_node.ring_out_data``, ``ring_out_frame``
+``rst_n``            first stages of ``u_core_reset_sync`` and
+                     ``u_ring_regs.u_core_status_sync``
+``ring_rst_n``       first stages of ``u_config_reset_sync`` and ``u_ring_reset_sync``
+==================== ===================================================================
+
+6.3 Slack at the ports
+----------------------
+
+The worst slack of each interface, timed flat on run 06's netlist and SPEF
+with the hand-off SDC, is given below in ps. It matches the sign-off report
+of run 06 within 2 ps at the outputs (runs/09_views.rst).
+
+================== =========== ========== =========== ==========
+Ports              Setup SS    Hold SS    Setup FF    Hold FF
+================== =========== ========== =========== ==========
+``s_axis_*``       15.9        34.9       261.6       12.6
+``fb_*``           201.9       34.9       330.1       11.5
+``pa_*``           333.1       95.5       426.9       46.5
+``ring_in_*``      1,319.6     122.0      1,771.8     14.4
+``ring_out_*``     2,014.4     102.1      2,156.3     9.4
+``scan_in``        513.7       30.1       630.3       10.9
+``scan_out``       530.8       85.4       636.8       37.3
+================== =========== ========== =========== ==========
+
+The west stream has the least setup slack, because its input register must
+also zero the bubbles and form the 3θ and 5θ sums.
+
+6.4 Using the timing models
+---------------------------
+
+The models were written with one corner loaded and without port drivers.
+To time them at the top, each port delay of the hand-off SDC moves from its
+reference register to the ``hrpd`` clock pin by the register's arrival in
+``hrpd_*.clocks``: a ``-max`` delay by the late arrival and a ``-min`` delay
+by the early one, later for an input and earlier for an output. The clock
+pins are then taken as ideal, as the models assume. The reference registers
+are ``u_est.u_track.ratio_track.stored_numerator[1][1]_reg`` for ``clk`` in
+func, ``u_forward.u_trim_mult.st16_product[7][1]_reg`` for ``clk`` in shift
+and ``u_ring_regs.trim_read[7]_reg`` for ``ring_clk``. Their arrivals in the
+views of run 06 are given below.
+
+===== ====== ============ ========== =========
+Mode  Corner Clock        Early (ps) Late (ps)
+===== ====== ============ ========== =========
+func  SS     ``clk``      275.6      320.7
+func  SS     ``ring_clk`` 133.0      155.5
+func  FF     ``clk``      176.5      204.2
+func  FF     ``ring_clk`` 94.6       110.4
+shift SS     ``clk``      277.8      319.6
+shift SS     ``ring_clk`` 133.0      155.5
+===== ====== ============ ========== =========
+
+With these moves, the models match flat timing without derates within 3.6 ps at
+every data port for setup and at the inputs for hold (runs/09_views.rst). They
+are nominal, however, and their use at the top needs the following margins.
+
+- They carry no on-chip-variation derate. Against the block's own timing
+  with its 5% derates they read slack optimistic by up to the figures below.
+- They hold one clock-to-output arc for setup and hold, the late one, so
+  output hold reads a further 8 to 25 ps optimistic. The table includes it.
+- They turn the reset ports' 1 ns bound, which ignores clock latency, into a
+  setup arc against the clock pin. Time ``rst_n`` and ``ring_rst_n`` from the
+  netlist instead.
+
+The margins at the worst port of each interface are given below, in ps.
+
+================== =========== ========== =========== ==========
+Ports              Setup SS    Hold SS    Setup FF    Hold FF
+================== =========== ========== =========== ==========
+``s_axis_*``       43.1        27.8       24.2        16.2
+``fb_*``           31.0        24.6       17.1        14.5
+``pa_*``           26.2        39.2       15.5        22.1
+``ring_in_*``      55.8        23.2       30.4        14.1
+``ring_out_*``     21.3        42.7       12.4        23.6
+``scan_in``        29.1        27.1       16.1        15.9
+``scan_out``       28.4        43.9       17.1        24.3
+================== =========== ========== =========== ==========
+
+Chip sign-off should therefore time the block flat, from ``hrpd.v`` and the
+SPEF with the hand-off SDC, and keep the models for planning and for the
+clock tree. In shift mode the models and any OpenSTA run with the kit's
+clock-gate view leave out the registers behind the estimation side's clock
+gates, whose test enable holds them open (4,099 of 8,265 register clock pins
+in run 06), and the feedback ports have no arcs there.
+
+7 Forward stream and latency
+============================
+
+A sample is presented on the west port in every cycle, and a cycle with
+``s_axis_tvalid`` low is a bubble. There is no ready signal. The sample
+presented in cycle n is loaded into the input port register at the end of
+cycle n, and its codes, phase word and valid leave the output port register
+in cycle n + 18.
+
+The forward latency is L = 17 cycles, counted from the ``clk`` edge that
+loads the input port register to the edge that loads the output port
+register. It is frozen (doc/specification.rst, section 14) and the same for
+every sample and every configuration. The front end must set its
+envelope-to-phase alignment to these 17 cycles, plus the one cycle from its
+pins into the input port register. ``pa_phase`` is the θ of the same sample
+and leaves with its codes. A bubble leaves as zero codes, a zero phase word
+and ``pa_valid`` low.
+
+The codes follow doc/specification.rst, section 5: ``pa_code[10p+9:10p]`` is
+the 10-bit code of LO phase p·45°. Coefficients change only at a switch,
+which applies to one sample and every later one (doc/specification.rst,
+section 6).
+
+Run 06 predates an RTL change that moves the LMS shadow write one cycle
+after the commit, moves the readout snapshot one cycle later too, and gives
+each phase pair its own copy of the stage-14 amplitude register. The forward
+latency stays 17 cycles.
+
+8 Resets
+========
+
+Each reset port enters two-flop synchronizers, and both clocks must run
+during reset. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up both must be
+low together. In test mode the resets bypass their synchronizers.
+
+The sequence at the ports is given below. E1 to E3 are the first three
+rising edges of the named clock after the reset port falls, and F1 to F3
+after it rises.
+
+=================================== ==========================================================
+Event                               Cycle
+=================================== ==========================================================
+``pa_*`` zero                       from E3 of ``clk`` after ``rst_n`` falls
+First sample accepted               the sample registered at F3 of ``clk`` after ``rst_n``
+                                    rises
+Ring refuses writes (reason 0)      writes decided from E3 of ``ring_clk`` after ``rst_n``
+                                    falls, up to F2 of ``ring_clk`` after it rises
+``ring_out_frame`` low              from E3 of ``ring_clk`` after ``ring_rst_n`` falls
+First ring byte read                the first framed byte after a frame-low cycle sampled at
+                                    F3 or later of ``ring_clk`` after ``ring_rst_n`` rises
+Core configuration at reset         from E3 of ``clk`` after ``ring_rst_n`` falls
+=================================== ==========================================================
+
+What each reset does alone is given below.
+
+================= ===================================================== ==================================
+Reset alone       Clears                                                Keeps
+================= ===================================================== ==================================
+``rst_n``         forward pipeline, estimation side, weight, trim and   ring registers, including the
+                  coefficient shadows and actives; the delay estimate   weight copies
+                  returns to ``DELAY_INIT``
+``ring_rst_n``    ring node, ring registers and the core copies of the  weights, trims, coefficients;
+                  configuration, which stops adaptation                 the forward path runs on
+================= ===================================================== ==================================
+
+After ``rst_n`` alone the codes stay zero until the host writes the weights
+again and sends ``SWITCH``. A write that the ring accepted before the core
+reset is applied after it ends.
+
+9 Control ring
+==============
+
+The four instances form one ring. ``ring_out_data`` and ``ring_out_frame``
+of each instance drive ``ring_in_data`` and ``ring_in_frame`` of the next,
+and the host closes the ring at both ends. Every node passes one byte and
+its frame bit a ``ring_clk`` cycle through a register, so each instance adds
+one cycle. A packet is five framed bytes followed by at least one frame-low
+cycle (doc/interface.rst, section 4). A header with hop count h is executed
+by the (h + 1)-th instance that it reaches, so the instances need no strap.
+
+All ring pins lie on M5 between x = 18.96 and 20.78 um on the north edge.
+Connected directly, two neighbours have these hold margins: at FF the
+sender's ``ring_out_*`` slack of 9.4 ps plus the receiver's ``ring_in_*``
+slack of 14.4 ps plus the wire delay, less the lateness of the receiver's
+``ring_clk`` against the sender's (section 6.3, run 06). Each slack already
+holds the 100 ps hold uncertainty. Setup has over 1.3 ns at every corner.
+
+10 Scan
+=======
+
+The block is fully scanned with 16 chains of SDFH flops, stitched by
+location: 15 on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en``
+and ``test_mode`` are 1 and both clocks run at 100 MHz. SDFH has only an
+inverted output, so each flop inverts the data, and a chain of odd length
+returns the shifted pattern inverted. The chains of run 06 are given below
+with the x position of their input and output pins on the north edge.
+
+===== ============ =============== ================ ====== ================
+Chain Clock        Input           Output           Length Pins at x (um)
+===== ============ =============== ================ ====== ================
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  522    117.360, 117.456
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  523    117.552, 117.648
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  522    117.744, 117.840
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  523    117.936, 118.032
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  522    118.128, 118.224
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  523    118.320, 118.416
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  522    118.512, 118.608
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  523    118.704, 118.800
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  522    213.360, 213.456
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  523    213.552, 213.648
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 522    213.744, 213.840
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 523    213.936, 214.032
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 522    214.128, 214.224
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 523    214.320, 214.416
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 523    214.512, 214.608
+15    ``ring_clk`` ``scan_in[15]`` ``scan_out[15]`` 419    20.880, 20.976
+===== ============ =============== ================ ====== ================
+
+The chains hold 8,257 flops. A shift through all 16 chains of run 06's final
+netlist passes in the project's scan-shift simulation. No chain ends on a
+synchronizer's first stage.
+
+11 Known behaviours
+===================
+
+The trims creep after the loop has converged. The LMS update truncates
+towards minus infinity, so a small negative error always moves a trim up by
+one step. In the bench's ``workload`` case (43,000 cycles, ten iterations,
+passed on the RTL in run 06), the trims still moved by one or two steps in
+every iteration from the fifth on, and trim 6 rose from 214 to 217 over the
+last five iterations. One trim step changes S_p by at most 4 (A/1024 with A
+below 4096), a quarter of a code step, so a code moves by at most one step
+at a time.
+
+After ``rst_n`` the codes are zero until the weights are written and
+switched (section 8). ``s_axis_tdata[31:28]`` are ignored.
+
+12 Status of the figures
+========================
+
+Run 06 gave ``SIGNOFF FAIL``. Its misses are one setup endpoint inside the
+forward trim multiplier at -3.8 ps at SS and four pins at up to 0.339 ns
+against the 0.32 ns slew limit at SS. The setup miss lies inside the block,
+and every port has positive slack (section 6.3). Hold is met in both modes
+at every corner.
+
+The SRAM has only a typical Liberty view, which stands in at SS and FF under
+a 10% derate. The power, the SRAM share of it and the IR drop are therefore
+estimates, and so is the timing of every path through an SRAM. No port
+path passes through one.
+
+The views were read back as follows. KLayout read the GDS, OpenROAD read the
+LEF and each model in a one-instance wrapper, and OpenSTA read each SDC
+against ``hrpd.v`` and the SPEF. ``hrpd_physical.v`` was not read back, no
+model was written at TT or for shift at FF, and the abstract was not used in
+a chip-level placement.

@@ -109,7 +109,7 @@ figures.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -140,7 +140,10 @@ again after each; `ECO_REPAIR=0` leaves the routed database as it is. It then ru
 `clock-report` (skew, insertion delay and utilization), `scan-shift` (a shift
 through all 16 chains of the final netlist in Icarus), `xcheck` (a four-state
 reset simulation of the RTL in Icarus), `stage-slack` (worst setup slack of
-each forward stage) and `vt-share` (SLVT share). `scan-shift-test`,
-`xcheck-test` and `check-floorplan-test` show each check failing on a bad
-input. The block is flat, so there is no flat-timing script across a
+each forward stage) and `vt-share` (SLVT share). Last it builds the hand-off
+views (`make views`: GDS, LEF, Liberty, netlists, SPEF and SDC in
+`build/flow/views`) and reads them back (`make views-check`), as
+doc/integration.rst describes. `scan-shift-test`, `xcheck-test`,
+`check-floorplan-test` and `views-check-test` show each check failing on a
+bad input. The block is flat, so there is no flat-timing script across a
 hierarchy.
