@@ -325,7 +325,9 @@ are nominal, however, and their use at the top needs the following margins.
   setup arc against the clock pin. Time ``rst_n`` and ``ring_rst_n`` from the
   netlist instead.
 
-The margins at the worst port of each interface are given below, in ps.
+The margins at the worst port of each interface, from the views of run 06,
+are given below in ps. Any slack read through the models rests on an
+abstract and is an estimate.
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF

@@ -15,10 +15,11 @@ set block [ord::get_db_block]
 # Constraints with resolved reference pins
 # ----------------------------------------------------------------------------
 
-# The port budgets name a register near the mean clock arrival through the
-# sign-off helper, which an integrator does not have. With both corners and
-# their parasitics loaded the helper picks the register nearest the mean at
-# SS and FF alike, and write_sdc keeps it as a plain -reference_pin.
+# The port budgets name a register near the mean clock arrival through
+# at_mean_arrival of the sign-off installation, which an integrator does not
+# have. With both corners and their parasitics loaded it picks the register
+# nearest the mean at SS and FF alike, and write_sdc keeps it as a plain
+# -reference_pin.
 read_spef -corner ss $flow_out/6_final.spef
 read_spef -corner ff $flow_out/6_final.spef
 set ::clock_tree_built 1

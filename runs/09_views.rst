@@ -109,7 +109,7 @@ SDC
 resolves ``at_mean_arrival`` to a ``-reference_pin`` on a register near the
 mean at SS and FF (``u_est.u_track.ratio_track.stored_numerator[1][1]_reg/CLK``
 for ``clk`` in func). Both files read in OpenSTA against ``hrpd.v`` and the
-SPEF without the sign-off helper. ``check_setup`` reports the two reset ports
+SPEF without the sign-off installation's ``at_mean_arrival``. ``check_setup`` reports the two reset ports
 without an input delay and their four synchronizer first stages as
 unconstrained, which is the constraint as written: they are bounded by
 ``set_max_delay -ignore_clock_latency`` and carry no clock. The 745
