@@ -373,8 +373,9 @@ section 6).
 
 Run 06 predates an RTL change that moves the LMS shadow write one cycle
 after the commit, moves the readout snapshot one cycle later too, and gives
-each phase pair its own copy of the stage-14 amplitude register. The forward
-latency stays 17 cycles.
+each phase pair its own copy of the stage-14 amplitude register
+(doc/specification.rst, sections 7.1, 7.8 and 7.9). The forward latency
+stays 17 cycles.
 
 8 Resets
 ========
@@ -470,6 +471,11 @@ Chain Clock        Input           Output           Length Pins at x (um)
 The chains hold 8,257 flops. A shift through all 16 chains of run 06's final
 netlist passes in the project's scan-shift simulation. No chain ends on a
 synchronizer's first stage.
+
+``scan_en`` and ``test_mode`` must change only while both clocks run at the
+10 ns shift period, and at least 10 ns before the next edge of either clock.
+Both sign-off modes hold them constant, and the flow bounds their paths to
+10 ns on that condition (doc/specification.rst, section 3.4).
 
 11 Known behaviours
 ===================
