@@ -192,9 +192,21 @@ Line 24 bounds every path from ``test_mode`` and ``scan_en`` to 10 ns,
 because the tester changes both ports only under the 10 ns shift clock. In
 run 06's final database it covers 9,657 endpoints, 8,900 of them captured by
 ``clk`` from the ports' input delay on ``clk``, so it is an exception inside
-``clk``. No proof or testbench assertion covers it. Because both sign-off
-modes hold the two ports constant, a change of ``scan_en`` between capture
-and shift is timed in neither mode.
+``clk``. The evidence for it is the test port assertion of the scan shift
+testbench (scripts/scan_shift_tb.sv, ``make scan-shift``). After its shift
+check, the bench loads every chain, drops ``scan_en`` for one capture cycle of both
+clocks and unloads the chains, with both clocks at the shift period. The
+assertion checks every change of ``scan_en`` and ``test_mode`` in the run and
+fails it when any edge of ``clk`` or ``ring_clk`` comes less than 10 ns after
+a change, or when no change was seen. On run 06's final netlist it checked 4
+changes (both ports set before the first clock edge, then the fall and the
+rise of ``scan_en`` around the capture), and the next rising edge came at
+least 17.5 ns (``clk``) and 22.5 ns (``ring_clk``) after each.
+``make scan-shift-test`` shows it failing when ``scan_en`` falls 2 ns before
+a ``clk`` edge and when the monitor sees no change. Note that the assertion
+holds the bench's own test sequence to the bound, and that both sign-off
+modes hold the two ports constant, so a change of ``scan_en`` between capture
+and shift is timed against the bound by the flow alone.
 
 4 Numeric formats
 =================

@@ -3,12 +3,13 @@
 # scan_shift.tcl  Scan shift simulation of the final netlist in Icarus
 # ============================================================================
 
-# Usage: tclsh scripts/scan_shift.tcl ?NETLIST? ?CHAIN_FILE?
+# Usage: tclsh scripts/scan_shift.tcl ?NETLIST? ?CHAIN_FILE? ?BENCH?
 set flow_out   [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set platform   [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set netlist    [expr {[llength $argv] > 0 ? [lindex $argv 0] : "$flow_out/6_final.v"}]
 set chain_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$flow_out/scan_chains.txt"}]
-set work       build/backend/scan_shift/[file rootname [file tail $netlist]]
+set bench      [expr {[llength $argv] > 2 ? [lindex $argv 2] : "scripts/scan_shift_tb.sv"}]
+set work       [file dirname $flow_out]/backend/scan_shift/[file rootname [file tail $netlist]]_[file rootname [file tail $bench]]
 file mkdir $work
 
 proc fail {message} {
@@ -16,7 +17,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $netlist $chain_file] {
+foreach file [list $netlist $chain_file $bench] {
   if {![file readable $file]} {
     fail "$file is missing"
   }
@@ -136,7 +137,7 @@ close $models
 # ----------------------------------------------------------------------------
 
 if {[catch {exec iverilog -g2012 -o $work/scan_shift.vvp -s scan_shift_tb -I $work \
-    $work/cells.v $work/icg.v tb/models/fakeram_256x64.sv $netlist scripts/scan_shift_tb.sv 2>@1} message]} {
+    $work/cells.v $work/icg.v tb/models/fakeram_256x64.sv $netlist $bench 2>@1} message]} {
   fail "compile: $message"
 }
 
@@ -158,7 +159,10 @@ puts $log $output
 close $log
 puts $output
 
-if {![regexp -line {^SCAN PASS} $output] || [regexp {SCAN FAIL} $output]} {
-  fail "see $work/scan_shift.log"
+foreach verdict {SCAN CAPTURE {TEST PORTS}} {
+  if {![regexp -line "^$verdict PASS" $output] || [regexp -line "^$verdict FAIL" $output]} {
+    fail "[string tolower $verdict], see $work/scan_shift.log"
+  }
 }
-puts "scan_shift: PASS, [dict size $lengths] chains and $total flops of $netlist"
+regexp -line {^TEST PORTS PASS: (\d+) changes} $output -> changes
+puts "scan_shift: PASS, [dict size $lengths] chains and $total flops of $netlist, $changes test port changes checked"

@@ -1,16 +1,18 @@
 // ============================================================================
-// scan_shift_tb.sv  Shift a pattern through every scan chain
+// scan_shift_tb.sv  Scan shift, capture and test port timing
 // ============================================================================
 
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
-  localparam int  CHAINS     = 16;
-  localparam int  RING_CHAIN = 15;
-  localparam real PERIOD     = 10.0;
-  localparam int  COMPARE    = 128;
-  localparam int  MAX_CYCLES = 8192;
+  localparam int  CHAINS       = 16;
+  localparam int  RING_CHAIN   = 15;
+  localparam real PERIOD       = 10.0;
+  localparam int  COMPARE      = 128;
+  localparam int  MAX_CYCLES   = 8192;
+  localparam int  QUIET_CYCLES = 2;
+  localparam real PORT_BOUND   = 10.0;
 
   logic [31:0] s_axis_tdata   = '0;
   logic        s_axis_tvalid  = 1'b0;
@@ -27,8 +29,8 @@ module scan_shift_tb;
   logic        rst_n          = 1'b1;
   logic        ring_clk       = 1'b0;
   logic        ring_rst_n     = 1'b1;
-  logic        scan_en        = 1'b1;
-  logic        test_mode      = 1'b1;
+  logic        scan_en;
+  logic        test_mode;
   logic [15:0] scan_in        = '0;
   logic [15:0] scan_out;
 
@@ -42,13 +44,36 @@ module scan_shift_tb;
   // Shift clocks
   // --------------------------------------------------------------------------
 
-  // Both clocks run at the shift period, the ring clock half a period later
-  always #(PERIOD / 2) clk = !clk;
-
-  initial begin
+  // One shift period, the ring clock half a period after the core clock
+  task automatic clock_cycle();
+    clk = 1'b1;
     #(PERIOD / 2);
-    forever #(PERIOD / 2) ring_clk = !ring_clk;
-  end
+    clk      = 1'b0;
+    ring_clk = 1'b1;
+    #(PERIOD / 2);
+    ring_clk = 1'b0;
+  endtask
+
+  // Scan inputs change and scan outputs are read between the ring_clk rise
+  // and the next clk rise
+  logic [15:0] sampled_out;
+
+  task automatic shift_cycle(input logic [15:0] next_in);
+    fork
+      clock_cycle();
+      begin
+        #(PERIOD * 3 / 4);
+        sampled_out = scan_out;
+        scan_in     = next_in;
+      end
+    join
+  endtask
+
+  // A test port changes a quarter period after the last clock edge, and the
+  // clocks then stay still until QUIET_CYCLES periods have passed
+  task automatic settle();
+    #(PERIOD * QUIET_CYCLES - PERIOD / 4);
+  endtask
 
   // --------------------------------------------------------------------------
   // Chains
@@ -126,13 +151,166 @@ module scan_shift_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Test port timing
+  // --------------------------------------------------------------------------
+
+  // The flow bounds every path from scan_en and test_mode to PORT_BOUND, so
+  // no edge of either clock may come within PORT_BOUND after they change
+  realtime port_time      = -1.0e9;
+  realtime edge_time      = -1.0e9;
+  realtime clk_lead       = 1.0e9;
+  realtime ring_clk_lead  = 1.0e9;
+  string   port_name;
+  int      port_changes   = 0;
+  int      port_errors    = 0;
+  bit      clk_waiting    = 1'b0;
+  bit      ring_waiting   = 1'b0;
+
+  task automatic port_changed(input string name, input logic value);
+    port_changes = port_changes + 1;
+    port_time    = $realtime;
+    port_name    = $sformatf("%s changed to %b at %.3f ns", name, value, $realtime);
+    clk_waiting  = 1'b1;
+    ring_waiting = 1'b1;
+    if (edge_time == $realtime) begin
+      port_errors = port_errors + 1;
+      $display("test ports: %s, at a clock edge", port_name);
+    end
+  endtask
+
+  task automatic clock_edge(input string name);
+    edge_time = $realtime;
+    if ($realtime - port_time < PORT_BOUND) begin
+      if (port_errors < 3) begin
+        $display("test ports: %s edge %.3f ns after %s", name, $realtime - port_time, port_name);
+      end
+      port_errors = port_errors + 1;
+    end
+  endtask
+
+  always @(scan_en)   port_changed("scan_en", scan_en);
+  always @(test_mode) port_changed("test_mode", test_mode);
+  always @(clk)       clock_edge("clk");
+  always @(ring_clk)  clock_edge("ring_clk");
+
+  always @(posedge clk) begin
+    if (clk_waiting && $realtime - port_time < clk_lead) begin
+      clk_lead = $realtime - port_time;
+    end
+    clk_waiting = 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_waiting && $realtime - port_time < ring_clk_lead) begin
+      ring_clk_lead = $realtime - port_time;
+    end
+    ring_waiting = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tester
+  // --------------------------------------------------------------------------
+
+  logic [CHAINS * MAX_LENGTH - 1:0] loaded_qn;
+  logic [CHAINS * MAX_LENGTH - 1:0] captured_qn;
+  logic [15:0] load_in [MAX_LENGTH + 1];
+  int  seed = 32'h5eed_0c47;
+  int  load_errors [CHAINS];
+  int  unload_errors [CHAINS];
+  int  changed = 0;
+  int  unknown = 0;
+  bit  sequence_done = 1'b0;
+
+  // scan_out after the given number of unload shifts against the flops'
+  // captured QN, with one inversion a stage
+  task automatic compare_unload(input int shifts);
+    int  position;
+    logic expected;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (shifts < lengths[c]) begin
+        position = c * MAX_LENGTH + lengths[c] - 1 - shifts;
+        expected = captured_qn[position] ^ shifts[0];
+        if (sampled_out[c] !== expected) begin
+          if (unload_errors[c] < 3) begin
+            $display("chain %0d: unload %b after %0d shift cycles, expected %b", c, sampled_out[c], shifts, expected);
+          end
+          unload_errors[c] = unload_errors[c] + 1;
+        end
+      end
+    end
+  endtask
+
+  initial begin : tester
+    int position;
+
+    #(PERIOD / 4);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    settle();
+
+    // Shift through every chain
+    while (finished < CHAINS) begin
+      clock_cycle();
+    end
+
+    // Load
+    for (int cycle = 0; cycle <= MAX_LENGTH; cycle++) begin
+      load_in[cycle] = $random(seed);
+      shift_cycle(load_in[cycle]);
+    end
+    loaded_qn = flop_qn;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 1; i <= lengths[c]; i++) begin
+        position = c * MAX_LENGTH + i - 1;
+        if (loaded_qn[position] !== (load_in[MAX_LENGTH - i][c] ^ i[0])) begin
+          if (load_errors[c] < 3) begin
+            $display("chain %0d: flop %0d QN %b after the load, expected %b", c, i, loaded_qn[position], load_in[MAX_LENGTH - i][c] ^ i[0]);
+          end
+          load_errors[c] = load_errors[c] + 1;
+        end
+      end
+    end
+
+    // Capture
+    #(PERIOD / 4);
+    scan_en = 1'b0;
+    settle();
+    clock_cycle();
+    captured_qn = flop_qn;
+    #(PERIOD / 4);
+    scan_en = 1'b1;
+    settle();
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 0; i < lengths[c]; i++) begin
+        position = c * MAX_LENGTH + i;
+        if (captured_qn[position] !== loaded_qn[position]) begin
+          changed = changed + 1;
+        end
+        if ($isunknown(captured_qn[position])) begin
+          unknown = unknown + 1;
+        end
+      end
+    end
+
+    // Unload
+    sampled_out = scan_out;
+    compare_unload(0);
+    for (int cycle = 1; cycle < MAX_LENGTH; cycle++) begin
+      shift_cycle($random(seed));
+      compare_unload(cycle);
+    end
+    sequence_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Verdict
   // --------------------------------------------------------------------------
 
   string failed_list;
+  string capture_list;
 
   initial begin
-    wait (finished == CHAINS);
+    wait (finished == CHAINS && sequence_done);
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d length %0d", c, lengths[c]);
       if (failed[c]) begin
@@ -144,13 +322,51 @@ module scan_shift_tb;
     end else begin
       $display("SCAN FAIL: chains%s", failed_list);
     end
+
+    // Load, capture and unload
+    for (int c = 0; c < CHAINS; c++) begin
+      if (load_errors[c] || unload_errors[c]) begin
+        $display("chain %0d: capture FAIL, %0d of %0d flops wrong after the load and %0d of %0d unload bits wrong",
+                 c, load_errors[c], lengths[c], unload_errors[c], lengths[c]);
+        capture_list = {capture_list, $sformatf(" %0d", c)};
+      end
+    end
+    if (capture_list != "") begin
+      $display("CAPTURE FAIL: chains%s", capture_list);
+    end else if (changed == 0) begin
+      $display("CAPTURE FAIL: no flop changed in the capture cycle");
+    end else begin
+      $display("CAPTURE PASS: %0d flops loaded, %0d changed in the capture cycle (%0d unknown), each unloaded as captured",
+               total_flops(), changed, unknown);
+    end
+
+    // Test ports
+    if (port_changes == 0) begin
+      $display("TEST PORTS FAIL: no change of scan_en or test_mode was seen");
+    end else if (port_errors > 0) begin
+      $display("TEST PORTS FAIL: %0d clock edges within %.1f ns after %0d changes of scan_en and test_mode",
+               port_errors, PORT_BOUND, port_changes);
+    end else if ($realtime - port_time < PORT_BOUND) begin
+      $display("TEST PORTS FAIL: the run ended %.3f ns after %s", $realtime - port_time, port_name);
+    end else begin
+      $display("TEST PORTS PASS: %0d changes of scan_en and test_mode checked, no clock edge within %.1f ns after any, next clk rise %.1f ns and next ring_clk rise %.1f ns after at the least",
+               port_changes, PORT_BOUND, clk_lead, ring_clk_lead);
+    end
     $finish;
   end
 
-  // The longest chain needs fewer than MAX_CYCLES shift cycles
+  function automatic int total_flops();
+    total_flops = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      total_flops = total_flops + lengths[c];
+    end
+  endfunction
+
+  // The flush needs fewer than MAX_CYCLES shift cycles and the load and
+  // unload twice the longest chain
   initial begin
-    #(PERIOD * (MAX_CYCLES + 16));
-    $display("SCAN FAIL: time-out after %0d shift cycles, %0d of %0d chains done", MAX_CYCLES + 16, finished, CHAINS);
+    #(PERIOD * (MAX_CYCLES + 2 * MAX_LENGTH + 16));
+    $display("SCAN FAIL: time-out after %0d shift cycles, %0d of %0d chains flushed", MAX_CYCLES + 2 * MAX_LENGTH + 16, finished, CHAINS);
     $finish;
   end
 
