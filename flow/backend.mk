@@ -87,7 +87,7 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.digest
 # fails at the end if any did
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
-	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share views views-check; do \
+	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share exception-count views views-check; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
