@@ -33,7 +33,9 @@ foreach {corner tag} {ss SS ff FF} {
 # Design settings
 # ----------------------------------------------------------------------------
 
-# The cell bans, wire model and layers are those of the placement stages.
+# The cell bans, signal wire model and layers are those of the placement
+# stages. The clock wire RC is the fit of scripts/rc_fit.tcl to run 06's
+# extracted clock nets, in place of the kit's clock value and of M5 alone.
 # Once the tree stands, the SDC is read with clock_tree_built set, so that
 # the port budgets count from the mean arrival at the registers.
 proc design_settings {tree_built} {
@@ -43,7 +45,8 @@ proc design_settings {tree_built} {
   # asks for some 120 ps that BUFx2 gives in steps of 10 ps
   unset_dont_use {HB*xp67_ASAP7*}
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -resistance 3.2281e-02 -capacitance 2.0737e-01
+  set_wire_rc -clock  -resistance 2.9798e-02 -capacitance 1.3512e-01
   set_routing_layers -signal M2-M7 -clock M4-M7
   set ::clock_tree_built $tree_built
   read_sdc constraints/flow.sdc

@@ -37,8 +37,8 @@ puts "cts: $sram_pins SRAM clock pins, each alone behind its own ICG"
 
 # The clk pin stands at the middle of the north edge, and the builder's
 # H-tree from there is the balanced trunk to the quadrants. Clock wires are
-# estimated on M5 (set in the design settings), and the tree uses BUFx12
-# class buffers in LVT, like the flops.
+# estimated with the fitted clock RC of the design settings, and the tree
+# uses BUFx12 class buffers in LVT, like the flops.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

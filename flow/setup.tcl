@@ -29,9 +29,13 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # Fractional drives crowd the pins, DFFHQx4 has no scan twin, and the
 # negative-edge, set-reset and clock-gate cells are placed by hand only.
 # Signals stay on M2 to M7, because M8 and M9 carry only power.
+# The signal wire RC replaces the kit's with the fit of scripts/rc_fit.tcl
+# to run 06's extraction. The kit's values read setup 36 ps better than the
+# extracted routes on the worst paths.
 proc design_settings {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*}
   source $::platform/setRC.tcl
+  set_wire_rc -signal -resistance 3.2281e-02 -capacitance 2.0737e-01
   set_routing_layers -signal M2-M7 -clock M4-M7
   read_sdc constraints/flow.sdc
 }
