@@ -19,6 +19,7 @@ set output 5_3_eco_round$round
 read_stage $input
 puts "eco: round $round of at most $rounds, from $input"
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -124,27 +125,32 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   # --------------------------------------------------------------------------
 
   # Only new and resized cells move: every other cell is locked for it and
-  # placed again after it. A new or resized cell keeps one site free on each
-  # side as a precaution, so that it joins no unchanged cell's row group in
-  # pin access and leaves that cell's access points where its kept wires
-  # meet them.
+  # placed again after it. A new cell, or one whose width changed, keeps one
+  # site free on each side as a precaution, so that it joins no unchanged
+  # cell's row group in pin access and leaves that cell's access points where
+  # its kept wires meet them. A threshold-voltage swap keeps its width and is
+  # not padded, because padding moved 43 such cells in run 07.
   set locked {}
-  set changed {}
+  set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[dict exists $places_before $name] &&
-        [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {![dict exists $places_before $name]} {
+      lappend padded [sta::find_instance $name]
+      continue
+    }
+    set master_before [$db findMaster [lindex [dict get $places_before $name] 0]]
+    if {$master_before eq [$inst getMaster]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } else {
-      lappend changed [sta::find_instance $name]
+    } elseif {[$master_before getWidth] != [[$inst getMaster] getWidth]} {
+      lappend padded [sta::find_instance $name]
     }
   }
-  if {[llength $changed]} {
-    set_placement_padding -instances $changed -left 1 -right 1
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
