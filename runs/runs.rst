@@ -38,6 +38,7 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 06   949632f                   ECO round 1  -11.5     -0.2       +1.9     ..         0     ..           05_eco_rounds.rst
 06   949632f                   ECO round 2  -3.8      -0.0       +8.0     ..         0     ..           05_eco_rounds.rst
 06   949632f, signoff          final        -3.8      -0.0       +8.0     ..         0     17,629 [1]_  05_eco_rounds.rst
+07   9e26a03, on run 06        ECO round 1  -16.5     -0.0       +3.1     ..         0     17,752       07_eco_incremental.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The

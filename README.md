@@ -134,8 +134,9 @@ outside the checkout.
 `make place` runs the flow through detailed placement. `make signoff` rebuilds
 every stage from the checkout to GDS (`build/flow/6_final.gds`). Its ECO
 stage (flow/eco.tcl) repairs the routed block on extracted parasitics in up
-to `ECO_ROUNDS` (2) rounds, each in its own session, and routes the block
-again after each; `ECO_REPAIR=0` leaves the routed database as it is. It then runs
+to `ECO_ROUNDS` (2) rounds, each in its own session, and after each routes
+again only the nets that it changed (`runs/07_eco_incremental.rst`);
+`ECO_REPAIR=0` leaves the routed database as it is. It then runs
 `signoff run signoff/hrpd.toml` in full and then the project's own checks:
 `clock-report` (skew, insertion delay and utilization), `scan-shift` (a shift
 through all 16 chains of the final netlist in Icarus), `xcheck` (a four-state
