@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  Global routing on M2 to M7
+# global_route.tcl  Global routing on M2 to M7 and repair on it
 # ============================================================================
 
 source flow/backend_setup.tcl
@@ -25,15 +25,36 @@ global_route \
   -congestion_report_file $flow_out/5_1_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
-report_corners "global route"
+report_corners "global route before repair"
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair on the global routes
 # ----------------------------------------------------------------------------
 
-# Timing is repaired on the extracted routes by the ECO stage instead of
-# here. The incremental router stopped within repair_timing on these routes
-# with a negative edge usage (GRT-0229, usage 65535 against a limit of 3400).
+# The resizer routes each net that it changes again by itself while the
+# parasitics come from global routes. A global_route -start_incremental of
+# the script's own around the repair opened a second session over the same
+# routes, and the router stopped on an edge usage of 65535 (GRT-0229, run
+# 04's database). Only legalization, which the resizer does not follow,
+# runs inside an incremental session.
+#
+# The margins are the 90th percentile of the amount by which run 06's
+# global-route estimate read its 300 worst extracted endpoints better than
+# extraction (scripts/route_gap.tcl): 4.0 ps for setup, 8.7 ps for hold.
+set setup_margin 5
+set hold_margin  9
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 40 -max_utilization 90
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_repair.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "global route after repair"
 report_design_area
 
 # ----------------------------------------------------------------------------
