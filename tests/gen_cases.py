@@ -1016,8 +1016,12 @@ def switch_ownership():
     case.send([write(ADDR_STEP_G, 16), write(ADDR_STEP_PHI, 0), write(ADDR_TARGET_SHIFT, 5)] +
               coefficient_writes(*start_coefficients))
 
-    # Offset 25 puts the third commit in a cycle that a ring write can reach
+    # Offset 25 puts the first commit in a cycle that a ring write can reach,
+    # and offset 27 from the first commit on keeps the later ones there
     case.send(adaptation_setup(first_weights, delay_init=207))
+    first = case.simulate()
+    iteration = completed(first)[0]
+    case.send([write(ADDR_DELAY_INIT, 223)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
     first = case.simulate()
 
     # Weight load across the first LMS launch, switched only afterwards
@@ -1028,7 +1032,8 @@ def switch_ownership():
     load_switch = apply_cycle(load_starts[-1]) + 1
     second = case.simulate()
 
-    # Switch command applied during the second LMS update
+    # Switch command applied in the second commit cycle, so that its token
+    # and the LMS token leave together
     commit = completed(second)[1]["commit_cycle"]
     update_switch = last_slot(commit)
     case.send(weight_writes(third_weights), at=start_for_apply(update_switch) - 9 * PACKET_CYCLES)
@@ -1061,11 +1066,8 @@ def switch_ownership():
     require(second_commit - 20 <= update_switch <= second_commit, "switch_ownership: switch inside the update")
     switched = (third_weights,) + loaded[1:]
     after_second = after_commit(done[1], switched)
-    if update_switch + 1 < second_launch:
-        require_switch_at(case, result, update_switch + 1, loaded, switched, "switch during the LMS update")
-        require_switch_at(case, result, second_launch, switched, after_second, "LMS launch after the switch")
-    else:
-        require_switch_at(case, result, second_launch, loaded, after_second, "switch and LMS launch in one token")
+    require(done[1]["o"] == 27 and update_switch == second_commit, "switch_ownership: switch in the commit cycle")
+    require_switch_at(case, result, second_launch, loaded, after_second, "switch and LMS launch in one token")
     cancelled = [it for it in result.iterations if it["cancelled"]]
     require(cancelled and cancelled[0]["cancel_cycle"] == stop == cancelled[0]["commit_cycle"],
             "switch_ownership: clearing adapt_enable cancels the commit")
