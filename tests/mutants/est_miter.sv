@@ -141,6 +141,30 @@ module est_miter (
       assert (u_design.u_seq.aligned_q);
   end
 
+  // The feedback readout is idle outside ticks 2048 to 4110 of a running
+  // iteration and counts from 2049, so its first window and the
+  // correlators' clear come at fixed ticks
+  logic        running;
+  logic [12:0] tick;
+  logic        feedback_idle;
+
+  assign running       = u_design.u_seq.state == 2'd2;
+  assign tick          = u_design.u_seq.tick;
+  assign feedback_idle = !u_design.u_readout.unpack[1].active
+                      && (u_design.u_readout.unpack[1].read == 4'd0)
+                      && (u_design.u_readout.unpack[1].load == 4'd0)
+                      && !u_design.u_readout.unpack[1].low_half
+                      && !u_design.u_readout.unpack[1].high_half;
+
+  always_comb begin
+    if (!running || (tick < 13'd2048) || (tick >= 13'd4110))
+      assert (feedback_idle);
+    if (running && (tick >= 13'd2049) && (tick <= 13'd4096)) begin
+      assert (u_design.u_readout.unpack[1].active);
+      assert (u_design.u_readout.unpack[1].count == 11'(tick - 13'd2049));
+    end
+  end
+
   // ==========================================================================
   // What the coefficient bank and the macros take
   // ==========================================================================

@@ -27,11 +27,17 @@ def main():
                         help="registers kept in both copies, equal while running from TICK on")
     parser.add_argument("--free", action="append", default=[], metavar="REGEX",
                         help="merged registers whose shared value is left free")
+    parser.add_argument("--follow", action="append", default=[], metavar="REGEX=TICK",
+                        help="mutant registers that take the design's value from TICK on and any value before")
     parser.add_argument("--state", default="u_design.u_seq.state")
     parser.add_argument("--tick", default="u_design.u_seq.tick")
     parser.add_argument("--run-state", type=int, default=2)
     arguments = parser.parse_args()
     frees = [re.compile(pattern) for pattern in arguments.free]
+    follows = []
+    for item in arguments.follow:
+        pattern, tick = item.rsplit("=", 1)
+        follows.append((re.compile(pattern), int(tick)))
     keeps = []
     for item in arguments.keep:
         pattern, tick = item.rsplit("=", 1)
@@ -57,6 +63,7 @@ def main():
     connects = []
     removed = set()
     freed = {}
+    followed = {}
     serial = [0]
 
     def new_wire(width=1):
@@ -101,6 +108,15 @@ def main():
         kind, _, design = flops[("u_design", key)]
         mutant_kind, mutant_name, mutant = flops[("u_mutant", key)]
         width = parameter(design, "WIDTH")
+        tick = next((tick for pattern, tick in follows if pattern.search(key)), None)
+        if tick is not None:
+            # Followed: an enable-free pipeline of registers that the lemmas
+            # show equal upstream, so the mutant's copy equals the design's
+            # from the given tick on and is left free before it
+            followed[mutant_name] = (width, connection(design, "Q"), from_tick(tick))
+            if any(pattern.search(key) for pattern in frees):
+                freed[flops[("u_design", key)][1]] = width
+            continue
         tick = next((tick for pattern, tick in keeps if pattern.search(key)), None)
         if tick is not None:
             # Kept: both copies equal once the lemma's tick is reached
@@ -129,6 +145,13 @@ def main():
             return match.group(0)
         if name in removed:
             return ""
+        if name in followed:
+            width, design_q, condition = followed[name]
+            free = "%s$free" % name
+            return ("\n  wire width %d %s\n  cell $anyseq %s$any\n    parameter \\WIDTH %d\n    connect \\Y %s\n  end\n"
+                    "  cell $mux %s\n    parameter \\WIDTH %d\n    connect \\A %s\n    connect \\B %s\n"
+                    "    connect \\S %s\n    connect \\Y %s\n  end") % (
+                width, free, name, width, free, name, width, free, design_q, condition, connection(body, "Q"))
         if name in freed:
             return "\n  cell $anyseq %s\n    parameter \\WIDTH %d\n    connect \\Y %s\n  end" % (
                 name, freed[name], connection(body, "Q"))
@@ -141,7 +164,8 @@ def main():
     end = text.index("\nend\n", header.end())
     text = text[:header.end()] + "".join(wires) + text[header.end():end] + "\n" + "".join(cells) + \
         "".join(connects) + text[end:]
-    print("merge_pairs: %d register pairs merged (%d of them free), %d kept with lemmas" % (merged, len(freed), kept))
+    print("merge_pairs: %d register pairs merged, %d kept with lemmas, %d followed, %d free"
+          % (merged, kept, len(followed), len(freed)))
     with open(arguments.copy, "w") as handle:
         handle.write(text)
 

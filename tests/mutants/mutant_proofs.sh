@@ -143,6 +143,11 @@ python3 tests/mutants/mutate.py --rename hrpd_readout rtl/hrpd_readout.sv "$out/
           load      <= (group == 1) ? 4'b0001 : 4'b0000;"
 python3 tests/mutants/est_cut.py rtl/hrpd_est.sv "$out/m29/est_cut_mutant.sv" --name hrpd_est_cut_mutant \
   --use hrpd_readout=hrpd_readout_mutant
+# The interpolator, products and terms of the mutant copy follow the
+# design's from the tick at which their inputs agree: they load in every
+# running cycle from 2038 and form a pipeline of fixed depth behind the
+# window (2058), so they agree from 2059, 2060, 2061 and 2062. Before that
+# they are left free, which covers any value the mutant gives them.
 prove_est m29 PASS "$out/m29/readout_mutant.sv" "${sum_lemmas[@]}" "${lms_lemmas[@]}" "${free_data[@]}" \
   --keep '^u_readout\.unpack\[1\]\.(load|low_half|high_half)$=2045' \
   --keep '^u_readout\.unpack\[1\]\.word$=2052' \
@@ -150,11 +155,14 @@ prove_est m29 PASS "$out/m29/readout_mutant.sv" "${sum_lemmas[@]}" "${lms_lemmas
   --keep '^u_readout\.(window_valid|window_first)$=2050' \
   --keep '^u_readout\.(window_i|window_q)$=2058' \
   --keep '^(valid_delay|first_delay)$=2052' \
-  --keep '\.u_interp\.=2060' \
   --keep '\.(product_valid|product_clear|square_valid|square_clear)$=2053' \
   --keep '\.(term_valid|term_clear)$=2054' \
-  --keep 'correlator\.(y[iq]_b[iq]_(high|low))$=2061' \
-  --keep 'correlator\.(re_term|im_term)$=2062' \
+  --follow '\.u_interp\.(outer|inner)_=2059' \
+  --follow '\.u_interp\.y_[iq]$=2060' \
+  --follow 'correlator\.y[iq]_b[iq]_(high|low)$=2061' \
+  --follow 'correlator\.(re_term|im_term)$=2062' \
+  --free '\.u_interp\.' \
+  --free 'correlator\.(y[iq]_b[iq]_(high|low)|re_term|im_term)$' \
   --free '^u_basis\.u_(weight|replica)_rotator\.st14_[xy]$'
 
 # A delay estimate that resets to the wrong value must fail

@@ -63,13 +63,16 @@ Open:
   949632f then ran no stage.
 - The synthesized netlist has 79,639 cells against the planned 49,000
   (runs/01_sizing.rst); the locked ceiling is 98,000.
-- `N_LAG` = 2 and 4, whose outer-lag rule was changed in the specification,
-  are checked by the model's unit tests and by elaboration only.
-- Four mutants survive. Mutants 10, 21 and 29 (a cleared valid and load
-  after a cancel, and a capture index bit held while idle) are argued to
-  change no port, without a proof by the tool. Mutant 27 sits in the mod-3
-  count of captures and shows only after about 389 iterations, beyond the
-  bench's run length.
+- `N_LAG` = 2 to 5 run on the RTL only in `make nlag-check` (the `workload`
+  and `tracker` cases at each value, all passing), outside CI. Coverage,
+  mutants and gate-level runs are at `N_LAG` = 1 only.
+- Four mutants survive in sign-off's count (26 of 30). Mutant 27, in the
+  mod-3 count of captures, fails a directed run from a capture count forced
+  to 32,764 (`make mutant-tests`), which the sign-off bench cannot hold
+  because it forces a register. Mutants 21 and 10 are proved equivalent by
+  SymbiYosys (`make mutant-proofs`), and mutant 29 with one step read from
+  the RTL, that its interpolator and product pipeline follows its window
+  (runs/10_nlag_and_mutants.rst).
 
 ## Targets and measured results
 
@@ -148,3 +151,10 @@ doc/integration.rst describes. `scan-shift-test`, `xcheck-test`,
 `check-floorplan-test` and `views-check-test` show each check failing on a
 bad input. The block is flat, so there is no flat-timing script across a
 hierarchy.
+
+`make nlag-check` runs the `workload` and `tracker` cases on the RTL at every
+`N_LAG` from 2 to 5, with cases that the model generates for each value.
+`make mutant-tests` runs a directed case from a forced capture count on the
+design and on the mod-3 count mutants, and `make mutant-proofs` proves
+surviving mutants equivalent with SymbiYosys and shows each harness failing
+on a changed copy. None of the three is part of `make ci`.
