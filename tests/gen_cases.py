@@ -605,7 +605,7 @@ def crossing_resets():
 
 @case_run
 def gated_reset():
-    case = loop_case(11900)
+    case = loop_case(16400)
     weights = NOMINAL_WEIGHTS
     case.send(adaptation_setup(weights))
     first = case.simulate()
@@ -626,14 +626,28 @@ def gated_reset():
               at=first_ring_edge_after(update_fall + CORE_RESET) + 4)
     third = case.simulate()
     snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
+
+    # Core reset asserted in the cycle after the next commit, which leaves no
+    # LMS write, token or snapshot of that commit
+    following = completed(third)[1]
+    after_fall = following["commit_cycle"] - 1
+    case.core_reset(after_fall)
+    after_reads = case.send(snapshot_reads(), at=first_ring_edge_after(after_fall + CORE_RESET) + 4)
     require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
 
     result = case.simulate("gated_reset")
 
     # Intent
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 2 and cancelled[0]["cancel_cycle"] == readout_fall + 2 and
+    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall + 2 and
             cancelled[1]["cancel_cycle"] == update_fall + 2, "gated_reset: both iterations cut by the core reset")
+    following = completed(result)[1]
+    after = following["commit_cycle"] + 1
+    require(following["committed"] and cancelled[2]["S"] == cancelled[2]["cancel_cycle"] == after,
+            "gated_reset: core reset in the cycle after the commit")
+    require(not [launch for launch in result.launches if launch[0] == after] and
+            not [snapshot for snapshot in result.snapshots if snapshot["load_cycle"] > following["commit_cycle"]],
+            "gated_reset: a reset in commit + 1 must leave no token and no snapshot")
     iteration = completed(result)[0]
     require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
             "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
@@ -641,6 +655,7 @@ def gated_reset():
     require_switch_at(case, result, iteration["launch_cycle"], old, after_commit(iteration, old),
                       "gated_reset commit")
     require_snapshot_reads(result, snapshot_start, result.snapshots[0], "gated_reset")
+    require_snapshot_reads(result, after_reads, result.snapshots[0], "gated_reset snapshot kept through the reset")
     return result
 
 
