@@ -30,7 +30,12 @@ its first iteration, so that offset 27 keeps the later commits in core
 cycles 4k + 2, which a ring write can reach. Its ``SWITCH`` is then applied
 in the second commit cycle itself, and the ring token and the LMS token
 leave together in C + 1 as one token with both bits. Before, the two tokens
-were two cycles apart and the shared token was not exercised. The testbench
+were two cycles apart and the shared token was not exercised.
+``gated_reset`` now also asserts a core reset in the cycle after a later
+commit and reads the snapshot registers after it. The commit's iteration
+count stands, no token and no snapshot follow, and the ring still returns
+the snapshot before. The run grew from 11,900 to 16,400 cycles, and all
+twelve runs now take 229,320 of the generator's 230,000. The testbench
 needed no change.
 
 The regenerated cases were run on the RTL before the change (f3a8f1d) and
@@ -55,9 +60,9 @@ Forward latency, spread (cycles)            ..                17, 0
    mismatches, stopped at core cycle 8912``.
 
 The f28db3e column comes from ``signoff run signoff/hrpd.toml --only
-lock,design,bench,coverage,mutants`` on the checkout of commit 5f6dbe5. The
-same run on d1398a6, before the ``switch_ownership`` change, gave the same
-figures. The survivors are the four mutants of before the change, under the
+lock,design,bench,coverage,mutants`` on the checkout of commit 346f89c. The
+same run on d1398a6 and on 5f6dbe5, before the ``switch_ownership`` and
+``gated_reset`` changes, gave the same figures. The survivors are the four mutants of before the change, under the
 same numbers.
 
 2 N_LAG 2 to 5 on the RTL
@@ -292,9 +297,11 @@ The items below were not run, not covered or not closed.
   mutant 29, were read from the RTL and not proved.
 - ``make nlag-check``, ``make mutant-tests`` and ``make mutant-proofs`` are
   outside ``make ci``.
-- No case applies a cancel or a core reset in C + 1 or C + 2, the cycles
-  that the registered write added. A ring write can reach C + 2 only when C
-  is 0 mod 4, which no case arranges, and a ring reset can reach C + 1.
+- Of the cycles that the registered write added, ``crossing_resets`` cancels
+  in C + 2 by a ring reset (commit in 5409, cancel in 5411, snapshot
+  loaded) and ``gated_reset`` resets the core in C + 1. No case cancels in
+  C + 1 or resets the core in C + 2. A ring reset reaches C + 1 only when C
+  is 2 mod 4.
 - The rule that the snapshot takes d as of C + 1 has no case, and none can
   exist: a ``DELAY_INIT`` write in C + 1 finds the sequencer running (the
   next capture starts in C + 1, or a clearing write applied then idles it
