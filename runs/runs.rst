@@ -39,6 +39,15 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 06   949632f                   ECO round 2  -3.8      -0.0       +8.0     ..         0     ..           05_eco_rounds.rst
 06   949632f, signoff          final        -3.8      -0.0       +8.0     ..         0     17,629 [1]_  05_eco_rounds.rst
 07   9e26a03, on run 06        ECO round 1  -16.5     -0.0       +3.1     ..         0     17,752       07_eco_incremental.rst
+06f  9804820, run 06 netlist  detail place -82.3     ..         ..       ..         ..    ..           06_estimate_gap.rst
+06f  9804820, fitted RC        clock tree   -44.2     ..         ..       ..         ..    ..           06_estimate_gap.rst
+06f  9804820                   global route +4.7      ..         +9.0     0          ..    ..           06_estimate_gap.rst
+08   4ccb5a3, kit RC           detail place -25.8     -0.7       ..       ..         ..    17,265       08_closure.rst
+08   4ccb5a3                   clock tree   -5.0      -0.0       +5.0     ..         ..    17,761       08_closure.rst
+08   4ccb5a3                   global route -51.5     -4.5       -3.3     0          ..    17,761       08_closure.rst
+09   9804820, fitted RC        detail place -37.5     -1.6       ..       ..         ..    17,315       08_closure.rst
+09   9804820                   clock tree   +0.9      0.0        +4.7     ..         ..    17,801       08_closure.rst
+09   9804820                   global route -0.3      -0.0       +8.8     0          ..    17,829       08_closure.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
