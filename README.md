@@ -134,27 +134,35 @@ the flow through global placement and scan stitching with its checks, runs
 against the floorplan and scan targets. `build/` may be a link to a folder
 outside the checkout.
 
-`make place` runs the flow through detailed placement. `make signoff` rebuilds
-every stage from the checkout to GDS (`build/flow/6_final.gds`). Its ECO
-stage (flow/eco.tcl) repairs the routed block on extracted parasitics in up
-to `ECO_ROUNDS` (2) rounds, each in its own session, and after each routes
-again only the nets that it changed (`runs/07_eco_incremental.rst`);
-`ECO_REPAIR=0` leaves the routed database as it is. It then runs
-`signoff run signoff/hrpd.toml` in full and then the project's own checks:
-`clock-report` (skew, insertion delay and utilization), `scan-shift` (a shift
-through all 16 chains of the final netlist in Icarus), `xcheck` (a four-state
-reset simulation of the RTL in Icarus), `stage-slack` (worst setup slack of
-each forward stage) and `vt-share` (SLVT share). Last it builds the hand-off
-views (`make views`: GDS, LEF, Liberty, netlists, SPEF and SDC in
-`build/flow/views`) and reads them back (`make views-check`), as
-doc/integration.rst describes. `scan-shift-test`, `xcheck-test`,
-`check-floorplan-test` and `views-check-test` show each check failing on a
-bad input. The block is flat, so there is no flat-timing script across a
-hierarchy.
+`make signoff` rebuilds every stage from the checkout to GDS
+(`build/flow/6_final.gds`), runs `signoff run signoff/hrpd.toml` in full and
+then the project's own checks, and builds and reads back the hand-off views.
+Its ECO stage (flow/eco.tcl) repairs the routed block on extracted
+parasitics in up to `ECO_ROUNDS` (2) rounds, each in its own session, and
+after each routes again only the nets that it changed
+(`runs/07_eco_incremental.rst`); `ECO_REPAIR=0` leaves the routed database
+as it is. The block is flat, so there is no flat-timing script across a
+hierarchy. The make targets are listed in the following table.
 
-`make nlag-check` runs the `workload` and `tracker` cases on the RTL at every
-`N_LAG` from 2 to 5, with cases that the model generates for each value.
-`make mutant-tests` runs a directed case from a forced capture count on the
-design and on the mod-3 count mutants, and `make mutant-proofs` proves
-surviving mutants equivalent with SymbiYosys and shows each harness failing
-on a changed copy. None of the three is part of `make ci`.
+| Target | What it does | In |
+|---|---|---|
+| `make ci` | the test command above | CI |
+| `make synth`, `floorplan`, `place` | the flow through synthesis, floorplan and detailed placement | |
+| `make cts`, `global-route`, `route`, `eco`, `final`, `gds` | the later stages, each from the one before | |
+| `make signoff` | every stage to GDS, `signoff-full` and the checks below, then `views` and `views-check` | |
+| `make signoff-full` | `signoff run signoff/hrpd.toml --record` on the final database | `signoff` |
+| `make clock-report` | skew, insertion delay, port registers and utilization | `signoff` |
+| `make scan-shift` | shift, load, capture and unload through all 16 chains of the final netlist (Icarus), with the test-port timing assertion | `signoff` |
+| `make xcheck` | four-state reset simulation of the RTL (Icarus) | `signoff` |
+| `make stage-slack` | worst setup slack of each forward stage | `signoff` |
+| `make vt-share` | SLVT share of the cells | `signoff` |
+| `make exception-count` | endpoints of each timing exception by mode | `signoff` |
+| `make views`, `views-check` | hand-off views in `build/flow/views` and their read-back against flat timing | `signoff` |
+| `make check-floorplan` | placed design against the floorplan and scan targets | CI |
+| `make signoff-early` | `signoff run --early` on the placed database | CI |
+| `make model-test`, `elaborate`, `cases-check`, `signoff-function` | the model's unit tests, elaboration at `N_LAG` 1 to 5, the case files, and the function groups of sign-off | CI |
+| `make nlag-check` | `workload` and `tracker` on the RTL at `N_LAG` 2 to 5, with cases from the model for each value | |
+| `make mutant-tests` | directed run from a forced capture count on the design and the mod-3 count mutants | |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants (SymbiYosys), each harness also shown failing | |
+| `make check-floorplan-test`, `scan-shift-test`, `xcheck-test`, `exception-count-test`, `views-check-test` | each project check on a known bad input, where it must fail | CI (floorplan) |
+
