@@ -263,7 +263,9 @@ they agree one stage after their input does: 2059, 2060, 2061 and 2062
 behind the window, whose agreement from 2058 is a proved lemma. The proof
 gives them the design's values from those ticks and any value before. Kept
 as lemmas instead, the two copies' multipliers stopped the solver at step
-10 of 16 (no result in 20 minutes, and in 10 with the readout lemmas).
+10 of 16 (no result in 20 minutes, and in 10 with the readout lemmas). A
+separate proof of the step alone, two interpolators and correlators behind
+windows assumed equal, gave no result in 20 minutes either.
 
 .. code-block:: text
 
