@@ -10,10 +10,10 @@ Each run is listed with the stage it reached and its figures at that stage.
 Slack is at SS with 5% OCV and the 30 ps setup uncertainty, from the flow's own
 report unless the row names ``signoff``. A record in this folder gives the
 cause and fix of each run that decided something.
-runs/signoff.csv holds the figures of the last full sign-off run (run 06)
+runs/signoff.csv holds the figures of the last full sign-off run (run 10)
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
-that scripts/placement_boxes.tcl writes of run 06's 6_final.odb.
+that scripts/placement_boxes.tcl writes of run 10's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -48,6 +48,13 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 09   9804820, fitted RC        detail place -37.5     -1.6       ..       ..         ..    17,315       08_closure.rst
 09   9804820                   clock tree   +0.9      0.0        +4.7     ..         ..    17,801       08_closure.rst
 09   9804820                   global route -0.3      -0.0       +8.8     0          ..    17,829       08_closure.rst
+10   570b5b4, make signoff     detail place -37.5     -1.6       ..       ..         ..    17,315       08_closure.rst
+10   570b5b4                   clock tree   +0.9      0.0        +4.7     ..         ..    17,801       08_closure.rst
+10   570b5b4                   global route -0.3      -0.0       +8.8     0          ..    17,829       08_closure.rst
+10   570b5b4                   detail route +5.9      0.0        -16.0    ..         0     17,829       08_closure.rst
+10   570b5b4                   ECO round 1  -39.3     -1.7       +5.3     ..         0     ..           08_closure.rst
+10   570b5b4                   ECO round 2  -13.2     -0.1       +5.2     ..         0     ..           08_closure.rst
+10   570b5b4, signoff          final        -13.2     -0.1       +5.2     ..         0     17,713 [1]_  08_closure.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
