@@ -162,7 +162,9 @@ failed: slack``. Its one failing item:
    fail setup/func/SS: -0.013225 ns (at least 0), u_core_reset_sync.u_sync.q_reg/QN
         to u_est.u_lms.iteration_count[15]_reg/D; 12 of 17467 endpoints miss, by 0.0526 ns in all
 
-The 12 endpoints are ``iteration_count[15]`` and ``[13]`` in the LMS unit
+All 12 failing paths start at the core reset synchronizer
+(``u_core_reset_sync.u_sync.q_reg``, read on ``5_3_eco_round2`` with its
+extraction). Their endpoints are ``iteration_count[15]`` and ``[13]`` in the LMS unit
 (-13.2 and -4.2 ps), four stored ratio terms and one metric of the tracker
 (-6.6 to -2.7 ps), a readout unpack register (-3.8 ps) and four weight
 shadows (-2.9 to -0.5 ps). Setup passes at TT and FF in ``func`` and at every corner in ``shift``
