@@ -236,3 +236,41 @@ Register                                        Sinks   Nets   Wire (um)
 The largest tree behind one register fell from 126 sinks and 338.7 um to
 34 sinks and 59.9 um, and the bit's wire in all from 502.0 to 355.7 um. No
 trim multiplier endpoint is among run 10's failing endpoints.
+
+4.6 Release run
+---------------
+
+``signoff run signoff/hrpd.toml --release --out`` (a folder of its own) ran
+on run 10's final database in the same clone, beside the make's sign-off
+run. It ended with:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 588 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL hrpd (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its failing item is the same ``setup/func/SS`` miss. Release 1.0 is
+therefore not signed off.
+
+4.7 Project checks and views
+----------------------------
+
+After the sign-off run, ``make signoff`` ran every project check on the
+final database. The make ended with ``signoff: failed: signoff-full``, and
+every other step passed:
+
+.. code-block:: text
+
+   clock_report: PASS
+   scan_shift: PASS, 16 chains and 8482 flops of build/flow/6_final.v, 4 test port changes checked
+   xcheck: PASS with N_LAG = 1
+   stage_slack: every stage within 0.0 to 500.0 ps
+   vt_share: SLVT at 8.3% of 86240 cells, within 25%
+   exception_count: 6 path exceptions and 4 constants, none inside one clock
+   views-check: every view read back and matched flat timing
+
+The per-stage slack runs from 21.7 ps (stage 15) to 209.7 ps (stage 8).
+The exception count gives 1,036 endpoints in ``func`` and 3,818 in
+``shift``, 4,854 in all as sign-off's record gives. runs/09_views.rst gives
+the views' read-back in detail.

@@ -12,93 +12,118 @@ clock configures the block.
 
 ![Layout of hrpd, coloured by unit](doc/placement.png)
 
-The picture is drawn by `scripts/placement_picture.py` from the database named
-under it in `runs/runs.rst`. The eight SRAM macros stand in four face-to-face
-pairs on the south edge, the forward path runs in stage order along the north
-edge with the ring node in the north-west corner, and the estimation logic
-fills the core over and between the macros.
+The picture is drawn by `scripts/placement_picture.py` from run 10's final
+database (`runs/runs.rst`), with a key of the unit colours under it. The
+eight SRAM macros stand in four face-to-face pairs on the south edge, the
+forward path runs in stage order along the north edge with the ring node in
+the north-west corner, and the estimation logic fills the core over and
+between the macros.
+
+## Release 1.0
+
+Release 1.0 is the RTL, constraints and flow of commit 570b5b4, built and
+checked by run 10: one `make signoff THREADS=8` in a clean clone of that
+commit beside this checkout, started once (`runs/08_closure.rst`). Every
+flow and sign-off figure in this README comes from run 10. The commits after
+570b5b4 change only documents, run records, two measurement scripts and two
+bench cases (`gated_reset`, `switch_ownership`), which `make ci` runs on the
+RTL. The hand-off views (`make views`) and the integration notes
+(`doc/integration.rst`) are of run 10's database.
+
+`hrpd` is **not signed off**. Run 10 ends at `SIGNOFF FAIL hrpd (not signed
+off): 27 passed; failed: slack`. The one failing item is setup in `func` at
+SS, -13.2 ps on 12 of 17,467 endpoints, from the core reset synchronizer to
+`u_est.u_lms.iteration_count[15]`. It stands in `signoff/pending` with its
+cause. `signoff run signoff/hrpd.toml --release` on the same database gave
+`SIGNOFF FAIL hrpd (not signed off): 28 passed; failed: slack`, the same
+miss, with its `record` group comparing 19 figures and passing.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/specification.rst,
-section 14): `N_LAG` = 1, forward latency L = 17, die 245.70 x 123.93 um
-(30,449.6 um²), core 243.54 x 121.77 um.
+The RTL is frozen at `N_LAG` = 1 and a forward latency of 17 cycles, in the
+frozen outline of die 245.70 x 123.93 um (30,449.6 um²) and core 243.54 x
+121.77 um, which flow/floorplan.tcl now takes as fixed values. After run 06
+two changes at the cause of timing paths were made within the freeze
+(doc/specification.rst, section 14): the LMS write to the shadows has a
+register of its own, and each pair of phases has its own copy of the
+stage-14 amplitude register.
 
-`make signoff` has run in full at size twice: run 04 (`runs/04_full_pass.rst`)
-and run 06 (`runs/05_eco_rounds.rst`), both `SIGNOFF FAIL`. In run 06, 23
-groups pass and the only misses are one setup endpoint at -3.8 ps and four
-pins up to 19 ps over the slew limit, both at SS. They stand with their cause
-in `signoff/pending`. Run 06's `rtl` and `crossings` groups failed only on
-run 04's pending rows, which are now removed.
-
-Closed:
-- RTL of every unit at full size, bit-exact reference model and
-  self-checking testbench (12 runs): bench 16 of 16, coverage 99.8% of lines
-  and 99.7% of branches, mutants 26 of 30 (86.7%).
-- In run 06: design, bench, coverage, mutants, gatesim, equiv, rtl
-  registers, size, structure, crossings, placement, macros, grid, power, IR
-  drop (1.28%), routing, DRC, LVS, parasitics, corners, clocks, constraints,
-  exceptions and goals pass; hold is met in both modes at every corner.
-- The project's own checks on run 06's final database: clock report (skew,
-  insertion delay, port registers, utilization) passes, scan shift through
-  all 16 chains (8,257 flops) passes, the four-state reset simulation passes,
-  SLVT share 6.2%.
+Closed in run 10:
+- Sign-off groups design, bench, coverage, mutants, gatesim, equiv, rtl,
+  size, structure, placement, crossings, grid, macros, lvs, parasitics,
+  electrical, corners, power, constrained, clocks, exceptions, sdc,
+  routing, ir, drc, goals and lock pass. Hold is met in both modes at every
+  corner (worst +5.2 ps at FF), setup in `shift` at every corner and in
+  `func` at TT and FF. No pin is over the slew, capacitance or fanout limit.
+- The project's checks on the final database all pass: clock report (skew,
+  insertion delay, port registers, utilization), scan shift, load, capture
+  and unload through all 16 chains (8,482 flops) with the test-port
+  assertion, the four-state reset simulation, the per-stage slack (every
+  forward stage between 21.7 and 209.7 ps), the SLVT share (8.3%) and the
+  exception count.
+- Placed setup -37.5 ps, within the 50 ps aim. Global routing with repair
+  ends at -0.3 ps setup and +8.8 ps hold with no overflow, and detailed
+  routing at +5.9 ps setup extracted, with no DRC.
+- RTL, bit-exact model and self-checking bench: 16 of 16 bench runs,
+  coverage 99.8% of lines and 99.7% of branches, mutants 26 of 30 in
+  sign-off's count. Of the four survivors, mutant 27 fails a directed run
+  (`make mutant-tests`) and mutants 10, 21 and 29 are proved equivalent
+  (`make mutant-proofs`, mutant 29 with one step read from the RTL),
+  `runs/10_nlag_and_mutants.rst`.
+- `N_LAG` 2 to 5: `workload` and `tracker` pass on the RTL at each value
+  (`make nlag-check`, outside CI).
+- Timing exceptions: 10, covering 1,036 endpoints in `func` and 3,818
+  in `shift` in run 10's count, none inside one clock at sign-off
+  (doc/specification.rst, section 3.4). The flow SDC's 10 ns bound on
+  `scan_en` and `test_mode` rests on the scan bench's assertion.
 
 Open:
-- Timing: setup -3.8 ps at SS on one endpoint in the forward trim multiplier
-  (`st14_amplitude[1]` to `st15_product_slice0[7][17]`), after the second
-  and last ECO round. Each ECO round routes the whole block again, which
-  moved the worst path by 20 to 27 ps against its repair view; a third round
-  was not run.
-- Electrical: four pins at SS at up to 0.339 ns against 0.32 ns, left by the
-  last ECO routing.
-- The per-stage table has stage 15 at -3.8 ps (the endpoint above), below its
-  range of 0 to 500 ps.
-- Placed setup after repair was -67.7 ps in run 06, beyond the -50 ps aim
-  (run 04: -42.5 ps); the clock tree and ECO stages recovered it.
-- In the `rtl` group, 338 of 25,607 compare points rest on 20,000 random
+- Setup -13.2 ps at SS in `func` (12 endpoints), after the second and last
+  ECO round. The ECO now routes only the nets it changes, but its repair
+  view read each round 32 to 48 ps better than extraction, on new buffers
+  in the core reset tree. This is the third miss of setup at sign-off
+  (run 04: -37.2 ps, run 06: -3.8 ps, the best figure).
+- The ECO's aim that each round's extracted slack agrees with its repair
+  view within a few ps is missed (`runs/08_closure.rst`, 4.4).
+- In the `rtl` group, 337 of 26,363 compare points rest on 20,000 random
   cycles, not a proof (the tool's own note).
-- Run 06's make was started four times, each later start at the stage that
-  a fix changed (runs/05_eco_rounds.rst gives the commits); `make final` at
-  949632f then ran no stage.
-- The synthesized netlist has 79,639 cells against the planned 49,000
-  (runs/01_sizing.rst); the locked ceiling is 98,000.
-- `N_LAG` = 2 to 5 run on the RTL only in `make nlag-check` (the `workload`
-  and `tracker` cases at each value, all passing), outside CI. Coverage,
-  mutants and gate-level runs are at `N_LAG` = 1 only.
-- Four mutants survive in sign-off's count (26 of 30). Mutant 27, in the
-  mod-3 count of captures, fails a directed run from a capture count forced
-  to 32,764 (`make mutant-tests`), which the sign-off bench cannot hold
-  because it forces a register. Mutants 21 and 10 are proved equivalent by
-  SymbiYosys (`make mutant-proofs`), and mutant 29 with one step read from
-  the RTL, that its interpolator and product pipeline follows its window
-  (runs/10_nlag_and_mutants.rst).
+- The synthesized netlist has 79,610 cells against the planned 49,000
+  (`runs/01_sizing.rst`); the locked ceiling is 98,000.
+- Coverage, mutants and gate-level runs are at `N_LAG` = 1 only. The mutant
+  proofs hold `scan_en` at 0 and stop at `hrpd_est`'s outputs.
+- Capture mode (a switch of `scan_en` between shift and capture) is timed
+  only by the flow's 10 ns bound, in no sign-off mode.
+- Figures of paths through the SRAM macros, power and IR drop rest on the
+  typical-only macro model and are estimates.
 
 ## Targets and measured results
 
-Figures come from run 06 (`runs/05_eco_rounds.rst`; its stages, commits
-78892b5 to 949632f, have the inputs of 949632f) and from `make ci`, whose
-`signoff run --only lock,design,bench,coverage,mutants` gives the bench
-figures.
+The flow and sign-off figures come from run 10 (`runs/08_closure.rst`, commit
+570b5b4). The bench figures come from `make ci` at this commit, whose
+`signoff run --only lock,design,bench,coverage,mutants` gives them, and run
+10's bench group gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Forward latency (cycles) | at most 25 | 17 | bench, every streaming run |
+| Forward latency (cycles) | exactly 17 (frozen), at most 25 | 17 | bench, every streaming run |
 | Forward latency spread (cycles) | 0 | 0 | bench |
 | Forward throughput (samples per cycle) | at least 1.0 | 1.0 | bench `workload` |
 | Iteration at offset 255 (cycles) | at most 4,450 | 4,416 | bench `offset255` |
-| Placed setup WNS at SS (ps) | no worse than -50 | -67.7 (TNS -4.8 ns), missed | run 06, detail place |
-| Setup and hold after the clock tree (ps) | 0 | setup -2.8 at SS, hold +5.1 at FF | run 06, clock tree |
-| Setup and hold after routing (ps) | 0 | setup -3.8 at SS (1 endpoint), hold +8.0 at FF | run 06, `signoff` slack |
-| Per-stage forward slack after routing (ps) | 0 to 500 each | stage 15 at -3.8, the other 17 within | run 06, `stage-slack` |
-| SLVT share | at most 25% | 6.2% of the final cells | run 06, `vt-share` |
-| Cells | about 49,000 planned, 98,000 ceiling | 79,639 synthesized, 86,215 after routing with taps | run 06 |
-| Outline | 2:1 at 54% utilization | die 245.70 x 123.93 um (30,450 um²), core 243.54 x 121.77 um, 59.4% after routing | run 06 |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift through all 8,257 flops passes | run 06, `scan-shift` |
+| Outline (frozen) | die 30,449 to 30,450 um² | die 245.70 x 123.93 um (30,449.6 um²), core 243.54 x 121.77 um | run 10, `goals` and `check-floorplan` |
+| Placed setup WNS at SS (ps) | no worse than -50 | -37.5 (TNS -1.6 ns) | run 10, detail place |
+| Setup and hold after the clock tree (ps) | 0 | setup +0.9 at SS, hold +4.7 at FF | run 10, clock tree |
+| Setup and hold on global routes (ps) | 0 | setup -0.3 at SS, hold +8.8 at FF, overflow 0 | run 10, global route |
+| Setup and hold after routing (ps) | 0 | setup -13.2 at SS (12 endpoints), missed; hold +5.2 at FF | run 10, `signoff` slack |
+| Slew, capacitance, fanout | the Liberty and SDC limits | 0 pins over (worst slew 0.310 ns of 0.32) | run 10, `signoff` electrical |
+| Per-stage forward slack after routing (ps) | 0 to 500 each | 21.7 (stage 15) to 209.7 (stage 8), every stage within | run 10, `stage-slack` |
+| SLVT share | at most 25% | 8.3% of 86,240 cells | run 10, `vt-share` |
+| Cells | about 49,000 planned, 98,000 ceiling | 79,610 synthesized, 86,248 instances after routing with taps | run 10 |
+| Utilization | 54% at the outline's sizing | 59.7% of the core after routing | run 10, finish |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift, capture and unload through all 8,482 flops pass | run 10, `scan-shift` |
 | Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` group |
 | Mutants caught | 85% | 86.7% (26 of 30) | `mutants` group |
-| IR drop | at most 3% | 1.28% (VDD), 1.14% (VSS) | run 06, `signoff` ir |
-| Power (mW) | — | 61.1 at the workload | run 06, `signoff` power |
+| IR drop | at most 3% | 1.37% (VDD), 1.12% (VSS), estimate | run 10, `signoff` ir |
+| Power (mW) | — | 61.2 at the workload, estimate | run 10, `signoff` power |
 
 ## Layout of the repository
 
