@@ -19,11 +19,12 @@ ports and registers are specified in doc/specification.rst and
 doc/interface.rst. This document gives what the PA owners, the front-end
 owners and chip integration need to place, connect and time the block.
 
-The figures come from run 06, the last full run (runs/05_eco_rounds.rst),
-and from the views built from its final database and read back
-(runs/09_views.rst). Run 06 is not signed off: one internal endpoint misses
-setup by 3.8 ps at SS and four pins exceed the slew limit by up to 19 ps
-(section 12). The views are to be taken again from the closing run.
+The figures come from run 10, the closing ``make signoff`` of commit
+570b5b4, and from the views that it built from its final database and read
+back (runs/09_views.rst). A figure that only an earlier run measured names
+that run. Run 10 is not signed off, and neither are its views: setup at SS
+misses by up to 13.2 ps on 12 internal endpoints, and no port path fails
+(section 12).
 
 2 Views
 =======
@@ -60,16 +61,16 @@ chip netlist that holds it flat under the instance's path.
 
 The outline is fixed since RTL freeze. Its figures are given below.
 
-=========================== ==================================
+=========================== ===========================================
 Item                        Value
-=========================== ==================================
+=========================== ===========================================
 Die                         245.70 x 123.93 um (30,449.6 um²)
 Core                        243.54 x 121.77 um
 Long side                   west to east
 Signal layers               M1 to M7, pins on M4 and M5
 Supply layers               M8 (horizontal straps), M9 (pins)
-Cells after routing         86,215, taps included (run 06)
-=========================== ==================================
+Cells after routing         86,240 and 8 macros, taps included (run 10)
+=========================== ===========================================
 
 3.2 Pin map
 -----------
@@ -78,16 +79,16 @@ West and east pins are on M4, north and south pins on M5. Signal pins are
 0.084 by 0.024 um, except ``clk`` and ``rst_n``, which are 1.0 um long. The
 table gives each group's edge, layer and span along the edge, in um from the
 south-west corner (x along north and south, y along west and east), as the
-abstract of run 06 holds them.
+abstract of run 10 holds them.
 
 =================== ====== ====== ===== ================
 Pins                Edge   Layer  Count Span (um)
 =================== ====== ====== ===== ================
 ``s_axis_tdata``    west   M4     32    81.360 to 84.336
 ``s_axis_tvalid``   west   M4     1     84.432
-``pa_code``         east   M4     80    80.208 to 87.792
-``pa_phase``        east   M4     16    87.888 to 89.328
-``pa_valid``        east   M4     1     89.424
+``pa_code``         east   M4     80    80.496 to 88.080
+``pa_phase``        east   M4     16    88.176 to 89.616
+``pa_valid``        east   M4     1     89.712
 ``fb_i``            south  M5     12    123.504 to 124.560
 ``fb_q``            south  M5     12    124.656 to 125.712
 ``ring_clk``        north  M5     1     18.960
@@ -108,8 +109,10 @@ Pins                Edge   Layer  Count Span (um)
 ``scan_out[14:8]``  north  M5     7     213.456 to 214.608
 =================== ====== ====== ===== ================
 
-Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``, 0.096 um apart.
-``s_axis_tdata[31:28]`` are reserved, have a pin and reach no logic.
+The east pins lie 0.288 um further north than in run 06, and every other
+pin is where run 06 placed it. Scan pins alternate, ``scan_in[k]`` then
+``scan_out[k]``, 0.096 um apart. ``s_axis_tdata[31:28]`` are reserved, have
+a pin and reach no logic.
 
 3.3 Abstract and layout
 -----------------------
@@ -145,13 +148,13 @@ VSS    12    4.28 + 20k, k = 0 to 11 (4.28 to 224.28)
 
 The static drop inside the block was taken with every M9 strap of the net
 as a source. It is given below against the specification's 3% per rail,
-from run 06's sign-off at 0.7 V.
+from run 10's sign-off at 0.7 V.
 
 ==== ============== ===================== =========================
 Rail Drop           Share of the 3% limit Left for the levels above
 ==== ============== ===================== =========================
-VDD  1.28% (8.9 mV) 43%                   1.72%
-VSS  1.14%          38%                   1.86%
+VDD  1.37% (9.6 mV) 46%                   1.63%
+VSS  1.12% (7.9 mV) 37%                   1.88%
 ==== ============== ===================== =========================
 
 The drops of the levels add. Where the chip holds the cells to 3%, its grid
@@ -163,17 +166,17 @@ estimates, because the SRAM has no power model of its own.
 -------------------------
 
 The bench's sustained workload (43 us, one sample a cycle with adaptation
-running) dissipates 61.1 mW in run 06's sign-off, at TT and 0.7 V. The split
+running) dissipates 61.2 mW in run 10's sign-off, at TT and 0.7 V. The split
 is given below.
 
 =========================== ========
 Group                       mW
 =========================== ========
 SRAM macros                 30.4
-Combinational cells         13.9
-Sequential cells            9.9
-Clock network               6.8
-Total                       61.1
+Combinational cells         14.0
+Sequential cells            10.3
+Clock network               6.6
+Total                       61.2
 =========================== ========
 
 The SRAM share and so the total are estimates, since the SRAM has only a
@@ -187,13 +190,14 @@ typical view without its own power model.
 
 Both clocks enter on the north edge, ``clk`` at its middle, where the core
 tree's root stands, and ``ring_clk`` near the north-west corner. The two
-clocks are asynchronous. Their figures are given below.
+clocks are asynchronous. Their figures are given below, with the flop
+counts of run 10.
 
 ============ ========= ========= ===================== ==================
 Clock        func      shift     Uncertainty           Drives
 ============ ========= ========= ===================== ==================
 ``clk``      1.000 ns  10 ns     30 ps setup, 8 ps     15 scan chains,
-                                 hold                  7,838 flops, SRAMs
+                                 hold                  8,063 flops, SRAMs
 ``ring_clk`` 4.000 ns  10 ns     100 ps setup and hold ring node, ring
                                                        registers, 419 flops
 ============ ========= ========= ===================== ==================
@@ -203,21 +207,21 @@ Clock        func      shift     Uncertainty           Drives
 
 The insertion delay is counted from an ideal edge at the block's clock pin.
 The mean is taken over the flops, and the range over every register that the
-model's clock-tree arcs cover, as the views of run 06 give them
+model's clock-tree arcs cover, as the views of run 10 give them
 (``hrpd_*.clocks`` and the models).
 
 ============ ====== =========== ==================
 Clock        Corner Mean (ps)   Range (ps)
 ============ ====== =========== ==================
-``clk``      SS     297.3       277.9 to 330.7
-``clk``      FF     190.2       176.0 to 207.2
-``ring_clk`` SS     144.3       132.7 to 193.1
-``ring_clk`` FF     102.3       93.5 to 141.0
+``clk``      SS     292.2       260.2 to 318.1
+``clk``      FF     186.2       165.6 to 202.4
+``ring_clk`` SS     145.0       133.4 to 192.8
+``ring_clk`` FF     102.4       93.5 to 140.3
 ============ ====== =========== ==================
 
 A neighbour that exchanges data with the block should clock its own port
 registers at the arrival at the ``hrpd`` clock pin plus this mean. The
-sign-off figures of run 06 (321.5 ps for ``clk`` at SS, 199.8 ps at FF) are
+sign-off figures of run 10 (315.9 ps for ``clk`` at SS, 195.9 ps at FF) are
 larger by the delay of the ``BUFx4`` cell that drives the clock port in the
 block's constraints.
 
@@ -269,24 +273,26 @@ Ports                Port registers
 6.3 Slack at the ports
 ----------------------
 
-The worst slack of each interface, timed flat on run 06's netlist and SPEF
-with the hand-off SDC, is given below in ps. It matches the sign-off report
-of run 06 within 2 ps at the outputs (runs/09_views.rst).
+The worst slack of each interface, timed flat on run 10's netlist and SPEF
+with the hand-off SDC, is given below in ps. It agrees within 1.2 ps with
+every port path that the sign-off report of run 10 names at SS and FF
+(runs/09_views.rst).
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF
 ================== =========== ========== =========== ==========
-``s_axis_*``       15.9        34.9       261.6       12.6
-``fb_*``           201.9       34.9       330.1       11.5
-``pa_*``           333.1       95.5       426.9       46.5
-``ring_in_*``      1,319.6     122.0      1,771.8     14.4
-``ring_out_*``     2,014.4     102.1      2,156.3     9.4
-``scan_in``        513.7       30.1       630.3       10.9
-``scan_out``       530.8       85.4       636.8       37.3
+``s_axis_*``       30.3        20.5       263.4       6.5
+``fb_*``           272.4       46.6       360.1       21.8
+``pa_*``           332.8       96.5       427.6       46.1
+``ring_in_*``      1,393.5     126.4      1,813.9     20.5
+``ring_out_*``     2,010.1     105.6      2,152.9     12.2
+``scan_in``        520.0       32.1       628.9       8.9
+``scan_out``       528.2       91.0       632.4       40.6
 ================== =========== ========== =========== ==========
 
 The west stream has the least setup slack, because its input register must
-also zero the bubbles and form the 3θ and 5θ sums.
+also zero the bubbles and form the 3θ and 5θ sums. It also has the least
+hold slack at FF (``s_axis_tdata[0]``).
 
 6.4 Using the timing models
 ---------------------------
@@ -297,20 +303,20 @@ reference register to the ``hrpd`` clock pin by the register's arrival in
 ``hrpd_*.clocks``: a ``-max`` delay by the late arrival and a ``-min`` delay
 by the early one, later for an input and earlier for an output. The clock
 pins are then taken as ideal, as the models assume. The reference registers
-are ``u_est.u_track.ratio_track.stored_numerator[1][1]_reg`` for ``clk`` in
-func, ``u_forward.u_trim_mult.st16_product[7][1]_reg`` for ``clk`` in shift
-and ``u_ring_regs.trim_read[7]_reg`` for ``ring_clk``. Their arrivals in the
-views of run 06 are given below.
+are ``u_est.u_capture.pack[0].data[24]_reg`` for ``clk`` in func,
+``u_coef_bank.is_phi5_reg_clone`` for ``clk`` in shift and
+``u_ring_regs.trim_read[77]_reg`` for ``ring_clk``. Their arrivals in the
+views of run 10 are given below.
 
 ===== ====== ============ ========== =========
 Mode  Corner Clock        Early (ps) Late (ps)
 ===== ====== ============ ========== =========
-func  SS     ``clk``      275.6      320.7
-func  SS     ``ring_clk`` 133.0      155.5
-func  FF     ``clk``      176.5      204.2
-func  FF     ``ring_clk`` 94.6       110.4
-shift SS     ``clk``      277.8      319.6
-shift SS     ``ring_clk`` 133.0      155.5
+func  SS     ``clk``      271.1      313.9
+func  SS     ``ring_clk`` 133.6      156.5
+func  FF     ``clk``      173.4      200.3
+func  FF     ``ring_clk`` 94.5       110.5
+shift SS     ``clk``      276.2      318.5
+shift SS     ``ring_clk`` 133.6      156.5
 ===== ====== ============ ========== =========
 
 With these moves, the models match flat timing without derates within 3.6 ps at
@@ -320,33 +326,38 @@ are nominal, however, and their use at the top needs the following margins.
 - They carry no on-chip-variation derate. Against the block's own timing
   with its 5% derates they read slack optimistic by up to the figures below.
 - They hold one clock-to-output arc for setup and hold, the late one, so
-  output hold reads a further 8 to 25 ps optimistic. The table includes it.
+  output hold reads a further 7 to 27 ps optimistic. The table includes it.
 - They turn the reset ports' 1 ns bound, which ignores clock latency, into a
   setup arc against the clock pin. Time ``rst_n`` and ``ring_rst_n`` from the
   netlist instead.
 
-The margins at the worst port of each interface, from the views of run 06,
-are given below in ps. Any slack read through the models rests on an
-abstract and is an estimate.
+The margins are the largest gap over each interface's ports between the
+models and flat timing with the hand-off SDC, in func mode from the views of
+run 10. They are given below in ps. Any slack read through the models rests
+on an abstract and is an estimate.
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF
 ================== =========== ========== =========== ==========
-``s_axis_*``       43.1        27.8       24.2        16.2
-``fb_*``           31.0        24.6       17.1        14.5
-``pa_*``           26.2        39.2       15.5        22.1
-``ring_in_*``      55.8        23.2       30.4        14.1
-``ring_out_*``     21.3        42.7       12.4        23.6
-``scan_in``        29.1        27.1       16.1        15.9
-``scan_out``       28.4        43.9       17.1        24.3
+``s_axis_*``       43.0        27.5       23.8        15.7
+``fb_*``           25.6        20.5       14.0        12.2
+``pa_*``           25.5        39.9       15.0        22.3
+``ring_in_*``      52.2        23.7       28.5        13.8
+``ring_out_*``     21.5        42.7       12.5        23.7
+``scan_in``        29.4        26.6       15.9        15.6
+``scan_out``       28.0        50.4       17.1        27.5
 ================== =========== ========== =========== ==========
+
+In shift mode at SS the margins are at most 1.3 ps larger than in func
+(44.3 ps setup at ``s_axis_*``, 51.4 ps hold at ``scan_out``).
 
 Chip sign-off should therefore time the block flat, from ``hrpd.v`` and the
 SPEF with the hand-off SDC, and keep the models for planning and for the
 clock tree. In shift mode the models and any OpenSTA run with the kit's
 clock-gate view leave out the registers behind the estimation side's clock
 gates, whose test enable holds them open (4,099 of 8,265 register clock pins
-in run 06), and the feedback ports have no arcs there.
+in run 06, the run that counted them), and the feedback ports have no arcs
+there.
 
 7 Forward stream and latency
 ============================
@@ -371,11 +382,11 @@ the 10-bit code of LO phase p·45°. Coefficients change only at a switch,
 which applies to one sample and every later one (doc/specification.rst,
 section 6).
 
-Run 06 predates an RTL change that moves the LMS shadow write one cycle
-after the commit, moves the readout snapshot one cycle later too, and gives
-each phase pair its own copy of the stage-14 amplitude register
-(doc/specification.rst, sections 7.1, 7.8 and 7.9). The forward latency
-stays 17 cycles.
+The bench of run 10 measured 17 cycles for every sample. Run 10 holds the
+registered LMS write, which loads the shadows and ``tok_c`` one cycle after
+the commit and the readout snapshot two cycles after it, and one copy of the
+stage-14 amplitude register for each pair of phases (doc/specification.rst,
+sections 7.1, 7.8 and 7.9). Neither changes the forward latency.
 
 8 Resets
 ========
@@ -432,9 +443,9 @@ by the (h + 1)-th instance that it reaches, so the instances need no strap.
 
 All ring pins lie on M5 between x = 18.96 and 20.78 um on the north edge.
 Connected directly, two neighbours have these hold margins: at FF the
-sender's ``ring_out_*`` slack of 9.4 ps plus the receiver's ``ring_in_*``
-slack of 14.4 ps plus the wire delay, less the lateness of the receiver's
-``ring_clk`` against the sender's (section 6.3, run 06). Each slack already
+sender's ``ring_out_*`` slack of 12.2 ps plus the receiver's ``ring_in_*``
+slack of 20.5 ps plus the wire delay, less the lateness of the receiver's
+``ring_clk`` against the sender's (section 6.3, run 10). Each slack already
 holds the 100 ps hold uncertainty. Setup has over 1.3 ns at every corner.
 
 10 Scan
@@ -444,33 +455,33 @@ The block is fully scanned with 16 chains of SDFH flops, stitched by
 location: 15 on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en``
 and ``test_mode`` are 1 and both clocks run at 100 MHz. SDFH has only an
 inverted output, so each flop inverts the data, and a chain of odd length
-returns the shifted pattern inverted. The chains of run 06 are given below
+returns the shifted pattern inverted. The chains of run 10 are given below
 with the x position of their input and output pins on the north edge.
 
 ===== ============ =============== ================ ====== ================
 Chain Clock        Input           Output           Length Pins at x (um)
 ===== ============ =============== ================ ====== ================
-0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  522    117.360, 117.456
-1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  523    117.552, 117.648
-2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  522    117.744, 117.840
-3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  523    117.936, 118.032
-4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  522    118.128, 118.224
-5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  523    118.320, 118.416
-6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  522    118.512, 118.608
-7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  523    118.704, 118.800
-8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  522    213.360, 213.456
-9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  523    213.552, 213.648
-10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 522    213.744, 213.840
-11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 523    213.936, 214.032
-12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 522    214.128, 214.224
-13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 523    214.320, 214.416
-14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 523    214.512, 214.608
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  537    117.360, 117.456
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  538    117.552, 117.648
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  537    117.744, 117.840
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  538    117.936, 118.032
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  537    118.128, 118.224
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  538    118.320, 118.416
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  537    118.512, 118.608
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  538    118.704, 118.800
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  537    213.360, 213.456
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  538    213.552, 213.648
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 537    213.744, 213.840
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 538    213.936, 214.032
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 537    214.128, 214.224
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 538    214.320, 214.416
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 538    214.512, 214.608
 15    ``ring_clk`` ``scan_in[15]`` ``scan_out[15]`` 419    20.880, 20.976
 ===== ============ =============== ================ ====== ================
 
-The chains hold 8,257 flops. A shift through all 16 chains of run 06's final
-netlist passes in the project's scan-shift simulation. No chain ends on a
-synchronizer's first stage.
+The chains hold 8,482 flops. A shift through all 16 chains of run 10's final
+netlist passes in the project's scan-shift simulation, and so does the
+capture cycle. No chain ends on a synchronizer's first stage.
 
 ``scan_en`` and ``test_mode`` must change only while both clocks run at the
 10 ns shift period, and at least 10 ns before the next edge of either clock.
@@ -483,9 +494,9 @@ Both sign-off modes hold them constant, and the flow bounds their paths to
 The trims creep after the loop has converged. The LMS update truncates
 towards minus infinity, so a small negative error always moves a trim up by
 one step. In the bench's ``workload`` case (43,000 cycles, ten iterations,
-passed on the RTL in run 06), the trims still moved by one or two steps in
-every iteration from the fifth on, and trim 6 rose from 214 to 217 over the
-last five iterations. One trim step changes S_p by at most 4 (A/1024 with A
+passed on the RTL of run 06, before the registered LMS write), the trims
+still moved by one or two steps in every iteration from the fifth on, and
+trim 6 rose from 214 to 217 over the last five iterations. One trim step changes S_p by at most 4 (A/1024 with A
 below 4096), a quarter of a code step, so a code moves by at most one step
 at a time.
 
@@ -495,19 +506,22 @@ switched (section 8). ``s_axis_tdata[31:28]`` are ignored.
 12 Status of the figures
 ========================
 
-Run 06 gave ``SIGNOFF FAIL``. Its misses are one setup endpoint inside the
-forward trim multiplier at -3.8 ps at SS and four pins at up to 0.339 ns
-against the 0.32 ns slew limit at SS. The setup miss lies inside the block,
+Run 10 gave ``SIGNOFF FAIL`` with 27 groups passed. Its one miss is setup
+in func at SS, where 12 of 17,467 endpoints miss by up to 13.2 ps (52.6 ps
+in all). The worst path runs from the core reset synchronizer
+(``u_core_reset_sync.u_sync.q_reg``) to
+``u_est.u_lms.iteration_count[15]_reg``. Every miss lies inside the block,
 and every port has positive slack (section 6.3). Hold is met in both modes
-at every corner.
+at every corner, by 5.2 ps at FF at the least. No pin exceeds the slew or
+capacitance limit (worst slew 0.310 ns against 0.32 ns at SS).
 
 The SRAM has only a typical Liberty view, which stands in at SS and FF under
 a 10% derate. The power, the SRAM share of it and the IR drop are therefore
 estimates, and so is the timing of every path through an SRAM. No port
 path passes through one.
 
-The views were read back as follows. KLayout read the GDS, OpenROAD read the
-LEF and each model in a one-instance wrapper, and OpenSTA read each SDC
-against ``hrpd.v`` and the SPEF. ``hrpd_physical.v`` was not read back, no
-model was written at TT or for shift at FF, and the abstract was not used in
-a chip-level placement.
+The views of run 10 were read back by ``make views-check``, which passed.
+KLayout read the GDS, OpenROAD read the LEF and each model in a one-instance
+wrapper, and OpenSTA read each SDC against ``hrpd.v`` and the SPEF.
+``hrpd_physical.v`` was not read back, no model was written at TT or for
+shift at FF, and the abstract was not used in a chip-level placement.
