@@ -1,17 +1,17 @@
 .. ===========================================================================
-.. 09_views.rst  Hand-off views of run 06 and their read-back
+.. 09_views.rst  Hand-off views of runs 06 and 10 and their read-back
 .. ===========================================================================
 
-===============================================
-Hand-off views of run 06 and their read-back
-===============================================
+====================================================
+Hand-off views of runs 06 and 10 and their read-back
+====================================================
 
 The hand-off views were built from run 06's final database (``6_final.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds``, commit 949632f) with the flow of
 commit af6e705, copied into a build folder of their own, and read back in
 the tools that use them. Run 06 is not signed off (README), and neither are
-these views. They are to be rebuilt by the closing run, which ``make signoff``
-does after its checks.
+these views. Run 10, the closing run, rebuilt them from its own database
+and read them back (section 6).
 
 1 Commands and results
 ======================
@@ -231,3 +231,185 @@ comparison failed, as it must:
   macro layout.
 - The views are of run 06, which misses setup by 3.8 ps on one endpoint and
   has four pins over the slew limit at SS.
+
+6 Views of run 10
+=================
+
+6.1 Build
+---------
+
+Run 10 is the closing ``make signoff`` of commit 570b5b4, run in a clean
+clone with ``THREADS=8``. After the sign-off run and the project checks it
+ran ``make views`` and ``make views-check`` on its own final database
+(``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``). Both targets
+ended without error, and the verdict of the loop names only the sign-off run:
+
+.. code-block:: text
+
+   views-check: every view read back and matched flat timing
+   signoff: failed: signoff-full
+
+``make views`` wrote the same 14 files as in run 06 (section 1), between
+08:09 and 08:13 by their file times, and ``make views-check`` ended at 08:16.
+The memory of the sessions was not recorded. Run 10 is not signed off, and
+neither are its views: setup at SS misses by up to 13.2 ps on 12 of 17,467
+endpoints, all inside the block, and no port path fails.
+
+6.2 What each tool gave
+-----------------------
+
+KLayout read one top cell ``hrpd`` spanning 0 to 245.700 by 0 to 123.930 um,
+with 177 cells (180 in run 06). The SRAM cell is again empty.
+
+.. code-block:: text
+
+   gds_readback: fakeram_256x64 placed 8 times, an empty cell, without shapes, box or children
+   gds_readback: 177 cells, 1334950 instances under hrpd
+   gds_readback: PASS
+
+Each of the three wrappers found the 212 pins of the LEF and of its model in
+agreement, and every pin on the layer of its edge, with the edge counts of
+run 06. The east pins lie 0.288 um further north than in run 06
+(``pa_code[0]`` at y = 80.496 against 80.208 um), and every other pin is
+unchanged. The obstructions, the 12 M9 rectangles of each supply pin, the
+missing antenna figures and ``USE SIGNAL`` on the clock pins are as in
+run 06.
+
+The models were written as in run 06. Their clock arrivals are given below,
+from ``hrpd_*.clocks``.
+
+===== ====== ============ ========= ========================================= ================
+Mode  Corner Clock        Mean (ps) Reference register                        Early, late (ps)
+===== ====== ============ ========= ========================================= ================
+func  SS     ``clk``      292.2     ``u_est.u_capture.pack[0].data[24]_reg``  271.1, 313.9
+func  SS     ``ring_clk`` 145.0     ``u_ring_regs.trim_read[77]_reg``         133.6, 156.5
+func  FF     ``clk``      186.2     ``u_est.u_capture.pack[0].data[24]_reg``  173.4, 200.3
+func  FF     ``ring_clk`` 102.4     ``u_ring_regs.trim_read[77]_reg``         94.5, 110.5
+shift SS     ``clk``      297.4     ``u_coef_bank.is_phi5_reg_clone``         276.2, 318.5
+shift SS     ``ring_clk`` 145.0     ``u_ring_regs.trim_read[77]_reg``         133.6, 156.5
+===== ====== ============ ========= ========================================= ================
+
+The session that wrote the func model at SS reports a worst setup slack of
+-7.9 ps, without derates. The model holds only port arcs, and that figure
+was not traced further.
+
+Both SDC files read in OpenSTA against ``hrpd.v`` and the SPEF. The 695
+unannotated drivers are again outputs without a load (595 ``clkload`` cells,
+96 unused SRAM read bits and ``s_axis_tdata[31:28]``). In func mode the two
+reset ports have no input delay and four endpoints, the synchronizer first
+stages, are unconstrained, as in run 06. In shift mode 7,963 endpoints are
+unconstrained (7,864 in run 06). They were not sorted by cause, and the
+clock gates of section 5 are the likely one.
+
+Flat timing with the hand-off files reproduces sign-off. The table below
+sets every setup and hold slack that the sign-off report of run 10 gives in
+func mode at SS and FF against the flat slack at the same place, in ps.
+
+=================== ======================== ======== =====
+Sign-off item       Place                    Sign-off Flat
+=================== ======================== ======== =====
+setup, func SS      internal, worst          -13.2    -13.2
+output setup, SS    ``pa_code[39]``          334.0    332.8
+output hold, SS     ``scan_out[7]``          91.7     91.0
+hold, func SS       ``s_axis_tdata[0]``      19.9     20.5
+setup, func FF      ``s_axis_tdata[2]``      263.2    263.4
+output setup, FF    ``pa_code[39]``          427.7    427.6
+output hold, FF     ``ring_out_data[2]``     12.3     12.2
+hold, func FF       internal, worst          5.2      5.2
+=================== ======================== ======== =====
+
+Every port figure agrees within 1.2 ps (2.0 ps in run 06).
+
+6.3 Comparison with flat timing
+-------------------------------
+
+The wrapper was timed against the nominal flat slack as in section 3. The
+results are given below as the range of wrapper less flat slack over each
+interface's ports, in ps.
+
+============== ===== ============== ============== ============== ======
+Interface      Check func SS        func FF        shift SS       Judged
+============== ===== ============== ============== ============== ======
+``s_axis_*``   setup +2.1 to +3.6   +1.1 to +1.7   +2.1 to +3.6   yes
+``s_axis_*``   hold  -3.2 to -1.6   -1.3 to -0.8   -3.2 to -1.6   yes
+``fb_*``       setup +2.1 to +2.3   +1.1 to +1.2   no path        yes
+``fb_*``       hold  -2.6 to -2.4   -0.9 to -0.8   no path        yes
+``ring_in_*``  setup +2.1 to +2.3   +1.1 to +1.3   +2.1 to +2.3   yes
+``ring_in_*``  hold  -2.6 to -2.4   -1.1 to -1.0   -2.6 to -2.4   yes
+``scan_in``    setup +2.1 to +2.3   +1.1 to +1.2   +2.1 to +2.3   yes
+``scan_in``    hold  -2.6 to -1.6   -1.1 to -0.8   -2.6 to -1.6   yes
+``pa_*``       setup +0.2 to +0.7   +0.2 to +0.6   +0.2 to +0.7   yes
+``ring_out_*`` setup +0.2 to +0.3   +0.2 to +0.4   +0.2 to +0.3   yes
+``scan_out``   setup +0.1 to +0.5   +0.2 to +0.5   +0.1 to +0.5   yes
+``pa_*``       hold  +16.0 to +19.9 +8.4 to +10.3  +16.0 to +19.9 no
+``ring_out_*`` hold  +22.2 to +24.6 +11.5 to +12.6 +22.2 to +24.6 no
+``scan_out``   hold  +13.3 to +26.8 +7.1 to +13.6  +13.3 to +26.8 no
+``rst_n``      setup +143.3         +100.9         +297.2         no
+``ring_rst_n`` setup +147.1         +103.8         +219.9         no
+============== ===== ============== ============== ============== ======
+
+Every judged slack matched within 3.6 ps, the same bound as in run 06, and
+each of the three comparisons ended with
+``compare_port_slack: PASS, every judged slack within 5 ps``. The output hold
+excess widened from 7.7 to 24.8 ps in run 06 to 7.1 to 26.8 ps.
+
+Against sign-off's way of timing the block, the wrapper again read every port
+optimistic. The largest gap over each interface's ports in func mode is
+given below in ps.
+
+================== ============= ============= ============= =============
+Interface          Setup SS      Hold SS       Setup FF      Hold FF
+================== ============= ============= ============= =============
+``s_axis_*``       43.0          27.5          23.8          15.7
+``fb_*``           25.6          20.5          14.0          12.2
+``pa_*``           25.5          39.9          15.0          22.3
+``ring_in_*``      52.2          23.7          28.5          13.8
+``ring_out_*``     21.5          42.7          12.5          23.7
+``scan_in``        29.4          26.6          15.9          15.6
+``scan_out``       28.0          50.4          17.1          27.5
+================== ============= ============= ============= =============
+
+In shift mode at SS the gaps are at most 1.3 ps larger (44.3 ps setup at
+``s_axis_*``, 51.4 ps hold at ``scan_out``). The main figures of the two runs
+are set side by side below.
+
+===================================================== ================== ==================
+Figure                                                Run 06             Run 10
+===================================================== ================== ==================
+Largest judged wrapper less nominal (ps)              3.6                3.6
+Largest gap to sign-off timing at a data port (ps)    55.8               52.2
+Worst flat setup at a port, SS (ps)                   15.9, wrapper 59.0 30.3, wrapper 72.4
+Worst flat hold at a port, SS (ps)                    30.1, wrapper 52.2 20.5, wrapper 43.9
+Worst flat hold at a port, FF (ps)                    9.4, wrapper 33.0  6.5, wrapper 20.4
+Cells in the GDS                                      180                177
+===================================================== ================== ==================
+
+In run 10 the worst flat port slacks are all on the west stream
+(``s_axis_tdata[5]`` for setup at SS, ``s_axis_tdata[0]`` for hold at both
+corners). doc/integration.rst gives run 10's margins to the integrator.
+
+6.4 The comparison on a bad view
+--------------------------------
+
+``make signoff`` does not run ``make views-check-test``. The test was run by
+hand on run 10's views with ``VIEWS_OUT`` on them and ``VIEWS_CHECK_OUT`` in
+a build folder of its own, holding a copy of run 10's nominal func SS
+slacks. The comparison failed, as it must:
+
+.. code-block:: text
+
+   pa_valid         output setup     1      413.5     -49.5     -49.5  yes
+   compare_port_slack: pa_valid setup differs by -49.5 ps (364.0 against 413.5)
+   compare_port_slack: FAIL, 1 differences
+   test_views_check: PASS, the comparison failed on pa_valid as it must
+
+6.5 Not checked, and weaknesses
+-------------------------------
+
+- Every item of section 5 holds for run 10's views, except the last.
+- The count of register clock pins without an arrival in shift mode was not
+  made again on run 10's views. Their flat shift timing leaves 7,963
+  endpoints unconstrained.
+- The time and memory of each session were not recorded in run 10.
+- The views are of run 10, which misses setup by up to 13.2 ps on 12
+  internal endpoints at SS. No port path fails.
