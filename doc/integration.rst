@@ -19,8 +19,10 @@ ports and registers are specified in doc/specification.rst and
 doc/interface.rst. This document gives what the PA owners, the front-end
 owners and chip integration need to place, connect and time the block.
 
-The figures come from run 10, the closing ``make signoff`` of commit
-570b5b4, and from the views that it built from its final database and read
+These notes go with release 1.0 of the block, which is the RTL,
+constraints and flow of commit 570b5b4 as run 10 built them. The figures
+come from run 10, the closing ``make signoff`` of that commit, and from the
+views that it built from its final database and read
 back (runs/09_views.rst). A figure that only an earlier run measured names
 that run. Run 10 is not signed off, and neither are its views: setup at SS
 misses by up to 13.2 ps on 12 internal endpoints, and no port path fails
