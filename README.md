@@ -54,7 +54,8 @@ Closed in run 10:
   electrical, corners, power, constrained, clocks, exceptions, sdc,
   routing, ir, drc, goals and lock pass. Hold is met in both modes at every
   corner (worst +5.2 ps at FF), setup in `shift` at every corner and in
-  `func` at TT and FF. No pin is over the slew, capacitance or fanout limit.
+  `func` at TT and FF. No pin is over the slew or capacitance limit (no
+  fanout limit is set by Liberty or the SDC).
 - The project's checks on the final database all pass: clock report (skew,
   insertion delay, port registers, utilization), scan shift, load, capture
   and unload through all 16 chains (8,482 flops) with the test-port
@@ -114,7 +115,7 @@ The flow and sign-off figures come from run 10 (`runs/08_closure.rst`, commit
 | Setup and hold after the clock tree (ps) | 0 | setup +0.9 at SS, hold +4.7 at FF | run 10, clock tree |
 | Setup and hold on global routes (ps) | 0 | setup -0.3 at SS, hold +8.8 at FF, overflow 0 | run 10, global route |
 | Setup and hold after routing (ps) | 0 | setup -13.2 at SS (12 endpoints), missed; hold +5.2 at FF | run 10, `signoff` slack |
-| Slew, capacitance, fanout | the Liberty and SDC limits | 0 pins over (worst slew 0.310 ns of 0.32) | run 10, `signoff` electrical |
+| Slew and capacitance | the Liberty and SDC limits | 0 pins over (worst slew 0.310 ns of 0.32) | run 10, `signoff` electrical |
 | Per-stage forward slack after routing (ps) | 0 to 500 each | 21.7 (stage 15) to 209.7 (stage 8), every stage within | run 10, `stage-slack` |
 | SLVT share | at most 25% | 8.3% of 86,240 cells | run 10, `vt-share` |
 | Cells | about 49,000 planned, 98,000 ceiling | 79,610 synthesized, 86,248 instances after routing with taps | run 10 |
@@ -155,8 +156,9 @@ It runs the model's unit tests, elaborates the RTL at every `N_LAG` from 1 to
 5, regenerates the case files and compares them with the committed ones, runs
 `signoff run signoff/hrpd.toml --only lock,design,bench,coverage,mutants`, runs
 the flow through global placement and scan stitching with its checks, runs
-`signoff run --early` on the placed database and checks the placed design
-against the floorplan and scan targets. `build/` may be a link to a folder
+`signoff run --early` on the placed database, checks the placed design
+against the floorplan and scan targets, and shows that check failing on
+broken inputs. `build/` may be a link to a folder
 outside the checkout.
 
 `make signoff` rebuilds every stage from the checkout to GDS
