@@ -3,6 +3,7 @@
   "files": [
     "rtl/hrpd_sync.sv",
     "rtl/hrpd_reset_sync.sv",
+    "rtl/hrpd_reset_fanout.sv",
     "rtl/hrpd_clock_gate.sv",
     "rtl/hrpd_axis_in.sv",
     "rtl/hrpd_fwd_head.sv",

@@ -157,21 +157,23 @@ to the values above.
 5 Resets at the ports
 =====================
 
-Each reset is synchronized by two flops in each clock domain that uses it. E1,
-E2 and E3 below are the first three rising edges of the named clock after the
-reset port falls, and F1, F2 and F3 after it rises.
+Each reset is synchronized by two flops in each clock domain that uses it. On
+``clk`` a registered copy of the synchronizer for each group of loads adds one
+edge. E1 to E4 below are the first four rising edges of the named clock after
+the reset port falls, and F1 to F4 after it rises.
 
 ================================ ================================================================
 Event                            Cycle
 ================================ ================================================================
-``pa_*`` are zero                from E3 of ``clk`` after ``rst_n`` falls
-first sample accepted            the sample registered at F3 of ``clk`` after ``rst_n`` rises
+``pa_*`` are zero                from E4 of ``clk`` after ``rst_n`` falls
+first sample accepted            the sample registered at F4 of ``clk`` after ``rst_n`` rises
 ring refuses writes (reason 0)   writes decided from E3 of ``ring_clk`` after ``rst_n`` falls,
                                  up to F2 of ``ring_clk`` after it rises
 ``ring_out_frame`` low           from E3 of ``ring_clk`` after ``ring_rst_n`` falls
 first ring byte read             the first framed byte after a frame-low cycle sampled at F3 or
                                  later of ``ring_clk`` after ``ring_rst_n`` rises
-core configuration at reset      from E3 of ``clk`` after ``ring_rst_n`` falls
+core configuration at reset      from E4 of ``clk`` after ``ring_rst_n`` falls
+held write applied               at F4 of ``clk`` after ``rst_n`` rises at the earliest
 ================================ ================================================================
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and ``ring_rst_n`` for

@@ -62,9 +62,15 @@ registers.
 3.2 Resets
 ----------
 
-Each reset port enters two-flop synchronizers (``hrpd_reset_sync``), and the
-logic behind them is reset synchronously. Both clocks run during reset. The
-reset ports and their synchronized copies are the following.
+Each reset port enters two-flop synchronizers, and the logic behind them is
+reset synchronously. Both clocks run during reset. The core reset and the core
+config reset do not drive their loads from the synchronizer. Its last stage
+loads one register copy for each group of loads (``hrpd_reset_fanout``), every
+copy on the same edge, so every unit enters and leaves reset on the same cycle
+and no reset net spans the block. The ring reset drives its loads from the
+synchronizer (``hrpd_reset_sync``), because the ring clock's 4 ns period leaves
+its tree ample time. The reset ports and their synchronized copies are the
+following.
 
 =================== ============== ========================================================
 Synchronized reset  Source         Resets
@@ -80,20 +86,84 @@ core status         ``rst_n``      not a reset but the ring's view of the core r
                     on ring_clk    which refuses writes
 =================== ============== ========================================================
 
+The copies are listed below. Each copy feeds only the registers and gate
+enables of its group. The two term copies feed only the write apply term and
+the cancel term of the coefficient bank, so that no logic of the cycle waits on
+a reset tree. No other control term (commit, counter increment) carries a
+reset, since every register that it loads is cleared by its own copy first.
+
+=================== ===================================================================
+Copy                Loads
+=================== ===================================================================
+core head           token registers of the forward path, input port register,
+                    distribution registers (``hrpd_axis_in``, ``hrpd_fwd_head``)
+core gain           ``hrpd_replica_gain``
+core trim           ``hrpd_trim_mult``
+core code           ``hrpd_code_out``
+core estimation     sequencer, capture, readout, the unit and macro clock-gate enables
+core update         LMS unit and delay tracker
+core bank           weight, trim and coefficient shadows and actives, LMS write
+                    register, snapshot request
+core term           write apply term
+config bank         core copies of the configuration registers
+config term         write apply term and cancel term (``adapt_stop``)
+=================== ===================================================================
+
 ``rst_n`` must be held low for at least 32 ``clk`` cycles and ``ring_rst_n``
 for at least 4 ``ring_clk`` cycles. Data registers of the forward path carry
 no reset, because the input register presents bubbles during reset and 32
 cycles flush the pipeline.
 
-Let E1, E2 and E3 be the first three rising ``clk`` edges after ``rst_n``
-falls. The synchronized reset is asserted at E2, and at E3 ``pa_code``,
-``pa_phase`` and ``pa_valid`` are zero. Let F1, F2 and F3 be the first three
-rising edges after ``rst_n`` rises. The synchronized reset is released at F2.
-The input register ignores the sample presented before F3 and accepts the
-sample registered at F3. The same three-edge rule holds for ``ring_rst_n`` on
-``ring_clk``: ``ring_out_frame`` is low from the third edge after the fall,
-and the byte registered at the third edge after the rise is the first that
-the node reads.
+Let E1 to E4 be the first four rising ``clk`` edges after ``rst_n`` falls and F1
+to F4 the first four after it rises. The synchronizer's last stage changes at
+E2 and F2, and the copies at E3 and F3. The table gives, for each reset alone,
+the cycle at which each port stops and accepts again. Ring-side edges are
+counted on ``ring_clk`` in the same way.
+
+===================== ========================== ============================================
+Reset alone           Port                       Behaviour
+===================== ========================== ============================================
+core (``rst_n``)      ``pa_code``, ``pa_phase``, zero from E4 until the first accepted sample
+                      ``pa_valid``               leaves stage 16
+core (``rst_n``)      ``s_axis_tdata``,          the sample registered at F4 is the first
+                      ``s_axis_tvalid``          accepted, earlier ones are ignored
+core (``rst_n``)      ``fb_i``, ``fb_q``         read only by captures, the first of them in
+                                                 the first iteration that starts after F4
+                                                 (section 7.1)
+core (``rst_n``)      ring writes                refused (reason 0) from E3 to F2 of
+                                                 ``ring_clk``, and a write accepted before E3
+                                                 is applied by the core at F4 at the earliest
+core (``rst_n``)      ring reads                 served throughout
+ring (``ring_rst_n``) ``ring_out_frame``         low from E3 of ``ring_clk``
+ring (``ring_rst_n``) ``ring_in_data``,          the first framed byte after a frame-low
+                      ``ring_in_frame``          cycle sampled at F3 of ``ring_clk`` or later
+                                                 is the first read
+ring (``ring_rst_n``) core configuration         reset values from E4 of ``clk``, a running
+                                                 iteration cancelled at E4, writes applied
+                                                 again from F4 of ``clk``
+ring (``ring_rst_n``) forward and estimation     unaffected, apart from the cancel
+                      ports
+===================== ========================== ============================================
+
+Each unit leaves reset in the state below. A register left out is a data
+register that carries no reset.
+
+=================== =================================================================
+Unit                State when its copy is released
+=================== =================================================================
+forward path        no token in flight, every valid bit low, input register empty
+coefficient bank    weight, trim and coefficient shadows and actives zero, no LMS write
+                    registered, snapshot request low, write acknowledge as the ring's
+                    request sets it, configuration copies kept (core reset) or at their
+                    reset values (config reset)
+sequencer           idle, capture number c = 0
+LMS unit            iteration count 0, settle count loaded from ``SETTLE``, delay estimate
+                    d loaded from ``DELAY_INIT``, no ``DELAY_INIT`` write pending
+delay tracker       stored ratios cleared, no comparison in flight
+capture, readout    idle, no window open
+ring node           idle, waiting for a frame-low cycle (ring reset)
+ring register file  reset values of section 8 (ring reset), kept (core reset)
+=================== =================================================================
 
 A core reset alone clears the forward pipeline, the estimation side and the
 weight, trim and coefficient shadows and actives, so the codes are zero until
@@ -111,6 +181,10 @@ A crossing's request and its held data leave reset only when no transfer is
 outstanding, so a reset on one side never cuts a transfer in half. A write that
 the ring accepted before the core reset is applied after the core reset ends.
 
+In test mode (``test_mode`` = 1) every copy and the ring reset follow their
+port directly, so the tester controls reset in the capture cycle without the
+synchronizers.
+
 3.3 Clock gating
 ----------------
 
@@ -118,7 +192,8 @@ The estimation side is clock-gated when idle. Three gates (``hrpd_clock_gate``,
 an ICG cell with its test enable on ``scan_en``) feed the capture logic, the
 readout datapath and the LMS unit, and each macro has its own gate beside its
 clock pin. The sequencer enables each gate one cycle before the unit is needed.
-The synchronized core reset is ORed into every gate enable.
+The core estimation copy of the reset is ORed into every gate enable, so the
+gated registers are clocked during reset.
 
 3.4 Timing constraints
 ----------------------

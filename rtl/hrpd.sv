@@ -41,9 +41,24 @@ module hrpd #(
   // Interconnect
   // ==========================================================================
 
-  logic             core_rst;
-  logic             config_rst;
-  logic             ring_rst;
+  // Copies of the synchronized resets, one for each group of loads
+  localparam int CORE_HEAD   = 0;
+  localparam int CORE_GAIN   = 1;
+  localparam int CORE_TRIM   = 2;
+  localparam int CORE_CODE   = 3;
+  localparam int CORE_EST    = 4;
+  localparam int CORE_UPDATE = 5;
+  localparam int CORE_BANK   = 6;
+  localparam int CORE_TERM   = 7;
+  localparam int CORE_COPIES = 8;
+
+  localparam int CONFIG_BANK   = 0;
+  localparam int CONFIG_TERM   = 1;
+  localparam int CONFIG_COPIES = 2;
+
+  logic [CORE_COPIES-1:0]   core_rst;
+  logic [CONFIG_COPIES-1:0] config_rst;
+  logic                     ring_rst;
 
   logic [8*12-1:0]  weight_shadow;
   logic [8*10-1:0]  trim_shadow;
@@ -112,14 +127,18 @@ module hrpd #(
   // Reset synchronizers
   // ==========================================================================
 
-  hrpd_reset_sync u_core_reset_sync (
+  hrpd_reset_fanout #(
+    .COPIES (CORE_COPIES)
+  ) u_core_reset_sync (
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
     .reset     (core_rst)
   );
 
-  hrpd_reset_sync u_config_reset_sync (
+  hrpd_reset_fanout #(
+    .COPIES (CONFIG_COPIES)
+  ) u_config_reset_sync (
     .clk       (clk),
     .reset_n   (ring_rst_n),
     .test_mode (test_mode),
@@ -139,7 +158,10 @@ module hrpd #(
 
   hrpd_forward u_forward (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst_head      (core_rst[CORE_HEAD]),
+    .rst_gain      (core_rst[CORE_GAIN]),
+    .rst_trim      (core_rst[CORE_TRIM]),
+    .rst_code      (core_rst[CORE_CODE]),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .weight_shadow (weight_shadow),
@@ -168,7 +190,8 @@ module hrpd #(
     .N_LAG (N_LAG)
   ) u_est (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (core_rst[CORE_EST]),
+    .rst_update       (core_rst[CORE_UPDATE]),
     .scan_en          (scan_en),
     .fb_i             (fb_i),
     .fb_q             (fb_q),
@@ -207,8 +230,10 @@ module hrpd #(
 
   hrpd_coef_bank u_coef_bank (
     .clk                  (clk),
-    .rst                  (core_rst),
-    .config_rst           (config_rst),
+    .rst                  (core_rst[CORE_BANK]),
+    .rst_term             (core_rst[CORE_TERM]),
+    .config_rst           (config_rst[CONFIG_BANK]),
+    .config_rst_term      (config_rst[CONFIG_TERM]),
     .write_request        (write_request),
     .held_address         (held_address),
     .held_data            (held_data),

@@ -5,7 +5,9 @@
 module hrpd_coef_bank (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_term,
   input  logic             config_rst,
+  input  logic             config_rst_term,
 
   // Write crossing
   input  logic             write_request,
@@ -154,7 +156,9 @@ module hrpd_coef_bank (
   // A shadow write waits while a token that copies it is in flight
   assign write_held = (is_weight && busy_w) || ((is_trim || is_coefficient) && busy_c);
 
-  assign apply = request_sync && !write_acknowledge && !rst && !config_rst && !write_held;
+  // The two resets hold a write back through copies of their own, which load
+  // nothing else, so that the apply term never waits on a reset tree
+  assign apply = request_sync && !write_acknowledge && !rst_term && !config_rst_term && !write_held;
 
   always_ff @(posedge clk) begin
     if (!request_sync)
@@ -197,7 +201,7 @@ module hrpd_coef_bank (
     end
   end
 
-  assign adapt_stop = config_rst || (apply && is_ctrl_clear);
+  assign adapt_stop = config_rst_term || (apply && is_ctrl_clear);
 
   always_ff @(posedge clk) begin
     delay_init_write <= apply && is_delay_init;

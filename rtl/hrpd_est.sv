@@ -7,6 +7,7 @@ module hrpd_est #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_update,
   input  logic             scan_en,
   input  logic [11:0]      fb_i,
   input  logic [11:0]      fb_q,
@@ -467,7 +468,7 @@ module hrpd_est #(
     .N_LAG (N_LAG)
   ) u_track (
     .clk            (update_clk),
-    .rst            (rst),
+    .rst            (rst_update),
     .start          (track_start),
     .correlation    (correlation),
     .replica_energy (replica_energy),
@@ -495,7 +496,7 @@ module hrpd_est #(
 
   hrpd_lms u_lms (
     .clk                 (update_clk),
-    .rst                 (rst),
+    .rst                 (rst_update),
     .running             (running),
     .track_start         (track_start),
     .track_done          (track_done),

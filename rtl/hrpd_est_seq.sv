@@ -122,7 +122,9 @@ module hrpd_est_seq #(
   assign reference_read_start = (state == RUN) && (tick == 13'(REFERENCE_READ));
   assign feedback_read_start  = (state == RUN) && (tick == 13'(FEEDBACK_READ));
   assign track_start          = (state == RUN) && (tick == 13'(TRACK_START)) && !adapt_stop;
-  assign commit               = at_commit && !adapt_stop && !rst;
+  // Every register that a commit loads is cleared by the core reset first,
+  // so the commit itself carries no reset term
+  assign commit               = at_commit && !adapt_stop;
 
   // The snapshot follows the registered shadow write of the coefficient
   // bank, which lands one cycle after the commit

@@ -4,7 +4,10 @@
 
 module hrpd_forward (
   input  logic              clk,
-  input  logic              rst,
+  input  logic              rst_head,
+  input  logic              rst_gain,
+  input  logic              rst_trim,
+  input  logic              rst_code,
   input  logic [31:0]       s_axis_tdata,
   input  logic              s_axis_tvalid,
   input  logic [8*12-1:0]   weight_shadow,
@@ -69,7 +72,7 @@ module hrpd_forward (
   logic st16_token_c;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_head) begin
       st00_token_w <= 1'b0;
       st00_token_c <= 1'b0;
       st01_token_w <= 1'b0;
@@ -190,7 +193,7 @@ module hrpd_forward (
 
   hrpd_axis_in u_axis_in (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_head),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .amplitude     (input_amplitude),
@@ -216,7 +219,7 @@ module hrpd_forward (
 
   hrpd_fwd_head u_fwd_head (
     .clk                   (clk),
-    .rst                   (rst),
+    .rst                   (rst_head),
     .amplitude             (input_amplitude),
     .phase                 (input_phase),
     .phase3                (input_phase3),
@@ -255,7 +258,7 @@ module hrpd_forward (
 
   hrpd_replica_gain u_replica_gain (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_gain),
     .power3     (power3),
     .power5     (power5),
     .token3     (st04_token_c),
@@ -320,7 +323,7 @@ module hrpd_forward (
 
   hrpd_trim_mult u_trim_mult (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_trim),
     .amplitude     (head_amplitude),
     .token_w       (st13_token_w),
     .token_c       (st13_token_c),
@@ -352,7 +355,7 @@ module hrpd_forward (
 
   hrpd_code_out u_code_out (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_code),
     .phase       (head_phase),
     .valid       (head_valid),
     .product     (product),
