@@ -17,7 +17,7 @@ VIEWS_CHECK_OUT ?= $(FLOW_OUT)/views_check
 
 export ECO_REPAIR ECO_ROUNDS VIEWS_OUT VIEWS_CHECK_OUT
 
-.PHONY: cts global-route route eco final gds signoff signoff-full \
+.PHONY: cts global-route route eco final gds signoff signoff-full signoff-verdict \
         clock-report scan-shift scan-shift-test xcheck xcheck-test \
         views views-check views-check-test
 
@@ -83,15 +83,31 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.digest
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
-# Every check runs even after an earlier one has failed, and the target
-# fails at the end if any did
+# The verdict line as the sign-off command printed it in its log, with a
+# status that is zero only for SIGNOFF PASS
+define verdict
+verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(LOGS)/signoff_full.log 2>/dev/null | tail -1); \
+if [ -z "$$verdict" ]; then verdict="signoff: no verdict in $(LOGS)/signoff_full.log, not signed off"; fi; \
+case "$$verdict" in "SIGNOFF PASS "*) signed=1 ;; *) signed=0 ;; esac
+endef
+
+# Every check runs even after an earlier one has failed. The recipe ends on
+# the sign-off verdict, and the target passes only on SIGNOFF PASS with every
+# project check passed.
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
 	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share exception-count views views-check; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off run and every project check passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; else echo "signoff: every project check passed"; fi; \
+	$(verdict); \
+	echo "$$verdict"; \
+	[ -z "$$failed" ] && [ $$signed = 1 ]
+
+signoff-verdict:
+	@$(verdict); \
+	echo "$$verdict"; \
+	[ $$signed = 1 ]
 
 signoff-full: $(FLOW_OUT)/6_final.gds
 	signoff run signoff/hrpd.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff_full.log
