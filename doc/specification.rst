@@ -753,6 +753,40 @@ Item                     Value
 Forward latency L        17
 ======================== ========
 
+13.1 Planned size
+-----------------
+
+The first plan estimated 47,500 synthesized cells at ``N_LAG`` = 1 and about
+49,000 placed cells, uncertain by about 40%. Synthesis of the frozen RTL gives
+about 80,000 cells at ``N_LAG`` = 1, the smallest value that the design
+accepts, with every function as specified and no padding. The planned size is
+therefore corrected to about 80,000 synthesized cells and about 86,000 placed
+cells, which adds taps, port buffers, the clock tree and repair. The ceiling of
+98,000 placed cells stands. The table gives each unit's planned and
+synthesized count from run 11 (commit bf9e5b6, ``synth_units.rpt``).
+
+=========================================== ======= ===========
+Unit                                        Planned Synthesized
+=========================================== ======= ===========
+Forward path (``u_forward``)                20,000  30,865
+  trim multiplier (``u_trim_mult``)                 10,931
+  power chain (``u_power_chain``)                   5,364
+  replica gain (``u_replica_gain``)                 3,825
+  two angle units and two rotators                  6,052
+  code output (``u_code_out``)                      2,392
+  phase projection (``u_phase_project``)            1,547
+  input register, head and glue                     754
+Estimation base (``u_est`` without lags)    17,000  33,587
+  basis generator (``u_basis``)                     11,978
+  weight correlator and energies                    10,391
+  delay tracker (``u_track``)                       4,485
+  LMS unit (``u_lms``)                              4,355
+  capture, readout, sequencer, macro gates          2,378
+Each replica lag (interpolator, correlator) 8,500   10,700
+Coefficient bank, ring, crossings, resets   2,000   4,597
+Total at ``N_LAG`` = 1                      47,500  79,749
+=========================================== ======= ===========
+
 14 RTL freeze
 =============
 
@@ -772,6 +806,15 @@ phases, because the single register was the routed worst endpoint (−3.8 ps at
 SS). L is unchanged. The LMS write, its token and the snapshot move one cycle
 later (section 7.8) and every other cycle stays as it was. The changes add 193
 flip-flops, which the netlist figures below do not include.
+
+A third change followed run 10's sign-off, where every failing setup endpoint
+(−13.2 ps at SS) was launched by the core reset synchronizer through a buffer
+tree of 641 sinks and 750 ps. The core reset and the core config reset now
+reach their loads through registered copies (section 3.2), and the write
+apply, cancel and commit terms no longer wait on a reset tree. Every
+core-side unit enters and leaves reset one ``clk`` edge later than before. L,
+throughput, the iteration bound and all other port behaviour are unchanged.
+The change adds 10 flip-flops.
 
 ============================== =====================================
 Item                           Value
