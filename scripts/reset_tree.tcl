@@ -164,6 +164,31 @@ foreach inst [lsort [lmap i [$block getInsts] {$i getName}]] {
   }
   puts $out [format "%-44s %6d %6d %9.1f %9.1f  %s" $inst $sinks $nets $launch [expr {$worst - $launch}] [join $listing ", "]]
 }
+
+# ----------------------------------------------------------------------------
+# Reset-launched paths among the worst
+# ----------------------------------------------------------------------------
+
+set worst_count [expr {[info exists ::env(RESET_WORST)] ? $::env(RESET_WORST) : 100}]
+set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count $worst_count -endpoint_path_count 1]
+if {[llength $paths] == 0} {
+  error "reset_tree: no timing paths found"
+}
+
+# The count is per path group, so the worst of all groups are taken here
+set paths [lrange [lsort -real -index 1 [lmap path $paths {list $path [get_property $path slack]}]] 0 [expr {$worst_count - 1}]]
+set paths [lmap entry $paths {lindex $entry 0}]
+set launched 0
+foreach path $paths {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[regexp $::env(RESET_SOURCES) [regsub {/[^/]+$} $start ""]]} {
+    incr launched
+    puts $out [format "reset-launched path: %s -> %s, slack %.1f ps" $start \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+puts $out [format "worst %d setup paths at SS (worst slack %.1f ps): %d launched by a reset register" \
+  [llength $paths] [get_property [lindex $paths 0] slack] $launched]
 close $out
 
 if {!$found} {
