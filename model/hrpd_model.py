@@ -9,6 +9,8 @@ import numpy as np
 from . import hrpd_arith as arith
 
 LATENCY_DEFAULT = 17
+CORE_RESET_EDGES = 3
+RING_RESET_EDGES = 2
 CAPTURE_LENGTH = 2048
 COMMIT_OFFSET = 4160
 
@@ -144,16 +146,19 @@ class Model:
 
         self._check_resets()
 
-        # Synchronized resets per cycle
+        # Resets as their loads see them in each cycle. On clk the registered
+        # copies add one edge to the synchronizer's two.
         rst_n = scenario.rst_n.astype(bool)
         ring_rst_n = scenario.ring_rst_n.astype(bool)
         cycles = np.arange(n + 2)
         self.rst = np.ones(n + 2, dtype=bool)
-        self.rst[2:] = ~rst_n[np.minimum(cycles[2:] - 2, n - 1)]
+        self.rst[CORE_RESET_EDGES:] = ~rst_n[np.minimum(cycles[CORE_RESET_EDGES:] - CORE_RESET_EDGES, n - 1)]
         self.cfg_rst = np.ones(n + 2, dtype=bool)
-        self.cfg_rst[3:] = ~ring_rst_n[np.minimum((cycles[3:] - 3) // 4, k - 1)]
+        config_cycles = cycles[CORE_RESET_EDGES + 1:] - CORE_RESET_EDGES - 1
+        self.cfg_rst[CORE_RESET_EDGES + 1:] = ~ring_rst_n[np.minimum(config_cycles // 4, k - 1)]
         self.ring_rst = np.ones(k + 2, dtype=bool)
-        self.ring_rst[2:] = ~ring_rst_n[np.minimum(np.arange(k + 2)[2:] - 2, k - 1)]
+        ring_cycles = np.arange(k + 2)
+        self.ring_rst[RING_RESET_EDGES:] = ~ring_rst_n[np.minimum(ring_cycles[RING_RESET_EDGES:] - RING_RESET_EDGES, k - 1)]
         self._bypass_resets(cycles)
 
         # Core side: crossings and coefficient bank
@@ -786,10 +791,11 @@ class Result:
         self.ring_out_data = model.ring_out_data
         self.state_trace = model.trace
 
+        # Outputs are known from E4 of clk and E3 of ring_clk after power-up
         self.check_core = np.zeros(scenario.n_core, dtype=np.int64)
-        self.check_core[3:] = 1
+        self.check_core[CORE_RESET_EDGES + 1:] = 1
         self.check_ring = np.zeros(scenario.n_ring, dtype=np.int64)
-        self.check_ring[3:] = 1
+        self.check_ring[RING_RESET_EDGES + 1:] = 1
 
         self.packets = self._parse_packets()
         self.status_bytes = [p["status"] for p in self.packets if p["status"] is not None]

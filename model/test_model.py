@@ -309,9 +309,9 @@ def test_reset_rule_and_latency():
     scenario.rst_n[200:240] = 0
     result = hm.run(scenario)
     assert not result.pa_valid[117] and result.pa_phase[118] == 1234
-    assert result.pa_valid[118:203].all()
-    assert not result.pa_valid[203:260].any() and not result.pa_phase[203:260].any()
-    assert result.pa_valid[260:318].all()
+    assert result.pa_valid[118:204].all()
+    assert not result.pa_valid[204:261].any() and not result.pa_phase[204:261].any()
+    assert result.pa_valid[261:318].all()
 
 
 def test_test_mode_bypasses_reset_synchronizers():
@@ -327,6 +327,28 @@ def test_test_mode_bypasses_reset_synchronizers():
     assert result.pa_valid[118:201].all() and not result.pa_valid[201:258].any()
     assert result.pa_valid[258:318].all()
     assert result.ring_out_frame[21:26].all() and not result.ring_out_frame[26:40].any()
+
+
+def test_config_reset_from_fourth_edge():
+    scenario = small_scenario(4000)
+    scenario.put_ring(20, hm.ring_packets([hm.write(hm.ADDR_CTRL, 1)], gap=2))
+    scenario.ring_rst_n[300:304] = 0
+    model = hm.Model(scenario)
+    assert not model.cfg_rst[1203] and model.cfg_rst[1204:1220].all() and not model.cfg_rst[1220]
+    result = model.simulate()
+    cancelled = [it for it in result.iterations if it["cancelled"]]
+    assert len(cancelled) == 1 and cancelled[0]["cancel_cycle"] == 1204
+
+
+def test_held_write_applied_at_fourth_edge():
+    scenario = small_scenario(800)
+    start = 40
+    scenario.put_ring(start, hm.ring_packets([hm.write(hm.ADDR_WEIGHT0, 0x0123)], gap=1))
+    fall = 4 * (start + 5) - 4
+    scenario.rst_n[fall:fall + 32] = 0
+    result = hm.run(scenario)
+    assert result.status_bytes == [0x01]
+    assert result.writes_applied == [(fall + 32 + 3, hm.ADDR_WEIGHT0, 0x0123)]
 
 
 def test_ring_read_and_refusals():
@@ -359,7 +381,8 @@ def test_case_files(tmp_path):
         assert len(lines) == (64 if "core" in name else 16)
         assert all(len(line) == width for line in lines)
     assert (folder / "length.hex").read_text().split() == ["00000040", "00000010", "00000000"]
-    assert result.check_core[2] == 0 and result.check_core[3] == 1
+    assert result.check_core[3] == 0 and result.check_core[4] == 1
+    assert result.check_ring[2] == 0 and result.check_ring[3] == 1
 
 
 def closed_loop_run(n_core=45000):

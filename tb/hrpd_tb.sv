@@ -93,7 +93,7 @@ module hrpd_tb;
   bit          sample_valid [0:MAX_CORE_CYCLES-1];
   bit          sample_seen  [0:MAX_CORE_CYCLES-1];
   int          pending      [$];
-  logic [1:0]  rst_n_history;
+  logic [2:0]  rst_n_history;
   logic        core_reset;
   int          matched_samples;
   int          orphan_outputs;
@@ -200,9 +200,9 @@ module hrpd_tb;
     test_mode     = word[5];
 
     // A sample counts when the core reset is low in its cycle. That reset is
-    // the port itself in test mode and the port two cycles back otherwise.
-    core_reset          = test_mode ? !rst_n : !rst_n_history[1];
-    rst_n_history       = {rst_n_history[0], rst_n};
+    // the port itself in test mode and the port three cycles back otherwise.
+    core_reset          = test_mode ? !rst_n : !rst_n_history[2];
+    rst_n_history       = {rst_n_history[1:0], rst_n};
     sample_valid[cycle] = s_axis_tvalid && !core_reset;
     sample_phase[cycle] = s_axis_tdata[15:0];
     sample_seen[cycle]  = 1'b0;
@@ -386,7 +386,7 @@ module hrpd_tb;
     checked_core    = 0;
     checked_ring    = 0;
     failed          = 1'b0;
-    rst_n_history   = 2'b00;
+    rst_n_history   = 3'b000;
     core_reset      = 1'b1;
     matched_samples = 0;
     orphan_outputs  = 0;

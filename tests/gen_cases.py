@@ -17,8 +17,8 @@ from model.hrpd_env import Environment
 from model.hrpd_model import (
     ADDR_CTRL, ADDR_DELAY, ADDR_DELAY_INIT, ADDR_DELAY_THRESH, ADDR_G3, ADDR_G5, ADDR_ITER,
     ADDR_PHI3, ADDR_PHI5, ADDR_SETTLE, ADDR_STATUS, ADDR_STEP_G, ADDR_STEP_PHI, ADDR_STEP_TRIM,
-    ADDR_SWITCH, ADDR_TARGET_SHIFT, ADDR_TRIM0, ADDR_WEIGHT0, LATENCY_DEFAULT, Scenario, pack_tdata,
-    read, ring_packets, run, write)
+    ADDR_SWITCH, ADDR_TARGET_SHIFT, ADDR_TRIM0, ADDR_WEIGHT0, CORE_RESET_EDGES, LATENCY_DEFAULT, Scenario,
+    pack_tdata, read, ring_packets, run, write)
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
@@ -371,8 +371,9 @@ MIXED_TRIMS = [-37, 52, -511, 511, 0, 129, -200, 7]
 
 
 def require_first_sample(case, result, rise, what):
-    """The sample presented two cycles after rst_n rises is the first one out."""
-    for sample, valid in ((rise + 1, 0), (rise + 2, 1)):
+    """The sample registered at F4, presented three cycles after rst_n rises, is the first one out."""
+    first = rise + CORE_RESET_EDGES
+    for sample, valid in ((first - 1, 0), (first, 1)):
         require(case.sc.tvalid[sample] == 1, "%s: no sample presented in cycle %d" % (what, sample))
         require(result.pa_valid[sample + 1 + LATENCY] == valid,
                 "%s: sample %d valid should be %d" % (what, sample, valid))
@@ -425,7 +426,7 @@ def core_reset():
     # Intent
     fall, rise, held, during, busy = first
     expect_status(result, held, STATUS_EXECUTED, "write just before the ring sees the reset")
-    require(rise + 2 in applied_at(result, ADDR_WEIGHT0 + 3), "held write applied as the core reset ends")
+    require(rise + CORE_RESET_EDGES in applied_at(result, ADDR_WEIGHT0 + 3), "held write applied at F4")
     expect_status(result, during[0], REFUSED_CORE_RESET, "write during the core reset")
     require(read_value(result, during[1]) == 3, "STATUS shows the core reset and the held write")
     require(read_value(result, during[2]) == weights[0], "ring copy kept through the core reset")
@@ -519,7 +520,7 @@ def ring_reset():
 # ----------------------------------------------------------------------------
 
 RING_RESET_OFFSETS = (-1, 0, 1, 2)
-CORE_RESET_OFFSETS = (-8, -4, 0, 1)
+CORE_RESET_OFFSETS = (-8, -4, -1, 0)
 
 
 @case_run
@@ -584,7 +585,7 @@ def crossing_resets():
         status = status_of(result, start)
         landed = [cycle for cycle, address, data in result.writes_applied
                   if (address, data) == (ADDR_WEIGHT0 + phase, value)]
-        outcomes.append((status, bool(landed) and landed[0] > fall + 2))
+        outcomes.append((status, bool(landed) and landed[0] == fall + CORE_RESET + CORE_RESET_EDGES))
     require(outcomes == [(REFUSED_CORE_RESET, False), (STATUS_EXECUTED, True), (STATUS_EXECUTED, True),
                          (STATUS_EXECUTED, False)], "crossing_resets: core reset outcomes %s" % outcomes)
     cut = result.snapshots[0]
@@ -627,10 +628,10 @@ def gated_reset():
     third = case.simulate()
     snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
 
-    # Core reset asserted in the cycle after the next commit, which leaves no
+    # Core reset seen in the cycle after the next commit, which leaves no
     # LMS write, token or snapshot of that commit
     following = completed(third)[1]
-    after_fall = following["commit_cycle"] - 1
+    after_fall = following["commit_cycle"] + 1 - CORE_RESET_EDGES
     case.core_reset(after_fall)
     after_reads = case.send(snapshot_reads(), at=first_ring_edge_after(after_fall + CORE_RESET) + 4)
     require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
@@ -639,8 +640,9 @@ def gated_reset():
 
     # Intent
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall + 2 and
-            cancelled[1]["cancel_cycle"] == update_fall + 2, "gated_reset: both iterations cut by the core reset")
+    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall + CORE_RESET_EDGES and
+            cancelled[1]["cancel_cycle"] == update_fall + CORE_RESET_EDGES,
+            "gated_reset: both iterations cut by the core reset")
     following = completed(result)[1]
     after = following["commit_cycle"] + 1
     require(following["committed"] and cancelled[2]["S"] == cancelled[2]["cancel_cycle"] == after,
