@@ -38,13 +38,17 @@ report_corners "global route before repair"
 # 04's database). Only legalization, which the resizer does not follow,
 # runs inside an incremental session.
 #
-# The margins are the 90th percentile of the amount by which run 06's
-# global-route estimate read its 300 worst extracted endpoints better than
-# extraction (scripts/route_gap.tcl): 4.0 ps for setup, 8.7 ps for hold.
+# The margins come from run 10's gap between these routes and the
+# extraction of its detailed route (scripts/route_gap.tcl, 300 worst
+# endpoints). Setup reads at most 5.6 ps better than extracted on 95% of
+# them, hold at most 7.3 ps. Every extracted slew violation read below the
+# limit here (81% at least, 92% median) and was left alone, so slew is
+# repaired to 80% of the limit.
 set setup_margin 5
 set hold_margin  9
+set slew_margin  20
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent 40 -max_utilization 90
 
