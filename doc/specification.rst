@@ -87,26 +87,32 @@ core status         ``rst_n``      not a reset but the ring's view of the core r
 =================== ============== ========================================================
 
 The copies are listed below. Each copy feeds only the registers and gate
-enables of its group. The two term copies feed only the write apply term and
-the cancel term of the coefficient bank, so that no logic of the cycle waits on
-a reset tree. No other control term (commit, counter increment) carries a
-reset, since every register that it loads is cleared by its own copy first.
+enables of its group. The write apply term and the cancel term of the
+coefficient bank must stop in the cycle after E2, as the ring expects, so they
+read a held reset instead. It is the synchronizer's last stage ORed with a
+copy of its own, asserted from E2 and released at F3, and it loads nothing
+else. No other control term (commit, counter increment) carries a reset,
+since every register that it loads is cleared by its own copy first.
 
 =================== ===================================================================
 Copy                Loads
 =================== ===================================================================
 core head           token registers of the forward path, input port register,
-                    distribution registers (``hrpd_axis_in``, ``hrpd_fwd_head``)
-core gain           ``hrpd_replica_gain``
-core trim           ``hrpd_trim_mult``
-core code           ``hrpd_code_out``
+                    distribution registers and active φ3, φ5 (``hrpd_axis_in``,
+                    ``hrpd_fwd_head``)
+core gain           active g3, g5 (``hrpd_replica_gain``)
+core trim           active weights and trims (``hrpd_trim_mult``)
+core code           valid chain of stages 2 to 16 and the output registers
+                    (``hrpd_code_out``)
 core estimation     sequencer, capture, readout, the unit and macro clock-gate enables
-core update         LMS unit and delay tracker
-core bank           weight, trim and coefficient shadows and actives, LMS write
-                    register, snapshot request
-core term           write apply term
-config bank         core copies of the configuration registers
-config term         write apply term and cancel term (``adapt_stop``)
+core update         LMS unit (iteration count, capture number, settle count, d) and
+                    delay tracker
+core bank           weight, trim and coefficient shadows, LMS write register,
+                    snapshot request (with the config bank copy)
+core held           write apply term
+config bank         core copies of the configuration registers, snapshot request
+                    (with the core bank copy)
+config held         write apply term and cancel term (``adapt_stop``)
 =================== ===================================================================
 
 ``rst_n`` must be held low for at least 32 ``clk`` cycles and ``ring_rst_n``
@@ -139,8 +145,8 @@ ring (``ring_rst_n``) ``ring_in_data``,          the first framed byte after a f
                       ``ring_in_frame``          cycle sampled at F3 of ``ring_clk`` or later
                                                  is the first read
 ring (``ring_rst_n``) core configuration         reset values from E4 of ``clk``, a running
-                                                 iteration cancelled at E4, writes applied
-                                                 again from F4 of ``clk``
+                                                 iteration cancelled in the cycle after E2,
+                                                 writes applied again from F4 of ``clk``
 ring (``ring_rst_n``) forward and estimation     unaffected, apart from the cancel
                       ports
 ===================== ========================== ============================================
@@ -151,14 +157,16 @@ register that carries no reset.
 =================== =================================================================
 Unit                State when its copy is released
 =================== =================================================================
-forward path        no token in flight, every valid bit low, input register empty
-coefficient bank    weight, trim and coefficient shadows and actives zero, no LMS write
-                    registered, snapshot request low, write acknowledge as the ring's
-                    request sets it, configuration copies kept (core reset) or at their
-                    reset values (config reset)
-sequencer           idle, capture number c = 0
-LMS unit            iteration count 0, settle count loaded from ``SETTLE``, delay estimate
-                    d loaded from ``DELAY_INIT``, no ``DELAY_INIT`` write pending
+forward path        no token in flight, every valid bit low, input register empty,
+                    active weights, trims and coefficients zero
+coefficient bank    weight, trim and coefficient shadows zero, no LMS write registered,
+                    an outstanding snapshot request kept until the ring acknowledges
+                    it, write acknowledge as the ring's request sets it, configuration
+                    copies kept (core reset) or at their reset values (config reset)
+sequencer           idle
+LMS unit            iteration count and capture number c 0, settle count loaded from
+                    ``SETTLE``, delay estimate d loaded from ``DELAY_INIT``, no
+                    ``DELAY_INIT`` write pending
 delay tracker       stored ratios cleared, no comparison in flight
 capture, readout    idle, no window open
 ring node           idle, waiting for a frame-low cycle (ring reset)
@@ -230,7 +238,7 @@ crossings.sdc:27  maximum delay 1 ns, clock      173     173     Write acknowled
 crossings.sdc:29  no hold check, ``clk`` to      173     173     The clocks are asynchronous and share no edge.
                   ``ring_clk``
 crossings.sdc:40  maximum delay from ``rst_n``   6       1,397   In ``func`` the ports reach the first stages of
-                  and ``ring_rst_n``, clock                      the four reset synchronizers and two bypass
+                  and ``ring_rst_n``, clock                      the four reset synchronizers and the bypass
                   latency ignored, 1 ns in                       gates that ``test_mode`` holds. In ``shift``
                   ``func`` and 10 ns in                          the bypass takes them to the registers
                   ``shift``                                      directly, under the 10 ns shift clock.
@@ -680,9 +688,11 @@ write request (ring)             0 if ``ack_sync``; 0 if ring reset; 1 when a
                                  write is accepted, with address and data loaded
 write acknowledge (core)         0 if not ``req_sync``; 1 when the write is
                                  applied
-snapshot request (core)          0 if ``ack_sync``; 0 if core reset; 1 when a
-                                 snapshot is loaded and neither the request nor
-                                 ``ack_sync`` is high (else it is skipped)
+snapshot request (core)          0 if ``ack_sync``; 0 if core reset and core
+                                 config reset together; 1 when a snapshot is
+                                 loaded outside core reset and neither the
+                                 request nor ``ack_sync`` is high (else it is
+                                 skipped)
 snapshot acknowledge (ring)      0 if not ``req_sync``; 1 if the acknowledge is
                                  low and the ring is not in reset, capturing the
                                  data into the read registers

@@ -49,15 +49,15 @@ module hrpd #(
   localparam int CORE_EST    = 4;
   localparam int CORE_UPDATE = 5;
   localparam int CORE_BANK   = 6;
-  localparam int CORE_TERM   = 7;
-  localparam int CORE_COPIES = 8;
+  localparam int CORE_COPIES = 7;
 
   localparam int CONFIG_BANK   = 0;
-  localparam int CONFIG_TERM   = 1;
-  localparam int CONFIG_COPIES = 2;
+  localparam int CONFIG_COPIES = 1;
 
   logic [CORE_COPIES-1:0]   core_rst;
   logic [CONFIG_COPIES-1:0] config_rst;
+  logic                     core_rst_held;
+  logic                     config_rst_held;
   logic                     ring_rst;
 
   logic [8*12-1:0]  weight_shadow;
@@ -130,19 +130,21 @@ module hrpd #(
   hrpd_reset_fanout #(
     .COPIES (CORE_COPIES)
   ) u_core_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_rst)
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_rst),
+    .reset_held (core_rst_held)
   );
 
   hrpd_reset_fanout #(
     .COPIES (CONFIG_COPIES)
   ) u_config_reset_sync (
-    .clk       (clk),
-    .reset_n   (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (config_rst)
+    .clk        (clk),
+    .reset_n    (ring_rst_n),
+    .test_mode  (test_mode),
+    .reset      (config_rst),
+    .reset_held (config_rst_held)
   );
 
   hrpd_reset_sync u_ring_reset_sync (
@@ -231,9 +233,9 @@ module hrpd #(
   hrpd_coef_bank u_coef_bank (
     .clk                  (clk),
     .rst                  (core_rst[CORE_BANK]),
-    .rst_term             (core_rst[CORE_TERM]),
+    .rst_held             (core_rst_held),
     .config_rst           (config_rst[CONFIG_BANK]),
-    .config_rst_term      (config_rst[CONFIG_TERM]),
+    .config_rst_held      (config_rst_held),
     .write_request        (write_request),
     .held_address         (held_address),
     .held_data            (held_data),

@@ -5,9 +5,9 @@
 module hrpd_coef_bank (
   input  logic             clk,
   input  logic             rst,
-  input  logic             rst_term,
+  input  logic             rst_held,
   input  logic             config_rst,
-  input  logic             config_rst_term,
+  input  logic             config_rst_held,
 
   // Write crossing
   input  logic             write_request,
@@ -156,9 +156,9 @@ module hrpd_coef_bank (
   // A shadow write waits while a token that copies it is in flight
   assign write_held = (is_weight && busy_w) || ((is_trim || is_coefficient) && busy_c);
 
-  // The two resets hold a write back through copies of their own, which load
-  // nothing else, so that the apply term never waits on a reset tree
-  assign apply = request_sync && !write_acknowledge && !rst_term && !config_rst_term && !write_held;
+  // The held resets load nothing but these terms, so that a write is stopped
+  // from the synchronizer's last stage without waiting on a reset tree
+  assign apply = request_sync && !write_acknowledge && !rst_held && !config_rst_held && !write_held;
 
   always_ff @(posedge clk) begin
     if (!request_sync)
@@ -201,7 +201,7 @@ module hrpd_coef_bank (
     end
   end
 
-  assign adapt_stop = config_rst_term || (apply && is_ctrl_clear);
+  assign adapt_stop = config_rst_held || (apply && is_ctrl_clear);
 
   always_ff @(posedge clk) begin
     delay_init_write <= apply && is_delay_init;
@@ -305,12 +305,15 @@ module hrpd_coef_bank (
   // A snapshot due while the previous one is still crossing is skipped
   assign snapshot_take = snapshot_load && !snapshot_request && !acknowledge_sync;
 
+  // A core reset alone leaves an outstanding request for the ring to
+  // acknowledge, since a shorter pulse could be missed on ring_clk. Only both
+  // resets together, as at power-up, clear it.
   always_ff @(posedge clk) begin
     if (acknowledge_sync)
       snapshot_request <= 1'b0;
-    else if (rst)
+    else if (rst && config_rst)
       snapshot_request <= 1'b0;
-    else if (snapshot_take)
+    else if (snapshot_take && !rst)
       snapshot_request <= 1'b1;
   end
 

@@ -8,7 +8,8 @@ module hrpd_reset_fanout #(
   input  logic              clk,
   input  logic              reset_n,
   input  logic              test_mode,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic              reset_held
 );
 
   logic reset_n_sync;
@@ -33,5 +34,17 @@ module hrpd_reset_fanout #(
     // In test mode the port drives every copy's load directly
     assign reset[i] = test_mode ? !reset_n : active;
   end
+
+  // Control terms that must stop at once read the last stage directly, and
+  // are held until the copies release, so that they never act in a cycle
+  // the copies clear
+  logic held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    held <= !reset_n_sync;
+  end
+
+  assign reset_held = test_mode ? !reset_n : (!reset_n_sync || held);
 
 endmodule
