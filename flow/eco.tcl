@@ -53,6 +53,183 @@ proc electrical_violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# ----------------------------------------------------------------------------
+# Figures of a timing view
+# ----------------------------------------------------------------------------
+
+# Names are compared without escapes, because the database and the SPEF
+# escape bus brackets and the timer does not
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc net_wire_cap {net} {
+  return [expr {[$net wire_capacitance [sta::find_scene ss] max] * 1e15}]
+}
+
+proc wire_caps {} {
+  set caps [dict create]
+  foreach net [get_nets -hierarchical *] {
+    dict set caps [plain [get_full_name $net]] [net_wire_cap $net]
+  }
+  return $caps
+}
+
+proc endpoint_slacks {} {
+  set slacks [dict create]
+  foreach pin [all_registers -data_pins] {
+    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min] $pin]
+  }
+  return $slacks
+}
+
+# Pins over the slew limit, from the checker's own report
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: [llength $pins] slew violations read from the report, [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+
+# Setup at SS, hold at FF and the slew violations
+proc view_figures {} {
+  return [list \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
+    [sta::max_slew_violation_count]]
+}
+
+proc path_nets {pin delay scene} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -scenes $scene -to $pin -fields {net} -digits 1
+  set text [sta::redirect_string_end]
+  set names [dict create]
+  foreach {line name} [regexp -all -inline -line {(\S+) \(net\)\s*$} $text] {
+    dict set names [plain $name] 1
+  }
+  return [dict keys $names]
+}
+
+proc net_reason {name} {
+  if {$name in $::changed_plain} {
+    return "changed by the repair"
+  } elseif {$name in $::reroute_plain} {
+    return "met at a cell edge, routed again"
+  }
+  return "kept"
+}
+
+# A SPEF of the kept nets' extraction and the other nets' estimate. The
+# timer drops the parasitics of every net that a SPEF it reads leaves out,
+# so the two must be read as one file.
+proc spef_name_map {file} {
+  set index [dict create]
+  set in [open $file r]
+  set units {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> number name]} {
+      dict set index *$number $name
+    } elseif {[regexp {^\*[CR]_UNIT} $line]} {
+      lappend units $line
+    } elseif {[string match "*D_NET *" $line]} {
+      break
+    }
+  }
+  close $in
+  return [list $index $units]
+}
+
+proc spef_unit {units key} {
+  set scales {F 1 PF 1e-12 FF 1e-15 OHM 1 KOHM 1e3}
+  foreach line $units {
+    if {[regexp "^\\*$key (\\S+) (\\S+)" $line -> value unit] && [dict exists $scales $unit]} {
+      return [expr {$value * [dict get $scales $unit]}]
+    }
+  }
+  error "eco: no $key in the SPEF header ($units)"
+}
+
+proc spef_merge {extracted estimated target names} {
+  set replaced [dict create]
+  foreach name $names {
+    dict set replaced [plain $name] 1
+  }
+  lassign [spef_name_map $extracted] extracted_index extracted_units
+  lassign [spef_name_map $estimated] estimated_index estimated_units
+  set cap_scale [expr {[spef_unit $estimated_units C_UNIT] / [spef_unit $extracted_units C_UNIT]}]
+  set res_scale [expr {[spef_unit $estimated_units R_UNIT] / [spef_unit $extracted_units R_UNIT]}]
+  set out [open $target w]
+
+  # Extraction of the kept nets
+  set in [open $extracted r]
+  set copying 1
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+      set name [expr {[dict exists $extracted_index $key] ? [dict get $extracted_index $key] : $key}]
+      set copying [expr {![dict exists $replaced [plain $name]]}]
+    }
+    if {$copying} {
+      puts $out $line
+    }
+    if {$line eq "*END"} {
+      set copying 1
+    }
+  }
+  close $in
+
+  # Estimate of the others, with names written out in place of the index
+  set in [open $estimated r]
+  set copying 0
+  set merged 0
+  set section CONN
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+      set name [expr {[dict exists $estimated_index $key] ? [dict get $estimated_index $key] : $key}]
+      set copying [dict exists $replaced [plain $name]]
+      incr merged $copying
+    }
+    if {[regexp {^\*(CONN|CAP|RES)} $line -> word]} {
+      set section $word
+    }
+    if {$copying} {
+      set expanded ""
+      set start 0
+      foreach {match number} [regexp -all -inline -indices {\*(\d+)} $line] {
+        set key [string range $line {*}$match]
+        append expanded [string range $line $start [expr {[lindex $match 0] - 1}]]
+        append expanded [expr {[dict exists $estimated_index $key] ? [dict get $estimated_index $key] : $key}]
+        set start [expr {[lindex $match 1] + 1}]
+      }
+      set line [string cat $expanded [string range $line $start end]]
+
+      # Total and element values in the units of the extraction
+      if {[regexp {^(\*D_NET \S+ )(\S+)$} $line -> head value]} {
+        set line $head[expr {$value * $cap_scale}]
+      } elseif {$section eq "CAP" && [regexp {^(\d+ .* )(\S+)$} $line -> head value]} {
+        set line $head[expr {$value * $cap_scale}]
+      } elseif {$section eq "RES" && [regexp {^(\d+ .* )(\S+)$} $line -> head value]} {
+        set line $head[expr {$value * $res_scale}]
+      }
+      puts $out $line
+    }
+    if {$line eq "*END"} {
+      set copying 0
+    }
+  }
+  close $in
+  close $out
+  return $merged
+}
+
 report_corners "eco round $round before repair"
 lassign [worst_slacks] setup hold
 lassign [electrical_violations] slew_count cap_count
@@ -89,36 +266,49 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   puts [format "eco: setup %.1f ps and hold %.1f ps, repair off, %s stands" $setup $hold $input]
   file copy -force $flow_out/$input.odb $flow_out/5_3_eco.odb
 } else {
-  # The resizer takes the parasitics of each net that it changes from the
-  # placement estimate. Global routes made again from a routed database
-  # stopped it where a route missed a pin (RSZ-0074 in run 04, and in a
-  # second round on run 04's repaired database), so none are used here.
-  estimate_parasitics -placement
-  report_corners "eco placement estimate"
+  # ------------------------------------------------------------------------
+  # Parasitics for the repair
+  # ------------------------------------------------------------------------
 
-  # The extracted parasitics then replace the estimate on every net, so the
-  # repair starts from the extracted slack, and only the nets that it
-  # changes fall back to the estimate. The timing margins cover the
-  # estimate on those nets. Every other wire is kept, so slew and
-  # capacitance are repaired on the extracted values without margin.
+  # Each net that the resizer changes is estimated from global routes, which
+  # read routed loads as extraction does, including long high-fanout nets
+  # on the lower layers. The placement estimate read such a net of the core
+  # reset tree about 30 ps faster than its extraction. The extraction is
+  # then read over the estimate, so every unchanged net keeps its own.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.20
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  report_corners "eco global-route estimate"
   read_spef -corner ss $flow_out/$input.spef
   read_spef -corner ff $flow_out/$input.spef
   report_corners "eco extracted, before repair"
-  set setup_margin 15
+
+  # ------------------------------------------------------------------------
+  # Repair
+  # ------------------------------------------------------------------------
+
+  # Margins cover the global-route estimate on the changed nets and the
+  # kept nets that the router rips up beside them
+  set setup_margin 5
   set hold_margin  10
 
   lassign [snapshot] places_before pins_before
 
-  # Hold is repaired again after setup, whose resizing takes some of its
-  # margin
   repair_design -max_utilization 90
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
-  if {$setup < 0} {
+
+  # Setup is repaired whenever the view after hold and electrical repair is
+  # below its margin, even in a round that began with setup met, because
+  # buffers of those repairs can slow a path that had no miss
+  lassign [worst_slacks] setup_after_hold
+  puts [format "eco: setup %.1f ps after hold and electrical repair, margin %.1f ps" $setup_after_hold $setup_margin]
+  if {$setup_after_hold < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
+    repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -max_buffer_percent 10 -max_utilization 90
   }
-  repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -max_buffer_percent 10 -max_utilization 90
-  report_corners "eco repaired, before routing"
-  lassign [worst_slacks] repair_setup repair_hold
+  report_corners "eco repaired, before legalization"
 
   # --------------------------------------------------------------------------
   # Legalization
@@ -189,6 +379,7 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
     }
   }
   set changed_nets [dict size $reroute]
+  set changed_plain [lmap name [dict keys $reroute] {plain $name}]
 
   # A kept wire can meet a pin only by a planar overlap at the edge of a
   # global-routing cell, with the pin's access point in the next cell (the
@@ -323,16 +514,58 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   puts "eco: [dict size $moved] instances added, resized or moved; $changed_nets nets changed and $edge_nets nets met at a cell edge routed again; $unrouted signal nets without wires"
 
   # --------------------------------------------------------------------------
-  # Routing
+  # Routing guides and the repair view
   # --------------------------------------------------------------------------
 
   # Guides for every net, made with the settings of the global route stage.
   # The router keeps the wires that stand and routes only the nets without
   # wires along them.
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.20
   global_route -congestion_iterations 100 -congestion_report_file $flow_out/5_3_congestion.rpt
+
+  # The repair view times every net routed again on those guides and every
+  # kept net on its extraction. The estimate as written reads up to about
+  # 10% less wire capacitance than the one in memory, so each net routed
+  # again must only carry a nonzero value.
+  # The estimate is written per corner, as NAME_ss.spef and NAME_ff.spef
+  estimate_parasitics -global_routing -spef_file $flow_out/$output.estimate.spef
+  set reroute_plain [lmap name [dict keys $reroute] {plain $name}]
+  set estimated_caps [wire_caps]
+  foreach corner {ss ff} {
+    set estimate $flow_out/$output.estimate_$corner.spef
+    set merged [spef_merge $flow_out/$input.spef $estimate $flow_out/$output.view_$corner.spef $reroute_plain]
+    read_spef -corner $corner $flow_out/$output.view_$corner.spef
+    file delete $estimate $flow_out/$output.view_$corner.spef
+  }
+  puts "eco: $merged nets routed again take their global-route estimate in the repair view"
+  set view_caps [wire_caps]
+  set lost 0
+  set largest 0.0
+  foreach name $reroute_plain {
+    if {![dict exists $estimated_caps $name] || [dict get $estimated_caps $name] <= 0.0} {
+      continue
+    }
+    set estimate [dict get $estimated_caps $name]
+    if {[dict get $view_caps $name] <= 0.0} {
+      incr lost
+    }
+    set largest [expr {max($largest, abs([dict get $view_caps $name] - $estimate) / $estimate)}]
+  }
+  if {$lost} {
+    error "eco: $lost nets routed again lost their global-route estimate when the kept extraction was read"
+  }
+  puts [format "eco: wire capacitance of the nets routed again differs by at most %.1f%% from the estimate in memory" [expr {100.0 * $largest}]]
+  report_corners "eco repair view"
+  set view [view_figures]
+  set view_endpoints [endpoint_slacks]
+  set view_slews [dict create]
+  foreach row [slew_violations] {
+    dict set view_slews [lindex $row 0] [lindex $row 2]
+  }
+  puts [format "eco round %d repair view: setup %.1f ps (SS), hold %.1f ps (FF), %d slew violations" $round {*}$view]
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
 
   set route_start [clock seconds]
   detailed_route \
@@ -359,8 +592,86 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   lassign [worst_slacks] setup hold
   lassign [electrical_violations] slew_count cap_count
   puts "eco round $round after repair: $slew_count slew and $cap_count capacitance violations"
+  set extracted [view_figures]
+  puts [format "eco round %d extracted:   setup %.1f ps (SS), hold %.1f ps (FF), %d slew violations" $round {*}$extracted]
+
+  # --------------------------------------------------------------------------
+  # Repair view against extraction
+  # --------------------------------------------------------------------------
+
+  # Endpoints that extraction reads more than 5 ps worse than the view, and
+  # the nets of the worst such path with the reason each was routed
+  set tolerance 5.0
+  set extracted_endpoints [endpoint_slacks]
+  set extracted_caps [wire_caps]
+  set report [open $flow_out/$output.rpt w]
+  puts $report "Repair view against extraction, ECO round $round ($input to $output)\n"
+  puts $report [format "%-28s %10s %10s %10s" Figure View Extracted Difference]
+  foreach label {"Setup WNS at SS (ps)" "Hold WNS at FF (ps)" "Slew violations at SS"} before $view after $extracted {
+    puts $report [format "%-28s %10.1f %10.1f %+10.1f" $label $before $after [expr {$after - $before}]]
+  }
+  lassign $view view_setup view_hold
+  lassign $extracted extracted_setup extracted_hold
+  set agree [expr {abs($extracted_setup - $view_setup) <= $tolerance && abs($extracted_hold - $view_hold) <= $tolerance
+                   && [lindex $extracted 2] <= [lindex $view 2]}]
+  puts [format "eco round %d: view and extraction %s within %.0f ps (setup %+.1f ps, hold %+.1f ps, slew %+d)" \
+    $round [expr {$agree ? "agree" : "differ"}] $tolerance [expr {$extracted_setup - $view_setup}] \
+    [expr {$extracted_hold - $view_hold}] [expr {[lindex $extracted 2] - [lindex $view 2]}]]
+
+  foreach check {setup hold} index {0 1} delay {max min} scene {ss ff} {
+    set worse {}
+    dict for {pin slacks} $extracted_endpoints {
+      if {![dict exists $view_endpoints $pin]} {
+        continue
+      }
+      set before [lindex [dict get $view_endpoints $pin] $index]
+      set after  [lindex $slacks $index]
+      if {$after < $tolerance && $before - $after > $tolerance} {
+        lappend worse [list $pin $before $after]
+      }
+    }
+    set worse [lsort -real -index 2 $worse]
+    puts $report "\n[string totitle $check]: [llength $worse] endpoints below $tolerance ps read more than $tolerance ps worse extracted"
+    foreach row [lrange $worse 0 9] {
+      puts $report [format "  %-64s view %7.1f extracted %7.1f" {*}$row]
+    }
+    if {![llength $worse]} {
+      continue
+    }
+    set pin [lindex [dict get $extracted_endpoints [lindex $worse 0 0]] 2]
+    puts $report "Nets of the worst path ([lindex $worse 0 0]), wire capacitance in fF:"
+    foreach name [path_nets $pin $delay $scene] {
+      if {![dict exists $extracted_caps $name]} {
+        continue
+      }
+      set before [expr {[dict exists $view_caps $name] ? [dict get $view_caps $name] : 0.0}]
+      set after  [dict get $extracted_caps $name]
+      set reason [net_reason $name]
+      if {$reason eq "kept" && abs($after - $before) > 0.01 * max($before, 0.1)} {
+        set reason "kept, wire changed by the router"
+      }
+      puts $report [format "  %-48s view %6.1f extracted %6.1f  %s" $name $before $after $reason]
+    }
+  }
+
+  set slews [slew_violations]
+  puts $report "\nSlew: [llength $slews] pins over the limit extracted, slew in ps"
+  foreach row $slews {
+    lassign $row pin limit slew
+    set before [expr {[dict exists $view_slews $pin] ? [format %.1f [dict get $view_slews $pin]] : "met"}]
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    set reason "net not found"
+    if {[llength $net]} {
+      set net [plain [get_full_name $net]]
+      set reason "net $net, [net_reason $net]"
+    }
+    puts $report [format "  %-56s view %6s extracted %6.1f  %s" $pin $before $slew $reason]
+  }
+  close $report
+  puts "eco round $round: view against extraction in $flow_out/$output.rpt"
+
   puts [format "eco round %d: setup %.1f ps repaired, %.1f ps extracted; hold %.1f ps repaired, %.1f ps extracted" \
-    $round $repair_setup $setup $repair_hold $hold]
+    $round $view_setup $extracted_setup $view_hold $extracted_hold]
   set electrical [expr {$slew_count + $cap_count}]
   if {($setup >= 0 && $hold >= 0 && !$electrical) || $round >= $rounds} {
     puts [format "eco: round %d ends at setup %.1f ps and hold %.1f ps, %s stands" $round $setup $hold $output]
