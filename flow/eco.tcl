@@ -614,8 +614,8 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   lassign $extracted extracted_setup extracted_hold
   set agree [expr {abs($extracted_setup - $view_setup) <= $tolerance && abs($extracted_hold - $view_hold) <= $tolerance
                    && [lindex $extracted 2] <= [lindex $view 2]}]
-  puts [format "eco round %d: view and extraction %s within %.0f ps (setup %+.1f ps, hold %+.1f ps, slew %+d)" \
-    $round [expr {$agree ? "agree" : "differ"}] $tolerance [expr {$extracted_setup - $view_setup}] \
+  puts [format "eco round %d: view and extraction %s %.0f ps (setup %+.1f ps, hold %+.1f ps, slew %+d)" \
+    $round [expr {$agree ? "agree within" : "differ by more than"}] $tolerance [expr {$extracted_setup - $view_setup}] \
     [expr {$extracted_hold - $view_hold}] [expr {[lindex $extracted 2] - [lindex $view 2]}]]
 
   foreach check {setup hold} index {0 1} delay {max min} scene {ss ff} {
