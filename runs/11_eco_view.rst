@@ -2,9 +2,9 @@
 .. 11_eco_view.rst  ECO repair view from global routes
 .. ===========================================================================
 
-==========================================================
-Run 11: global-route gap and an ECO timed on global routes
-==========================================================
+===============================================================
+Run 10 databases: global-route gap and an ECO on global routes
+===============================================================
 
 Run 10's ECO rounds read their repair on the placement estimate, and
 extraction after routing read them 47.6 ps (round 1) and 32.0 ps (round 2)
@@ -178,7 +178,7 @@ Round 1 began with setup met, and the setup repair ran because the view
 after hold and electrical repair read 3.6 ps, below the margin. It added no
 buffer to the core reset tree. The following table sets the rounds against
 run 10's. Setup is at SS and hold at FF, in ps. The view of run 10 is the
-resizer's own figure before legalization, and the view of this run is the
+resizer's own figure before legalization, and the view of the test ECO is the
 one after legalization, on the guides that the router follows.
 
 ========================== ========= ========= ========= ========= ========= =========
@@ -187,8 +187,8 @@ Round                      View      Extracted View      Extracted View      Ext
 ========================== ========= ========= ========= ========= ========= =========
 Run 10, round 1            +8.3      -39.3     +10.0     +5.3      ..        15
 Run 10, round 2            +18.8     -13.2     +10.0     +5.2      ..        0
-Run 11, round 1            +5.9      -1.1      +5.3      +7.2      18        21
-Run 11, round 2            -1.1      -0.3      +9.0      +9.3      21        21
+Test ECO, round 1          +5.9      -1.1      +5.3      +7.2      18        21
+Test ECO, round 2          -1.1      -0.3      +9.0      +9.3      21        21
 ========================== ========= ========= ========= ========= ========= =========
 
 The resizer's own figure after round 1's repair (+9.1 ps setup, +10.0 ps
