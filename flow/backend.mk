@@ -140,6 +140,9 @@ xcheck-test:
 # so the SS and FF parasitics are the same file.
 VIEW_CORNERS := func:ss func:ff shift:ss
 
+# The tool's model carries no derate. Flat timing with the hand-off SDC and
+# the wrapper on that model measure each arc, and the correction writes the
+# late and early models from the difference, a session for each step.
 views: $(FLOW_OUT)/6_final.gds
 	mkdir -p $(VIEWS_OUT) $(LOGS)
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/hrpd.gds
@@ -149,19 +152,24 @@ views: $(FLOW_OUT)/6_final.gds
 	  VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
 	done
 	for view in $(VIEW_CORNERS); do \
-	  VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(OPENROAD) flow/views_model.tcl 2>&1 \
-	    | tee $(LOGS)/views_model_$${view/:/_}.log || exit 1; \
+	  name=hrpd_$${view/:/_}; \
+	  export VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:}; \
+	  $(OPENROAD) flow/views_model.tcl 2>&1 | tee $(LOGS)/views_model_$${view/:/_}.log || exit 1; \
+	  VIEW_ARCS=1 VIEWS_CHECK_OUT=$(FLOW_OUT)/views_model sta -no_init -no_splash -exit scripts/views_flat.tcl \
+	    > $(LOGS)/views_model_flat_$$name.log 2>&1 || { tail -3 $(LOGS)/views_model_flat_$$name.log; exit 1; }; \
+	  VIEW_ARCS=1 VIEWS_CHECK_OUT=$(FLOW_OUT)/views_model VIEW_LIBERTY=$(FLOW_OUT)/views_model/$$name.raw.lib VIEW_LIBERTY_MIN= \
+	    $(OPENROAD) scripts/views_wrapper.tcl > $(LOGS)/views_model_wrapper_$$name.log 2>&1 \
+	    || { tail -3 $(LOGS)/views_model_wrapper_$$name.log; exit 1; }; \
+	  tclsh flow/views_model_correct.tcl 2>&1 | tee $(LOGS)/views_model_correct_$$name.log || exit 1; \
 	done
 
-# The wrapper's port slacks must match flat timing under the same
-# constraints within the tolerance, which covers the scalar input
-# constraints of the model (3.6 ps in run 06). The model holds one
-# clock-to-output arc for hold and setup, and turns the reset ports'
-# latency-free bound into a setup arc, so output hold and the reset ports
-# are reported but not judged. The gap to sign-off's own constraints,
-# whose derates the model leaves out, is summarized.
-VIEWS_TOLERANCE_PS := 5
-VIEWS_EXCLUDED     := output:hold rst_n ring_rst_n
+# Each model pair, the late model for setup and the early one for hold, is
+# read in a wrapper and must give every port's setup and hold slack within
+# 1 ps of flat timing with the hand-off SDC, the way sign-off times the
+# block. The correction meets it exactly at the wrapper's drivers and loads,
+# so the bound also holds the models to no padding.
+VIEWS_OPTIMISM_PS  := 1
+VIEWS_PESSIMISM_PS := 1
 
 views-check:
 	@mkdir -p $(LOGS)
@@ -171,21 +179,18 @@ views-check:
 	  export VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:}; \
 	  $(OPENROAD) scripts/views_wrapper.tcl > $(LOGS)/views_wrapper_$$name.log 2>&1 \
 	    || { tail -3 $(LOGS)/views_wrapper_$$name.log; failed="$$failed $$name:wrapper"; continue; }; \
-	  VIEW_NOMINAL=1 sta -no_init -no_splash -exit scripts/views_flat.tcl > $(LOGS)/views_nominal_$$name.log 2>&1 \
-	    || { tail -3 $(LOGS)/views_nominal_$$name.log; failed="$$failed $$name:nominal"; continue; }; \
 	  sta -no_init -no_splash -exit scripts/views_flat.tcl > $(LOGS)/views_flat_$$name.log 2>&1 \
 	    || { tail -3 $(LOGS)/views_flat_$$name.log; failed="$$failed $$name:flat"; continue; }; \
-	  tclsh scripts/compare_port_slack.tcl $(VIEWS_CHECK_OUT)/$$name.nominal.tsv $(VIEWS_CHECK_OUT)/$$name.wrapper.tsv \
-	    -tolerance $(VIEWS_TOLERANCE_PS) -exclude "$(VIEWS_EXCLUDED)" 2>&1 | tee $(LOGS)/views_compare_$$name.log \
-	    || failed="$$failed $$name:compare"; \
 	  tclsh scripts/compare_port_slack.tcl $(VIEWS_CHECK_OUT)/$$name.flat.tsv $(VIEWS_CHECK_OUT)/$$name.wrapper.tsv \
-	    2>&1 | tee $(LOGS)/views_signoff_gap_$$name.log || failed="$$failed $$name:gap"; \
+	    -optimism $(VIEWS_OPTIMISM_PS) -pessimism $(VIEWS_PESSIMISM_PS) 2>&1 | tee $(LOGS)/views_compare_$$name.log \
+	    || failed="$$failed $$name:compare"; \
 	done; \
 	$(PYTHON_EXE) scripts/gds_readback.py $(VIEWS_OUT)/hrpd.gds 2>&1 | tee $(LOGS)/views_gds.log || failed="$$failed gds"; \
 	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi; \
 	echo "views-check: every view read back and matched flat timing"
 
-# The comparison must fail on a model whose pa_valid arc is 50 ps late
+# The comparison must fail on a model with one arc 5 ps optimistic, for
+# output setup and for input hold, and on one with an arc 5 ps pessimistic
 views-check-test:
 	@mkdir -p $(LOGS)
-	tclsh scripts/test_views_check.tcl 2>&1 | tee $(LOGS)/views_check_test.log
+	tclsh scripts/test_views_check.tcl $(VIEWS_OPTIMISM_PS) $(VIEWS_PESSIMISM_PS) 2>&1 | tee $(LOGS)/views_check_test.log

@@ -65,8 +65,12 @@ read_spef $flow_out/6_final.spef
 # Model and clock insertion
 # ----------------------------------------------------------------------------
 
+# The tool's model is nominal. flow/views_model_correct.tcl turns it into
+# the hand-off pair once flat timing and the wrapper have measured it.
 set name hrpd_${mode}_$corner
-write_timing_model -library_name $name -cell_name hrpd $views_out/$name.lib
+set model_out $flow_out/views_model
+file mkdir $model_out
+write_timing_model -library_name $name -cell_name hrpd $model_out/$name.raw.lib
 
 # Arrivals from an ideal edge at the clock pin: the mean over the
 # registers, and the early and late rising arrival at each reference
@@ -96,4 +100,4 @@ close $output
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "views_model: $name.lib written"
+puts "views_model: $model_out/$name.raw.lib written"

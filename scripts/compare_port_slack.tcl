@@ -4,21 +4,21 @@
 # ============================================================================
 
 # Usage: tclsh scripts/compare_port_slack.tcl REFERENCE CANDIDATE
-#          [-tolerance PS] [-exclude ITEMS]
-# Without a tolerance the differences are only summarized. An excluded
-# item is a port name or "output:hold", and is reported but not judged.
-set usage "usage: tclsh scripts/compare_port_slack.tcl REFERENCE CANDIDATE \[-tolerance PS\] \[-exclude ITEMS\]"
-if {[llength $argv] < 2 || [llength $argv] % 2} {
+#          [-optimism PS] [-pessimism PS]
+# A port fails where the candidate's slack exceeds the reference by more
+# than the optimism, or falls short of it by more than the pessimism.
+set usage "usage: tclsh scripts/compare_port_slack.tcl REFERENCE CANDIDATE \[-optimism PS\] \[-pessimism PS\]"
+if {[llength $argv] < 4 || [llength $argv] % 2} {
   puts "compare_port_slack: FAIL, $usage"
   exit 1
 }
 set arguments [lassign $argv reference_file candidate_file]
-set tolerance ""
-set excluded {}
+set optimism ""
+set pessimism ""
 foreach {option value} $arguments {
   switch -- $option {
-    -tolerance { set tolerance $value }
-    -exclude   { set excluded $value }
+    -optimism  { set optimism $value }
+    -pessimism { set pessimism $value }
     default {
       puts "compare_port_slack: FAIL, $usage"
       exit 1
@@ -71,36 +71,34 @@ foreach port [lsort -unique [concat [dict keys $reference] [dict keys $candidate
   lassign [dict get $candidate $port] - candidate_setup candidate_hold
   regsub {\[\d+\]$} $port {} group
   foreach side {setup hold} first [list $reference_setup $reference_hold] second [list $candidate_setup $candidate_hold] {
-    set key [list $group $direction $side]
-    set judged [expr {$port ni $excluded && "$direction:$side" ni $excluded}]
     if {$first eq "none" && $second eq "none"} {
       continue
     }
     if {$first eq "none" || $second eq "none"} {
-      if {$judged || $tolerance eq ""} {
-        lappend failures "$port $side has a path on one side only ($first, $second)"
-      }
+      lappend failures "$port $side has a path on one side only ($first, $second)"
       continue
     }
     set difference [expr {$second - $first}]
+    set key [list $group $direction $side]
     if {![dict exists $groups $key]} {
-      dict set groups $key [list 0 $first $difference $difference $judged]
+      dict set groups $key [list 0 $first $difference $difference]
     }
-    lassign [dict get $groups $key] count worst low high -
+    lassign [dict get $groups $key] count worst low high
     dict set groups $key [list [incr count] [expr {min($worst, $first)}] \
-      [expr {min($low, $difference)}] [expr {max($high, $difference)}] $judged]
-    if {$tolerance ne "" && $judged && abs($difference) > $tolerance} {
-      lappend failures [format "%s %s differs by %.1f ps (%.1f against %.1f)" $port $side $difference $second $first]
+      [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
+    if {$optimism ne "" && $difference > $optimism} {
+      lappend failures [format "%s %s reads %.1f ps optimistic (%.1f against %.1f)" $port $side $difference $second $first]
+    }
+    if {$pessimism ne "" && -$difference > $pessimism} {
+      lappend failures [format "%s %s reads %.1f ps pessimistic (%.1f against %.1f)" $port $side [expr {-$difference}] $second $first]
     }
   }
 }
 
 puts "compare_port_slack: [file tail $candidate_file] against [file tail $reference_file], ps"
-puts [format "%-16s %-6s %-5s %5s %10s %9s %9s  %s" group dir side ports reference low high judged]
+puts [format "%-16s %-6s %-5s %5s %10s %9s %9s" group dir side ports reference low high]
 dict for {key figures} $groups {
-  lassign $figures count worst low high judged
-  puts [format "%-16s %-6s %-5s %5d %10.1f %9.1f %9.1f  %s" {*}$key $count $worst $low $high \
-    [expr {$tolerance eq "" ? "-" : ($judged ? "yes" : "excluded")}]]
+  puts [format "%-16s %-6s %-5s %5d %10.1f %9.1f %9.1f" {*}$key {*}$figures]
 }
 
 foreach failure [lrange $failures 0 19] {
@@ -110,8 +108,11 @@ if {[llength $failures]} {
   puts "compare_port_slack: FAIL, [llength $failures] differences"
   exit 1
 }
-if {$tolerance eq ""} {
-  puts "compare_port_slack: summary only"
-} else {
-  puts "compare_port_slack: PASS, every judged slack within $tolerance ps"
+set bounds {}
+if {$optimism ne ""} {
+  lappend bounds "$optimism ps optimistic"
 }
+if {$pessimism ne ""} {
+  lappend bounds "$pessimism ps pessimistic"
+}
+puts "compare_port_slack: PASS, no slack more than [join $bounds { or }]"

@@ -31,15 +31,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_verilog $views_out/hrpd.v
 link_design hrpd
 
-# The hand-off SDC as sign-off reads it, or the wrapper's, which has an
-# ideal clock at the pins and no derate, as the timing model is written
-if {[info exists ::env(VIEW_NOMINAL)]} {
-  read_sdc $check_out/$name.wrapper.sdc
-  set result $check_out/$name.nominal.tsv
-} else {
-  read_sdc $views_out/hrpd_$mode.sdc
-  set result $check_out/$name.flat.tsv
-}
+read_sdc $views_out/hrpd_$mode.sdc
 read_spef $views_out/hrpd_$corner.spef
 
 report_parasitic_annotation
@@ -49,7 +41,16 @@ check_setup -verbose
 # Port slacks
 # ----------------------------------------------------------------------------
 
-set count [write_port_slacks $result {clk ring_clk}]
+# By arc and transition for the model correction, by port for the check
+if {[info exists ::env(VIEW_ARCS)]} {
+  set result $check_out/$name.flat_arcs.tsv
+  set count [write_arc_slacks $result {clk ring_clk}]
+  set unit arcs
+} else {
+  set result $check_out/$name.flat.tsv
+  set count [write_port_slacks $result {clk ring_clk}]
+  set unit ports
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "views_flat: $count ports of $name timed flat, $result"
+puts "views_flat: $count $unit of $name timed flat, $result"

@@ -9,6 +9,7 @@ set mode      $::env(VIEW_MODE)
 set corner    $::env(VIEW_CORNER)
 set name      hrpd_${mode}_$corner
 set liberty   [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$views_out/$name.lib"}]
+set early     [expr {[info exists ::env(VIEW_LIBERTY_MIN)] ? $::env(VIEW_LIBERTY_MIN) : "$views_out/${name}_min.lib"}]
 file mkdir $check_out
 
 source scripts/port_slack.tcl
@@ -26,15 +27,25 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views_out/hrpd.lef
 set tag [string toupper $corner]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz
-read_liberty $liberty
+
+# The late model times setup and the early one hold. Without an early
+# model, as for the tool's own, the one model times both.
+set models [list $liberty]
+if {$early eq ""} {
+  read_liberty $liberty
+} else {
+  read_liberty -max $liberty
+  read_liberty -min $early
+  lappend models $early
+}
 
 set master [[ord::get_db] findMaster hrpd]
 if {$master eq "NULL"} {
   fail "hrpd.lef holds no macro hrpd"
 }
-set cell [lindex [get_lib_cells */hrpd] 0]
-if {$cell eq ""} {
-  fail "$liberty holds no cell hrpd"
+set cells [get_lib_cells */hrpd]
+if {[llength $cells] != [llength $models]} {
+  fail "[llength $cells] cells hrpd in [llength $models] models"
 }
 
 # Pins of the abstract against the ports of the model, supplies included
@@ -46,27 +57,30 @@ foreach mterm [$master getMTerms] {
     lappend signal_pins [$mterm getName]
   }
 }
-set lib_pins {}
-set ports [$cell liberty_port_iterator]
-while {[$ports has_next]} {
-  set port [$ports next]
-  if {[$port is_bus]} {
-    set members [$port member_iterator]
-    while {[$members has_next]} {
-      lappend lib_pins [[$members next] name]
+foreach cell $cells {
+  set library [get_name [$cell liberty_library]]
+  set lib_pins {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_bus]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        lappend lib_pins [[$members next] name]
+      }
+      $members finish
+    } else {
+      lappend lib_pins [$port name]
     }
-    $members finish
-  } else {
-    lappend lib_pins [$port name]
   }
+  $ports finish
+  set only_lef [lmap pin $lef_pins { if {$pin in $lib_pins} continue; set pin }]
+  set only_lib [lmap pin $lib_pins { if {$pin in $lef_pins} continue; set pin }]
+  if {[llength $only_lef] || [llength $only_lib]} {
+    fail "pins only in the abstract: $only_lef; only in $library: $only_lib"
+  }
+  puts "views_wrapper: [llength $lef_pins] pins agree between hrpd.lef and $library"
 }
-$ports finish
-set only_lef [lmap pin $lef_pins { if {$pin in $lib_pins} continue; set pin }]
-set only_lib [lmap pin $lib_pins { if {$pin in $lef_pins} continue; set pin }]
-if {[llength $only_lef] || [llength $only_lib]} {
-  fail "pins only in the abstract: $only_lef; only in the model: $only_lib"
-}
-puts "views_wrapper: [llength $lef_pins] pins agree between hrpd.lef and [file tail $liberty]"
 
 # ----------------------------------------------------------------------------
 # Pin map by edge and layer
@@ -206,7 +220,16 @@ read_sdc $wrapper_sdc
 # Port slacks
 # ----------------------------------------------------------------------------
 
-set count [write_port_slacks $check_out/$name.wrapper.tsv $clock_ports]
+# By arc and transition for the model correction, by port for the check
+if {[info exists ::env(VIEW_ARCS)]} {
+  set result $check_out/$name.wrapper_arcs.tsv
+  set count [write_arc_slacks $result $clock_ports u_hrpd]
+  set unit arcs
+} else {
+  set result $check_out/$name.wrapper.tsv
+  set count [write_port_slacks $result $clock_ports]
+  set unit ports
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts "views_wrapper: $count ports of $name timed at the wrapper, $check_out/$name.wrapper.tsv"
+puts "views_wrapper: $count $unit of $name timed at the wrapper, $result"
