@@ -159,6 +159,13 @@ class Model:
         self.ring_rst = np.ones(k + 2, dtype=bool)
         ring_cycles = np.arange(k + 2)
         self.ring_rst[RING_RESET_EDGES:] = ~ring_rst_n[np.minimum(ring_cycles[RING_RESET_EDGES:] - RING_RESET_EDGES, k - 1)]
+
+        # The write apply and cancel terms read a held reset, the synchronizer's
+        # last stage ORed with a copy: from the cycle after E2 to the one ending at F3
+        self.rst_held = self.rst.copy()
+        self.rst_held[:-1] |= self.rst[1:]
+        self.cfg_held = self.cfg_rst.copy()
+        self.cfg_held[:-1] |= self.cfg_rst[1:]
         self._bypass_resets(cycles)
 
         # Core side: crossings and coefficient bank
@@ -255,9 +262,11 @@ class Model:
         core_test = test_mode[np.minimum(cycles, n - 1)]
         direct = ~scenario.rst_n[np.minimum(cycles, n - 1)].astype(bool)
         self.rst[core_test] = direct[core_test]
+        self.rst_held[core_test] = direct[core_test]
         ring_cycle = (cycles - 1) // 4
         direct = np.where(ring_cycle < 0, True, ~scenario.ring_rst_n[np.clip(ring_cycle, 0, k - 1)].astype(bool))
         self.cfg_rst[core_test] = direct[core_test]
+        self.cfg_held[core_test] = direct[core_test]
         ring_cycles = np.arange(k + 2)
         ring_test = test_mode[np.minimum(4 * ring_cycles + 4, n - 1)]
         direct = ~scenario.ring_rst_n[np.minimum(ring_cycles, k - 1)].astype(bool)
@@ -309,10 +318,10 @@ class Model:
         apply = False
         address = self.held_address
         data = self.held_data
-        if req_sync and not self.write_ack and not rst and not cfg:
+        if req_sync and not self.write_ack and not self.rst_held[c] and not self.cfg_held[c]:
             held = (is_weight(address) and busy_w) or (is_lms_owned(address) and busy_c)
             apply = not held
-        adapt_stop = cfg or (apply and address == ADDR_CTRL and (data & 1) == 0)
+        adapt_stop = bool(self.cfg_held[c]) or (apply and address == ADDR_CTRL and (data & 1) == 0)
 
         # Feedback of this cycle
         if self.environment is not None:
@@ -378,9 +387,10 @@ class Model:
         if snapshot_load and not rst:
             record = {"load_cycle": c, "taken": False, "data": snapshot_view, "ring_cycle": None}
             self.snapshots.append(record)
+        # A core reset alone keeps an outstanding request until the ring acknowledges it
         if snap_ack_sync:
             self.snap_req = 0
-        elif rst:
+        elif rst and cfg:
             self.snap_req = 0
         elif snapshot_load and not self.snap_req:
             self.snap_req = 1

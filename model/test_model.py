@@ -329,15 +329,16 @@ def test_test_mode_bypasses_reset_synchronizers():
     assert result.ring_out_frame[21:26].all() and not result.ring_out_frame[26:40].any()
 
 
-def test_config_reset_from_fourth_edge():
+def test_config_reset_cancels_after_second_edge():
     scenario = small_scenario(4000)
     scenario.put_ring(20, hm.ring_packets([hm.write(hm.ADDR_CTRL, 1)], gap=2))
     scenario.ring_rst_n[300:304] = 0
     model = hm.Model(scenario)
     assert not model.cfg_rst[1203] and model.cfg_rst[1204:1220].all() and not model.cfg_rst[1220]
+    assert not model.cfg_held[1202] and model.cfg_held[1203:1220].all() and not model.cfg_held[1220]
     result = model.simulate()
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    assert len(cancelled) == 1 and cancelled[0]["cancel_cycle"] == 1204
+    assert len(cancelled) == 1 and cancelled[0]["cancel_cycle"] == 1203
 
 
 def test_held_write_applied_at_fourth_edge():

@@ -15,6 +15,9 @@ module hrpd_tb;
   localparam int MAX_RING_CYCLES = MAX_CORE_CYCLES / 4;
   localparam int MAX_REPORTED    = 10;
   localparam int PHASE_COUNT     = 8;
+  localparam int LATENCY         = 17;
+  localparam int CORE_EDGES      = 3;
+  localparam int RING_EDGES      = 2;
 
   // ==========================================================================
   // Ports of the design
@@ -99,6 +102,22 @@ module hrpd_tb;
   int          orphan_outputs;
   int          min_latency;
   int          max_latency;
+
+  // Reset rules, checked from the ports alone
+  bit          reset_seen   [0:MAX_CORE_CYCLES-1];
+  int          last_reset;
+  int          core_resets;
+  int          first_samples;
+  int          zero_cycles;
+  bit          expect_frame [0:MAX_RING_CYCLES];
+  bit          core_view    [0:MAX_RING_CYCLES];
+  logic [7:0]  in_header;
+  int          out_index;
+  int          ring_resets;
+  int          refused_writes;
+  int          other_writes;
+  int          reset_reads;
+  int          other_reads;
 
   // ==========================================================================
   // Failure report
@@ -203,6 +222,10 @@ module hrpd_tb;
     // the port itself in test mode and the port three cycles back otherwise.
     core_reset          = test_mode ? !rst_n : !rst_n_history[2];
     rst_n_history       = {rst_n_history[1:0], rst_n};
+    reset_seen[cycle]   = core_reset;
+    if (cycle == 0 && rst_n !== 1'b0) begin
+      finish_fail("rst_n must be low in cycle 0");
+    end
     sample_valid[cycle] = s_axis_tvalid && !core_reset;
     sample_phase[cycle] = s_axis_tdata[15:0];
     sample_seen[cycle]  = 1'b0;
@@ -215,6 +238,13 @@ module hrpd_tb;
     logic [99:0] word;
     int          sample;
     int          latency;
+    if (cycle > 0 && reset_seen[cycle-1]) begin
+      last_reset = cycle - 1;
+    end
+    if (cycle > CORE_EDGES) begin
+      check_forward_rule(cycle);
+    end
+
     word = expect_core[cycle];
     if (!word[99]) begin
       return;
@@ -258,6 +288,118 @@ module hrpd_tb;
   endtask
 
   // ==========================================================================
+  // Forward rule
+  // ==========================================================================
+
+  // Sample n leaves in cycle n + 1 + LATENCY if it was accepted and no core
+  // reset reached the pipeline while it was in flight. Every other output
+  // cycle is all zero, which covers the zero outputs from E4 of a core reset
+  // until the sample registered at F4 leaves.
+  task automatic check_forward_rule(input int cycle);
+    int sample;
+    bit expected;
+    sample   = cycle - 1 - LATENCY;
+    expected = sample >= 0 && sample > last_reset && sample_valid[sample];
+    if (sample > 0 && sample == last_reset + 1) begin
+      core_resets++;
+      if (sample_valid[sample]) begin
+        first_samples++;
+      end
+    end
+    if (pa_valid !== expected) begin
+      report_mismatch("rule core", cycle, "pa_valid", 80'(expected), 80'(pa_valid));
+    end
+    if (expected && pa_phase !== sample_phase[sample]) begin
+      report_mismatch("rule core", cycle, "pa_phase", 80'(sample_phase[sample]), 80'(pa_phase));
+    end
+    if (!expected) begin
+      if (pa_phase !== '0 || pa_code !== '0) begin
+        report_mismatch("rule core", cycle, "pa_code and pa_phase", '0, pa_code | 80'(pa_phase));
+      end
+      if (cycle - 1 <= last_reset + LATENCY) begin
+        zero_cycles++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring rules
+  // ==========================================================================
+
+  // Each ring edge registers the node's next frame from its input and its
+  // reset, and the ring's view of the core reset from its synchronizer. The
+  // edge that ends ring cycle k sees test_mode of core cycle 4k + 4.
+  logic [RING_EDGES-1:0] ring_rst_history = '1;
+  logic [1:0]            core_view_history = '1;
+  bit                    node_synced = 1'b0;
+  bit                    node_was_reset = 1'b1;
+  int                    ring_edge = 0;
+
+  always @(posedge ring_clk) begin : ring_monitor
+    bit node_reset;
+    node_reset = test_mode ? !ring_rst_n : ring_rst_history[RING_EDGES-1];
+    if (ring_edge <= MAX_RING_CYCLES) begin
+      expect_frame[ring_edge] = !node_reset && node_synced && ring_in_frame;
+      core_view[ring_edge]    = core_view_history[1];
+    end
+    if (node_reset && !node_was_reset) begin
+      ring_resets++;
+    end
+    node_was_reset    = node_reset;
+    node_synced       = !node_reset && (node_synced || !ring_in_frame);
+    ring_rst_history  = {ring_rst_history[RING_EDGES-2:0], !ring_rst_n};
+    core_view_history = {core_view_history[0], !rst_n};
+    ring_edge++;
+  end
+
+  // ring_out_frame follows the input a cycle later once the node has read a
+  // frame-low cycle outside reset, and the data is zero while it is low. A
+  // write decided at an edge at which the ring sees the core reset is
+  // refused for reason 0 and no other is, and reads are never refused for it.
+  task automatic check_ring_rule(input int cycle);
+    if (ring_out_frame !== expect_frame[cycle]) begin
+      report_mismatch("rule ring", cycle, "ring_out_frame", 80'(expect_frame[cycle]), 80'(ring_out_frame));
+    end
+    if (ring_out_frame === 1'b0 && ring_out_data !== 8'h00) begin
+      report_mismatch("rule ring", cycle, "ring_out_data", '0, 80'(ring_out_data));
+    end
+
+    if (ring_out_frame !== 1'b1) begin
+      out_index = 0;
+      return;
+    end
+    if (out_index == 0) begin
+      in_header = stim_ring[cycle-1][13:6];
+    end
+    if (out_index == 4 && !in_header[7] && in_header[6:4] == 3'd0) begin
+      if (in_header[3:2] == 2'd2) begin
+        if (core_view[cycle]) begin
+          refused_writes++;
+          if (ring_out_data !== 8'h02) begin
+            report_mismatch("rule ring", cycle, "write status in core reset", 80'h02, 80'(ring_out_data));
+          end
+        end else begin
+          other_writes++;
+          if (ring_out_data === 8'h02) begin
+            report_mismatch("rule ring", cycle, "write status outside core reset", 80'h01, 80'(ring_out_data));
+          end
+        end
+      end
+      if (in_header[3:2] == 2'd1) begin
+        if (core_view[cycle]) begin
+          reset_reads++;
+        end else begin
+          other_reads++;
+        end
+        if (ring_out_data !== 8'h01 && ring_out_data !== 8'h0e) begin
+          report_mismatch("rule ring", cycle, "read status", 80'h01, 80'(ring_out_data));
+        end
+      end
+    end
+    out_index++;
+  endtask
+
+  // ==========================================================================
   // Ring cycles, drive and check
   // ==========================================================================
 
@@ -271,6 +413,9 @@ module hrpd_tb;
 
   task automatic check_ring(input int cycle);
     logic [11:0] word;
+    if (cycle > RING_EDGES) begin
+      check_ring_rule(cycle);
+    end
     word = expect_ring[cycle];
     if (!word[11]) begin
       return;
@@ -329,6 +474,10 @@ module hrpd_tb;
   task automatic report_results();
     $display("NOTE %s: %0d core and %0d ring cycles, %0d core and %0d ring checks, %0d samples matched",
              test_name, core_cycles, ring_cycles, checked_core, checked_ring, matched_samples);
+    $display("NOTE reset rules: %0d core resets, %0d first samples at F4, %0d zero output cycles in reset windows",
+             core_resets, first_samples, zero_cycles);
+    $display("NOTE reset rules: %0d ring resets, %0d writes refused and %0d reads served in the core reset, %0d writes and %0d reads outside it",
+             ring_resets, refused_writes, reset_reads, other_writes, other_reads);
     if (failed) begin
       finish_fail($sformatf("%0d mismatches", mismatches));
     end
@@ -387,6 +536,16 @@ module hrpd_tb;
     checked_ring    = 0;
     failed          = 1'b0;
     rst_n_history   = 3'b000;
+    last_reset      = -1;
+    core_resets     = 0;
+    first_samples   = 0;
+    zero_cycles     = 0;
+    out_index       = 0;
+    ring_resets     = 0;
+    refused_writes  = 0;
+    other_writes    = 0;
+    reset_reads     = 0;
+    other_reads     = 0;
     core_reset      = 1'b1;
     matched_samples = 0;
     orphan_outputs  = 0;

@@ -520,7 +520,7 @@ def ring_reset():
 # ----------------------------------------------------------------------------
 
 RING_RESET_OFFSETS = (-1, 0, 1, 2)
-CORE_RESET_OFFSETS = (-8, -4, -1, 0)
+CORE_RESET_OFFSETS = (-8, -4, 0, 1)
 
 
 @case_run
@@ -560,9 +560,10 @@ def crossing_resets():
     case.send([write(ADDR_CTRL, 1)])
     second = case.simulate()
 
-    # Snapshot cut by a core reset
+    # Core reset reaching the bank in the cycle after a snapshot load, which
+    # keeps the request until the ring acknowledges it
     snapshot = second.snapshots[1]
-    core_fall = snapshot["load_cycle"] + 5
+    core_fall = snapshot["load_cycle"] + 1 - CORE_RESET_EDGES
     case.core_reset(core_fall)
     case.ring = first_ring_edge_after(core_fall) + 2
     core_cut_reads = case.send(snapshot_reads())
@@ -594,6 +595,10 @@ def crossing_resets():
     cancelled = [it for it in result.iterations if it["cancelled"]]
     require(len(cancelled) == 2 and cancelled[0]["S"] == completed(result)[0]["commit_cycle"] + 1,
             "crossing_resets: ring reset cancels the next iteration")
+    require(cancelled[0]["cancel_cycle"] == 4 * (taken - 3) + 3,
+            "crossing_resets: ring reset cancels in the clk cycle after E2")
+    require(4 * result.snapshots[1]["ring_cycle"] > core_fall + CORE_RESET_EDGES + 4,
+            "crossing_resets: the ring takes the kept snapshot only after the core reset has acted")
     for index, starts in ((1, core_cut_reads), (2, recovered_reads)):
         require(result.snapshots[index]["taken"], "crossing_resets: snapshot %d not taken" % index)
         require_snapshot_reads(result, starts, result.snapshots[index], "snapshot %d" % index)
