@@ -40,9 +40,12 @@ File                                  Content
 ===================================== ================================================================
 ``hrpd.gds``                          layout, with the SRAM cells empty (section 3.3)
 ``hrpd.lef``                          abstract: outline, pins, supply pins, obstructions
-``hrpd_func_ss.lib``                  timing model, functional mode, SS (0.63 V, 100 C)
-``hrpd_func_ff.lib``                  timing model, functional mode, FF
-``hrpd_shift_ss.lib``                 timing model, scan shift mode, SS
+``hrpd_func_ss.lib``                  late timing model, functional mode, SS (0.63 V, 100 C)
+``hrpd_func_ss_min.lib``              early timing model, functional mode, SS
+``hrpd_func_ff.lib``                  late timing model, functional mode, FF
+``hrpd_func_ff_min.lib``              early timing model, functional mode, FF
+``hrpd_shift_ss.lib``                 late timing model, scan shift mode, SS
+``hrpd_shift_ss_min.lib``             early timing model, scan shift mode, SS
 ``hrpd.v``                            netlist without taps and fill
 ``hrpd_physical.v``                   netlist with taps, fill and supply connections
 ``hrpd_ss.spef``, ``hrpd_ff.spef``    extracted parasitics, equal because the kit has one set of rules
@@ -299,6 +302,13 @@ hold slack at FF (``s_axis_tdata[0]``).
 6.4 Using the timing models
 ---------------------------
 
+Each view has a late model (``hrpd_MODE_CORNER.lib``), which times setup,
+and an early model (``hrpd_MODE_CORNER_min.lib``), which times hold. Both
+must be read for the same corner, the late one as the maximum library and
+the early one as the minimum library (in OpenSTA ``read_liberty -max`` and
+``read_liberty -min``). Read alone, the late model times output hold with
+its late clock-to-output delay and reads it optimistic.
+
 The models were written with one corner loaded and without port drivers.
 To time them at the top, each port delay of the hand-off SDC moves from its
 reference register to the ``hrpd`` clock pin by the register's arrival in
@@ -321,45 +331,56 @@ shift SS     ``clk``      276.2      318.5
 shift SS     ``ring_clk`` 133.6      156.5
 ===== ====== ============ ========== =========
 
-With these moves, the models match flat timing without derates within 3.6 ps at
-every data port for setup and at the inputs for hold (runs/09_views.rst). They
-are nominal, however, and their use at the top needs the following margins.
+Every arc of the models is fitted to the block's own timing, flat on
+``hrpd.v`` and the SPEF with the hand-off SDC and its 5% derates, at the
+``BUFx4`` port drivers and 5 fF port loads of that SDC. A constraint arc
+moves by the difference between the two, and a clock-to-output table is
+scaled by the derate of its side (1.05 late, 0.95 early) about the delay at
+5 fF and moved to meet flat timing there. The models therefore carry the
+block's derates. The chip's own derates must not be applied to the ``hrpd``
+cell again (``set_timing_derate -cell_delay`` of 1.0 on it), though they
+apply to the top's cells and wires as usual.
 
-- They carry no on-chip-variation derate. Against the block's own timing
-  with its 5% derates they read slack optimistic by up to the figures below.
-- They hold one clock-to-output arc for setup and hold, the late one, so
-  output hold reads a further 7 to 27 ps optimistic. The table includes it.
-- They turn the reset ports' 1 ns bound, which ignores clock latency, into a
-  setup arc against the clock pin. Time ``rst_n`` and ``ring_rst_n`` from the
-  netlist instead.
+The reset ports keep the hand-off SDC's 1 ns bound without clock latency.
+Their setup arcs are fitted to that bound and hold no clock insertion, so
+``rst_n`` and ``ring_rst_n`` must be timed with the same latency-free bound
+and with no clocked input delay. The clock-tree arcs, which give the
+insertion delay of section 5.2, are the tool's own and carry no derate.
 
-The margins are the largest gap over each interface's ports between the
-models and flat timing with the hand-off SDC, in func mode from the views of
-run 10. They are given below in ps. Any slack read through the models rests
-on an abstract and is an estimate.
+The margins that the models need at the top are the largest differences
+between their port slacks and the block's flat slacks. They were measured
+on the views of run 10's database rebuilt with the flow of commit 95d774e
+(runs/09_views.rst, section 7). The table below gives, for each interface,
+the largest amount by which a model reads slack above flat timing, in ps.
+Each figure holds for setup and for hold.
 
-================== =========== ========== =========== ==========
-Ports              Setup SS    Hold SS    Setup FF    Hold FF
-================== =========== ========== =========== ==========
-``s_axis_*``       43.0        27.5       23.8        15.7
-``fb_*``           25.6        20.5       14.0        12.2
-``pa_*``           25.5        39.9       15.0        22.3
-``ring_in_*``      52.2        23.7       28.5        13.8
-``ring_out_*``     21.5        42.7       12.5        23.7
-``scan_in``        29.4        26.6       15.9        15.6
-``scan_out``       28.0        50.4       17.1        27.5
-================== =========== ========== =========== ==========
+========================================== ======= ======= ========
+Interface                                  func SS func FF shift SS
+========================================== ======= ======= ========
+West stream (``s_axis_*``)                 0.0     0.0     0.0
+East PA drivers (``pa_*``)                 0.0     0.0     0.0
+South feedback (``fb_*``)                  0.0     0.0     no path
+North ring (``ring_in_*``, ``ring_out_*``) 0.0     0.0     0.0
+Test (``scan_*``)                          0.0     0.0     0.0
+Resets (``rst_n``, ``ring_rst_n``)         0.0     0.0     0.0
+========================================== ======= ======= ========
 
-In shift mode at SS the margins are at most 1.3 ps larger than in func
-(44.3 ps setup at ``s_axis_*``, 51.4 ps hold at ``scan_out``).
+No port reads slack below flat timing by 0.05 ps or more either, so the
+models carry no margin of their own. The figures hold at the SDC's drivers
+and loads only. With 20 fF on every output in place of 5 fF, the func SS
+models read output setup up to 1.7 ps optimistic and output hold up to
+1.3 ps pessimistic, because the scaling does not follow the slew of the
+output stage exactly. The input constraint arcs are scalars fitted at the
+``BUFx4`` driver, so a weaker driver at the top is not covered either. Any slack read through the models rests on an abstract and is an
+estimate, so chip sign-off should time the block flat, from ``hrpd.v`` and
+the SPEF with the hand-off SDC.
 
-Chip sign-off should therefore time the block flat, from ``hrpd.v`` and the
-SPEF with the hand-off SDC, and keep the models for planning and for the
-clock tree. In shift mode the models and any OpenSTA run with the kit's
-clock-gate view leave out the registers behind the estimation side's clock
-gates, whose test enable holds them open (4,099 of 8,265 register clock pins
-in run 06, the run that counted them), and the feedback ports have no arcs
-there.
+In shift mode the models and any OpenSTA run with the kit's clock-gate view
+leave out the registers behind the estimation side's clock gates, whose
+test enable holds them open (4,099 of 8,265 register clock pins in run 06,
+the run that counted them), and the feedback ports have no arcs there. The
+reset bound still reaches those registers in flat timing, and the models
+give it to the reset ports' ``clk`` arcs.
 
 7 Forward stream and latency
 ============================

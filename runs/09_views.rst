@@ -11,7 +11,9 @@ The hand-off views were built from run 06's final database (``6_final.odb``,
 commit af6e705, copied into a build folder of their own, and read back in
 the tools that use them. Run 06 is not signed off (README), and neither are
 these views. Run 10, the closing run, rebuilt them from its own database
-and read them back (section 6).
+and read them back (section 6). The timing models were then fitted to the
+block's sign-off timing and rebuilt on run 10's database (section 7), which
+replaces the model margins of sections 3 and 6.3.
 
 1 Commands and results
 ======================
@@ -413,3 +415,151 @@ slacks. The comparison failed, as it must:
 - The time and memory of each session were not recorded in run 10.
 - The views are of run 10, which misses setup by up to 13.2 ps on 12
   internal endpoints at SS. No port path fails.
+
+7 Timing models fitted to sign-off timing
+=========================================
+
+7.1 Cause
+---------
+
+The models of runs 06 and 10 read every port optimistic against the
+block's own flat timing, by up to 52.2 ps in run 10 (section 6.3), and
+output hold further by the late clock-to-output delay. ``write_timing_model``
+drops the SDC's 5% derates (section 2) and writes one table for each
+clock-to-output arc. Chip timing with those models could pass a port that
+fails.
+
+7.2 Fix
+-------
+
+``make views`` now measures each view's arcs before it writes the models.
+After ``flow/views_model.tcl`` has written the tool's model into
+``views_model/`` of the build folder, two sessions give the worst slack of
+every arc, by port, clock, data transition and side: flat timing of
+``hrpd.v`` and the SPEF with the hand-off SDC in OpenSTA, and the wrapper on
+the tool's model in OpenROAD (808 arcs in func, 712 in shift).
+``flow/views_model_correct.tcl`` then writes two models from the
+difference, and each says in its header that it is generated and by that
+script.
+
+- A setup or hold constraint moves by the difference, which makes it meet
+  flat timing at the wrapper.
+- A clock-to-output table is scaled by the derate of its side (1.05 in the
+  late model, 0.95 in the early one) about the delay that the wrapper read
+  at the 5 fF port load, and moved to meet flat timing there. The early
+  model (``hrpd_MODE_CORNER_min.lib``) is read as the minimum library and
+  times hold, and the late one (``hrpd_MODE_CORNER.lib``) times setup.
+- The clock-tree arcs are left as the tool wrote them.
+
+In shift mode the flat reset bound reaches registers that get no clock
+arrival in OpenSTA (section 5), so it has no arc of its own in the model.
+Where such a path is the port's worst, it is given to that port's tightest
+arc of the same transition and side, which was the ``clk`` arc in every
+case:
+
+.. code-block:: text
+
+   views_model_correct: unclocked flat path given to the arc of ring_rst_n rise max from clk, 9240.3 ps
+   views_model_correct: unclocked flat path given to the arc of ring_rst_n fall max from clk, 9208.4 ps
+   views_model_correct: unclocked flat path given to the arc of rst_n fall max from clk, 9000.9 ps
+
+The first run of the new check, before this rule, failed on exactly that
+port:
+
+.. code-block:: text
+
+   compare_port_slack: ring_rst_n setup reads 75.2 ps optimistic (9283.6 against 9208.4)
+   compare_port_slack: FAIL, 1 differences
+
+``make views-check`` no longer compares with flat timing without derates.
+It reads each model pair in the wrapper and fails where a port's setup or
+hold slack lies more than 1 ps above or below flat timing with the hand-off
+SDC. Output hold and the reset ports, which the earlier check left out,
+are judged as well.
+
+7.3 Results
+-----------
+
+``make views``, ``make views-check`` and ``make views-check-test`` were run
+on run 10's final database, copied into a build folder of its own, with
+the flow of commit 95d774e and ``THREADS=3``. All three ended with exit
+status 0, and each of the three comparisons ended with
+``compare_port_slack: PASS, no slack more than 1 ps optimistic or 1 ps
+pessimistic``. The table below gives, for each interface, the largest
+amount in ps by which the model read a port's slack above flat timing
+before the change (the tool's model, from the arc tables) and after it
+(the model pair in ``make views-check``), over setup and hold.
+
+============================ ====== ======= ====== ======= ======= ========
+Interface                    func SS        func FF        shift SS
+---------------------------- -------------- -------------- ----------------
+\                            Before After   Before After   Before  After
+============================ ====== ======= ====== ======= ======= ========
+West stream (``s_axis_*``)   43.0   0.0     23.9   0.0     44.3    0.0
+East PA drivers (``pa_*``)   39.9   0.0     22.4   0.0     40.9    0.0
+South feedback (``fb_*``)    25.6   0.0     14.0   0.0     no path no path
+North ring (``ring_*``)      52.2   0.0     28.6   0.0     52.2    0.0
+Test (``scan_*``)            50.4   0.0     27.5   0.0     51.5    0.0
+Resets                       149.3  0.0     104.9  0.0     343.9   0.0
+============================ ====== ======= ====== ======= ======= ========
+
+The largest pessimism, the amount by which a model pair reads a port's
+slack below flat timing, was 0.0 ps on every interface of every view, at
+the 0.1 ps resolution of the port tables. At the finer resolution of the
+arc tables, the wrapper on the model pair met flat timing within 0.001 ps
+on every arc, except the three reset arcs of shift mode that carry an
+unclocked path. Those read 8.4 to 82.9 ps below their own clocked paths but
+exactly the port's worst flat slack. The before figures agree within
+0.1 ps with the gaps of section 6.3 at SS and FF.
+
+The comparison on bad models (``make views-check-test``) moves one arc of
+the func SS pair and times the wrapper with it. It failed on all three, as
+it must:
+
+.. code-block:: text
+
+   compare_port_slack: pa_valid setup reads 5.0 ps optimistic (396.2 against 391.2)
+   test_views_check: early_pa_valid.lib failed on pa_valid as it must
+   compare_port_slack: s_axis_tdata[0] hold reads 5.0 ps optimistic (25.5 against 20.5)
+   test_views_check: early_hold_tdata0.lib failed on s_axis_tdata[0] as it must
+   compare_port_slack: pa_valid setup reads 5.0 ps pessimistic (386.2 against 391.2)
+   test_views_check: late_pa_valid.lib failed on pa_valid as it must
+   test_views_check: PASS, the comparison failed on every bad model
+
+The times on this machine with ``THREADS=3`` are given below. The wrapper
+sessions take under a second each, and the flat sessions take most of the
+added time, 70 to 80 s each.
+
+======================== ====== =====
+Target                   Before After
+======================== ====== =====
+``make views``           227 s  488 s
+``make views-check``     195 s  106 s
+Both                     422 s  594 s
+======================== ====== =====
+
+The change adds about 3 minutes to ``make signoff`` at ``THREADS=3``. The
+before figures are the sum of the sessions of the earlier ``make views`` and
+a run of the earlier ``make views-check`` on run 10's own views. Every
+session stayed under 2.7 GB.
+
+7.4 Not checked, and weaknesses
+-------------------------------
+
+- The bound holds at the hand-off SDC's ``BUFx4`` drivers and 5 fF loads,
+  where the correction meets flat timing by construction, so the check
+  mainly shows that the models were written and read back as fitted. In a
+  trial with 20 fF on every output, on a copy of the func SDC, the func SS
+  pair read output setup up to 1.7 ps optimistic and output hold up to
+  1.3 ps pessimistic. Other drivers at the inputs were not tried.
+- The clock-tree arcs carry no derate, and the top must not derate the
+  ``hrpd`` cell again.
+- The reset arcs are fitted to the latency-free bound and are wrong for a
+  clocked input delay on the reset ports.
+- The correction takes the derates from the hand-off SDC's global
+  ``set_timing_derate`` lines and fails without them. The scaling of the
+  clock-to-output tables uses the global derate, which is right because no
+  port path passes through an SRAM, whose derate is 10%.
+- The generator stops on an arc type other than setup, hold, rising-edge
+  and clock-tree arcs, so a falling-edge port register would need work.
+- The views of the closing run were not built with this flow yet.
