@@ -296,7 +296,11 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
 
   lassign [snapshot] places_before pins_before
 
-  repair_design -max_utilization 90
+  # Slew is repaired to 90% of the limit, because the router moves kept
+  # nets beside the changed ones. On run 10's database it raised the slew of
+  # one kept 57-pin net by 14 to 21 ps, 4 to 7% of the limit, and 21 pins
+  # that no repair had seen ended over it.
+  repair_design -slew_margin 10 -max_utilization 90
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 90
 
   # Setup is repaired whenever the view after hold and electrical repair is
