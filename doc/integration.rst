@@ -417,24 +417,28 @@ sections 7.1, 7.8 and 7.9). Neither changes the forward latency.
 Each reset port enters two-flop synchronizers, and both clocks must run
 during reset. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up both must be
-low together. In test mode the resets bypass their synchronizers.
+low together. On ``clk`` the core and core config resets reach their loads
+through registered copies of the synchronizer, which add one edge
+(doc/specification.rst, section 3.2). In test mode the resets bypass their
+synchronizers and the copies.
 
-The sequence at the ports is given below. E1 to E3 are the first three
-rising edges of the named clock after the reset port falls, and F1 to F3
+The sequence at the ports is given below. E1 to E4 are the first four
+rising edges of the named clock after the reset port falls, and F1 to F4
 after it rises.
 
 =================================== ==========================================================
 Event                               Cycle
 =================================== ==========================================================
-``pa_*`` zero                       from E3 of ``clk`` after ``rst_n`` falls
-First sample accepted               the sample registered at F3 of ``clk`` after ``rst_n``
+``pa_*`` zero                       from E4 of ``clk`` after ``rst_n`` falls
+First sample accepted               the sample registered at F4 of ``clk`` after ``rst_n``
                                     rises
+Held ring write applied             at F4 of ``clk`` after ``rst_n`` rises at the earliest
 Ring refuses writes (reason 0)      writes decided from E3 of ``ring_clk`` after ``rst_n``
                                     falls, up to F2 of ``ring_clk`` after it rises
 ``ring_out_frame`` low              from E3 of ``ring_clk`` after ``ring_rst_n`` falls
 First ring byte read                the first framed byte after a frame-low cycle sampled at
                                     F3 or later of ``ring_clk`` after ``ring_rst_n`` rises
-Core configuration at reset         from E3 of ``clk`` after ``ring_rst_n`` falls
+Core configuration at reset         from E4 of ``clk`` after ``ring_rst_n`` falls
 =================================== ==========================================================
 
 What each reset does alone is given below.
