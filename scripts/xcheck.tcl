@@ -5,7 +5,8 @@
 
 # Usage: tclsh scripts/xcheck.tcl ?PLUSARGS?  (+skip_core_reset is a bad case)
 set case [expr {[llength $argv] ? [string map {+ ""} [join $argv _]] : "reset"}]
-set work build/backend/xcheck/$case
+set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set work [file dirname $flow_out]/backend/xcheck/$case
 file mkdir $work
 
 proc fail {message} {

@@ -13,6 +13,8 @@ module xcheck_tb #(
   localparam real RING_OFFSET       = 0.3;
   localparam int  CORE_RESET_CYCLES = 32;
   localparam int  RING_RESET_CYCLES = 4;
+  localparam int  CORE_EDGES        = 4;
+  localparam int  RING_EDGES        = 3;
   localparam int  ADAPT_CYCLES      = 6000;
   localparam int  SETTLE_CYCLES     = 400;
 
@@ -57,7 +59,8 @@ module xcheck_tb #(
   // --------------------------------------------------------------------------
 
   // Each reset is held for exactly its minimum. A skipped reset leaves its
-  // port high, while the checks still expect reset values from E3.
+  // port high, while the checks still expect reset values from E4 of clk and
+  // E3 of ring_clk.
   bit skip_core_reset;
   bit skip_ring_reset;
   bit core_known = 1'b0;
@@ -71,7 +74,7 @@ module xcheck_tb #(
     end
     fork
       begin
-        repeat (3) @(posedge clk);
+        repeat (CORE_EDGES) @(posedge clk);
         #(PERIOD / 4);
         core_zero  = 1'b1;
         core_known = 1'b1;
@@ -89,7 +92,7 @@ module xcheck_tb #(
     end
     fork
       begin
-        repeat (3) @(posedge ring_clk);
+        repeat (RING_EDGES) @(posedge ring_clk);
         #(RING_PERIOD / 4);
         ring_zero  = 1'b1;
         ring_known = 1'b1;
@@ -281,7 +284,7 @@ module xcheck_tb #(
       end
     end
     if (failures == 0) begin
-      $display("XCHECK PASS: every output known from E3 of its reset and at its reset value until the reset ends");
+      $display("XCHECK PASS: every output known from E4 of clk or E3 of ring_clk after its reset falls and at its reset value until the reset ends");
     end else begin
       $display("XCHECK FAIL: %0d samples with an unknown or wrong output", failures);
     end

@@ -616,10 +616,12 @@ def gated_reset():
     case.send(adaptation_setup(weights))
     first = case.simulate()
 
-    # Core reset in the readout of the first iteration
+    # Core reset in the readout of the first iteration, in test mode, where
+    # every copy follows rst_n and the reset reaches the sequencer at once
     iteration = first.iterations[0]
     readout_fall = iteration["S"] + iteration["o"] + 2600
     case.core_reset(readout_fall)
+    case.sc.test_mode[readout_fall - 8:readout_fall + CORE_RESET + 8] = 1
     case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)],
               at=first_ring_edge_after(readout_fall + CORE_RESET) + 4)
     second = case.simulate()
@@ -645,7 +647,7 @@ def gated_reset():
 
     # Intent
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall + CORE_RESET_EDGES and
+    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall and
             cancelled[1]["cancel_cycle"] == update_fall + CORE_RESET_EDGES,
             "gated_reset: both iterations cut by the core reset")
     following = completed(result)[1]

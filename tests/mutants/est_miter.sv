@@ -47,10 +47,12 @@ module est_miter (
   logic [63:0]     macro_address     [2];
   logic [127:0]    macro_data        [2];
 
-  // Scan shift is off, as in every functional run
+  // Scan shift is off, as in every functional run. Both reset copies of the
+  // design change on the same edge, so one input drives them.
   hrpd_est_cut #(.N_LAG(1)) u_design (
     .clk               (clk),
     .rst               (rst),
+    .rst_update        (rst),
     .scan_en           (1'b0),
     .fb_i              (fb_i),
     .fb_q              (fb_q),
@@ -92,6 +94,7 @@ module est_miter (
   hrpd_est_cut_mutant #(.N_LAG(1)) u_mutant (
     .clk               (clk),
     .rst               (rst),
+    .rst_update        (rst),
     .scan_en           (1'b0),
     .fb_i              (fb_i),
     .fb_q              (fb_q),
