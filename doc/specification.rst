@@ -191,7 +191,8 @@ the ring accepted before the core reset is applied after the core reset ends.
 
 In test mode (``test_mode`` = 1) every copy and the ring reset follow their
 port directly, so the tester controls reset in the capture cycle without the
-synchronizers.
+synchronizers. After a scan test the copies hold chain data, so both resets
+must be asserted as at power-up before the block runs in ``func``.
 
 3.3 Clock gating
 ----------------
