@@ -62,8 +62,7 @@ run 10 at the same stages. Each figure is the flow's own line (3_5_place,
 Figure                                 Run 10          Run 11
 ====================================== =============== ===============
 Synthesized cells                      79,618          79,749
-Placement repair, final WNS            −40.2 ps        −34.7 ps
-Placement repair, worst endpoint       replica gain    rotator 3
+Detailed placement WNS (TNS)           −37.5 (−1.6 ns) −33.9 (−1.2 ns)
 Clock tree, after repair (SS setup)    +0.9 ps         +13.8 ps
 Global route before repair (SS setup)  −44.7 ps        −9.6 ps
 Global route after repair (SS setup)   −0.3 ps         −0.5 ps

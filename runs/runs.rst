@@ -39,7 +39,7 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 06   949632f                   ECO round 2  -3.8      -0.0       +8.0     ..         0     ..           05_eco_rounds.rst
 06   949632f, signoff          final        -3.8      -0.0       +8.0     ..         0     17,629 [1]_  05_eco_rounds.rst
 07   9e26a03, on run 06        ECO round 1  -16.5     -0.0       +3.1     ..         0     17,752       07_eco_incremental.rst
-06f  9804820, run 06 netlist  detail place -82.3     ..         ..       ..         ..    ..           06_estimate_gap.rst
+06f  9804820, run 06 netlist   detail place -82.3     ..         ..       ..         ..    ..           06_estimate_gap.rst
 06f  9804820, fitted RC        clock tree   -44.2     ..         ..       ..         ..    ..           06_estimate_gap.rst
 06f  9804820                   global route +4.7      ..         +9.0     0          ..    ..           06_estimate_gap.rst
 08   4ccb5a3, kit RC           detail place -25.8     -0.7       ..       ..         ..    17,265       08_closure.rst
@@ -55,6 +55,11 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 10   570b5b4                   ECO round 1  -39.3     -1.7       +5.3     ..         0     ..           08_closure.rst
 10   570b5b4                   ECO round 2  -13.2     -0.1       +5.2     ..         0     ..           08_closure.rst
 10   570b5b4, signoff          final        -13.2     -0.1       +5.2     ..         0     17,713 [1]_  08_closure.rst
+10e  bc85cb7, on run 10        ECO round 1  -1.1      ..         +7.2     ..         0     ..           11_eco_view.rst
+10e  bc85cb7, on run 10        ECO round 2  -0.3      ..         +9.3     ..         0     ..           11_eco_view.rst
+11   bf9e5b6, reset copies     detail place -33.9     -1.2       ..       ..         ..    17,345       12_reset_copies.rst
+11   bf9e5b6                   clock tree   +13.8     0.0        +5.0     ..         ..    17,819       12_reset_copies.rst
+11   bf9e5b6                   global route -0.5      -0.0       +9.0     0          ..    17,849       12_reset_copies.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
