@@ -77,7 +77,8 @@ Synchronized reset  Source         Resets
 =================== ============== ========================================================
 core reset          ``rst_n``      forward pipeline, estimation side, coefficient bank
                     on clk         (weight, trim and coefficient shadows and actives), the
-                                   core side of the crossings
+                                   core side of the crossings except an outstanding
+                                   snapshot request
 core config reset   ``ring_rst_n`` core copies of the ring's configuration registers
                     on clk         (section 8.2)
 ring reset          ``ring_rst_n`` ring node, ring register file, ring side of the
@@ -189,8 +190,8 @@ A crossing's request and its held data leave reset only when no transfer is
 outstanding, so a reset on one side never cuts a transfer in half. A write that
 the ring accepted before the core reset is applied after the core reset ends.
 
-In test mode (``test_mode`` = 1) every copy and the ring reset follow their
-port directly, so the tester controls reset in the capture cycle without the
+In test mode (``test_mode`` = 1) every copy, both held resets and the ring
+reset follow their port directly, so the tester controls reset in the capture cycle without the
 synchronizers. After a scan test the copies hold chain data, so both resets
 must be asserted as at power-up before the block runs in ``func``.
 
