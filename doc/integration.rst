@@ -19,14 +19,13 @@ ports and registers are specified in doc/specification.rst and
 doc/interface.rst. This document gives what the PA owners, the front-end
 owners and chip integration need to place, connect and time the block.
 
-These notes go with release 1.0 of the block, which is the RTL,
-constraints and flow of commit 570b5b4 as run 10 built them. The figures
-come from run 10, the closing ``make signoff`` of that commit, and from the
-views that it built from its final database and read
-back (runs/09_views.rst). A figure that only an earlier run measured names
-that run. Run 10 is not signed off, and neither are its views: setup at SS
-misses by up to 13.2 ps on 12 internal endpoints, and no port path fails
-(section 12).
+These notes go with release 1.1 of the block, which is the RTL,
+constraints and flow of commit 23ffb13 as run 12 built them. The figures
+come from run 12, the closing ``make signoff`` of that commit, and from the
+views that it built from its final database and read back
+(runs/09_views.rst, section 8). A figure that run 12 did not produce names
+the run that measured it. Run 12 gave ``SIGNOFF PASS`` and passed every
+project check (section 12).
 
 2 Views
 =======
@@ -53,8 +52,8 @@ File                                  Content
 ``hrpd_*.clocks``                     clock arrivals that the port budgets count from (section 6.4)
 ===================================== ================================================================
 
-The tie cells (113 ``TIELOx1``) are in both netlists, because they drive the
-constant nets. The SDC files stand alone: each port budget names a register
+The tie cells (113 ``TIELOx1`` in run 12) are in both netlists, because
+they drive the constant nets. The SDC files stand alone: each port budget names a register
 of the block as ``-reference_pin``, so they apply to ``hrpd.v`` and to a
 chip netlist that holds it flat under the instance's path.
 
@@ -74,7 +73,7 @@ Core                        243.54 x 121.77 um
 Long side                   west to east
 Signal layers               M1 to M7, pins on M4 and M5
 Supply layers               M8 (horizontal straps), M9 (pins)
-Cells after routing         86,240 and 8 macros, taps included (run 10)
+Cells after routing         86,513 and 8 macros, taps included (run 12)
 =========================== ===========================================
 
 3.2 Pin map
@@ -84,7 +83,7 @@ West and east pins are on M4, north and south pins on M5. Signal pins are
 0.084 by 0.024 um, except ``clk`` and ``rst_n``, which are 1.0 um long. The
 table gives each group's edge, layer and span along the edge, in um from the
 south-west corner (x along north and south, y along west and east), as the
-abstract of run 10 holds them.
+abstract of run 12 holds them.
 
 =================== ====== ====== ===== ================
 Pins                Edge   Layer  Count Span (um)
@@ -114,8 +113,9 @@ Pins                Edge   Layer  Count Span (um)
 ``scan_out[14:8]``  north  M5     7     213.456 to 214.608
 =================== ====== ====== ===== ================
 
-The east pins lie 0.288 um further north than in run 06, and every other
-pin is where run 06 placed it. Scan pins alternate, ``scan_in[k]`` then
+Every pin of run 12's abstract is where run 10 placed it. The east pins lie
+0.288 um further north than in run 06, and every other pin is where run 06
+placed it. Scan pins alternate, ``scan_in[k]`` then
 ``scan_out[k]``, 0.096 um apart. ``s_axis_tdata[31:28]`` are reserved, have
 a pin and reach no logic.
 
@@ -153,13 +153,13 @@ VSS    12    4.28 + 20k, k = 0 to 11 (4.28 to 224.28)
 
 The static drop inside the block was taken with every M9 strap of the net
 as a source. It is given below against the specification's 3% per rail,
-from run 10's sign-off at 0.7 V.
+from run 12's sign-off at 0.7 V.
 
 ==== ============== ===================== =========================
 Rail Drop           Share of the 3% limit Left for the levels above
 ==== ============== ===================== =========================
 VDD  1.37% (9.6 mV) 46%                   1.63%
-VSS  1.12% (7.9 mV) 37%                   1.88%
+VSS  1.15% (8.1 mV) 38%                   1.85%
 ==== ============== ===================== =========================
 
 The drops of the levels add. Where the chip holds the cells to 3%, its grid
@@ -171,17 +171,17 @@ estimates, because the SRAM has no power model of its own.
 -------------------------
 
 The bench's sustained workload (43 us, one sample a cycle with adaptation
-running) dissipates 61.2 mW in run 10's sign-off, at TT and 0.7 V. The split
+running) dissipates 61.3 mW in run 12's sign-off, at TT and 0.7 V. The split
 is given below.
 
 =========================== ========
 Group                       mW
 =========================== ========
 SRAM macros                 30.4
-Combinational cells         14.0
+Combinational cells         13.9
 Sequential cells            10.3
-Clock network               6.6
-Total                       61.2
+Clock network               6.7
+Total                       61.3
 =========================== ========
 
 The SRAM share and so the total are estimates, since the SRAM has only a
@@ -196,13 +196,13 @@ typical view without its own power model.
 Both clocks enter on the north edge, ``clk`` at its middle, where the core
 tree's root stands, and ``ring_clk`` near the north-west corner. The two
 clocks are asynchronous. Their figures are given below, with the flop
-counts of run 10.
+counts of run 12.
 
 ============ ========= ========= ===================== ==================
 Clock        func      shift     Uncertainty           Drives
 ============ ========= ========= ===================== ==================
 ``clk``      1.000 ns  10 ns     30 ps setup, 8 ps     15 scan chains,
-                                 hold                  8,063 flops, SRAMs
+                                 hold                  8,067 flops, SRAMs
 ``ring_clk`` 4.000 ns  10 ns     100 ps setup and hold ring node, ring
                                                        registers, 419 flops
 ============ ========= ========= ===================== ==================
@@ -212,21 +212,21 @@ Clock        func      shift     Uncertainty           Drives
 
 The insertion delay is counted from an ideal edge at the block's clock pin.
 The mean is taken over the flops, and the range over every register that the
-model's clock-tree arcs cover, as the views of run 10 give them
+model's clock-tree arcs cover, as the views of run 12 give them
 (``hrpd_*.clocks`` and the models).
 
 ============ ====== =========== ==================
 Clock        Corner Mean (ps)   Range (ps)
 ============ ====== =========== ==================
-``clk``      SS     292.2       260.2 to 318.1
-``clk``      FF     186.2       165.6 to 202.4
-``ring_clk`` SS     145.0       133.4 to 192.8
-``ring_clk`` FF     102.4       93.5 to 140.3
+``clk``      SS     295.5       271.3 to 320.9
+``clk``      FF     189.4       167.0 to 206.4
+``ring_clk`` SS     142.8       131.6 to 171.7
+``ring_clk`` FF     100.6       92.1 to 121.8
 ============ ====== =========== ==================
 
 A neighbour that exchanges data with the block should clock its own port
 registers at the arrival at the ``hrpd`` clock pin plus this mean. The
-sign-off figures of run 10 (315.9 ps for ``clk`` at SS, 195.9 ps at FF) are
+sign-off figures of run 12 (319.4 ps for ``clk`` at SS, 199.0 ps at FF) are
 larger by the delay of the ``BUFx4`` cell that drives the clock port in the
 block's constraints.
 
@@ -278,21 +278,23 @@ Ports                Port registers
 6.3 Slack at the ports
 ----------------------
 
-The worst slack of each interface, timed flat on run 10's netlist and SPEF
-with the hand-off SDC, is given below in ps. It agrees within 1.2 ps with
-every port path that the sign-off report of run 10 names at SS and FF
-(runs/09_views.rst).
+The worst slack of each interface, timed flat on run 12's netlist and SPEF
+with the hand-off SDC, is given below in ps. It agrees within 0.4 ps with
+every port path that the sign-off report of run 12 names in func mode at FF.
+At SS the flat slack of the two output paths that sign-off names is 2.8 ps
+(``pa_code[79]`` setup) and 2.7 ps (``scan_out[7]`` hold) above the sign-off
+figure, whose cause was not traced (runs/09_views.rst, section 8.2).
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF
 ================== =========== ========== =========== ==========
-``s_axis_*``       30.3        20.5       263.4       6.5
-``fb_*``           272.4       46.6       360.1       21.8
-``pa_*``           332.8       96.5       427.6       46.1
-``ring_in_*``      1,393.5     126.4      1,813.9     20.5
-``ring_out_*``     2,010.1     105.6      2,152.9     12.2
-``scan_in``        520.0       32.1       628.9       8.9
-``scan_out``       528.2       91.0       632.4       40.6
+``s_axis_*``       48.0        28.3       275.3       9.5
+``fb_*``           266.8       43.0       357.6       19.3
+``pa_*``           318.8       102.1      419.4       50.4
+``ring_in_*``      1,342.0     116.7      1,787.4     13.0
+``ring_out_*``     1,934.0     109.2      2,116.7     12.7
+``scan_in``        517.2       30.2       635.6       11.6
+``scan_out``       537.4       92.9       637.6       44.7
 ================== =========== ========== =========== ==========
 
 The west stream has the least setup slack, because its input register must
@@ -315,20 +317,20 @@ reference register to the ``hrpd`` clock pin by the register's arrival in
 ``hrpd_*.clocks``: a ``-max`` delay by the late arrival and a ``-min`` delay
 by the early one, later for an input and earlier for an output. The clock
 pins are then taken as ideal, as the models assume. The reference registers
-are ``u_est.u_capture.pack[0].data[24]_reg`` for ``clk`` in func,
-``u_coef_bank.is_phi5_reg_clone`` for ``clk`` in shift and
-``u_ring_regs.trim_read[77]_reg`` for ``ring_clk``. Their arrivals in the
-views of run 10 are given below.
+are ``u_est.u_track.ratio_track.product[28]_reg`` for ``clk`` in func,
+``u_forward.u_phase_project.st16_y3[15]_reg`` for ``clk`` in shift and
+``u_ring_regs.trim_read[14]_reg`` for ``ring_clk``. Their arrivals in the
+views of run 12 are given below.
 
 ===== ====== ============ ========== =========
 Mode  Corner Clock        Early (ps) Late (ps)
 ===== ====== ============ ========== =========
-func  SS     ``clk``      271.1      313.9
-func  SS     ``ring_clk`` 133.6      156.5
-func  FF     ``clk``      173.4      200.3
-func  FF     ``ring_clk`` 94.5       110.5
-shift SS     ``clk``      276.2      318.5
-shift SS     ``ring_clk`` 133.6      156.5
+func  SS     ``clk``      273.2      319.3
+func  SS     ``ring_clk`` 131.5      153.8
+func  FF     ``clk``      175.7      204.0
+func  FF     ``ring_clk`` 93.0       108.7
+shift SS     ``clk``      280.7      322.9
+shift SS     ``ring_clk`` 131.5      153.8
 ===== ====== ============ ========== =========
 
 Every arc of the models is fitted to the block's own timing, flat on
@@ -349,38 +351,44 @@ insertion delay of section 5.2, are the tool's own and carry no derate.
 
 The margins that the models need at the top are the largest differences
 between their port slacks and the block's flat slacks. They were measured
-on the views of run 10's database rebuilt with the flow of commit 95d774e
-(runs/09_views.rst, section 7). The table below gives, for each interface,
-the largest amount by which a model reads slack above flat timing, in ps.
-Each figure holds for setup and for hold.
+by the ``make views-check`` of run 12 on its own views (runs/09_views.rst,
+section 8). The table below gives, for each interface, the largest amount by
+which a model reads slack above flat timing, in ps, at the 0.1 ps resolution
+of the port tables. Each figure holds for setup and for hold.
 
 ========================================== ======= ======= ========
 Interface                                  func SS func FF shift SS
 ========================================== ======= ======= ========
 West stream (``s_axis_*``)                 0.0     0.0     0.0
-East PA drivers (``pa_*``)                 0.0     0.0     0.0
+East PA drivers (``pa_*``)                 0.0     0.1     0.0
 South feedback (``fb_*``)                  0.0     0.0     no path
 North ring (``ring_in_*``, ``ring_out_*``) 0.0     0.0     0.0
 Test (``scan_*``)                          0.0     0.0     0.0
 Resets (``rst_n``, ``ring_rst_n``)         0.0     0.0     0.0
 ========================================== ======= ======= ========
 
-No port reads slack below flat timing by 0.05 ps or more either, so the
-models carry no margin of their own. The figures hold at the SDC's drivers
-and loads only. With 20 fF on every output in place of 5 fF, the func SS
-models read output setup up to 1.7 ps optimistic and output hold up to
-1.3 ps pessimistic, because the scaling does not follow the slew of the
-output stage exactly. The input constraint arcs are scalars fitted at the
-``BUFx4`` driver, so a weaker driver at the top is not covered either. Any slack read through the models rests on an abstract and is an
+The 0.1 ps is the setup of ``pa_code[39]`` at FF. No port reads slack below
+flat timing, so the models carry no margin of their own. The figures hold at
+the SDC's drivers and loads only. With 20 fF on every output in place of
+5 fF, the func SS models of run 10's database read output setup up to 1.7 ps
+optimistic and output hold up to 1.3 ps pessimistic, because the scaling
+does not follow the slew of the output stage exactly. That trial was not
+repeated on run 12. The input constraint arcs are scalars fitted at the
+``BUFx4`` driver, so a weaker driver at the top is not covered either. Any
+slack read through the models rests on an abstract and is an
 estimate, so chip sign-off should time the block flat, from ``hrpd.v`` and
 the SPEF with the hand-off SDC.
 
 In shift mode the models and any OpenSTA run with the kit's clock-gate view
 leave out the registers behind the estimation side's clock gates, whose
 test enable holds them open (4,099 of 8,265 register clock pins in run 06,
-the run that counted them), and the feedback ports have no arcs there. The
-reset bound still reaches those registers in flat timing, and the models
-give it to the reset ports' ``clk`` arcs.
+the run that counted them, and not counted again in run 12), and the
+feedback ports have no arcs there. The reset bound still reaches those
+registers in flat timing, and the models give it to the reset port's
+tightest arc of the same transition. In run 12 these are the ``ring_clk``
+arc of ``ring_rst_n`` rising and the ``clk`` arc of ``ring_rst_n`` falling.
+The func models give an unclocked path of ``rst_n`` falling to its
+``ring_clk`` arc in the same way.
 
 7 Forward stream and latency
 ============================
@@ -405,11 +413,12 @@ the 10-bit code of LO phase p·45°. Coefficients change only at a switch,
 which applies to one sample and every later one (doc/specification.rst,
 section 6).
 
-The bench of run 10 measured 17 cycles for every sample. Run 10 holds the
-registered LMS write, which loads the shadows and ``tok_c`` one cycle after
-the commit and the readout snapshot two cycles after it, and one copy of the
-stage-14 amplitude register for each pair of phases (doc/specification.rst,
-sections 7.1, 7.8 and 7.9). Neither changes the forward latency.
+The bench of run 12's sign-off measured 17 cycles for every sample, with a
+spread of 0. Run 12 holds the registered LMS write, which loads the shadows
+and ``tok_c`` one cycle after the commit and the readout snapshot two cycles
+after it, and one copy of the stage-14 amplitude register for each pair of
+phases (doc/specification.rst, sections 7.1, 7.8 and 7.9). These and the
+registered reset copies of section 8 leave the forward latency unchanged.
 
 8 Resets
 ========
@@ -470,9 +479,9 @@ by the (h + 1)-th instance that it reaches, so the instances need no strap.
 
 All ring pins lie on M5 between x = 18.96 and 20.78 um on the north edge.
 Connected directly, two neighbours have these hold margins: at FF the
-sender's ``ring_out_*`` slack of 12.2 ps plus the receiver's ``ring_in_*``
-slack of 20.5 ps plus the wire delay, less the lateness of the receiver's
-``ring_clk`` against the sender's (section 6.3, run 10). Each slack already
+sender's ``ring_out_*`` slack of 12.7 ps plus the receiver's ``ring_in_*``
+slack of 13.0 ps plus the wire delay, less the lateness of the receiver's
+``ring_clk`` against the sender's (section 6.3, run 12). Each slack already
 holds the 100 ps hold uncertainty. Setup has over 1.3 ns at every corner.
 
 10 Scan
@@ -482,7 +491,7 @@ The block is fully scanned with 16 chains of SDFH flops, stitched by
 location: 15 on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en``
 and ``test_mode`` are 1 and both clocks run at 100 MHz. SDFH has only an
 inverted output, so each flop inverts the data, and a chain of odd length
-returns the shifted pattern inverted. The chains of run 10 are given below
+returns the shifted pattern inverted. The chains of run 12 are given below
 with the x position of their input and output pins on the north edge.
 
 ===== ============ =============== ================ ====== ================
@@ -490,23 +499,23 @@ Chain Clock        Input           Output           Length Pins at x (um)
 ===== ============ =============== ================ ====== ================
 0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  537    117.360, 117.456
 1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  538    117.552, 117.648
-2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  537    117.744, 117.840
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  538    117.744, 117.840
 3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  538    117.936, 118.032
-4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  537    118.128, 118.224
-5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  538    118.320, 118.416
-6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  537    118.512, 118.608
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  538    118.128, 118.224
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  537    118.320, 118.416
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  538    118.512, 118.608
 7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  538    118.704, 118.800
-8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  537    213.360, 213.456
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  538    213.360, 213.456
 9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  538    213.552, 213.648
 10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 537    213.744, 213.840
 11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 538    213.936, 214.032
-12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 537    214.128, 214.224
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 538    214.128, 214.224
 13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 538    214.320, 214.416
 14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 538    214.512, 214.608
 15    ``ring_clk`` ``scan_in[15]`` ``scan_out[15]`` 419    20.880, 20.976
 ===== ============ =============== ================ ====== ================
 
-The chains hold 8,482 flops. A shift through all 16 chains of run 10's final
+The chains hold 8,486 flops. A shift through all 16 chains of run 12's final
 netlist passes in the project's scan-shift simulation, and so does the
 capture cycle. No chain ends on a synchronizer's first stage.
 
@@ -533,22 +542,26 @@ switched (section 8). ``s_axis_tdata[31:28]`` are ignored.
 12 Status of the figures
 ========================
 
-Run 10 gave ``SIGNOFF FAIL`` with 27 groups passed. Its one miss is setup
-in func at SS, where 12 of 17,467 endpoints miss by up to 13.2 ps (52.6 ps
-in all). The worst path runs from the core reset synchronizer
-(``u_core_reset_sync.u_sync.q_reg``) to
-``u_est.u_lms.iteration_count[15]_reg``. Every miss lies inside the block,
-and every port has positive slack (section 6.3). Hold is met in both modes
-at every corner, by 5.2 ps at FF at the least. No pin exceeds the slew or
-capacitance limit (worst slew 0.310 ns against 0.32 ns at SS).
+Run 12 gave ``SIGNOFF PASS`` with 28 groups passed, and six groups did not
+apply (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record``). Every project check of ``make signoff`` passed as well. The
+least setup slack is 5.0 ps in func at SS, on an internal path from
+``u_est.u_seq.slot_shift[0]_reg_clone`` to
+``u_est.lag[0].u_interp.inner_early_low[0][16]_reg``, and every port has
+positive slack (section 6.3). Hold is met in both modes at every corner, by
+8.2 ps at FF at the least. No pin exceeds the slew or capacitance limit
+(worst slew 0.272 ns against 0.32 ns, worst load 14.6 fF against 23.0 fF,
+both at SS).
 
 The SRAM has only a typical Liberty view, which stands in at SS and FF under
 a 10% derate. The power, the SRAM share of it and the IR drop are therefore
 estimates, and so is the timing of every path through an SRAM. No port
 path passes through one.
 
-The views of run 10 were read back by ``make views-check``, which passed.
+The views of run 12 were read back by ``make views-check``, which passed.
 KLayout read the GDS, OpenROAD read the LEF and each model in a one-instance
-wrapper, and OpenSTA read each SDC against ``hrpd.v`` and the SPEF.
-``hrpd_physical.v`` was not read back, no model was written at TT or for
-shift at FF, and the abstract was not used in a chip-level placement.
+wrapper, and OpenSTA read each SDC against ``hrpd.v`` and the SPEF. The
+comparison failed on models with one arc moved by 5 ps, as it must
+(``make views-check-test`` on run 12's views). ``hrpd_physical.v`` was not
+read back, no model was written at TT or for shift at FF, and the abstract
+was not used in a chip-level placement.
