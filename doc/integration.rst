@@ -53,9 +53,10 @@ File                                  Content
 ===================================== ================================================================
 
 The tie cells (113 ``TIELOx1`` in run 12) are in both netlists, because
-they drive the constant nets. The SDC files stand alone: each port budget names a register
-of the block as ``-reference_pin``, so they apply to ``hrpd.v`` and to a
-chip netlist that holds it flat under the instance's path.
+they drive the constant nets. The SDC files stand alone: each port budget
+names a register of the block as ``-reference_pin``, so they apply to
+``hrpd.v`` and to a chip netlist that holds it flat under the instance's
+path.
 
 3 Outline and pins
 ==================
@@ -115,9 +116,9 @@ Pins                Edge   Layer  Count Span (um)
 
 Every pin of run 12's abstract is where run 10 placed it. The east pins lie
 0.288 um further north than in run 06, and every other pin is where run 06
-placed it. Scan pins alternate, ``scan_in[k]`` then
-``scan_out[k]``, 0.096 um apart. ``s_axis_tdata[31:28]`` are reserved, have
-a pin and reach no logic.
+placed it. Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``,
+0.096 um apart. ``s_axis_tdata[31:28]`` are reserved, have a pin and reach
+no logic.
 
 3.3 Abstract and layout
 -----------------------
