@@ -216,13 +216,13 @@ path, clock group or ``-datapath_only`` bound is used, and no exception of
 either sign-off mode acts on a path launched and captured by one clock.
 
 Every path exception stands in ``crossings.sdc``. The table gives the
-endpoints that each one covers in run 10's final database, as counted by
+endpoints that each one covers in run 12's final database, as counted by
 ``make exception-count`` (scripts/exception_count.tcl). The script reads each
 mode on ``6_final.odb`` without parasitics, holds the exceptions back, and
 collects the endpoints of the paths that match each exception's ``-from`` and
 ``-to`` objects, setup paths for a maximum delay and hold paths for a
-``-hold`` false path. The totals equal the 4,854 excepted endpoints that
-sign-off recorded for run 10 (run 06: 1,034 and 3,808).
+``-hold`` false path. The totals equal the 4,858 excepted endpoints that
+sign-off recorded for run 12 (run 10: 1,036 and 3,818).
 
 ================= ============================== ======= ======= ==============================================
 SDC line          Exception                      func    shift   Reason
@@ -239,17 +239,17 @@ crossings.sdc:27  maximum delay 1 ns, clock      173     173     Write acknowled
                   ``ring_clk``                                   the ring, so only their skew is bounded.
 crossings.sdc:29  no hold check, ``clk`` to      173     173     The clocks are asynchronous and share no edge.
                   ``ring_clk``
-crossings.sdc:40  maximum delay from ``rst_n``   6       1,397   In ``func`` the ports reach the first stages of
+crossings.sdc:40  maximum delay from ``rst_n``   9       1,396   In ``func`` the ports reach the first stages of
                   and ``ring_rst_n``, clock                      the four reset synchronizers and the bypass
                   latency ignored, 1 ns in                       gates that ``test_mode`` holds. In ``shift``
                   ``func`` and 10 ns in                          the bypass takes them to the registers
                   ``shift``                                      directly, under the 10 ns shift clock.
-crossings.sdc:42  no hold check from ``rst_n``   6       1,397   Asynchronous inputs have no launching edge.
+crossings.sdc:42  no hold check from ``rst_n``   9       1,396   Asynchronous inputs have no launching edge.
                   and ``ring_rst_n``
-Total                                            1,036   3,818
+Total                                            1,042   3,816
 ================= ============================== ======= ======= ==============================================
 
-Sign-off counts ten exceptions in run 10, the six above and the four
+Sign-off counts ten exceptions in run 12, the six above and the four
 constants below.
 
 ================= ========================= ================================================
@@ -263,8 +263,8 @@ shift.sdc:14      ``test_mode`` = 1         The reset synchronizers are held in 
 
 The same run checks that no exception reaches inside a clock. Every path that
 an exception matches is launched and captured by different clocks or starts
-at an unclocked reset port. With the exceptions applied, ``clk`` keeps 16,735
-endpoints of its own in ``func`` and 7,893 in ``shift``, and ``ring_clk``
+at an unclocked reset port. With the exceptions applied, ``clk`` keeps 16,743
+endpoints of its own in ``func`` and 7,916 in ``shift``, and ``ring_clk``
 keeps 844 in each, exactly as many as without them, and none of these is
 bounded by a delay exception. Note that in ``shift`` the timer passes no
 clock through an ICG whose test enable is held at 1, so the ``shift`` figure

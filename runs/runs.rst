@@ -10,10 +10,10 @@ Each run is listed with the stage it reached and its figures at that stage.
 Slack is at SS with 5% OCV and the 30 ps setup uncertainty, from the flow's own
 report unless the row names ``signoff``. A record in this folder gives the
 cause and fix of each run that decided something.
-runs/signoff.csv holds the figures of the last full sign-off run (run 10)
+runs/signoff.csv holds the figures of the last full sign-off run (run 12)
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
-that scripts/placement_boxes.tcl writes of run 10's 6_final.odb.
+that scripts/placement_boxes.tcl writes of run 12's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -60,6 +60,13 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 11   bf9e5b6, reset copies     detail place -33.9     -1.2       ..       ..         ..    17,345       12_reset_copies.rst
 11   bf9e5b6                   clock tree   +13.8     0.0        +5.0     ..         ..    17,819       12_reset_copies.rst
 11   bf9e5b6                   global route -0.5      -0.0       +9.0     0          ..    17,849       12_reset_copies.rst
+12   23ffb13, make signoff     detail place -30.6     -1.1       ..       ..         ..    17,345       13_closing_run.rst
+12   23ffb13                   clock tree   +14.9     0.0        +4.7     ..         ..    17,828       13_closing_run.rst
+12   23ffb13                   global route -35.5     -0.6       +9.0     0          ..    17,870       13_closing_run.rst
+12   23ffb13                   detail route -40.3     -0.6       +2.2     ..         0     17,870       13_closing_run.rst
+12   23ffb13                   ECO round 1  -32.2     -0.4       +7.7     ..         0     ..           13_closing_run.rst
+12   23ffb13                   ECO round 2  +5.0      0.0        +8.2     ..         0     ..           13_closing_run.rst
+12   23ffb13, signoff          final        +5.0      0.0        +8.2     ..         0     17,759 [1]_  13_closing_run.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The

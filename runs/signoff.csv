@@ -2,17 +2,17 @@ name,figure,value
 hrpd,bench_forward_latency_cycles,17
 hrpd,bench_forward_samples_per_cycle,1
 hrpd,bench_iteration_cycles,4416
-hrpd,cell_area_um2,12095.3
+hrpd,cell_area_um2,12141.6
 hrpd,core_area_um2,29655.9
 hrpd,die_area_um2,30449.6
-hrpd,excepted_endpoints,4854
+hrpd,excepted_endpoints,4858
 hrpd,exceptions,10
 hrpd,forward_latency_spread,0
-hrpd,hold_slack_ns,0.005197
+hrpd,hold_slack_ns,0.008179
 hrpd,max_delays_ns,11
 hrpd,period_ns,1
-hrpd,power_mw,61.2124
-hrpd,setup_slack_ns,-0.013225
-hrpd,synth_cells,79610
-hrpd,timed_endpoints,35176
-hrpd,wire_length_um,406047
+hrpd,power_mw,61.3475
+hrpd,setup_slack_ns,0.004986
+hrpd,synth_cells,79748
+hrpd,timed_endpoints,35195
+hrpd,wire_length_um,406999
