@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 09_views.rst  Hand-off views of runs 06 and 10 and their read-back
+.. 09_views.rst  Hand-off views of runs 06, 10 and 12
 .. ===========================================================================
 
-====================================================
-Hand-off views of runs 06 and 10 and their read-back
-====================================================
+========================================================
+Hand-off views of runs 06, 10 and 12 and their read-back
+========================================================
 
 The hand-off views were built from run 06's final database (``6_final.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds``, commit 949632f) with the flow of
@@ -13,7 +13,8 @@ the tools that use them. Run 06 is not signed off (README), and neither are
 these views. Run 10, the closing run, rebuilt them from its own database
 and read them back (section 6). The timing models were then fitted to the
 block's sign-off timing and rebuilt on run 10's database (section 7), which
-replaces the model margins of sections 3 and 6.3.
+replaces the model margins of sections 3 and 6.3. Run 12, the closing run of
+commit 23ffb13, built and read back its views with that flow (section 8).
 
 1 Commands and results
 ======================
@@ -562,4 +563,152 @@ session stayed under 2.7 GB.
   port path passes through an SRAM, whose derate is 10%.
 - The generator stops on an arc type other than setup, hold, rising-edge
   and clock-tree arcs, so a falling-edge port register would need work.
-- The views of the closing run were not built with this flow yet.
+- Run 10's views were not built again with this flow. Run 12's views were
+  (section 8).
+
+8 Views of run 12
+=================
+
+8.1 Build
+---------
+
+Run 12 is the closing ``make signoff THREADS=12`` of commit 23ffb13 in a
+clean clone, whose flow holds the fitted models of section 7. After the
+sign-off run and the other project checks it ran ``make views`` and
+``make views-check`` on its own final database. Both targets ended without
+error, and ``make signoff`` ended on the sign-off verdict:
+
+.. code-block:: text
+
+   gds_readback: PASS
+   views-check: every view read back and matched flat timing
+   signoff: every project check passed
+   SIGNOFF PASS hrpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+By the times of its logs, ``make views`` took 471 s (20:27:46 to 20:35:37)
+and ``make views-check`` 109 s (to 20:37:26), both at ``THREADS=12`` on a
+machine shared with other runs. The memory of the sessions was not recorded.
+
+8.2 What each tool gave
+-----------------------
+
+KLayout read one top cell ``hrpd`` spanning 0 to 245.700 by 0 to 123.930 um,
+with 183 cells (177 in run 10) and 1,335,745 instances. The SRAM cell is
+again empty. ``hrpd.lef`` is the same file, byte for byte, as run 10's, so
+every pin, supply strap and obstruction is unchanged. Each of the three
+wrappers found the 212 pins of the LEF and of both models in agreement.
+``hrpd.v`` holds 113 ``TIELOx1`` cells, as in run 10.
+
+The clock arrivals of the views are given below, from ``hrpd_*.clocks``.
+
+===== ====== ============ ========= ============================================== ================
+Mode  Corner Clock        Mean (ps) Reference register                             Early, late (ps)
+===== ====== ============ ========= ============================================== ================
+func  SS     ``clk``      295.5     ``u_est.u_track.ratio_track.product[28]_reg``  273.2, 319.3
+func  SS     ``ring_clk`` 142.8     ``u_ring_regs.trim_read[14]_reg``              131.5, 153.8
+func  FF     ``clk``      189.4     ``u_est.u_track.ratio_track.product[28]_reg``  175.7, 204.0
+func  FF     ``ring_clk`` 100.6     ``u_ring_regs.trim_read[14]_reg``              93.0, 108.7
+shift SS     ``clk``      301.8     ``u_forward.u_phase_project.st16_y3[15]_reg``  280.7, 322.9
+shift SS     ``ring_clk`` 142.8     ``u_ring_regs.trim_read[14]_reg``              131.5, 153.8
+===== ====== ============ ========= ============================================== ================
+
+Both SDC files read in OpenSTA against ``hrpd.v`` and the SPEF, with 692
+unannotated drivers (695 in run 10). In func mode the two reset ports have
+no input delay and the four synchronizer first stages are unconstrained, as
+before. In shift mode 7,950 endpoints are unconstrained (7,963 in run 10).
+They were not sorted by cause.
+
+Flat timing with the hand-off files reproduces the internal figures of
+sign-off exactly. The table below sets every setup and hold slack that the
+sign-off report of run 12 gives in func mode at SS and FF against the flat
+slack at the same place, in ps.
+
+=================== ======================== ======== =====
+Sign-off item       Place                    Sign-off Flat
+=================== ======================== ======== =====
+setup, func SS      internal, worst          5.0      5.0
+output setup, SS    ``pa_code[79]``          316.0    318.8
+output hold, SS     ``scan_out[7]``          90.2     92.9
+hold, func SS       internal, worst          15.8     15.8
+setup, func FF      ``s_axis_tdata[3]``      275.2    275.3
+output setup, FF    ``pa_code[79]``          419.4    419.4
+output hold, FF     ``ring_out_data[5]``     12.3     12.7
+hold, func FF       internal, worst          8.2      8.2
+=================== ======================== ======== =====
+
+At FF every port figure agrees within 0.4 ps. At SS both output paths read
+2.7 to 2.8 ps more slack flat than in sign-off, where run 10 read 0.7 to
+1.2 ps less. The hand-off SDC counts the output budgets from the reference
+register, and sign-off from the mean arrival. The difference was not traced
+further. In shift mode sign-off gives 90.2 ps output hold at
+``scan_out[7]``, where flat timing reads 84.3 ps, and the shift reference
+register's early arrival is 7.5 ps later than the func one's.
+
+8.3 Models against flat timing
+------------------------------
+
+Each of the three comparisons ended with ``compare_port_slack: PASS, no
+slack more than 1 ps optimistic or 1 ps pessimistic``. The table below gives,
+for each interface, the largest amount in ps by which a model read a port's
+slack above flat timing, for the tool's model (from the arc tables of
+``views_model_correct``) and for the fitted model pair (from the port tables
+of ``make views-check``), over setup and hold.
+
+============================ ====== ======= ====== ======= ======= ========
+Interface                    func SS        func FF        shift SS
+---------------------------- -------------- -------------- ----------------
+\                            Tool   Fitted  Tool   Fitted  Tool    Fitted
+============================ ====== ======= ====== ======= ======= ========
+West stream (``s_axis_*``)   42.9   0.0     23.7   0.0     44.3    0.0
+East PA drivers (``pa_*``)   39.6   0.0     22.5   0.1     40.7    0.0
+South feedback (``fb_*``)    25.8   0.0     14.1   0.0     no path no path
+North ring (``ring_*``)      55.0   0.0     29.7   0.0     55.0    0.0
+Test (``scan_*``)            52.7   0.0     28.8   0.0     52.7    0.0
+Resets                       309.3  0.0     196.4  0.0     503.9   0.0
+============================ ====== ======= ====== ======= ======= ========
+
+The 0.1 ps is the setup of ``pa_code[39]`` at FF, at the 0.1 ps resolution of
+the port tables. No port read slack below flat timing. The arc-level
+agreement of section 7.3 was not measured again on run 12. The unclocked
+flat reset paths were given to these arcs:
+
+.. code-block:: text
+
+   views_model_correct: unclocked flat path given to the arc of rst_n fall max from ring_clk, 887.4 ps
+   views_model_correct: unclocked flat path given to the arc of rst_n fall max from ring_clk, 938.4 ps
+   views_model_correct: unclocked flat path given to the arc of ring_rst_n rise max from ring_clk, 9141.2 ps
+   views_model_correct: unclocked flat path given to the arc of ring_rst_n fall max from clk, 9095.5 ps
+
+The first two are the func models at SS and FF, which in run 10 carried
+none, and the last two the shift model, where run 10's three went to
+``clk`` arcs.
+
+8.4 The comparison on bad models
+--------------------------------
+
+``make signoff`` does not run ``make views-check-test``. Its recipe only
+reads the views and the flat port table of the build folder, so it was run
+afterwards on run 12's build folder with ``FLOW_OUT`` set to it and
+``THREADS=3``, and took 2 s. It failed on all three bad models, as it must:
+
+.. code-block:: text
+
+   compare_port_slack: pa_valid setup reads 5.0 ps optimistic (390.1 against 385.1)
+   test_views_check: early_pa_valid.lib failed on pa_valid as it must
+   compare_port_slack: s_axis_tdata[0] hold reads 5.0 ps optimistic (33.3 against 28.3)
+   test_views_check: early_hold_tdata0.lib failed on s_axis_tdata[0] as it must
+   compare_port_slack: pa_valid setup reads 5.0 ps pessimistic (380.1 against 385.1)
+   test_views_check: late_pa_valid.lib failed on pa_valid as it must
+   test_views_check: PASS, the comparison failed on every bad model
+
+8.5 Not checked, and weaknesses
+-------------------------------
+
+- Every item of section 7.4 holds for run 12's views, except the last. The
+  20 fF output trial was not repeated.
+- The offset of the SS output paths against sign-off (section 8.2) was not
+  traced.
+- The count of register clock pins without an arrival in shift mode was not
+  made again, and ``hrpd_physical.v`` was not read back.
+- No model was written at TT, and no model for shift at FF.
+- The memory of the sessions was not recorded.
