@@ -12,97 +12,65 @@ clock configures the block.
 
 ![Layout of hrpd, coloured by unit](doc/placement.png)
 
-The picture is drawn by `scripts/placement_picture.py` from run 10's final
-database (`runs/runs.rst`), with a key of the unit colours under it. The
-eight SRAM macros stand in four face-to-face pairs on the south edge, the
-forward path runs in stage order along the north edge with the ring node in
-the north-west corner, and the estimation logic fills the core over and
-between the macros.
+The picture is drawn by `scripts/placement_picture.py` from run 12's final
+database, with a key of the unit colours under it. The SRAM macros stand in
+four face-to-face pairs on the south edge, the forward path runs in stage
+order along the north edge with the ring node in the north-west corner, and
+the estimation logic fills the core over and between the macros.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the RTL, constraints and flow of commit 570b5b4, built and
-checked by run 10: one `make signoff THREADS=8` in a clean clone of that
-commit beside this checkout, started once (`runs/08_closure.rst`). Every
-flow and sign-off figure in this README comes from run 10. The commits after
-570b5b4 change only documents, run records, two measurement scripts and two
-bench cases (`gated_reset`, `switch_ownership`), which `make ci` runs on the
-RTL. The hand-off views (`make views`) and the integration notes
-(`doc/integration.rst`) are of run 10's database.
+Release 1.1 is the RTL, constraints and flow of commit 23ffb13, built and
+checked by run 12: one `make signoff THREADS=12` in a clean clone of that
+commit beside this checkout, started once (`runs/13_closing_run.rst`). Every
+flow and sign-off figure in this README comes from run 12. `hrpd` is
+**signed off**: run 12's sign-off ends `SIGNOFF PASS hrpd: 28 passed`, and
+`make signoff` ends on that line with every project check passed. The
+`signoff run --release` verdict on the same database is given in
+`runs/13_closing_run.rst`, section 7. The hand-off views and
+`doc/integration.rst` are of run 12's database. The commits after 23ffb13
+change only documents and run records.
 
-`hrpd` is **not signed off**. Run 10 ends at `SIGNOFF FAIL hrpd (not signed
-off): 27 passed; failed: slack`. The one failing item is setup in `func` at
-SS, -13.2 ps on 12 of 17,467 endpoints, from the core reset synchronizer to
-`u_est.u_lms.iteration_count[15]`. It stands in `signoff/pending` with its
-cause. `signoff run signoff/hrpd.toml --release` on the same database gave
-`SIGNOFF FAIL hrpd (not signed off): 28 passed; failed: slack`, the same
-miss, with its `record` group comparing 19 figures and passing.
+Release 1.0 (commit 570b5b4, run 10) is the earlier release, not signed off
+(setup -13.2 ps at SS, launched by the core reset synchronizer).
 
 ## Status
 
-The RTL is frozen at `N_LAG` = 1 and a forward latency of 17 cycles, in the
-frozen outline of die 245.70 x 123.93 um (30,449.6 um²) and core 243.54 x
-121.77 um, which flow/floorplan.tcl now takes as fixed values. After run 06
-two changes at the cause of timing paths were made within the freeze
-(doc/specification.rst, section 14): the LMS write to the shadows has a
-register of its own, and each pair of phases has its own copy of the
-stage-14 amplitude register.
-
-Closed in run 10:
-- Sign-off groups design, bench, coverage, mutants, gatesim, equiv, rtl,
-  size, structure, placement, crossings, grid, macros, lvs, parasitics,
-  electrical, corners, power, constrained, clocks, exceptions, sdc,
-  routing, ir, drc, goals and lock pass. Hold is met in both modes at every
-  corner (worst +5.2 ps at FF), setup in `shift` at every corner and in
-  `func` at TT and FF. No pin is over the slew or capacitance limit (no
-  fanout limit is set by Liberty or the SDC).
-- The project's checks on the final database all pass: clock report (skew,
-  insertion delay, port registers, utilization), scan shift, load, capture
-  and unload through all 16 chains (8,482 flops) with the test-port
-  assertion, the four-state reset simulation, the per-stage slack (every
-  forward stage between 21.7 and 209.7 ps), the SLVT share (8.3%) and the
-  exception count.
-- Placed setup -37.5 ps, within the 50 ps aim. Global routing with repair
-  ends at -0.3 ps setup and +8.8 ps hold with no overflow, and detailed
-  routing at +5.9 ps setup extracted, with no DRC.
-- RTL, bit-exact model and self-checking bench: 16 of 16 bench runs,
-  coverage 99.8% of lines and 99.7% of branches, mutants 26 of 30 in
-  sign-off's count. Of the four survivors, mutant 27 fails a directed run
-  (`make mutant-tests`) and mutants 10, 21 and 29 are proved equivalent
-  (`make mutant-proofs`, mutant 29 with one step read from the RTL),
-  `runs/10_nlag_and_mutants.rst`.
-- `N_LAG` 2 to 5: `workload` and `tracker` pass on the RTL at each value
-  (`make nlag-check`, outside CI).
-- Timing exceptions: 10, covering 1,036 endpoints in `func` and 3,818
-  in `shift` in run 10's count, none inside one clock at sign-off
-  (doc/specification.rst, section 3.4). The flow SDC's 10 ns bound on
-  `scan_en` and `test_mode` rests on the scan bench's assertion.
+Closed in run 12:
+- Every sign-off group passes: setup +5.0 ps at SS and hold +8.2 ps at FF
+  in `func`, `shift` met at every corner, no pin over the slew or
+  capacitance limit, no DRC.
+- Every project check passes: clock report, scan shift through 16 chains
+  (8,486 flops), reset X-check, stage slack, SLVT share, exception count,
+  views and views-check.
+- The core reset reaches its loads through registered copies, and no
+  reset-launched path is among the 100 worst (run 10: 62).
+- The second ECO round's repair view agrees with extraction within 3.3 ps.
+- The timing models read every port within 1 ps of flat sign-off timing.
 
 Open:
-- Setup -13.2 ps at SS in `func` (12 endpoints), after the second and last
-  ECO round. The ECO now routes only the nets it changes, but its repair
-  view read each round 32 to 48 ps better than extraction, on new buffers
-  in the core reset tree. This is the third miss of setup at sign-off
-  (run 04: -37.2 ps, run 06: -3.8 ps, the best figure).
-- The ECO's aim that each round's extracted slack agrees with its repair
-  view within a few ps is missed (`runs/08_closure.rst`, 4.4).
-- In the `rtl` group, 337 of 26,363 compare points rest on 20,000 random
-  cycles, not a proof (the tool's own note).
-- The synthesized netlist has 79,610 cells against the planned 49,000
-  (`runs/01_sizing.rst`); the locked ceiling is 98,000.
-- Coverage, mutants and gate-level runs are at `N_LAG` = 1 only. The mutant
-  proofs hold `scan_en` at 0 and stop at `hrpd_est`'s outputs.
-- Capture mode (a switch of `scan_en` between shift and capture) is timed
-  only by the flow's 10 ns bound, in no sign-off mode.
-- Figures of paths through the SRAM macros, power and IR drop rest on the
-  typical-only macro model and are estimates.
+- Setup closes at +5.0 ps, the ECO's margin. Global routing with repair
+  left -35.5 ps on one select net of the interpolator that its repair
+  estimate reads too fast, and the first ECO round's view read 8.6 ps worse
+  than extraction (`runs/13_closing_run.rst`, section 8).
+- In the `rtl` group, some compare points rest on random cycles, not a
+  proof (the tool's own note).
+- Coverage, mutants and gate-level runs are at `N_LAG` = 1 only, and the
+  kept snapshot request after a core reset is exercised in one clock phase
+  (doc/design_review.rst, section 5).
+- Capture mode is timed only by the flow's 10 ns bound on `scan_en` and
+  `test_mode`, in no sign-off mode.
+- Paths through the SRAM macros, power and IR drop rest on the typical-only
+  macro model and are estimates. The models are fitted at the hand-off SDC's
+  drivers and loads only (doc/integration.rst, section 6.4). Flat timing
+  with the hand-off SDC reads two SS output ports up to 2.8 ps better than
+  sign-off (`pa_code[79]` setup, `scan_out[7]` hold), so the models, which
+  are fitted to it, carry that difference (runs/09_views.rst, section 8).
 
 ## Targets and measured results
 
-The flow and sign-off figures come from run 10 (`runs/08_closure.rst`, commit
-570b5b4). The bench figures come from `make ci` at this commit, whose
-`signoff run --only lock,design,bench,coverage,mutants` gives them, and run
-10's bench group gave the same.
+The flow and sign-off figures come from run 12 (commit 23ffb13). The bench
+figures come from run 12's `bench` group and `make ci` at this commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -110,21 +78,20 @@ The flow and sign-off figures come from run 10 (`runs/08_closure.rst`, commit
 | Forward latency spread (cycles) | 0 | 0 | bench |
 | Forward throughput (samples per cycle) | at least 1.0 | 1.0 | bench `workload` |
 | Iteration at offset 255 (cycles) | at most 4,450 | 4,416 | bench `offset255` |
-| Outline (frozen) | die 30,449 to 30,450 um² | die 245.70 x 123.93 um (30,449.6 um²), core 243.54 x 121.77 um | run 10, `goals` and `check-floorplan` |
-| Placed setup WNS at SS (ps) | no worse than -50 | -37.5 (TNS -1.6 ns) | run 10, detail place |
-| Setup and hold after the clock tree (ps) | 0 | setup +0.9 at SS, hold +4.7 at FF | run 10, clock tree |
-| Setup and hold on global routes (ps) | 0 | setup -0.3 at SS, hold +8.8 at FF, overflow 0 | run 10, global route |
-| Setup and hold after routing (ps) | 0 | setup -13.2 at SS (12 endpoints), missed; hold +5.2 at FF | run 10, `signoff` slack |
-| Slew and capacitance | the Liberty and SDC limits | 0 pins over (worst slew 0.310 ns of 0.32) | run 10, `signoff` electrical |
-| Per-stage forward slack after routing (ps) | 0 to 500 each | 21.7 (stage 15) to 209.7 (stage 8), every stage within | run 10, `stage-slack` |
-| SLVT share | at most 25% | 8.3% of 86,240 cells | run 10, `vt-share` |
-| Cells | about 49,000 planned, 98,000 ceiling | 79,610 synthesized, 86,248 instances after routing with taps | run 10 |
-| Utilization | 54% at the outline's sizing | 59.7% of the core after routing | run 10, finish |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, shift, capture and unload through all 8,482 flops pass | run 10, `scan-shift` |
-| Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` group |
-| Mutants caught | 85% | 86.7% (26 of 30) | `mutants` group |
-| IR drop | at most 3% | 1.37% (VDD), 1.12% (VSS), estimate | run 10, `signoff` ir |
-| Power (mW) | — | 61.2 at the workload, estimate | run 10, `signoff` power |
+| Outline (frozen) | die 30,449 to 30,450 um² | die 245.70 x 123.93 um (30,449.6 um²), core 243.54 x 121.77 um | `goals`, `check-floorplan` |
+| Placed setup WNS at SS (ps) | no worse than -50 | -30.6 (TNS -1.1 ns) | detail place |
+| Setup and hold after routing (ps) | 0 | setup +5.0 at SS, hold +8.2 at FF | `signoff` slack |
+| Slew and capacitance | the Liberty and SDC limits | 0 pins over | `signoff` electrical |
+| Per-stage forward slack after routing (ps) | 0 to 500 each | 24.2 (stage 13) to 225.2 (stage 8) | `stage-slack` |
+| SLVT share | at most 25% | 5.8% of 86,513 cells | `vt-share` |
+| Cells | about 80,000 synthesized and 86,000 placed (specification 13.1), 98,000 ceiling | 79,748 synthesized, 86,513 placed | `size` |
+| Utilization | 54% at the outline's sizing | 60.4% of the core with taps | `signoff` |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, 8,486 flops shifted, captured and unloaded | `scan-shift` |
+| Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` |
+| Mutants caught | 85% | 90% (27 of 30), control 90% (18 of 20) | `mutants` |
+| Timing models against flat sign-off | within 1 ps, never optimistic | within 1 ps at every port | `views-check` |
+| IR drop | at most 3% | 1.37% (VDD), 1.15% (VSS), estimate | `signoff` ir |
+| Power (mW) | — | 61.3 at the workload, estimate | `signoff` power |
 
 ## Layout of the repository
 
@@ -164,10 +131,13 @@ outside the checkout.
 `make signoff` rebuilds every stage from the checkout to GDS
 (`build/flow/6_final.gds`), runs `signoff run signoff/hrpd.toml` in full and
 then the project's own checks, and builds and reads back the hand-off views.
-Its ECO stage (flow/eco.tcl) repairs the routed block on extracted
-parasitics in up to `ECO_ROUNDS` (2) rounds, each in its own session, and
-after each routes again only the nets that it changed
-(`runs/07_eco_incremental.rst`); `ECO_REPAIR=0` leaves the routed database
+Its last line is the sign-off command's own verdict, and it passes only on
+`SIGNOFF PASS` with every project check passed (`make signoff-verdict`
+prints the verdict of the last run). Its ECO stage (flow/eco.tcl) repairs the routed block on extracted
+parasitics in up to `ECO_ROUNDS` (2) rounds, each in its own session,
+times the nets it changes on their global routes, and after each routes
+again only the nets that it changed (`runs/07_eco_incremental.rst`,
+`runs/11_eco_view.rst`); `ECO_REPAIR=0` leaves the routed database
 as it is. The block is flat, so there is no flat-timing script across a
 hierarchy. The make targets are listed in the following table.
 
@@ -184,7 +154,7 @@ hierarchy. The make targets are listed in the following table.
 | `make stage-slack` | worst setup slack of each forward stage | `signoff` |
 | `make vt-share` | SLVT share of the cells | `signoff` |
 | `make exception-count` | endpoints of each timing exception by mode | `signoff` |
-| `make views`, `views-check` | hand-off views in `build/flow/views` and their read-back against flat timing | `signoff` |
+| `make views`, `views-check` | hand-off views in `build/flow/views` (late and early Liberty models fitted to flat sign-off timing) and their read-back, which fails on any port more than 1 ps off flat timing | `signoff` |
 | `make check-floorplan` | placed design against the floorplan and scan targets | CI |
 | `make signoff-early` | `signoff run --early` on the placed database | CI |
 | `make model-test`, `elaborate`, `cases-check`, `signoff-function` | the model's unit tests, elaboration at `N_LAG` 1 to 5, the case files, and the function groups of sign-off | CI |
