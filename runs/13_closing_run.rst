@@ -144,8 +144,14 @@ model and are estimates.
 7 Release run
 =============
 
-The release run's verdict is recorded in the README and in section 7 of this
-record once it ends.
+``signoff run signoff/hrpd.toml --release --out <own folder>`` on run 12's
+database, started once the sign-off group had ended, gave::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS hrpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` group compared run 12's figures with runs/signoff.csv as
+recorded by ``make signoff`` and passed.
 
 8 Not settled
 =============

@@ -25,9 +25,10 @@ checked by run 12: one `make signoff THREADS=12` in a clean clone of that
 commit beside this checkout, started once (`runs/13_closing_run.rst`). Every
 flow and sign-off figure in this README comes from run 12. `hrpd` is
 **signed off**: run 12's sign-off ends `SIGNOFF PASS hrpd: 28 passed`, and
-`make signoff` ends on that line with every project check passed. The
-`signoff run --release` verdict on the same database is given in
-`runs/13_closing_run.rst`, section 7. The hand-off views and
+`make signoff` ends on that line with every project check passed.
+`signoff run signoff/hrpd.toml --release` on the same database gave
+`SIGNOFF PASS hrpd: 29 passed`, with its `record` group comparing 19
+figures and passing. The hand-off views and
 `doc/integration.rst` are of run 12's database. The commits after 23ffb13
 change only documents and run records.
 
