@@ -110,3 +110,9 @@ max    = 4450
 figure = "die_area_um2"
 min    = 30449
 max    = 30450
+
+# Power at the sign-off workload: at most 55.0 mW, 10% below the 61.3 mW
+# of release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 55.0
