@@ -140,6 +140,7 @@ def probe_source(groups, gates):
              "module hrpd_activity;", "", "  hrpd_tb u_bench ();", ""]
     lines += ["  longint unsigned core_edges = 0;", "  longint unsigned ring_edges = 0;",
               "  longint unsigned load_count [%d];" % len(groups),
+              "  longint unsigned toggle_count [%d];" % len(groups),
               "  longint unsigned gate_count [%d];" % len(gates),
               "  longint unsigned macro_count [%d][6];" % len(MACROS), ""]
     for number, group in enumerate(groups):
@@ -159,6 +160,8 @@ def probe_source(groups, gates):
                 pairs.append((reference(group, index), last))
             changed = " || ".join("%s != %s" % pair for pair in pairs)
             lines.append("    if (%s) load_count[%d]++;" % (changed, number))
+            toggles = " + ".join("$countones(%s ^ %s)" % pair for pair in pairs)
+            lines.append("    toggle_count[%d] += longint'(%s);" % (number, toggles))
             lines += ["    %s = %s;" % (last, value) for value, last in pairs]
         lines += ["  end", ""]
 
@@ -185,7 +188,7 @@ def probe_source(groups, gates):
     lines += ["  final begin",
               "    $display(\"ACTIVITY edges %0d %0d\", core_edges, ring_edges);",
               "    for (int number = 0; number < %d; number++)" % len(groups),
-              "      $display(\"ACTIVITY load %0d %0d\", number, load_count[number]);",
+              "      $display(\"ACTIVITY load %0d %0d %0d\", number, load_count[number], toggle_count[number]);",
               "    for (int number = 0; number < %d; number++)" % len(gates),
               "      $display(\"ACTIVITY gate %0d %0d\", number, gate_count[number]);",
               "    for (int number = 0; number < %d; number++)" % len(MACROS),
@@ -262,8 +265,8 @@ def read_counts(text, log, groups, gates):
         try:
             if fields[1] == "edges" and len(fields) == 4:
                 edges = (int(fields[2]), int(fields[3]))
-            elif fields[1] == "load" and len(fields) == 4:
-                loads[int(fields[2])] = int(fields[3])
+            elif fields[1] == "load" and len(fields) == 5:
+                loads[int(fields[2])] = (int(fields[3]), int(fields[4]))
             elif fields[1] == "gate" and len(fields) == 4:
                 opens[int(fields[2])] = int(fields[3])
             elif fields[1] == "macro" and len(fields) == 9:
@@ -298,24 +301,27 @@ def tables(case, groups, gates, edges, loads, opens, macros, rows):
         clock_share[gate] = share(opens[number], core)
     for number, group in enumerate(groups):
         group["clock_share"] = clock_share[group["clock"]]
-        group["loads"] = loads[number]
-        group["load_share"] = share(loads[number], core)
+        group["loads"], toggles = loads[number]
+        group["load_share"] = share(group["loads"], core)
+        group["toggle_share"] = share(toggles, core * group["bits"])
         group["idle_share"] = group["clock_share"] - group["load_share"]
+
     # Idle share in whole percent first, so that wide groups lead among equals
     ordered = sorted(groups, key=lambda group: (-round(100 * group["idle_share"]), -group["bits"], group["name"]))
 
     text = ["Register activity of case %s: %d core cycles, %d ring cycles" % (case, core, ring), ""]
-    text.append("%-4s %-54s %5s %-22s %8s %7s %8s %8s" %
-                ("Rank", "Group", "Bits", "Clock", "Clock %", "Loads", "Load %", "Idle %"))
+    text.append("%-4s %-54s %5s %-22s %8s %7s %8s %8s %8s" %
+                ("Rank", "Group", "Bits", "Clock", "Clock %", "Loads", "Load %", "Idle %", "Toggle %"))
     for rank, group in enumerate(ordered[:rows] if rows else ordered, 1):
-        text.append("%-4d %-54s %5d %-22s %8.2f %7d %8.2f %8.2f" %
+        text.append("%-4d %-54s %5d %-22s %8.2f %7d %8.2f %8.2f %8.2f" %
                     (rank, group["name"], group["bits"], group["clock"], 100 * group["clock_share"],
-                     group["loads"], 100 * group["load_share"], 100 * group["idle_share"]))
+                     group["loads"], 100 * group["load_share"], 100 * group["idle_share"],
+                     100 * group["toggle_share"]))
 
     # Bit-weighted summary by clock
     text += ["", "Flop bits by clock, weighted by bits", ""]
-    text.append("%-26s %6s %8s %8s %8s %10s %10s" %
-                ("Clock", "Bits", "Clock %", "Load %", "Idle %", "Load <10%", "Load <50%"))
+    text.append("%-26s %6s %8s %8s %8s %8s %10s %10s" %
+                ("Clock", "Bits", "Clock %", "Load %", "Idle %", "Toggle %", "Load <10%", "Load <50%"))
     total_bits = sum(group["bits"] for group in groups)
     for clock in [CORE_CLOCK, RING_CLOCK] + gates:
         members = [group for group in groups if group["clock"] == clock]
@@ -323,10 +329,11 @@ def tables(case, groups, gates, edges, loads, opens, macros, rows):
             continue
         bits = sum(group["bits"] for group in members)
         load = sum(group["bits"] * group["load_share"] for group in members) / bits
+        toggle = sum(group["bits"] * group["toggle_share"] for group in members) / bits
         low = [sum(group["bits"] for group in members if group["load_share"] < limit) for limit in LOW_LOAD]
-        text.append("%-26s %6d %8.2f %8.2f %8.2f %10d %10d" %
+        text.append("%-26s %6d %8.2f %8.2f %8.2f %8.2f %10d %10d" %
                     (clock, bits, 100 * clock_share[clock], 100 * load, 100 * (clock_share[clock] - load),
-                     low[0], low[1]))
+                     100 * toggle, low[0], low[1]))
     text.append("%-26s %6d" % ("all", total_bits))
     ungated = [group for group in groups if group["clock"] == CORE_CLOCK]
     ungated_bits = sum(group["bits"] for group in ungated)
@@ -351,10 +358,12 @@ def tables(case, groups, gates, edges, loads, opens, macros, rows):
 def write_csv(path, ordered):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["group", "bits", "clock", "clock_share", "loads", "load_share", "idle_share"])
+        writer.writerow(["group", "bits", "clock", "clock_share", "loads", "load_share", "idle_share",
+                         "toggle_share"])
         for group in ordered:
             writer.writerow([group["name"], group["bits"], group["clock"], "%.6f" % group["clock_share"],
-                             group["loads"], "%.6f" % group["load_share"], "%.6f" % group["idle_share"]])
+                             group["loads"], "%.6f" % group["load_share"], "%.6f" % group["idle_share"],
+                             "%.6f" % group["toggle_share"]])
 
 
 # ============================================================================
