@@ -194,3 +194,51 @@ views-check:
 views-check-test:
 	@mkdir -p $(LOGS)
 	tclsh scripts/test_views_check.tcl $(VIEWS_OPTIMISM_PS) $(VIEWS_PESSIMISM_PS) 2>&1 | tee $(LOGS)/views_check_test.log
+
+# ----------------------------------------------------------------------------
+# Power profile
+# ----------------------------------------------------------------------------
+
+# Power of one bench case on any stage database, simulated on that stage's
+# netlist. A routed database needs its extracted SPEF in POWER_SPEF. The
+# database is only read, so a stage is never rebuilt for it.
+POWER_STAGE ?= 4_1_cts
+POWER_CASE  ?= workload
+POWER_DB    ?= $(FLOW_OUT)/$(POWER_STAGE).odb
+POWER_SPEF  ?=
+POWER_OUT   ?= $(FLOW_OUT)/power/$(POWER_STAGE)
+
+.PHONY: power-profile power-profile-test
+
+power-profile:
+	@mkdir -p $(POWER_OUT)
+	POWER_OUT=$(POWER_OUT) scripts/power_profile.sh $(POWER_DB) $(POWER_CASE) $(POWER_SPEF) \
+	  2>&1 | tee $(POWER_OUT)/power_profile_$(POWER_CASE).log
+
+# The profile must fail on a missing case, a SAIF that it can't parse, a
+# gate-level run that fails (one expected code changed) and too few
+# annotated pins. The last two reuse the simulation and activity of a
+# power-profile run on the same database.
+POWER_TEST := $(POWER_OUT)/test
+
+power-profile-test:
+	@mkdir -p $(POWER_TEST)/bad_case
+	! POWER_OUT=$(POWER_OUT) scripts/power_profile.sh $(POWER_DB) no_such_case \
+	  > $(POWER_TEST)/missing_case.log 2>&1
+	grep -q 'FAIL: no case file' $(POWER_TEST)/missing_case.log
+	printf '(SAIFILE\n(DURATION 1000)\n(TIMESCALE 1ps)\n(INSTANCE power_profile_tb ((\n' > $(POWER_TEST)/bad.saif
+	! $(PYTHON_EXE) scripts/power_profile.py activity $(POWER_TEST)/bad.saif $(POWER_TEST)/bad.txt \
+	  > $(POWER_TEST)/bad_saif.log 2>&1
+	grep -q 'FAIL: SAIF ends inside an open group' $(POWER_TEST)/bad_saif.log
+	cp tests/cases/$(POWER_CASE)/*.hex $(POWER_TEST)/bad_case/
+	awk 'NR == 5000 { digit = substr($$0, length($$0) - 1, 1) == "0" ? "1" : "0"; \
+	  $$0 = substr($$0, 1, length($$0) - 2) digit substr($$0, length($$0)) } 1' \
+	  tests/cases/$(POWER_CASE)/expect_core.hex > $(POWER_TEST)/bad_case/expect_core.hex
+	! POWER_OUT=$(POWER_OUT) scripts/power_profile.sh $(POWER_DB) \
+	  $$(realpath --relative-to=tests/cases $(POWER_TEST)/bad_case) > $(POWER_TEST)/bad_run.log 2>&1
+	grep -q 'FAIL: gate-level run of .* did not pass' $(POWER_TEST)/bad_run.log
+	head -1000 $(POWER_OUT)/$(POWER_CASE)/activity.txt > $(POWER_TEST)/short_activity.txt
+	! POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_TEST)/short_activity.txt \
+	  POWER_RESULTS=$(POWER_TEST) $(OPENROAD) scripts/power_profile.tcl > $(POWER_TEST)/short_activity.log 2>&1
+	grep -q 'FAIL: .* above 5%' $(POWER_TEST)/short_activity.log
+	@echo "power-profile-test: every bad input failed"
