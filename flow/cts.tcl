@@ -39,10 +39,17 @@ puts "cts: $sram_pins SRAM clock pins, each alone behind its own ICG"
 # H-tree from there is the balanced trunk to the quadrants. Clock wires are
 # estimated with the fitted clock RC of the design settings, and the tree
 # uses BUFx12 class buffers in LVT, like the flops.
+#
+# No dummy loads are added. The builder hung 592 of them on the leaf nets
+# to even out branch loads, which cost 0.75 mW of the tree's 8.4 mW at TT
+# and bought 2.4 ps of register spread. Larger leaf clusters would save far
+# more, but 30-sink clusters took flop clock slew past the 60 ps limit at TT
+# (runs/18_clock_tree.rst), so the builder keeps its own clustering.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 detailed_placement
