@@ -121,23 +121,27 @@ puts "power_profile: [llength $missing_nets] nets without simulated activity: [l
 set pin_count 0
 set clock_pins 0
 set unannotated {}
-foreach pin [concat [get_pins *] [lmap port [get_ports *] {sta::get_port_pin $port}]] {
+set checked {}
+foreach pin [get_pins *] {
+  set net [get_nets -quiet -of_objects $pin]
+  lappend checked $pin [expr {$net in {"" NULL} ? "" : [string map {\\ {}} [get_full_name $net]]}]
+}
+foreach port [get_ports *] {
+  lappend checked [sta::get_port_pin $port] [string map {\\ {}} [get_full_name $port]]
+}
+foreach {pin name} $checked {
   incr pin_count
   lassign [get_property $pin activity] density duty origin
   if {$origin in {user constant}} {
     continue
   }
-  if {$origin eq "clock"} {
-    set net [get_nets -quiet -of_objects $pin]
-    set name [expr {$net in {"" NULL} ? "" : [string map {\\ {}} [get_full_name $net]]}]
-    if {[dict exists $toggles $name]} {
-      set simulated [expr {[lindex [dict get $toggles $name] 0] / $seconds}]
-      if {abs($simulated - $density) <= 0.01 * $density} {
-        incr clock_pins
-        continue
-      }
-      set origin [format "clock at %.4g/s, simulated %.4g/s" $density $simulated]
+  if {$origin eq "clock" && [dict exists $toggles $name]} {
+    set simulated [expr {[lindex [dict get $toggles $name] 0] / $seconds}]
+    if {abs($simulated - $density) <= 0.01 * $density} {
+      incr clock_pins
+      continue
     }
+    set origin [format "clock at %.4g/s, simulated %.4g/s" $density $simulated]
   }
   lappend unannotated "[get_full_name $pin] $origin"
 }
