@@ -40,17 +40,122 @@ puts "cts: $sram_pins SRAM clock pins, each alone behind its own ICG"
 # estimated with the fitted clock RC of the design settings, and the tree
 # uses BUFx12 class buffers in LVT, like the flops.
 #
-# No dummy loads are added. The builder hung 592 of them on the leaf nets
-# to even out branch loads, which cost 0.75 mW of the tree's 8.4 mW at TT
-# and bought 2.4 ps of register spread. Larger leaf clusters would save far
-# more, but 30-sink clusters took flop clock slew past the 60 ps limit at TT
-# (runs/18_clock_tree.rst), so the builder keeps its own clustering.
+# Leaves take up to 30 sinks within 50 um, without dummy loads. On release
+# 1.1's placed database this takes the tree from 7.70 to 5.08 mW at TT
+# (every branch running), with 1,850 hold buffers against 1,887 and flop
+# clock slew at most 49.6 ps at TT, which keeps 10 ps under the 60 ps limit
+# for the step to extracted wires (runs/18_clock_tree.rst). The margin rests
+# on the leaf split below. 24 sinks within 45 um read 59.2 ps.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Far sinks of a leaf
+# ----------------------------------------------------------------------------
+
+# Fixed-size clusters can join a near group of registers with a few far
+# ones on one leaf. With 30-sink clusters the held_data registers of
+# ring_clk and their clones near the east edge shared a leaf that spanned
+# 200 um, at 226.9 ps of clock slew. A leaf with a sink more than 60 um from
+# its buffer is therefore cut along x into groups of at most 50 um, and each
+# group but the one nearest the buffer gets a copy of that buffer at its
+# centre, driven from the same parent net so that its level stays the same.
+set leaf_reach  [expr {60 * [$block getDbUnitsPerMicron]}]
+set group_span  [expr {50 * [$block getDbUnitsPerMicron]}]
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set sinks {}
+  set reached 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks [list $x $y $iterm]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      set reached 1
+    }
+  }
+  if {!$reached} {
+    continue
+  }
+
+  # Groups along x
+  set groups {}
+  set group {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    set trial [linsert $group end $sink]
+    set xs [lmap s $trial {lindex $s 0}]
+    set ys [lmap s $trial {lindex $s 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$group ne "" && $span > $group_span} {
+      lappend groups $group
+      set group [list $sink]
+    } else {
+      set group $trial
+    }
+  }
+  lappend groups $group
+
+  # Nearest group stays on the leaf
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$centres eq "" || $distance < $nearest_distance} {
+      set nearest [llength $centres]
+      set nearest_distance $distance
+    }
+    lappend centres [list $x $y]
+  }
+
+  set index -1
+  foreach group $groups centre $centres {
+    if {[incr index] == $nearest} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$leaf_splits"]
+    set split_net [odb::dbNet_create $block "[$net getName]_split_$leaf_splits"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    incr leaf_splits
+  }
+}
+puts "cts: $leaf_splits far sink groups split from their leaves"
 
 detailed_placement
 estimate_parasitics -placement

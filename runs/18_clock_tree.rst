@@ -97,7 +97,7 @@ Design area after repair (um²)       17,828         17,848        17,648       
 Setup TNS is zero after repair in every trial, and every trial passes
 ``scripts/clock_report.tcl``. The macro clock pin ``u_est.u_fb0.u_ram/clk``
 reads 168.2 ps of slew at TT in every trial, because its ICGx2 stands about
-58 um from the pin (section 4).
+58 um from the pin (section 6).
 
 Smaller buffers (A) do not save power. The builder sizes its clusters by the
 buffer's maximum load, so BUFx8 leaves took 902 buffers for the 624 BUFx12 of
@@ -120,18 +120,97 @@ Dropping the dummy loads (C) keeps the builder's tree and saves 0.75 mW,
 registers stay within −16.4 and +7.5 ps of the mean against the 30 ps limit,
 repair ends at the same slack, and flop clock slew stays under 28 ps.
 
-3 Settings
+3 Far sinks of a leaf
+=====================
+
+In trial F the ``ring_clk`` leaf ``clknet_leaf_13_ring_clk`` holds 30 sinks
+on one row at y = 79 to 82 um: 20 ring registers at x = 12 to 29 um, the five
+``u_ring_regs.held_data`` registers at x = 74 to 88 um and their five clones
+at x = 185 to 217 um, with the leaf buffer at x = 62 um. The builder formed
+exactly 14 clusters for the 419 ``ring_clk`` sinks, 30 each, and the 50 um
+diameter did not hold for this one. The same happens on ``clk`` with moderate
+clusters: trial G (20 sinks within 40 um) reads 178.9 ps at
+``u_est.u_track.ratio_track.energy_key[2]_reg/CLK``. Why the builder lets
+the diameter go was not traced.
+
+flow/cts.tcl now splits such leaves after the tree is built. A leaf with a
+sink more than 60 um from its buffer is cut along x into groups of at most
+50 um. The group nearest the buffer stays, and every other group gets a
+copy of the leaf buffer at its centre, driven from the leaf buffer's own
+input net so that it keeps its level. A first version hung the copies on
+the leaf net itself, which left the long wire on the leaf, and the
+``held_data`` registers still read 75.4 ps. On trial F's built database the
+split makes four groups and gives the following lines.
+
+.. code-block:: text
+
+   cts: 4 far sink groups split from their leaves
+   clock     kind   sinks min_lvl max_lvl  gated    slew_ps  worst_pin
+   clk       flop    8067      8     10   4089       49.6  u_est.u_lms.trim_new[1][6]_reg/CLK
+   ring_clk  flop     419      3      3      0       24.7  u_ring_regs.weight[50]_reg/CLK
+
+4 Second trials
+===============
+
+The second trials run as in section 2, with one thread each, from the same
+placed database and commit 56f930a's stage. Every trial adds
+``-dont_use_dummy_load`` to the options of release 1.1 and sets the
+clustering below. Trials marked "split" also run the leaf split of
+section 3 before ``detailed_placement``. Column C is the committed setting
+of section 2.
+
+==================================== ============== ============= ============= ============== ==============
+Figure                               C              G             H             F, split       H, split
+==================================== ============== ============= ============= ============== ==============
+Sink clustering                      the builder's  20 in 40 um   24 in 45 um   30 in 50 um    24 in 45 um
+Far sink groups split                none           none          none          4              3
+Clock network at TT (uW)             7,698.1        6,065.5       5,491.5       5,080.3        5,503.2
+clk buffers BUFx24, x12, x12f        87, 624, 48    39, 412, 40   24, 342, 48   32, 278, 32    24, 343, 48
+ring_clk buffers                     37             25            21            19             23
+Worst flop clock slew, clk (ps)      20.5           178.9         60.3          49.6           59.2
+Worst flop clock slew, ring_clk (ps) 27.2           70.5          182.4         24.7           20.9
+clk spread SS (ps)                   47.4           90.0          89.4          49.9           not run
+clk port registers SS (ps)           −16.3, +7.5    −20.0, +7.7   −16.5, +16.7  −23.3, +11.3   not run
+ring_clk port registers SS (ps)      −9.9, +38.5    −7.5, +33.7   −7.8, +65.2   −8.6, +67.0    not run
+Setup WNS SS before repair (ps)      −82.7          −68.1         −72.4         −69.7          −72.4
+Setup WNS SS after repair (ps)       +14.2          +11.1         +13.4         +14.2          +13.4
+Hold WNS after repair, SS, FF (ps)   +9.8, +4.9     +10.9, +4.8   +7.5, +5.0    +5.3, +4.7     +5.1, +5.0
+Hold buffers from repair             1,887          1,873         1,855         1,850          1,860
+Design area after repair (um²)       17,770         17,691        17,670        17,648         17,670
+==================================== ============== ============= ============= ============== ==============
+
+``scripts/clock_report.tcl`` passes on C, G, H and F with the split. Its run
+on H with the split was not finished when the trials stopped, so the
+arrival figures of that trial are missing.
+
+5 Settings
 ==========
 
-flow/cts.tcl builds the tree as in trial C, adding ``-dont_use_dummy_load``
-to the options of release 1.1. The larger clusters stay out until a setting
-is found that holds flop clock slew under the 60 ps limit at TT. A next trial
-is 20 sinks within 40 um for clk, which would still take about a third of the
-leaf buffers away.
+flow/cts.tcl builds the tree with 30 sinks within 50 um, no dummy loads
+and the leaf split (F with the split). It is the only trial that holds flop
+clock slew at or under 50 ps at TT on both clocks, which leaves 10 ps of the
+60 ps limit for the step to extracted wires. The tree falls from 7,698 to
+5,080 uW at TT, with 37 fewer hold buffers and the same setup slack after
+repair. The clk port registers stay within −23.3 and +11.3 ps of the mean
+at SS.
 
-4 Not checked, and weaknesses
+Two figures are worse than the committed setting. Hold after repair reads
++5.3 ps at SS against +9.8 ps and +4.7 ps at FF against +4.9 ps, both at the
+repair's 5 ps margin, as in release 1.1 (+4.7 ps at FF). The ``ring_clk``
+port registers reach +67.0 ps from the mean at SS against +38.5 ps. The
+ring ports have 1.6 ns budgets on a 4 ns period, and the committed setting
+was already past 30 ps there.
+
+6 Not checked, and weaknesses
 =============================
 
+- The 49.6 ps of the chosen setting is 0.4 ps under the 50 ps goal, and
+  the slew does not fall steadily with the cluster size (H reads 59.2 ps
+  with the split). It rests on this netlist, so the slew is to be read
+  again once the nine new clock gates are in.
+- The split moves sinks by distance only. It keeps the level, but the
+  copies are not balanced against their sibling leaves, and no trial with
+  the split was taken past this stage.
 - Every figure rests on the placement estimate. No trial was taken through
   global routing, extraction or sign-off, and the clock wires of the
   estimate use the fitted clock RC of flow/backend_setup.tcl.
