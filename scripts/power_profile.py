@@ -313,9 +313,9 @@ def write_tables(results, case, database):
     with_specification = total.total + MACRO_MW * 1e-3 * len(macros)
     head = [
         "Power profile of %s, case %s, at TT" % (os.path.basename(database), case),
-        "  parasitics %s, %.1f us simulated, %s of %s pins unannotated"
-        % (settings["parasitics"], int(settings["duration_ps"]) / 1e6,
-           settings["unannotated_pins"], settings["pins"]),
+        "  parasitics %s, clock tree %s" % (settings["parasitics"], settings["clock_tree"]),
+        "  %.1f us simulated, %s of %s pins unannotated"
+        % (int(settings["duration_ps"]) / 1e6, settings["unannotated_pins"], settings["pins"]),
         "  total %.3f mW with the macros' Liberty power (%.3f mW)" % (total.total * 1e3,
                                                                      liberty_macro * 1e3),
         "  total %.3f mW with the specification's %.1f mW per macro added, as sign-off adds it"

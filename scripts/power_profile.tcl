@@ -114,10 +114,11 @@ puts "power_profile: [llength $missing_nets] nets without simulated activity: [l
 # Annotation count
 # ----------------------------------------------------------------------------
 
-# A pin counts as annotated when its activity comes from the simulation or
-# from a constant. A pin in the clock network takes the SDC clock's activity
-# whatever is set on it, so it counts only where the simulation gives its
-# net the same toggle rate within 1%. Propagation or a default never counts.
+# A pin counts as annotated when its activity is the simulated one of its
+# net, within 1%, or a constant. OpenSTA keeps the SDC clock's rate on an
+# ungated clock pin and derives a clock gate's output from its enable, both
+# whatever is set on them, so the rate that it uses is compared, not the
+# origin that it reports. Propagation or a default never counts.
 set pin_count 0
 set clock_pins 0
 set unannotated {}
@@ -132,16 +133,18 @@ foreach port [get_ports *] {
 foreach {pin name} $checked {
   incr pin_count
   lassign [get_property $pin activity] density duty origin
-  if {$origin in {user constant}} {
+  if {$origin eq "constant"} {
     continue
   }
-  if {$origin eq "clock" && [dict exists $toggles $name]} {
+  if {$origin in {user clock} && [dict exists $toggles $name]} {
     set simulated [expr {[lindex [dict get $toggles $name] 0] / $seconds}]
-    if {abs($simulated - $density) <= 0.01 * $density} {
-      incr clock_pins
+    if {abs($simulated - $density) <= 0.01 * $simulated + 1.0} {
+      if {$origin eq "clock"} {
+        incr clock_pins
+      }
       continue
     }
-    set origin [format "clock at %.4g/s, simulated %.4g/s" $density $simulated]
+    set origin [format "%s at %.4g/s, simulated %.4g/s" $origin $density $simulated]
   }
   lappend unannotated "[get_full_name $pin] $origin"
 }
@@ -173,6 +176,7 @@ proc liberty_cell {inst} {
 # gate passes its level on through GCLK. Every other load is a clock sink.
 set clock_levels [dict create]
 set clock_sinks  [dict create]
+set clock_loads  {}
 foreach root {clk ring_clk} {
   set front [list [list [get_nets $root] 0]]
   while {[llength $front] > 0} {
@@ -180,6 +184,7 @@ foreach root {clk ring_clk} {
     foreach entry $front {
       lassign $entry net level
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend clock_loads $pin
         set inst   [get_cells -of_objects $pin]
         set name   [get_full_name $inst]
         set master [liberty_cell $inst]
@@ -205,6 +210,18 @@ foreach root {clk ring_clk} {
 }
 puts "power_profile: [dict size $clock_levels] clock buffers and gates, [dict size $clock_sinks] clock sinks"
 
+# Before the clock tree one port driver reaches every clock pin, and its
+# slew of nanoseconds would multiply the registers' clock power. Every clock
+# load then takes the mean sink slew of release 1.1's tree at 4_1_cts
+# (14.7 ps at TT), and the tree's own power is missing from the total.
+set clock_tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0 ? "built" : "none"}]
+if {$clock_tree eq "none"} {
+  set tree_slew_ps 15
+  set_assigned_transition $tree_slew_ps $clock_loads
+  set clock_tree "none, clock pins at $tree_slew_ps ps"
+}
+puts "power_profile: clock tree $clock_tree"
+
 # ----------------------------------------------------------------------------
 # Power by instance
 # ----------------------------------------------------------------------------
@@ -215,6 +232,7 @@ set scene [sta::cmd_scene]
 set out [open $results/design.tsv w]
 puts $out "stage\t$stage"
 puts $out "parasitics\t$parasitics"
+puts $out "clock_tree\t$clock_tree"
 puts $out "duration_ps\t$duration_ps"
 puts $out "pins\t$pin_count"
 puts $out "unannotated_pins\t[llength $unannotated]"
