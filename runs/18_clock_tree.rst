@@ -169,9 +169,9 @@ clk buffers BUFx24, x12, x12f        87, 624, 48    39, 412, 40   24, 342, 48   
 ring_clk buffers                     37             25            21            19             23
 Worst flop clock slew, clk (ps)      20.5           178.9         60.3          49.6           59.2
 Worst flop clock slew, ring_clk (ps) 27.2           70.5          182.4         24.7           20.9
-clk spread SS (ps)                   47.4           90.0          89.4          49.9           not run
-clk port registers SS (ps)           −16.3, +7.5    −20.0, +7.7   −16.5, +16.7  −23.3, +11.3   not run
-ring_clk port registers SS (ps)      −9.9, +38.5    −7.5, +33.7   −7.8, +65.2   −8.6, +67.0    not run
+clk spread SS (ps)                   47.4           90.0          89.4          49.9           89.4
+clk port registers SS (ps)           −16.3, +7.5    −20.0, +7.7   −16.5, +16.7  −23.3, +11.3   −16.8, +16.4
+ring_clk port registers SS (ps)      −9.9, +38.5    −7.5, +33.7   −7.8, +65.2   −8.6, +67.0    −9.4, +65.4
 Setup WNS SS before repair (ps)      −82.7          −68.1         −72.4         −69.7          −72.4
 Setup WNS SS after repair (ps)       +14.2          +11.1         +13.4         +14.2          +13.4
 Hold WNS after repair, SS, FF (ps)   +9.8, +4.9     +10.9, +4.8   +7.5, +5.0    +5.3, +4.7     +5.1, +5.0
@@ -179,9 +179,10 @@ Hold buffers from repair             1,887          1,873         1,855         
 Design area after repair (um²)       17,770         17,691        17,670        17,648         17,670
 ==================================== ============== ============= ============= ============== ==============
 
-``scripts/clock_report.tcl`` passes on C, G, H and F with the split. Its run
-on H with the split was not finished when the trials stopped, so the
-arrival figures of that trial are missing.
+``scripts/clock_report.tcl`` passes on every trial. The 89 to 90 ps clk
+spread of G and both H trials comes from a few early or late registers
+(minimum 260.8 ps at SS in H against a mean of 315 ps), which were not
+traced.
 
 5 Settings
 ==========
