@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # A register is cloned when its loads span more than the span limit, or
-# when it starts a failing path and has enough loads to be worth splitting
+# when it starts a failing path and has enough loads to be worth splitting.
+# Its loads are then split into groups of at most max_loads by location,
+# one copy for each group. With two copies only, the sequencer's shift
+# select kept 51 loads behind one BUFx24 in run 12, whose routed delay the
+# repair's estimate read far too low.
 set min_fanout  16
+set max_loads   24
 set span_limit  [expr {40.0 * $dbu}]
 set max_clones  400
 
@@ -62,7 +67,7 @@ foreach flop [$block getInsts] {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set slack  [get_property [get_pins [$flop getName]/QN] slack_max]
   if {$width + $height > $span_limit || $slack < 0} {
-    lappend candidates [list $slack [expr {$width + $height}] $flop $driver $net $loads [expr {$width >= $height}]]
+    lappend candidates [list $slack [expr {$width + $height}] $flop $driver $net $loads]
   }
 }
 
@@ -70,13 +75,33 @@ foreach flop [$block getInsts] {
 # Cloning
 # ----------------------------------------------------------------------------
 
-# Loads are split at their median along the longer side of their box. The
-# original moves to the middle of one half and the clone to the other.
+# Each cut splits a group along the longer side of its box, in proportion
+# to the copies that each side takes. The number of copies follows the
+# loads, so no copy drives more than max_loads, and every copy is placed at
+# the middle of its own group.
 proc middle_of {loads} {
   set xs [lmap iterm $loads {lindex [location $iterm] 0}]
   set ys [lmap iterm $loads {lindex [location $iterm] 1}]
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc split_loads {loads groups} {
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [location $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [location $iterm] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [location $a] $axis] - [lindex [location $b] $axis]}
+  }} $axis] $loads]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {round([llength $sorted] * $first_groups / double($groups))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_groups] \
+                 [split_loads [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
 }
 
 proc copy_of {inst name} {
@@ -94,54 +119,59 @@ proc copy_of {inst name} {
 }
 
 set report [open $flow_out/clone.rpt w]
-puts $report [format "%-64s %6s %8s %8s" register loads span_um slack_ps]
+puts $report [format "%-64s %6s %8s %8s %6s %9s" register loads span_um slack_ps copies max_loads]
 set cloned 0
+set copies 0
 foreach candidate [lsort -real -index 0 $candidates] {
   if {$cloned >= $max_clones} {
     break
   }
-  lassign $candidate slack span flop driver net loads wide
-  set axis [expr {$wide ? 0 : 1}]
-  set sorted [lsort -integer -command [list apply {{axis a b} {
-    expr {[lindex [location $a] $axis] - [lindex [location $b] $axis]}
-  }} $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set kept  [lrange $sorted 0 [expr {$half - 1}]]
-  set moved [lrange $sorted $half end]
+  lassign $candidate slack span flop driver net loads
+  set count [expr {max(2, ([llength $loads] + $max_loads - 1) / $max_loads)}]
+  set groups [split_loads $loads $count]
 
-  set name  [$flop getName]
-  set clone [copy_of $flop ${name}_clone]
-  set clone_net [odb::dbNet_create $block [$net getName]_clone]
-  if {$driver eq ""} {
-    [$clone findITerm QN] connect $clone_net
-  } else {
-    set inner [odb::dbNet_create $block [[[$flop findITerm QN] getNet] getName]_clone]
-    [$clone findITerm QN] connect $inner
-    set driver_clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_clone]
-    if {[set group [$driver getGroup]] ne "NULL"} {
-      $group addInst $driver_clone
-    }
-    [$driver_clone findITerm A] connect $inner
-    [$driver_clone findITerm Y] connect $clone_net
-  }
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-
-  lassign [middle_of $kept] x y
+  set name [$flop getName]
+  lassign [middle_of [lindex $groups 0]] x y
   $flop setLocation $x $y
-  lassign [middle_of $moved] x y
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
   if {$driver ne ""} {
-    $driver_clone setLocation $x $y
-    $driver_clone setPlacementStatus PLACED
+    $driver setLocation $x $y
   }
-  puts $report [format "%-64s %6d %8.1f %8.1f" $name [llength $loads] [expr {$span / double($dbu)}] $slack]
+
+  set index 1
+  foreach group [lrange $groups 1 end] {
+    set suffix [expr {$index == 1 ? "_clone" : "_clone$index"}]
+    set clone [copy_of $flop $name$suffix]
+    set clone_net [odb::dbNet_create $block [$net getName]$suffix]
+    lassign [middle_of $group] x y
+    if {$driver eq ""} {
+      [$clone findITerm QN] connect $clone_net
+    } else {
+      set inner [odb::dbNet_create $block [[[$flop findITerm QN] getNet] getName]$suffix]
+      [$clone findITerm QN] connect $inner
+      set driver_clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+      if {[set driver_group [$driver getGroup]] ne "NULL"} {
+        $driver_group addInst $driver_clone
+      }
+      [$driver_clone findITerm A] connect $inner
+      [$driver_clone findITerm Y] connect $clone_net
+      $driver_clone setLocation $x $y
+      $driver_clone setPlacementStatus PLACED
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+
+  set largest [tcl::mathfunc::max {*}[lmap group $groups {llength $group}]]
+  puts $report [format "%-64s %6d %8.1f %8.1f %6d %9d" $name [llength $loads] [expr {$span / double($dbu)}] $slack [llength $groups] $largest]
   incr cloned
+  incr copies [expr {[llength $groups] - 1}]
 }
 close $report
-puts "clone: $cloned of [llength $candidates] candidate registers cloned"
+puts "clone: $cloned of [llength $candidates] candidate registers cloned, $copies copies added"
 
 write_stage 3_2_clone
