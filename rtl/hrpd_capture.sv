@@ -18,7 +18,6 @@ module hrpd_capture (
 
   // Writes of macro 4g+m, group 0 reference and group 1 feedback
   output logic [7:0]    ram_write,
-  output logic [7:0]    ram_enable,
   output logic [15:0]   ram_address,
   output logic [127:0]  ram_data
 );
@@ -100,7 +99,6 @@ module hrpd_capture (
       end
 
       assign ram_write[4*group +: 4]   = write;
-      assign ram_enable[4*group +: 4]  = write_next | write;
       assign ram_address[8*group +: 8] = address;
       assign ram_data[64*group +: 64]  = data;
     end

@@ -8,6 +8,7 @@ module hrpd_coef_bank (
   input  logic             rst_held,
   input  logic             config_rst,
   input  logic             config_rst_held,
+  input  logic             scan_en,
 
   // Write crossing
   input  logic             write_request,
@@ -113,6 +114,46 @@ module hrpd_coef_bank (
   logic [10:0] delay_estimate_previous;
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Each register group below holds in most cycles, so its clock runs only
+  // in cycles in which it may load. The enables in the always_ff blocks stay
+  // as they are, and every gate enable covers them with both resets ORed in.
+  logic commit_clk;
+  logic shadow_clk;
+  logic config_clk;
+  logic snapshot_clk;
+
+  hrpd_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (lms_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  hrpd_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (commit_write | apply | rst),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  hrpd_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (apply | config_rst | rst),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  hrpd_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // ==========================================================================
   // Write crossing, core side
   // ==========================================================================
 
@@ -171,7 +212,7 @@ module hrpd_coef_bank (
   // Configuration copies
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (config_rst) begin
       adapt_enable <= 1'b0;
       step_g       <= 6'h14;
@@ -211,7 +252,7 @@ module hrpd_coef_bank (
   // Weight shadows
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       weight_shadow <= '0;
     end else if (apply) begin
@@ -227,9 +268,9 @@ module hrpd_coef_bank (
   // ==========================================================================
 
   // The LMS write is registered so that its enable has a whole cycle to reach
-  // the 144 shadow flops. The values load in every cycle without an enable, so
-  // they are those of the commit cycle. Only the core reset clears a
-  // registered write, and a cancel in the cycle after the commit leaves it.
+  // the 144 shadow flops. The values load with the LMS write, so they are
+  // those of the commit cycle. Only the core reset clears a registered write,
+  // and a cancel in the cycle after the commit leaves it.
   always_ff @(posedge clk) begin
     if (rst)
       commit_write <= 1'b0;
@@ -237,12 +278,14 @@ module hrpd_coef_bank (
       commit_write <= lms_write;
   end
 
-  always_ff @(posedge clk) begin
-    commit_trim <= lms_trim;
-    commit_g3   <= lms_g3;
-    commit_phi3 <= lms_phi3;
-    commit_g5   <= lms_g5;
-    commit_phi5 <= lms_phi5;
+  always_ff @(posedge commit_clk) begin
+    if (lms_write) begin
+      commit_trim <= lms_trim;
+      commit_g3   <= lms_g3;
+      commit_phi3 <= lms_phi3;
+      commit_g5   <= lms_g5;
+      commit_phi5 <= lms_phi5;
+    end
   end
 
   // ==========================================================================
@@ -251,7 +294,7 @@ module hrpd_coef_bank (
 
   // The ring writes these only while adaptation is off and then waits for the
   // LMS token, so the two writers never meet. The LMS write wins if they do.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       trim_shadow <= '0;
       g3_shadow   <= '0;
@@ -325,7 +368,7 @@ module hrpd_coef_bank (
   end
 
   // Held snapshot data has no reset, so a core reset cannot change it under a transfer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (snapshot_take) begin
       snapshot_trim      <= trim_shadow;
       snapshot_g3        <= g3_shadow;

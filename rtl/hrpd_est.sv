@@ -148,7 +148,6 @@ module hrpd_est #(
   // ==========================================================================
 
   logic [7:0]   capture_write;
-  logic [7:0]   capture_ram_enable;
   logic [15:0]  capture_address;
   logic [127:0] capture_data;
 
@@ -164,7 +163,6 @@ module hrpd_est #(
     .ref_amplitude   (ref_amplitude),
     .ref_phase       (ref_phase),
     .ram_write       (capture_write),
-    .ram_enable      (capture_ram_enable),
     .ram_address     (capture_address),
     .ram_data        (capture_data)
   );
@@ -174,18 +172,16 @@ module hrpd_est #(
   // ==========================================================================
 
   // Macro 4g+m is ref0 to ref3 for group 0 and fb0 to fb3 for group 1. A
-  // group may read one macro while it still writes another.
+  // group may read one macro while it still writes another. Each macro is
+  // clocked only in the cycles in which it is read or written.
   logic [7:0]   readout_read;
-  logic [7:0]   readout_ram_enable;
   logic [15:0]  readout_address;
   logic [511:0] ram_read_data;
-  logic [7:0]   ram_enable;
   logic [7:0]   ram_chip_enable;
   logic [7:0]   ram_address [8];
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
-      ram_enable[macro]      = capture_ram_enable[macro] | readout_ram_enable[macro];
       ram_chip_enable[macro] = capture_write[macro] | readout_read[macro];
       ram_address[macro]     = capture_write[macro] ? capture_address[8*(macro/4) +: 8] : readout_address[8*(macro/4) +: 8];
     end
@@ -195,7 +191,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[0]),
     .chip_enable  (ram_chip_enable[0]),
     .write_enable (capture_write[0]),
     .address      (ram_address[0]),
@@ -207,7 +202,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[1]),
     .chip_enable  (ram_chip_enable[1]),
     .write_enable (capture_write[1]),
     .address      (ram_address[1]),
@@ -219,7 +213,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[2]),
     .chip_enable  (ram_chip_enable[2]),
     .write_enable (capture_write[2]),
     .address      (ram_address[2]),
@@ -231,7 +224,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[3]),
     .chip_enable  (ram_chip_enable[3]),
     .write_enable (capture_write[3]),
     .address      (ram_address[3]),
@@ -243,7 +235,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[4]),
     .chip_enable  (ram_chip_enable[4]),
     .write_enable (capture_write[4]),
     .address      (ram_address[4]),
@@ -255,7 +246,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[5]),
     .chip_enable  (ram_chip_enable[5]),
     .write_enable (capture_write[5]),
     .address      (ram_address[5]),
@@ -267,7 +257,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[6]),
     .chip_enable  (ram_chip_enable[6]),
     .write_enable (capture_write[6]),
     .address      (ram_address[6]),
@@ -279,7 +268,6 @@ module hrpd_est #(
     .clk          (clk),
     .rst          (rst),
     .test_enable  (scan_en),
-    .enable       (ram_enable[7]),
     .chip_enable  (ram_chip_enable[7]),
     .write_enable (capture_write[7]),
     .address      (ram_address[7]),
@@ -305,7 +293,6 @@ module hrpd_est #(
     .reference_start (reference_read_start),
     .feedback_start  (feedback_read_start),
     .ram_read        (readout_read),
-    .ram_enable      (readout_ram_enable),
     .ram_address     (readout_address),
     .ram_read_data   (ram_read_data),
     .amplitude       (basis_amplitude),

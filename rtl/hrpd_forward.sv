@@ -8,6 +8,7 @@ module hrpd_forward (
   input  logic              rst_gain,
   input  logic              rst_trim,
   input  logic              rst_code,
+  input  logic              scan_en,
   input  logic [31:0]       s_axis_tdata,
   input  logic              s_axis_tvalid,
   input  logic [8*12-1:0]   weight_shadow,
@@ -220,6 +221,7 @@ module hrpd_forward (
   hrpd_fwd_head u_fwd_head (
     .clk                   (clk),
     .rst                   (rst_head),
+    .scan_en               (scan_en),
     .amplitude             (input_amplitude),
     .phase                 (input_phase),
     .phase3                (input_phase3),
@@ -259,6 +261,7 @@ module hrpd_forward (
   hrpd_replica_gain u_replica_gain (
     .clk        (clk),
     .rst        (rst_gain),
+    .scan_en    (scan_en),
     .power3     (power3),
     .power5     (power5),
     .token3     (st04_token_c),
@@ -324,6 +327,7 @@ module hrpd_forward (
   hrpd_trim_mult u_trim_mult (
     .clk           (clk),
     .rst           (rst_trim),
+    .scan_en       (scan_en),
     .amplitude     (head_amplitude),
     .token_w       (st13_token_w),
     .token_c       (st13_token_c),

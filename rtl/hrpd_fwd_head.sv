@@ -5,6 +5,7 @@
 module hrpd_fwd_head (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [11:0] amplitude,
   input  logic [15:0] phase,
   input  logic [15:0] phase3,
@@ -34,7 +35,17 @@ module hrpd_fwd_head (
   assign phi3 = token_c ? phi3_shadow : st01_phi3;
   assign phi5 = token_c ? phi5_shadow : st01_phi5;
 
-  always_ff @(posedge clk) begin
+  // The active copies change only with the token or the reset
+  logic phi_clk;
+
+  hrpd_clock_gate u_phi_gate (
+    .clk         (clk),
+    .enable      (token_c | rst),
+    .test_enable (scan_en),
+    .gated_clk   (phi_clk)
+  );
+
+  always_ff @(posedge phi_clk) begin
     if (rst) begin
       st01_phi3 <= 16'd0;
       st01_phi5 <= 16'd0;

@@ -11,7 +11,6 @@ module hrpd_readout (
 
   // Reads of macro 4g+m, group 0 reference and group 1 feedback
   output logic [7:0]      ram_read,
-  output logic [7:0]      ram_enable,
   output logic [15:0]     ram_address,
   input  logic [511:0]    ram_read_data,
 
@@ -107,7 +106,6 @@ module hrpd_readout (
       assign sample_valid[group] = low_half || high_half;
 
       assign ram_read[4*group +: 4]    = read;
-      assign ram_enable[4*group +: 4]  = read_next | read;
       assign ram_address[8*group +: 8] = address;
     end
   endgenerate

@@ -5,6 +5,7 @@
 module hrpd_replica_gain (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [15:0] power3,
   input  logic [15:0] power5,
   input  logic        token3,
@@ -29,7 +30,17 @@ module hrpd_replica_gain (
   assign g3 = token3 ? g3_shadow : st05_g3;
   assign g5 = token5 ? g5_shadow : st07_g5;
 
-  always_ff @(posedge clk) begin
+  // The active copies change only with a token or the reset
+  logic gain_clk;
+
+  hrpd_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (token3 | token5 | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (rst) begin
       st05_g3 <= 16'd0;
       st07_g5 <= 16'd0;

@@ -1,12 +1,11 @@
 // ============================================================================
-// hrpd_sram_256x64.sv  Capture macro with its own clock gate
+// hrpd_sram_256x64.sv  Capture macro, clocked only when accessed
 // ============================================================================
 
 module hrpd_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
-  input  logic        enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -18,7 +17,7 @@ module hrpd_sram_256x64 (
 
   hrpd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (enable | rst),
+    .enable      (chip_enable | rst),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );

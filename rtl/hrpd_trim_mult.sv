@@ -5,6 +5,7 @@
 module hrpd_trim_mult (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic [11:0]         amplitude,
   input  logic                token_w,
   input  logic                token_c,
@@ -94,7 +95,26 @@ module hrpd_trim_mult (
     end
   end
 
+  // The active copies and their sum change only with a token, in the reset
+  // and in the cycle after it, when the sum takes the cleared copies
+  logic rst_previous;
+  logic scale_load;
+  logic scale_clk;
+
   always_ff @(posedge clk) begin
+    rst_previous <= rst;
+  end
+
+  assign scale_load = token_w | token_c | rst | rst_previous;
+
+  hrpd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (rst) begin
         st14_weight[p] <= 12'd0;
@@ -112,9 +132,11 @@ module hrpd_trim_mult (
 
   logic signed [13:0] st14_scale [8];
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      st14_scale[p] <= signed'({2'b00, weight[p]}) + 14'(trim[p]);
+  always_ff @(posedge scale_clk) begin
+    if (scale_load) begin
+      for (int p = 0; p < 8; p++) begin
+        st14_scale[p] <= signed'({2'b00, weight[p]}) + 14'(trim[p]);
+      end
     end
   end
 
