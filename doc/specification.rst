@@ -198,12 +198,37 @@ must be asserted as at power-up before the block runs in ``func``.
 3.3 Clock gating
 ----------------
 
-The estimation side is clock-gated when idle. Three gates (``hrpd_clock_gate``,
-an ICG cell with its test enable on ``scan_en``) feed the capture logic, the
-readout datapath and the LMS unit, and each macro has its own gate beside its
-clock pin. The sequencer enables each gate one cycle before the unit is needed.
-The core estimation copy of the reset is ORed into every gate enable, so the
-gated registers are clocked during reset.
+Every clock gate is an ``hrpd_clock_gate`` wrapper, an ICG cell whose test
+enable is ``scan_en``, so every gated register shifts in scan. Each gate
+enable has the reset of its registers ORed in, so the gated registers are
+clocked through the whole reset, and the registers keep their own load
+conditions in the RTL. A gate therefore only removes clock edges at which its
+registers would hold, and nothing changes at the ports.
+
+The estimation side is clock-gated when idle. Three gates feed the capture
+logic, the readout datapath and the LMS unit. The sequencer enables each of
+them one cycle before the unit is needed. Each macro has its own gate beside
+its clock pin, enabled only in the cycles in which the macro is read or
+written (its ``ce_in``), so a macro sees a clock edge only for an access.
+
+Register groups that hold in most cycles of streaming have gates of their own,
+one for each group and its load condition. They are listed in the table
+below. A token term is the switch token of the stage ahead of the group.
+
+======================================== ================================================== ===== ==============================================
+Gate                                     Registers                                          Flops Enable
+======================================== ================================================== ===== ==============================================
+``u_coef_bank.u_commit_gate``            LMS write values ``commit_*``                      144   LMS write, core reset
+``u_coef_bank.u_shadow_gate``            weight, trim and coefficient shadows               240   registered LMS write, write apply, core reset
+``u_coef_bank.u_config_gate``            core copies of the configuration                   56    write apply, config reset, core reset
+``u_coef_bank.u_snapshot_gate``          held snapshot data                                 171   snapshot taken, core reset
+``u_forward.u_fwd_head.u_phi_gate``      active φ3 and φ5, stage 1                          32    coefficient token, core reset
+``u_forward.u_replica_gain.u_gain_gate`` active g3 (stage 5) and g5 (stage 7)               32    coefficient tokens, core reset
+``u_forward.u_trim_mult.u_scale_gate``   active weights and trims, and their sums, stage 14 288   both tokens, core reset and the cycle after it
+======================================== ================================================== ===== ==============================================
+
+The sums of stage 14 take the cleared weights and trims one cycle after the
+core reset clears them, so their gate stays open for that cycle as well.
 
 3.4 Timing constraints
 ----------------------
@@ -503,7 +528,10 @@ Sample n is in macro n[10:9] of its group, at address n[8:1], in the half n[0]
 
 The macro model is the project's own (tb/models/fakeram_256x64.sv): a write
 replaces the word, the read data is the old word and appears after the clock,
-and the read data is unknown in a cycle without ``ce_in``.
+and the read data is unknown after a clock edge without ``ce_in``. The macro's
+clock runs only in access cycles (section 3.3), so its read data changes only
+at an access. The readout registers the read data in the cycle after the
+access and ignores it otherwise.
 
 7.3 Readout
 -----------
