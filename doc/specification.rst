@@ -203,7 +203,11 @@ enable is ``scan_en``, so every gated register shifts in scan. Each gate
 enable has the reset of its registers ORed in, so the gated registers are
 clocked through the whole reset, and the registers keep their own load
 conditions in the RTL. A gate therefore only removes clock edges at which its
-registers would hold, and nothing changes at the ports.
+registers would hold, and nothing changes at the ports. The one exception is
+the LMS write values of the coefficient bank (``commit_*``), which have no load
+enable, because the LMS write reaches them late in its cycle. Their gate
+passes only the edge after an LMS write, and the shadows read them only in the
+cycle after that edge.
 
 The estimation side is clock-gated when idle. Three gates feed the capture
 logic, the readout datapath and the LMS unit. The sequencer enables each of

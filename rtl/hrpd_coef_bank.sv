@@ -118,8 +118,9 @@ module hrpd_coef_bank (
   // ==========================================================================
 
   // Each register group below holds in most cycles, so its clock runs only
-  // in cycles in which it may load. The enables in the always_ff blocks stay
-  // as they are, and every gate enable covers them with both resets ORed in.
+  // in cycles in which it may load. Every gate enable covers the load
+  // condition of its always_ff block, with the resets ORed in. The LMS write
+  // values are the exception: they load only through their gate.
   logic commit_clk;
   logic shadow_clk;
   logic config_clk;
@@ -268,9 +269,11 @@ module hrpd_coef_bank (
   // ==========================================================================
 
   // The LMS write is registered so that its enable has a whole cycle to reach
-  // the 144 shadow flops. The values load with the LMS write, so they are
-  // those of the commit cycle. Only the core reset clears a registered write,
-  // and a cancel in the cycle after the commit leaves it.
+  // the 144 shadow flops. The values have no load enable, for the same
+  // reason, and their clock gate passes only the edge after an LMS write, so
+  // they are those of the commit cycle. The shadows read them only in the
+  // cycle after that edge. Only the core reset clears a registered write, and
+  // a cancel in the cycle after the commit leaves it.
   always_ff @(posedge clk) begin
     if (rst)
       commit_write <= 1'b0;
@@ -279,13 +282,11 @@ module hrpd_coef_bank (
   end
 
   always_ff @(posedge commit_clk) begin
-    if (lms_write) begin
-      commit_trim <= lms_trim;
-      commit_g3   <= lms_g3;
-      commit_phi3 <= lms_phi3;
-      commit_g5   <= lms_g5;
-      commit_phi5 <= lms_phi5;
-    end
+    commit_trim <= lms_trim;
+    commit_g3   <= lms_g3;
+    commit_phi3 <= lms_phi3;
+    commit_g5   <= lms_g5;
+    commit_phi5 <= lms_phi5;
   end
 
   // ==========================================================================
