@@ -203,11 +203,13 @@ enable is ``scan_en``, so every gated register shifts in scan. Each gate
 enable has the reset of its registers ORed in, so the gated registers are
 clocked through the whole reset, and the registers keep their own load
 conditions in the RTL. A gate therefore only removes clock edges at which its
-registers would hold, and nothing changes at the ports. The one exception is
-the LMS write values of the coefficient bank (``commit_*``), which have no load
-enable, because the LMS write reaches them late in its cycle. Their gate
-passes only the edge after an LMS write, and the shadows read them only in the
-cycle after that edge.
+registers would hold, and nothing changes at the ports. Two groups have no
+load enable of their own, so that no enable mux lengthens their paths, and
+load only through their gate. The LMS write values of the coefficient bank
+(``commit_*``) are clocked only by the edge after an LMS write, and the
+shadows read them only in the cycle after that edge. The weight-plus-trim sums
+of stage 14 load at every gated edge, and between those edges their inputs do
+not change.
 
 The estimation side is clock-gated when idle. Three gates feed the capture
 logic, the readout datapath and the LMS unit. The sequencer enables each of
@@ -533,9 +535,10 @@ Sample n is in macro n[10:9] of its group, at address n[8:1], in the half n[0]
 The macro model is the project's own (tb/models/fakeram_256x64.sv): a write
 replaces the word, the read data is the old word and appears after the clock,
 and the read data is unknown after a clock edge without ``ce_in``. The macro's
-clock runs only in access cycles (section 3.3), so its read data changes only
-at an access. The readout registers the read data in the cycle after the
-access and ignores it otherwise.
+clock runs only in access cycles (section 3.3), in the core reset and in scan
+shift, so in normal operation its read data changes only at an access, and
+after a reset it stays unknown until the first access. The readout registers
+the read data in the cycle after a read and ignores it otherwise.
 
 7.3 Readout
 -----------

@@ -120,7 +120,7 @@ module hrpd_coef_bank (
   // Each register group below holds in most cycles, so its clock runs only
   // in cycles in which it may load. Every gate enable covers the load
   // condition of its always_ff block, with the resets ORed in. The LMS write
-  // values are the exception: they load only through their gate.
+  // values load only through their gate.
   logic commit_clk;
   logic shadow_clk;
   logic config_clk;

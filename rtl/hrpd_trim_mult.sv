@@ -132,11 +132,11 @@ module hrpd_trim_mult (
 
   logic signed [13:0] st14_scale [8];
 
+  // The sums load only through their gate, since a load enable here would
+  // put one more mux after the adder of this stage
   always_ff @(posedge scale_clk) begin
-    if (scale_load) begin
-      for (int p = 0; p < 8; p++) begin
-        st14_scale[p] <= signed'({2'b00, weight[p]}) + 14'(trim[p]);
-      end
+    for (int p = 0; p < 8; p++) begin
+      st14_scale[p] <= signed'({2'b00, weight[p]}) + 14'(trim[p]);
     end
   end
 
