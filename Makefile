@@ -171,3 +171,4 @@ FORCE:
 
 include ci.mk
 include flow/backend.mk
+include tests/gates/gates.mk
