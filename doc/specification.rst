@@ -201,8 +201,10 @@ must be asserted as at power-up before the block runs in ``func``.
 Every clock gate is an ``hrpd_clock_gate`` wrapper, an ICG cell whose test
 enable is ``scan_en``, so every gated register shifts in scan. Each gate
 enable has the reset of its registers ORed in, so the gated registers are
-clocked through the whole reset, and the registers keep their own load
-conditions in the RTL. A gate therefore only removes clock edges at which its
+clocked through the whole reset.
+
+The register-group gates and the macro gates below keep their registers'
+own load conditions in the RTL, so they only remove clock edges at which the
 registers would hold, and nothing changes at the ports. Two groups have no
 load enable of their own, so that no enable mux lengthens their paths, and
 load only through their gate. The LMS write values of the coefficient bank
@@ -213,7 +215,9 @@ not change.
 
 The estimation side is clock-gated when idle. Three gates feed the capture
 logic, the readout datapath and the LMS unit. The sequencer enables each of
-them one cycle before the unit is needed. Each macro has its own gate beside
+them one cycle before the unit is needed. Their datapaths have no load
+enables, so their registers stop where they are when the gate closes, and
+their results are read only while the unit runs. Each macro has its own gate beside
 its clock pin, enabled only in the cycles in which the macro is read or
 written (its ``ce_in``), so a macro sees a clock edge only for an access.
 
