@@ -16,7 +16,6 @@ module capture_miter (
 );
 
   logic [7:0]   write [2];
-  logic [7:0]   enable [2];
   logic [15:0]  address [2];
   logic [127:0] data [2];
 
@@ -32,7 +31,6 @@ module capture_miter (
     .ref_amplitude   (ref_amplitude),
     .ref_phase       (ref_phase),
     .ram_write       (write[0]),
-    .ram_enable      (enable[0]),
     .ram_address     (address[0]),
     .ram_data        (data[0])
   );
@@ -49,7 +47,6 @@ module capture_miter (
     .ref_amplitude   (ref_amplitude),
     .ref_phase       (ref_phase),
     .ram_write       (write[1]),
-    .ram_enable      (enable[1]),
     .ram_address     (address[1]),
     .ram_data        (data[1])
   );
@@ -58,7 +55,6 @@ module capture_miter (
   // writes that macro, so the address is compared only then
   always_comb begin
     assert (write[0] == write[1]);
-    assert (enable[0] == enable[1]);
     assert (data[0] == data[1]);
     for (int macro = 0; macro < 8; macro++) begin
       if (write[0][macro])

@@ -23,7 +23,6 @@ def main():
     if count != 8:
         sys.exit("est_cut: %d macro instances found, 8 expected" % count)
     ports = ("  input  logic [511:0]     ram_data_in,\n"
-             "  output logic [7:0]       macro_enable,\n"
              "  output logic [7:0]       macro_chip_enable,\n"
              "  output logic [7:0]       macro_write,\n"
              "  output logic [63:0]      macro_address,\n"
@@ -33,7 +32,6 @@ def main():
         sys.exit("est_cut: module header not found")
     text = text.replace(header, header.replace("hrpd_est", arguments.name) + ports)
     probes = ("  assign ram_read_data     = ram_data_in;\n"
-              "  assign macro_enable      = ram_enable;\n"
               "  assign macro_chip_enable = ram_chip_enable;\n"
               "  assign macro_write       = capture_write;\n"
               "  assign macro_data        = capture_data;\n\n"

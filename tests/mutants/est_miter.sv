@@ -41,7 +41,6 @@ module est_miter (
   logic            snapshot_load     [2];
   logic [10:0]     delay_estimate    [2];
   logic [15:0]     iteration_count   [2];
-  logic [7:0]      macro_enable      [2];
   logic [7:0]      macro_chip_enable [2];
   logic [7:0]      macro_write       [2];
   logic [63:0]     macro_address     [2];
@@ -84,7 +83,6 @@ module est_miter (
     .delay_estimate    (delay_estimate[0]),
     .iteration_count   (iteration_count[0]),
     .ram_data_in       (ram_data_in),
-    .macro_enable      (macro_enable[0]),
     .macro_chip_enable (macro_chip_enable[0]),
     .macro_write       (macro_write[0]),
     .macro_address     (macro_address[0]),
@@ -126,7 +124,6 @@ module est_miter (
     .delay_estimate    (delay_estimate[1]),
     .iteration_count   (iteration_count[1]),
     .ram_data_in       (ram_data_in),
-    .macro_enable      (macro_enable[1]),
     .macro_chip_enable (macro_chip_enable[1]),
     .macro_write       (macro_write[1]),
     .macro_address     (macro_address[1]),
@@ -187,7 +184,6 @@ module est_miter (
       assert (lms_g5[0] == lms_g5[1]);
       assert (lms_phi5[0] == lms_phi5[1]);
     end
-    assert (macro_enable[0] == macro_enable[1]);
     assert (macro_chip_enable[0] == macro_chip_enable[1]);
     assert (macro_write[0] == macro_write[1]);
     for (int macro = 0; macro < 8; macro++) begin
