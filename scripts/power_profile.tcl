@@ -50,17 +50,17 @@ set stage [file rootname [file tail $database]]
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted, [file tail $spef]"
-} elseif {[string match 6_* $stage] || [string match 5_2* $stage] || [string match 5_3* $stage]} {
-  fail "$stage is routed, so its extracted SPEF must be given"
-} elseif {[string match 5_* $stage]} {
+} elseif {[string match {5_1*} $stage]} {
   if {![grt::have_routes]} {
     fail "$stage holds no global routes to estimate from"
   }
   estimate_parasitics -global_routing
   set parasitics "estimated from global routes"
-} else {
+} elseif {[string match {[1-4]_*} $stage]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+} else {
+  fail "$stage is routed, so its extracted SPEF must be given"
 }
 puts "power_profile: parasitics $parasitics"
 
