@@ -2,9 +2,9 @@
 .. 15_power_profile.rst  Power breakdown of release 1.1 before routing
 .. ===========================================================================
 
-=============================================
-Run 15: power profile of release 1.1 at CTS
-=============================================
+=====================================================
+Run 15: power profile of release 1.1 by stage
+=====================================================
 
 1 Method
 ========
@@ -32,11 +32,12 @@ placement or global routing, and it breaks the figure down. It runs
    Every pin of every net takes the simulated toggle rate and duty.
 4. ``scripts/power_profile.py`` writes the tables (TSV) and a summary.
 
-OpenSTA gives a pin inside an ungated clock network its SDC clock's rate
-whatever is set on it. Such a pin is counted as annotated only where the
-simulation gives its net the same rate within 1%. Every other pin counts only
-with a simulated or constant activity, and the run fails above 5% of pins
-without one. The script also fails on a missing file, a failed build or
+A pin counts as annotated only where the rate that OpenSTA uses is the
+simulated rate of its net within 1%, or a constant, and the run fails above
+5% of pins without one. The rate is compared rather than the origin that
+OpenSTA reports, because OpenSTA keeps the SDC clock's rate on an ungated
+clock pin and derives a clock gate's output from its enable, whatever is set
+on them. The script also fails on a missing file, a failed build or
 simulation and any SAIF or activity line that it cannot parse.
 ``make power-profile-test`` shows it failing on a missing case, a truncated
 SAIF, a copy of the workload with one expected code changed in cycle 4,999
@@ -45,11 +46,14 @@ activity file of 999 nets (98.89% of pins unannotated).
 
 The databases are those of the release 1.1 reference build (commit 56f930a,
 whose RTL and flow are those of 23ffb13), copied to a build folder of this
-run. The commands were::
+run. The scripts are those of commit 0ba000c. The commands were::
 
   make power-profile FLOW_OUT=<copy> POWER_STAGE=4_1_cts THREADS=3
   make power-profile FLOW_OUT=<copy> POWER_STAGE=4_1_cts POWER_CASE=idle THREADS=3
   make power-profile-test FLOW_OUT=<copy> POWER_STAGE=4_1_cts THREADS=3
+  make power-profile FLOW_OUT=<copy> POWER_STAGE=3_5_place THREADS=3
+  make power-profile FLOW_OUT=<copy> POWER_STAGE=5_1_global_route THREADS=3
+  make power-profile FLOW_OUT=<copy> POWER_STAGE=6_final POWER_SPEF=<copy>/6_final.spef THREADS=3
 
 The simulation build takes about 6.5 minutes on three threads, the workload
 run 49 s and the power session about one minute.
@@ -58,13 +62,13 @@ run 49 s and the power session about one minute.
 ==========================
 
 The workload run on ``4_1_cts.odb`` passes (``BENCH PASS``, 43.0 us) and
-annotates all but 1,524 of 297,886 pins (0.51%). The unannotated pins are
+annotates all but 1,522 of 297,886 pins (0.51%). The unannotated pins are
 the outputs of the 592 dummy clock loads that CTS leaves unconnected and 930
 pins on the SRAM read data nets (the ``rd_out`` pins and the readout gates
-that they drive), with the two clock ports. OpenSTA reports those as ``unknown`` although the
+that they drive). OpenSTA reports those as ``unknown`` although the
 simulation gives them toggles, so the read data nets carry no switching
-power. 5,528 ungated register clock pins take the clock's rate, which the
-simulation confirms.
+power. 5,530 ungated clock pins take the clock's rate, which the simulation
+confirms.
 
 The total by class is given below. The SRAM macros are at their Liberty
 power.
@@ -126,18 +130,81 @@ loads. The ``clk`` tree has 12 levels from the root. Levels 10 and 11 hold
 the 92 BUFx24 1.337 mW (14.5 uW each). The ``ring_clk`` tree has 5 levels and
 0.13 mW.
 
-3 Idle case
+3 Stages
+========
+
+The workload was measured at each stage of the same build, as listed below.
+The totals carry the macros' Liberty power.
+
+================= ===================== ========= ============= ============
+Stage             Parasitics            Total mW  Clock net mW  Unannotated
+================= ===================== ========= ============= ============
+3_5_place         placement estimate    29.527    5.259         1.39%
+4_1_cts           placement estimate    37.985    13.584        0.51%
+5_1_global_route  global routes         38.414    13.788        0.51%
+6_final           extracted (TT)        37.271    13.433        0.51%
+================= ===================== ========= ============= ============
+
+At placement one port driver reaches every clock pin, and the first run gave
+163.8 mW, 142.5 mW of it in the registers, from a clock slew of several
+nanoseconds. The script now gives every clock load the mean sink slew of the
+tree at ``4_1_cts`` (14.7 ps at TT) before the tree is built, so that figure
+leaves the tree out and is fit only for the data path. It also flags 3,114
+gated clock pins at placement, which OpenSTA times at a rate that it derives
+from the gate's enable rather than at the simulated one. Their clock power is
+low by about 1.6 mW against ``4_1_cts``. From the clock tree on, no gated pin
+is flagged.
+
+4 Final database against sign-off
+=================================
+
+On ``6_final.odb`` with its extracted SPEF, the profile gives 37.271 mW with
+the macros' Liberty power, or 61.271 mW with 3 mW per macro added. Sign-off's
+instance table of the same database (its ``power`` step in this build) sums
+to 37.348 mW, or 61.348 mW with the macros' figure, against the 61.3 mW of
+release 1.1. Both read the same extraction. Every one of the 86,521
+instances of the profile is in that table, and its 392,843 further rows
+(fillers and taps) are at zero. The differences below are sign-off's figure
+less the profile's, over the matched instances.
+
+============================== ============ =====================================
+Part                           Difference   Cause
+============================== ============ =====================================
+8 SRAM macros                  +0.069 mW    switching power on ``rd_out``
+Readout gates on the read data +0.007 mW    input activity of those nets
+Every other instance           +0.001 mW    a few toggles on quiet nets
+Total                          +0.077 mW    0.21% of sign-off's figure
+============================== ============ =====================================
+
+The kit's Liberty gives ``rd_out`` a ``rising_edge`` arc from ``clk`` and no
+function, and OpenSTA then treats the read data as the output of a register
+whose activity it does not know. It does so with a SAIF as well as with set
+activities. Sign-off's own session gives those nets their simulated activity.
+The profile leaves them at zero and lists them as unannotated. 14,335
+instances differ by more than 1%, almost all of them on nets that toggle a
+few times in the run. For example g71325, an INVx4 that drives
+``u_forward.st13_token_w`` (4 toggles in the simulation), takes twice
+sign-off's internal and switching power. The likely cause is the transitions
+out of the simulator's initial state in the first cycles, which differ
+between the two runs, but it was not traced further. Together these
+instances account for under 0.01 mW.
+
+5 Idle case
 ===========
 
 The idle case (4.4 us, forward path streaming, adaptation never enabled)
-passes on the same netlist and gives 24.840 mW with the macros' Liberty power
-(1.232 mW), or 48.840 mW with 3 mW per macro added. The clock network takes
-9.774 mW of it (tree 4.848 mW, register clock pins 4.920 mW). The case starts
-with its reset, so the figure includes those cycles.
+passes on the ``4_1_cts`` netlist and gives 24.840 mW with the macros'
+Liberty power (1.232 mW), or 48.840 mW with 3 mW per macro added. The clock
+network takes 9.774 mW of it (tree 4.848 mW, register clock pins 4.920 mW).
+The case starts with its reset, so the figure includes those cycles.
 
-4 Not checked
+6 Not checked
 =============
 
 - Glitches are not counted, because the simulation has no delays.
-- The SRAM read data nets take no activity in OpenSTA (930 pins, above).
+- The SRAM read data nets take no activity (930 pins, 0.08 mW at the final
+  database, above).
+- At placement the tree is missing and the gated clock pins are flagged
+  (section 3).
 - The workload's reset and first cycles are inside its average.
+- The idle case was run on ``4_1_cts`` only.
