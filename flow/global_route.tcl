@@ -56,6 +56,43 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_repair.rpt
 
+estimate_parasitics -global_routing
+report_corners "global route after hold repair"
+
+# ----------------------------------------------------------------------------
+# Setup after the hold buffers
+# ----------------------------------------------------------------------------
+
+# The hold buffers, legalization and the incremental route move delay onto
+# paths that the setup repair had closed. In run 12 the stage ended at
+# -35.5 ps after a setup repair that had read +5.0 ps. Setup is repaired
+# again on these routes, with the same margin.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 -max_iterations 1000
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_setup.rpt
+
+estimate_parasitics -global_routing
+report_corners "global route after setup repair"
+
+# ----------------------------------------------------------------------------
+# Final hold check
+# ----------------------------------------------------------------------------
+
+# The setup repair speeds paths up. Hold is repaired once more only where
+# it now fails outright, because every buffer added here costs setup.
+set hold_slack [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+}]]
+puts [format "global_route: hold %.1f ps after the setup repair" $hold_slack]
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 40 -max_utilization 90
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_out/5_1_congestion_hold.rpt
+}
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "global route after repair"
