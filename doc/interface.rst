@@ -238,3 +238,30 @@ TVALID low during a capture                The bubble is captured as a zero-ampl
 Configuration write during an iteration    Step, shift and threshold registers must not change while
                                            adaptation runs. Clear ``adapt_enable`` first.
 ========================================== ====================================================================
+
+7 Clock gating
+==============
+
+The block gates its own clocks, and no port sees it. Every output takes the
+same value in every cycle as it would with every gate open, and the clock
+ports' loads are those of the tree. The gates and their enables are given in
+doc/specification.rst, section 3.3. The table gives what each group means for
+a user.
+
+===================================== ====================================================================
+Gated group                           What is seen
+===================================== ====================================================================
+Estimation side (capture, readout,    Each unit is clocked in its own phase of an iteration, from one
+LMS unit)                             cycle before it. With ``adapt_enable`` at 0 only the reset clocks it.
+SRAM macros                           Clocked only in the cycles in which a macro is read or written, and
+                                      in the core reset and scan shift.
+Coefficient bank                      Clocked in the cycles of a ring write, an LMS write, a snapshot or
+                                      a reset.
+Active coefficients of the forward    Clocked only as a switch token passes and in the core reset, so a
+path                                  ``SWITCH`` or an LMS update changes them at exactly one sample, as
+                                      before.
+===================================== ====================================================================
+
+In scan shift (``scan_en`` = 1) every gate is open, so every chain shifts
+through its gated flops. In the capture cycle (``scan_en`` = 0) a gated flop
+loads only when its gate's functional enable is high.
