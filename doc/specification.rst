@@ -867,6 +867,13 @@ core-side unit enters and leaves reset one ``clk`` edge later than before. L,
 throughput, the iteration bound and all other port behaviour are unchanged.
 The change adds 10 flip-flops.
 
+A fourth change recovers power for release 1.2, from the breakdown of
+release 1.1's final database (runs/20_power_release_1_1.rst). Each macro is
+clocked only in the cycles in which it is read or written, and seven clock
+gates stop the register groups that hold in most cycles (section 3.3). No
+cycle at any port changes. The change adds seven ICG cells and one
+flip-flop, the previous-cycle reset of the stage-14 gate.
+
 ============================== =====================================
 Item                           Value
 ============================== =====================================
