@@ -17,14 +17,15 @@ VIEWS_CHECK_OUT ?= $(FLOW_OUT)/views_check
 
 export ECO_REPAIR ECO_ROUNDS VIEWS_OUT VIEWS_CHECK_OUT
 
-.PHONY: cts global-route route eco final gds signoff signoff-full signoff-verdict \
+.PHONY: cts global-route route eco recover final gds signoff signoff-full signoff-verdict \
         clock-report scan-shift scan-shift-test xcheck xcheck-test \
-        views views-check views-check-test
+        views views-check views-check-test recover-check-test
 
 cts:          $(FLOW_OUT)/4_1_cts.odb
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route:        $(FLOW_OUT)/5_2_route.odb
 eco:          $(FLOW_OUT)/5_3_eco.odb
+recover:      $(FLOW_OUT)/5_4_recover.odb
 final:        $(FLOW_OUT)/6_final.odb
 gds:          $(FLOW_OUT)/6_final.gds
 
@@ -44,7 +45,10 @@ $(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
 $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
 	$(call digest,$< flow/eco.tcl flow/extract.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUNDS=$(ECO_ROUNDS))
 
-$(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
+$(FLOW_OUT)/recover.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call digest,$< flow/recover.tcl flow/recover_check.tcl flow/extract.tcl flow/tt_power.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
+
+$(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_4_recover.odb FORCE
 	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/gds.digest: $(FLOW_OUT)/6_final.odb FORCE
@@ -71,6 +75,19 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.digest
 	  [ -f $@ ] || ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log || exit 1; \
 	done
 	test -f $@
+
+# The recovery also writes recover.rpt, its swaps and their effect, and
+# checks the written database in a session of flow/recover_check.tcl
+$(FLOW_OUT)/5_4_recover.odb: $(FLOW_OUT)/recover.digest
+	$(OPENROAD) flow/recover.tcl 2>&1 | tee $(LOGS)/5_4_recover.log
+
+# The check must refuse the recovered database with every gate at RVT
+recover-check-test: $(FLOW_OUT)/5_4_recover.odb
+	$(OPENROAD) scripts/test_recover_check.tcl 2>&1 | tee $(LOGS)/recover_check_test.log
+	EXTRACT_STAGE=5_4_recover_bad $(OPENROAD) flow/extract.tcl > $(LOGS)/recover_check_test_extract.log 2>&1
+	! RECOVER_CHECK_STAGE=5_4_recover_bad $(OPENROAD) flow/recover_check.tcl 2>&1 | tee -a $(LOGS)/recover_check_test.log
+	grep -q '^recover_check: FAIL setup .* below its floor' $(LOGS)/recover_check_test.log
+	grep -q '^recover_check: FAIL .* RVT cells below the setup margin' $(LOGS)/recover_check_test.log
 
 # The final stage also writes the DEF, netlist and SPEF beside the database
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/finish.digest

@@ -16,10 +16,13 @@ source $platform/liberty_suppressions.tcl
 # SS times setup and hold, FF hold. The SRAM has only its typical view,
 # which stands in at both corners under the SDC's SRAM derate. Reading it
 # for the second corner warns that the library exists, which is expected.
+# RVT is read for the cells of the power recovery stage. Before that stage
+# the database holds no RVT master, so OpenROAD marks those Liberty cells
+# dont-use (ORD-2056) and no repair can place them.
 define_corners ss ff
 suppress_message STA 1140
 foreach {corner tag} {ss SS ff FF} {
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

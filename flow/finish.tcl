@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/backend_setup.tcl
-read_stage 5_3_eco
+read_stage 5_4_recover
 
 set block [ord::get_db_block]
 
@@ -12,8 +12,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Plain fillers close every row. Decaps would be placed after routing and
-# could break spacing to the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# could break spacing to the wires already there. A gap beside an RVT cell
+# takes only an RVT filler (DPL-0050 without one).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 write_stage 6_final
 

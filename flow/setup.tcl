@@ -13,7 +13,9 @@ source $platform/liberty_suppressions.tcl
 # Liberty at SS, kit cells first so that the session's units are ps and fF
 # ----------------------------------------------------------------------------
 
-foreach vt {LVT SLVT} {
+# RVT only times the cells of the power recovery stage, since no earlier
+# stage has an RVT master in its database
+foreach vt {LVT SLVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz

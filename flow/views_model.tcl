@@ -19,7 +19,7 @@ source $platform/liberty_suppressions.tcl
 # With a second corner loaded, the fast model takes the slow clock-to-output
 # and hides hold misses at the top
 set tag [string toupper $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
