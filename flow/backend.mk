@@ -48,7 +48,13 @@ $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
 $(FLOW_OUT)/recover.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call digest,$< flow/recover.tcl flow/recover_check.tcl flow/extract.tcl flow/tt_power.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
-$(FLOW_OUT)/finish.digest: $(FLOW_OUT)/5_4_recover.odb FORCE
+# The recovery stage runs only with RECOVER=1. Release 1.2 was built without
+# it, and no database that it wrote has been signed off.
+RECOVER        ?= 0
+FINISH_STAGE   := $(if $(filter 1,$(RECOVER)),5_4_recover,5_3_eco)
+export FINISH_STAGE
+
+$(FLOW_OUT)/finish.digest: $(FLOW_OUT)/$(FINISH_STAGE).odb FORCE
 	$(call digest,$< flow/finish.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/gds.digest: $(FLOW_OUT)/6_final.odb FORCE

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/backend_setup.tcl
-read_stage 5_4_recover
+read_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "5_3_eco"}]
 
 set block [ord::get_db_block]
 
