@@ -10,7 +10,7 @@ Each run is listed with the stage it reached and its figures at that stage.
 Slack is at SS with 5% OCV and the 30 ps setup uncertainty, from the flow's own
 report unless the row names ``signoff``. A record in this folder gives the
 cause and fix of each run that decided something.
-runs/signoff.csv holds the figures of the last full sign-off run (run 12)
+runs/signoff.csv holds the figures of the last full sign-off run
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
 that scripts/placement_boxes.tcl writes of run 12's 6_final.odb.
@@ -67,6 +67,15 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 12   23ffb13                   ECO round 1  -32.2     -0.4       +7.7     ..         0     ..           13_closing_run.rst
 12   23ffb13                   ECO round 2  +5.0      0.0        +8.2     ..         0     ..           13_closing_run.rst
 12   23ffb13, signoff          final        +5.0      0.0        +8.2     ..         0     17,759 [1]_  13_closing_run.rst
+13   56f930a, make signoff     detail place -30.6     -1.1       ..       ..         ..    17,345       20_power_release_1_1.rst
+13   56f930a                   global route -35.5     -0.6       +9.0     0          ..    17,870       20_power_release_1_1.rst
+13   56f930a, signoff          final        +5.0      0.0        +8.2     ..         0     17,759 [1]_  20_power_release_1_1.rst
+14   0dd041c, make signoff     detail place -25.2     -0.9       ..       ..         ..    17,356       21_closing_run_1_2.rst
+14   0dd041c                   clock tree   +0.5      0.0        +4.8     ..         ..    17,719       21_closing_run_1_2.rst
+14   0dd041c                   global route +5.0      0.0        +7.4     0          ..    17,772       21_closing_run_1_2.rst
+14   0dd041c                   detail route +8.0      0.0        +0.5     ..         0     17,772       21_closing_run_1_2.rst
+14   0dd041c                   ECO round 1  +3.9      0.0        +4.8     ..         0     ..           21_closing_run_1_2.rst
+14   0dd041c, signoff          final        +3.9      0.0        -2.4     ..         0     17,659 [1]_  21_closing_run_1_2.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
