@@ -168,25 +168,34 @@ must keep its own drop at these pins within the last column. The figures
 count 3 mW for each SRAM macro, the specification's figure, and are
 estimates, because the SRAM has no power model of its own.
 
-4.3 Power at the workload
--------------------------
+4.3 Power
+---------
 
 The bench's sustained workload (43 us, one sample a cycle with adaptation
-running) dissipates 61.3 mW in run 12's sign-off, at TT and 0.7 V. The split
-is given below.
+running) dissipates 54.3 mW in run 14's sign-off (release 1.2, commit
+0dd041c), at TT and 0.7 V, against 61.3 mW in release 1.1's run 12. The idle
+case (4.4 us, the forward path streaming with adaptation never enabled, so the
+estimation side stays clock-gated) is measured by ``make power-profile
+POWER_CASE=idle`` on the same final database and extraction. The split by
+class is given below, with the specification's 3 mW for each macro.
 
-=========================== ========
-Group                       mW
-=========================== ========
-SRAM macros                 30.4
-Combinational cells         13.9
-Sequential cells            10.3
-Clock network               6.7
-Total                       61.3
-=========================== ========
+=========================== ========= =========
+Group                       Workload  Idle
+=========================== ========= =========
+SRAM macros                 27.7      25.2
+Combinational cells         13.7      10.2
+Sequential cells            9.4       7.0
+Clock tree and clock gates  3.5       2.4
+Total                       54.3      44.9
+=========================== ========= =========
 
-The SRAM share and so the total are estimates, since the SRAM has only a
-typical view without its own power model.
+The workload column is sign-off's, which the profile reads within 0.04 mW
+(54.298 mW). Of the sequential figure, 5.7 mW (workload) and 3.8 mW (idle)
+is the registers' clock pins. The SRAM share and so the totals are estimates,
+since the SRAM has only a typical view without its own power model, and
+24.0 mW of the macro share is the specification's figure. Note that run 14 is
+not signed off (runs/21_closing_run_1_2.rst), and the other figures
+of these notes are of run 12.
 
 5 Clocks
 ========

@@ -98,9 +98,14 @@ the clock network from 6.73 to 3.52 mW with the fuller tree, and the
 sequential cells by 0.97 mW with the gated groups. The block's own power is
 30.3 mW against 37.3 mW.
 
-The profile of the clock-tree database (``make power-profile`` on
-``4_1_cts.odb``) read 55.05 mW with the specification's macro power, with 429
-tree cells at 3.655 mW against 1,388 cells at 6.842 mW in run 13's.
+``make power-profile`` on run 14's final database and extraction reads
+54.298 mW for the workload (sign-off 54.330 mW). Its clock network is 9.186
+mW: 429 tree cells at 3.494 mW (1,388 cells at 6.692 mW in run 13), 18 clock
+gates at 0.025 mW and the register clock pins at 5.667 mW (6.702 mW). The
+idle case on the same database reads 44.897 mW with the specification's
+macro power, against 48.340 mW for run 13: clock tree 2.435 mW, sequential
+7.021 mW, combinational 10.200 mW and the macros 25.232 mW. On the
+clock-tree database the profile had read 55.05 mW.
 
 4 Clock tree and thresholds
 ===========================

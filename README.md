@@ -12,66 +12,84 @@ clock configures the block.
 
 ![Layout of hrpd, coloured by unit](doc/placement.png)
 
-The picture is drawn by `scripts/placement_picture.py` from run 12's final
+The picture is drawn by `scripts/placement_picture.py` from run 14's final
 database, with a key of the unit colours under it. The SRAM macros stand in
 four face-to-face pairs on the south edge, the forward path runs in stage
 order along the north edge with the ring node in the north-west corner, and
 the estimation logic fills the core over and between the macros.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the RTL, constraints and flow of commit 23ffb13, built and
-checked by run 12: one `make signoff THREADS=12` in a clean clone of that
-commit beside this checkout, started once (`runs/13_closing_run.rst`). Every
-flow and sign-off figure in this README comes from run 12. `hrpd` is
-**signed off**: run 12's sign-off ends `SIGNOFF PASS hrpd: 28 passed`, and
-`make signoff` ends on that line with every project check passed.
-`signoff run signoff/hrpd.toml --release` on the same database gave
-`SIGNOFF PASS hrpd: 29 passed`, with its `record` group comparing 19
-figures and passing. The hand-off views and
-`doc/integration.rst` are of run 12's database. The commits after 23ffb13
-change only documents and run records.
+Release 1.2 recovers power at release 1.1's outline, clock, latency and
+limits. Its RTL, constraints and flow are those of commit 0dd041c, built and
+checked by run 14: one `make signoff THREADS=12` in a clean clone of that
+commit beside this checkout, started once (`runs/21_closing_run_1_2.rst`).
+Every flow and sign-off figure below comes from run 14.
 
-Release 1.0 (commit 570b5b4, run 10) is the earlier release, not signed off
-(setup -13.2 ps at SS, launched by the core reset synchronizer).
+The power goal is met, at 54.3 mW against 55.0 mW (61.3 mW in release 1.1).
+`hrpd` is **not signed off**: run 14 ends `SIGNOFF FAIL hrpd (not signed
+off): 24 passed; failed: routing, lvs, parasitics, slack`, for two faults
+that stand in `signoff/pending` with their causes. The ECO round routed the
+`clk` net again and left it open between its port and the root buffer, and
+three input endpoints miss hold at FF by up to 2.4 ps.
+
+The power comes from four changes, each aimed at a figure of release 1.1's
+breakdown (`runs/20_power_release_1_1.rst`): each macro is clocked only in
+the cycles in which it is read or written, seven clock gates stop the
+register groups that hold in most cycles (doc/specification.rst, section
+3.3), and the clock tree has fuller leaves and no dummy loads
+(`runs/18_clock_tree.rst`). Nothing changes at the ports.
+
+Release 1.1 (commit 23ffb13, run 12) was signed off at 61.3 mW. Release 1.0
+(commit 570b5b4, run 10) was not signed off (setup -13.2 ps at SS).
 
 ## Status
 
-Closed in run 12:
-- Every sign-off group passes: setup +5.0 ps at SS and hold +8.2 ps at FF
-  in `func`, `shift` met at every corner, no pin over the slew or
-  capacitance limit, no DRC.
-- Every project check passes: clock report, scan shift through 16 chains
-  (8,486 flops), reset X-check, stage slack, SLVT share, exception count,
-  views and views-check.
-- The core reset reaches its loads through registered copies, and no
-  reset-launched path is among the 100 worst (run 10: 62).
-- The second ECO round's repair view agrees with extraction within 3.3 ps.
-- The timing models read every port within 1 ps of flat sign-off timing.
+Closed in run 14:
+- Power at the workload is 54.330 mW, within the goal of 55.0 mW (`goals`).
+- Setup is +3.9 ps at SS after routing. Detailed routing reached the ECO at
+  +8.0 ps, and the ECO's repair view agreed with extraction within 5 ps.
+- Every other sign-off group passes, among them electrical, DRC, clocks,
+  gate-level simulation, equivalence, mutants and IR drop.
+- Every project check that ran passes: clock report, scan shift through 16
+  chains (8,633 flops), reset X-check and stage slack.
+- The gates are checked against an ungated copy in lock-step on every case
+  and proven per unit by k-induction (`runs/19_gate_check.rst`).
 
 Open:
-- Setup closes at +5.0 ps, the ECO's margin. Global routing with repair
-  left -35.5 ps on one select net of the interpolator that its repair
-  estimate reads too fast, and the first ECO round's view read 8.6 ps worse
-  than extraction (`runs/13_closing_run.rst`, section 8).
-- In the `rtl` group, some compare points rest on random cycles, not a
-  proof (the tool's own note).
-- Coverage, mutants and gate-level runs are at `N_LAG` = 1 only, and the
-  kept snapshot request after a core reset is exercised in one clock phase
-  (doc/design_review.rst, section 5).
+- The `clk` net is open between its port and `clkbuf_0_clk` (routing, LVS
+  and parasitics). The net was whole after detailed routing. The ECO round
+  routed it again and did not reach the port pin, which lies off the routing
+  grid.
+- Hold misses by 2.4 ps at FF on three input endpoints (`s_axis_tdata[1]`,
+  `s_axis_tdata[0]` and `scan_in[13]`), whose port registers arrive 47 ps
+  after sign-off's reference register. The fuller tree doubled the port
+  register skew (53.7 ps against 25.3 ps).
+- `flow/eco_patch.tcl` routes `clk` again and puts a buffer ahead of each
+  of the three pins on the routed database. It was run after the release and
+  is not part of it (`runs/21_closing_run_1_2.rst`, section 6).
+- The recovery stage (`flow/recover.tcl`, -0.84 mW on release 1.1's
+  database, `runs/17_recovery.rst`) is not in the release and runs only with
+  `RECOVER=1`. No recovered database has been signed off.
+- The views and integration notes are of release 1.1's run 12, since run 14
+  is not signed off.
+- The interpolator's select register still launches late from a separate
+  branch of the tree (`runs/16_closure_margin.rst`), and the SS output-port
+  offset of the flat hand-off timing (2.8 ps) is not traced.
+- Coverage, mutants and gate-level runs are at `N_LAG` = 1 only. A gate held
+  open (mutant 90) costs only power and survives the bench; the gate check
+  catches it.
 - Capture mode is timed only by the flow's 10 ns bound on `scan_en` and
-  `test_mode`, in no sign-off mode.
+  `test_mode`. In `shift` the timer passes no clock through a gate whose test
+  enable is held at 1, so the gated flops' shift paths are timed by the flow
+  alone.
 - Paths through the SRAM macros, power and IR drop rest on the typical-only
-  macro model and are estimates. The models are fitted at the hand-off SDC's
-  drivers and loads only (doc/integration.rst, section 6.4). Flat timing
-  with the hand-off SDC reads two SS output ports up to 2.8 ps better than
-  sign-off (`pa_code[79]` setup, `scan_out[7]` hold), so the models, which
-  are fitted to it, carry that difference (runs/09_views.rst, section 8).
+  macro model and the specification's 3 mW per macro, and are estimates.
 
 ## Targets and measured results
 
-The flow and sign-off figures come from run 12 (commit 23ffb13). The bench
-figures come from run 12's `bench` group and `make ci` at this commit.
+The flow and sign-off figures come from run 14 (commit 0dd041c). The bench
+figures come from run 14's `bench` group and `make ci` at this commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,19 +98,22 @@ figures come from run 12's `bench` group and `make ci` at this commit.
 | Forward throughput (samples per cycle) | at least 1.0 | 1.0 | bench `workload` |
 | Iteration at offset 255 (cycles) | at most 4,450 | 4,416 | bench `offset255` |
 | Outline (frozen) | die 30,449 to 30,450 um² | die 245.70 x 123.93 um (30,449.6 um²), core 243.54 x 121.77 um | `goals`, `check-floorplan` |
-| Placed setup WNS at SS (ps) | no worse than -50 | -30.6 (TNS -1.1 ns) | detail place |
-| Setup and hold after routing (ps) | 0 | setup +5.0 at SS, hold +8.2 at FF | `signoff` slack |
+| Power at the workload (mW) | at most 55.0 | **54.330** (61.348 in release 1.1), estimate | `signoff` power, `goals` |
+| Power in the idle case (mW) | none | 44.90 (48.34 in release 1.1), estimate | `make power-profile POWER_CASE=idle` |
+| Placed setup WNS at SS (ps) | no worse than -50 | -25.2 (TNS -0.88 ns) | detail place |
+| Setup after routing (ps) | 0 | +3.9 at SS | `signoff` slack |
+| Hold after routing (ps) | 0 | **-2.4** at FF, 3 input endpoints (open) | `signoff` slack |
+| Routing and LVS | no open, no short | **`clk` open** at its port (open) | `signoff` routing, lvs |
 | Slew and capacitance | the Liberty and SDC limits | 0 pins over | `signoff` electrical |
-| Per-stage forward slack after routing (ps) | 0 to 500 each | 24.2 (stage 13) to 225.2 (stage 8) | `stage-slack` |
-| SLVT share | at most 25% | 5.8% of 86,513 cells | `vt-share` |
-| Cells | about 80,000 synthesized and 86,000 placed (specification 13.1), 98,000 ceiling | 79,748 synthesized, 86,513 placed | `size` |
-| Utilization | 54% at the outline's sizing | 60.4% of the core with taps | `signoff` |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, 8,486 flops shifted, captured and unloaded | `scan-shift` |
-| Line and branch coverage | 90% | 99.8% lines, 99.7% branches | `coverage` |
-| Mutants caught | 85% | 90% (27 of 30), control 90% (18 of 20) | `mutants` |
-| Timing models against flat sign-off | within 1 ps, never optimistic | within 1 ps at every port | `views-check` |
-| IR drop | at most 3% | 1.37% (VDD), 1.15% (VSS), estimate | `signoff` ir |
-| Power (mW) | — | 61.3 at the workload, estimate | `signoff` power |
+| Clock pin slew at TT (ps) | at most 60 | 50.2 | `signoff` clocks |
+| Per-stage forward slack after routing (ps) | 0 to 500 each | 22.8 (stage 5) to 209.9 (stage 6) | `stage-slack` |
+| SLVT share | at most 25% | 5.3% of 85,980 cells, no RVT | `vt-share` |
+| Cells | about 80,000 synthesized and 86,000 placed (specification 13.1), 98,000 ceiling | 79,861 synthesized, 85,980 placed | `size` |
+| Utilization | 54% at the outline's sizing | 60.0% of the core with taps | `signoff` |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 15 + 1, 8,633 flops shifted, captured and unloaded | `scan-shift` |
+| Line and branch coverage | 90% | 99.8% lines, 99.4% branches | `coverage` |
+| Mutants caught | 85% | 90% (27 of 30), control 85% (17 of 20) | `mutants` |
+| IR drop | at most 3% | 1.14% (worst rail), estimate | `signoff` ir |
 
 ## Layout of the repository
 
