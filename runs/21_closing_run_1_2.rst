@@ -44,7 +44,14 @@ Two faults make the four failing groups.
   (port skew 53.7 ps against 25.3 ps in run 13). The ECO's view read these
   endpoints above its 5 ps margin.
 
-Each stands in signoff/pending with its cause. Every other group passes,
+After the verdict, every project check of ``make signoff`` passed: clock
+report, scan shift (16 chains, 8,633 flops), reset X-check, stage slack
+(22.8 ps at stage 5 to 209.9 ps at stage 6), SLVT share (5.3% of 85,980
+cells), exception count (6 path exceptions and 4 constants, none inside one
+clock), views and views-check. ``make signoff`` then ended on the verdict
+line above.
+
+Each fault stands in signoff/pending with its cause. Every other group passes,
 among them ``power``, ``goals``, ``electrical``, ``drc``, ``clocks``,
 ``gatesim``, ``equiv``, ``rtl``, ``mutants`` and ``ir``.
 

@@ -51,8 +51,10 @@ Closed in run 14:
   +8.0 ps, and the ECO's repair view agreed with extraction within 5 ps.
 - Every other sign-off group passes, among them electrical, DRC, clocks,
   gate-level simulation, equivalence, mutants and IR drop.
-- Every project check that ran passes: clock report, scan shift through 16
-  chains (8,633 flops), reset X-check and stage slack.
+- Every project check passes: clock report, scan shift through 16 chains
+  (8,633 flops), reset X-check, stage slack, SLVT share, exception count,
+  views and views-check (the views of run 14 read back within 1 ps of flat
+  timing).
 - The gates are checked against an ungated copy in lock-step on every case
   and proven per unit by k-induction (`runs/19_gate_check.rst`).
 
@@ -71,8 +73,8 @@ Open:
 - The recovery stage (`flow/recover.tcl`, -0.84 mW on release 1.1's
   database, `runs/17_recovery.rst`) is not in the release and runs only with
   `RECOVER=1`. No recovered database has been signed off.
-- The views and integration notes are of release 1.1's run 12, since run 14
-  is not signed off.
+- The integration notes other than their power section give release 1.1's
+  run 12, since run 14 is not signed off.
 - The interpolator's select register still launches late from a separate
   branch of the tree (`runs/16_closure_margin.rst`), and the SS output-port
   offset of the flat hand-off timing (2.8 ps) is not traced.
