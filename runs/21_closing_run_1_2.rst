@@ -139,3 +139,14 @@ before. No RVT cell is used, since the recovery stage is not in the run.
 - The hand-off flat timing that read two SS output ports up to 2.8 ps better
   than sign-off in release 1.1 was not traced.
 - The clone's clock arrival into the interpolator was not fixed at its cause.
+
+6 Patch on the routed database
+==============================
+
+``flow/eco_patch.tcl`` is a scripted stage for the two faults, on a copy of
+run 14's ``5_3_eco.odb``. It puts one BUFx2 ahead of each of the three
+failing pins at its register, legalizes only the new cells, destroys the
+wires of ``clk`` and of the nets whose pins changed, and routes them again
+with the ECO's guides and router settings. It is not wired into make and is
+not part of release 1.2. Its first run had not finished when this record was
+written, so nothing of it has been checked by sign-off.
