@@ -143,10 +143,20 @@ before. No RVT cell is used, since the recovery stage is not in the run.
 6 Patch on the routed database
 ==============================
 
-``flow/eco_patch.tcl`` is a scripted stage for the two faults, on a copy of
-run 14's ``5_3_eco.odb``. It puts one BUFx2 ahead of each of the three
-failing pins at its register, legalizes only the new cells, destroys the
-wires of ``clk`` and of the nets whose pins changed, and routes them again
-with the ECO's guides and router settings. It is not wired into make and is
-not part of release 1.2. Its first run had not finished when this record was
-written, so nothing of it has been checked by sign-off.
+``flow/eco_patch.tcl`` (commit 1c0e8e3) is a scripted stage for the two
+faults. It puts one BUFx2 ahead of each of the three failing pins at its
+register, legalizes only the new cells, destroys the wires of ``clk`` and of
+the nets whose pins changed, and routes them again with the ECO's guides and
+router settings. On a copy of run 14's ``5_3_eco.odb`` it reported
+``eco_patch: 0 DRC violations after routing``. Run 14p is then ``make signoff
+THREADS=12`` at 0dd041c in a second clone whose build folder is a copy of
+run 14's with the patched ``5_3_eco.odb``, so only finish, GDS, sign-off,
+the project checks and the views ran again. Its verdict is::
+
+  SIGNOFF PASS hrpd: 28 passed
+
+with setup +7.7 ps at SS, hold +5.3 ps at FF, power 54.332 mW, and every
+project check and views-check passed. ``signoff run signoff/hrpd.toml
+--release`` on the same database gave ``SIGNOFF PASS hrpd: 29 passed`` with
+its ``record`` group at 19 of 19. runs/signoff.csv and the layout picture are
+from run 14p. The patch names its pins by hand and is not wired into make.

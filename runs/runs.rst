@@ -76,6 +76,7 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 14   0dd041c                   detail route +8.0      0.0        +0.5     ..         0     17,772       21_closing_run_1_2.rst
 14   0dd041c                   ECO round 1  +3.9      0.0        +4.8     ..         0     ..           21_closing_run_1_2.rst
 14   0dd041c, signoff          final        +3.9      0.0        -2.4     ..         0     17,659 [1]_  21_closing_run_1_2.rst
+14p  1c0e8e3 patch, signoff   final        +7.7      0.0        +5.3     ..         0     17,659 [1]_  21_closing_run_1_2.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
