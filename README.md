@@ -65,9 +65,6 @@ Open:
 - The ECO round can leave the `clk` port net open (run 14), and the fuller
   tree doubled the port register skew (53.7 ps against 25.3 ps); both were
   fixed by the hand-named patch, not in make.
-- `flow/eco_patch.tcl` routes `clk` again and puts a buffer ahead of each
-  of the three pins on the routed database. It was run after the release and
-  is not part of it (`runs/21_closing_run_1_2.rst`, section 6).
 - The recovery stage (`flow/recover.tcl`, -0.84 mW on release 1.1's
   database, `runs/17_recovery.rst`) is not in the release and runs only with
   `RECOVER=1`. No recovered database has been signed off.
