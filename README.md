@@ -69,7 +69,7 @@ Open:
   database, `runs/17_recovery.rst`) is not in the release and runs only with
   `RECOVER=1`. No recovered database has been signed off.
 - The integration notes other than their power section give release 1.1's
-  run 12, since run 14 is not signed off.
+  run 12; their power section is of run 14.
 - The interpolator's select register still launches late from a separate
   branch of the tree (`runs/16_closure_margin.rst`), and the SS output-port
   offset of the flat hand-off timing (2.8 ps) is not traced.
