@@ -171,4 +171,5 @@ FORCE:
 
 include ci.mk
 include flow/backend.mk
+include flow/opens.mk
 include tests/gates/gates.mk

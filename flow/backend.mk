@@ -43,7 +43,7 @@ $(FLOW_OUT)/detail_route.digest: $(FLOW_OUT)/5_1_global_route.odb FORCE
 	$(call digest,$< flow/detail_route.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
 
 $(FLOW_OUT)/eco.digest: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call digest,$< flow/eco.tcl flow/extract.tcl scripts/check_opens.py $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(FLOW_OUT)/recover.digest: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call digest,$< flow/recover.tcl flow/recover_check.tcl flow/extract.tcl flow/tt_power.tcl $(BACKEND_SETUP) $(CONSTRAINTS),THREADS=$(THREADS))
@@ -119,7 +119,7 @@ endef
 # project check passed.
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
-	for check in signoff-full clock-report scan-shift xcheck stage-slack vt-share exception-count views views-check; do \
+	for check in signoff-full check-opens check-opens-test clock-report scan-shift xcheck stage-slack vt-share exception-count views views-check; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; else echo "signoff: every project check passed"; fi; \

@@ -41,7 +41,7 @@ foreach {corner tag} {ss SS ff FF} {
 # extracted clock nets, in place of the kit's clock value and of M5 alone.
 # Once the tree stands, the SDC is read with clock_tree_built set, so that
 # the port budgets count from the mean arrival at the registers.
-proc design_settings {tree_built} {
+proc design_settings {tree_built {sdc 1}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7*}
   # Hold repair needs the delay cells, which the fractional-drive ban takes
   # too, because the ring clock's 100 ps hold uncertainty on the scan input
@@ -52,16 +52,21 @@ proc design_settings {tree_built} {
   set_wire_rc -clock  -resistance 2.9798e-02 -capacitance 1.3512e-01
   set_routing_layers -signal M2-M7 -clock M4-M7
   set ::clock_tree_built $tree_built
-  read_sdc constraints/flow.sdc
+  if {$sdc} {
+    read_sdc constraints/flow.sdc
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Stage checkpoints
 # ----------------------------------------------------------------------------
 
-proc read_stage {name {tree_built 1}} {
+# A stage that times on parasitics it reads or estimates afterwards reads
+# the SDC only then (sdc 0 here), because the port budgets take their
+# reference register from the clock arrivals at the time the SDC is read
+proc read_stage {name {tree_built 1} {sdc 1}} {
   read_db $::flow_out/$name.odb
-  design_settings $tree_built
+  design_settings $tree_built $sdc
 }
 
 proc write_stage {name} {

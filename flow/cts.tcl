@@ -170,6 +170,30 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers against the mean
+# ----------------------------------------------------------------------------
+
+# Reported only. Moving the late port registers of a leaf to a leaf of their
+# own, driven from the same parent net or from the level above, spread them
+# further on run 14's placement (runs/22_closing_run_1_2_1.rst).
+source flow/port_registers.tcl
+sta::worst_slack_cmd max
+set times [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[regexp {^(SDFH|DFF)} [get_name [[$pin instance] cell]]] && [dict exists [set found [arrivals $pin]] clk]} {
+    dict set times [get_full_name [$pin instance]] [dict get $found clk]
+  }
+}
+set registers [dict keys [port_registers $block]]
+foreach corner {ss ff} {
+  set values [lmap {name by_corner} $times {dict get $by_corner $corner}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set offsets [lmap register $registers {expr {[dict exists $times $register] ? [dict get $times $register $corner] - $mean : [continue]}}]
+  puts [format "cts: %d port registers of clk at %s, %+.1f to %+.1f ps from the mean of %.1f ps" \
+    [llength $offsets] $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
+
 foreach corner {ss ff} {
   report_clock_skew -scenes $corner -digits 1
   report_clock_latency -scenes $corner -digits 1

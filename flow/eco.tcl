@@ -16,7 +16,7 @@ set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set input  [expr {$round == 1 ? "5_2_route" : "5_3_eco_round[expr {$round - 1}]"}]
 set output 5_3_eco_round$round
-read_stage $input
+read_stage $input 1 0
 puts "eco: round $round of at most $rounds, from $input"
 
 set db    [ord::get_db]
@@ -36,6 +36,15 @@ proc extract {stage} {
 if {$round == 1} {
   extract $input
 }
+read_spef -corner ss $flow_out/$input.spef
+read_spef -corner ff $flow_out/$input.spef
+
+# Port budgets count from the register that sign-off picks on the extracted
+# tree. Read before the SPEF, the SDC took its reference from unloaded clock
+# nets, and in run 14 the repair view read three input endpoints 11 to 12 ps
+# better than sign-off at FF. The SPEF is read again after the SDC, because
+# the output loads that the SDC sets are not timed until then.
+read_sdc constraints/flow.sdc
 read_spef -corner ss $flow_out/$input.spef
 read_spef -corner ff $flow_out/$input.spef
 
@@ -230,6 +239,21 @@ proc spef_merge {extracted estimated target names} {
   return $merged
 }
 
+# Worst slack at each endpoint of a path from an input port or to an output
+# port, by check and corner, for comparison with sign-off's own figures
+proc write_port_slacks {file} {
+  set out [open $file w]
+  foreach {check delay scene} {setup max ss hold min ss hold min ff} {
+    foreach option {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+      foreach path_end [find_timing_paths $option $ports -path_delay $delay -scenes $scene \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        puts $out [format "%s\t%s\t%s\t%.2f" $check $scene [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+      }
+    }
+  }
+  close $out
+}
+
 report_corners "eco round $round before repair"
 lassign [worst_slacks] setup hold
 lassign [electrical_violations] slew_count cap_count
@@ -261,9 +285,11 @@ set electrical [expr {$slew_count + $cap_count}]
 # A database that stands is copied to the stage's output
 if {$setup >= 0 && $hold >= 0 && !$electrical} {
   puts [format "eco: setup %.1f ps and hold %.1f ps met, %s stands" $setup $hold $input]
+  write_port_slacks $flow_out/$input.ports.tsv
   file copy -force $flow_out/$input.odb $flow_out/5_3_eco.odb
 } elseif {!$repair} {
   puts [format "eco: setup %.1f ps and hold %.1f ps, repair off, %s stands" $setup $hold $input]
+  write_port_slacks $flow_out/$input.ports.tsv
   file copy -force $flow_out/$input.odb $flow_out/5_3_eco.odb
 } else {
   # ------------------------------------------------------------------------
@@ -434,9 +460,17 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set edge_nets 0
+  # Clock nets that the repair left alone keep their wires. In run 14 the
+  # check took clk, whose port the router could reach only off its grid,
+  # and the net was left open after its reroute.
+  set kept_clock_nets 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept_clock_nets
       continue
     }
 
@@ -515,7 +549,9 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
       incr unrouted
     }
   }
+  set clock_reroutes [lmap net [dict values $reroute] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
   puts "eco: [dict size $moved] instances added, resized or moved; $changed_nets nets changed and $edge_nets nets met at a cell edge routed again; $unrouted signal nets without wires"
+  puts "eco: [llength $clock_reroutes] clock nets routed again ([join [lrange $clock_reroutes 0 9] {, }]), $kept_clock_nets unchanged clock nets kept"
 
   # --------------------------------------------------------------------------
   # Routing guides and the repair view
@@ -586,6 +622,16 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   write_stage $output
 
   # --------------------------------------------------------------------------
+  # Opens
+  # --------------------------------------------------------------------------
+
+  # The router reports no open, so every signal net of the written database
+  # is checked for one in a session of its own
+  if {[catch {exec openroad -no_init -no_splash -python scripts/check_opens.py $flow_out/$output.odb >@ stdout 2>@ stderr} message]} {
+    error "eco: round $round left a signal net open or could not check it ($message)"
+  }
+
+  # --------------------------------------------------------------------------
   # Extracted result
   # --------------------------------------------------------------------------
 
@@ -597,6 +643,7 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
   lassign [electrical_violations] slew_count cap_count
   puts "eco round $round after repair: $slew_count slew and $cap_count capacitance violations"
   set extracted [view_figures]
+  write_port_slacks $flow_out/$output.ports.tsv
   puts [format "eco round %d extracted:   setup %.1f ps (SS), hold %.1f ps (FF), %d slew violations" $round {*}$extracted]
 
   # --------------------------------------------------------------------------

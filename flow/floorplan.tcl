@@ -277,9 +277,25 @@ proc port_names {pattern} {
 }
 
 # Clock and core reset enter at the middle of the north edge
+# Each pin sits on an M5 track. In run 14 clk stood off the track grid, the
+# router reached it only through an off-grid patch (DRT-0421), and the ECO's
+# reroute of the net left the port open.
+proc on_track {layer_name x} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set best ""
+  foreach track [$grid getGridX] {
+    if {$best eq "" || abs($track - $x * $dbu) < abs($best - $x * $dbu)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($dbu)}]
+}
+
 set north_y [expr {$die_height - 0.5}]
-place_pin -pin_name clk   -layer M5 -location [list [expr {$middle - 1.0}] $north_y] -pin_size {0.024 1.0}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 1.0}] $north_y] -pin_size {0.024 1.0}
+place_pin -pin_name clk   -layer M5 -location [list [on_track M5 [expr {$middle - 1.0}]] $north_y] -pin_size {0.024 1.0}
+place_pin -pin_name rst_n -layer M5 -location [list [on_track M5 [expr {$middle + 1.0}]] $north_y] -pin_size {0.024 1.0}
 
 # West stream and east codes at the height of the forward band
 set band [format "%.3f-%.3f" $forward_y0 $core_y1]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/backend_setup.tcl
-read_stage 4_1_cts
+read_stage 4_1_cts 1 0
 
 # ----------------------------------------------------------------------------
 # Layer capacity
@@ -24,6 +24,8 @@ global_route \
   -congestion_iterations 100 \
   -congestion_report_file $flow_out/5_1_congestion.rpt \
   -verbose
+estimate_parasitics -global_routing
+read_sdc constraints/flow.sdc
 estimate_parasitics -global_routing
 report_corners "global route before repair"
 

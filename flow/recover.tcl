@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/backend_setup.tcl
-read_stage 5_3_eco
+read_stage 5_3_eco 1 0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -46,6 +46,9 @@ proc tt_power {stage} {
 }
 
 extract 5_3_eco
+read_spef -corner ss $flow_out/5_3_eco.spef
+read_spef -corner ff $flow_out/5_3_eco.spef
+read_sdc constraints/flow.sdc
 read_spef -corner ss $flow_out/5_3_eco.spef
 read_spef -corner ff $flow_out/5_3_eco.spef
 set power_before [tt_power 5_3_eco]

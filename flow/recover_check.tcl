@@ -4,7 +4,10 @@
 
 source flow/backend_setup.tcl
 set stage $::env(RECOVER_CHECK_STAGE)
-read_stage $stage
+read_stage $stage 1 0
+read_spef -corner ss $flow_out/$stage.spef
+read_spef -corner ff $flow_out/$stage.spef
+read_sdc constraints/flow.sdc
 read_spef -corner ss $flow_out/$stage.spef
 read_spef -corner ff $flow_out/$stage.spef
 

@@ -174,6 +174,24 @@ proc expected_side {name} {
   }
 }
 
+# A pin's centre line must lie on a track of its own layer across the edge
+proc on_track_grid {box} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  set die [$block getDieArea]
+  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tracks [$grid getGridX]
+  } else {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [$grid getGridY]
+  }
+  return [expr {$centre in $tracks}]
+}
+
 proc check_pins {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -202,6 +220,10 @@ proc check_pins {} {
         }
         if {$name in {clk rst_n} && abs($x - $middle) > 3.0} {
           fail [format "pins: %s at x %.2f um is not at the middle of the north edge" $name $x]
+        }
+        if {![on_track_grid $box]} {
+          fail [format "pins: %s at %.3f um on %s is off its layer's track grid" $name \
+            [um [expr {$side in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]] $on]
         }
       }
     }

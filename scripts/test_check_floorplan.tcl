@@ -98,6 +98,17 @@ set failures {}
 check_pins
 expect_failure "pin side" "pins: s_axis_tvalid*"
 
+# clk moved off the M5 track grid by 24 nm, as it stood in run 14
+set bpin [lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0]
+set box  [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer [expr {$x0 + 24}] $y0 [expr {$x1 + 24}] $y1
+set failures {}
+check_pins
+expect_failure "pin off the track grid" "pins: clk*off its layer's track grid"
+
 if {$missed} {
   puts "test_check_floorplan: $missed broken inputs passed the check"
   exit 1
