@@ -54,10 +54,12 @@ Clock        func         shift        Uncertainty          Logic
 ============ ============ ============ ==================== ===========================
 
 The modes are ``func`` and ``shift``. The sign-off SDC of ``shift`` holds
-``scan_en`` and ``test_mode`` at 1. The flow's SDC leaves both free, because
-OpenSTA passes no edge through an ICG whose test enable is held at 1 and the
-flow would otherwise neither time nor hold-repair the shift paths of gated
-registers.
+``scan_en`` and ``test_mode`` at 1, and sign-off clocks every register in
+both modes, the gated ones included (8,641 clock pins in ``shift``). The
+flow's SDC leaves both ports free, because with the kit's ICG view OpenSTA
+passes only the falling edge through a gate whose test enable is held at 1,
+and the flow would otherwise neither time nor hold-repair the shift paths of
+gated registers.
 
 3.2 Resets
 ----------
@@ -301,9 +303,10 @@ an exception matches is launched and captured by different clocks or starts
 at an unclocked reset port. With the exceptions applied, ``clk`` keeps 16,743
 endpoints of its own in ``func`` and 7,916 in ``shift``, and ``ring_clk``
 keeps 844 in each, exactly as many as without them, and none of these is
-bounded by a delay exception. Note that in ``shift`` the timer passes no
-clock through an ICG whose test enable is held at 1, so the ``shift`` figure
-for ``clk`` leaves out the gated registers. ``make exception-count-test``
+bounded by a delay exception. The count runs in OpenSTA with the kit's ICG
+view, which passes only the falling edge through a gate whose test enable is
+held at 1, so its ``shift`` figure for ``clk`` leaves out the gated
+registers that sign-off times. ``make exception-count-test``
 adds an exception that matches nothing and a multicycle path inside ``clk``
 to ``func.sdc``, and the script fails on both.
 

@@ -265,3 +265,8 @@ power-profile-test:
 	  POWER_RESULTS=$(POWER_TEST) $(OPENROAD) scripts/power_profile.tcl > $(POWER_TEST)/short_activity.log 2>&1
 	grep -q 'FAIL: .* above 5%' $(POWER_TEST)/short_activity.log
 	@echo "power-profile-test: every bad input failed"
+
+# Port endpoints of the ECO's last view against sign-off's own figures
+.PHONY: port-agreement
+port-agreement:
+	$(PYTHON_EXE) scripts/port_agreement.py $$(ls -t $(FLOW_OUT)/*.ports.tsv | head -1) $(SIGNOFF_OUT)/timing 2>&1 | tee $(LOGS)/port_agreement.log

@@ -706,9 +706,59 @@ afterwards on run 12's build folder with ``FLOW_OUT`` set to it and
 
 - Every item of section 7.4 holds for run 12's views, except the last. The
   20 fF output trial was not repeated.
-- The offset of the SS output paths against sign-off (section 8.2) was not
-  traced.
+- The offset of the SS output paths against sign-off (section 8.2) is
+  traced in section 9, on run 14p.
 - The count of register clock pins without an arrival in shift mode was not
   made again, and ``hrpd_physical.v`` was not read back.
 - No model was written at TT, and no model for shift at FF.
 - The memory of the sessions was not recorded.
+
+9 Reference registers of the hand-off SDC
+=========================================
+
+flow/views.tcl writes each mode's SDC in one session with SS and FF loaded.
+``at_mean_arrival`` then picks the register nearest the mean at both
+corners together, while sign-off times each corner in a session of its own
+and picks the register nearest that corner's mean. The two can differ, and
+an output budget then counts from another clock arrival. The references on
+run 14p's database are given below (``effective.sdc`` of sign-off against
+``hrpd_*.sdc`` of the views).
+
+========= ================================================ ==========================================================
+Mode      Hand-off SDC (both corners in one session)        Sign-off (one corner a session)
+========= ================================================ ==========================================================
+func SS   ``u_forward.u_angle5.st08_direction[5]_reg``      ``u_coef_bank.is_settle_reg``
+func FF   ``u_forward.u_angle5.st08_direction[5]_reg``      ``u_forward.u_code_out.st17_code[42]_reg``
+shift SS  ``u_forward.u_rotator3.st14_y[2]_reg``            ``u_coef_bank.is_settle_reg``
+========= ================================================ ==========================================================
+
+Compared port by port with sign-off's ``sta.tsv`` of run 14p, func SS shows
+no offset, because the two ``clk`` registers have the same early and late
+arrivals there (264.2 and 303.5 ps). In shift at SS the hand-off reference
+arrives 5.8 ps after sign-off's (314.9 against 309.1 ps), so all 97 ``pa_*``
+outputs and 12 of 13 ``scan_out`` outputs read 6.1 to 6.2 ps more setup
+slack than sign-off and 5.5 to 5.6 ps less hold slack, and 39 input hold
+figures read 5.6 ps better. At FF ``ring_out_*`` and ``scan_out`` read up to
+1.1 ps more setup slack. The 2.8 ps of run 12 has the same cause, though
+run 12's database was not examined again.
+
+In ``shift`` a second effect moves the mean. With the kit's ICG view the
+views' OpenSTA session passes only the falling edge through a gate whose
+test enable is held at 1, so 5,154 flops and 8 SRAM clock pins behind the
+18 gates get no rising arrival and drop out of the mean. Sign-off's own
+views pass the clock, and its ``tree/shift`` item counts all 8,641 clock
+pins. A one-corner session alone therefore still picks
+the register ``st07_gain5_slice0[5]`` in shift at SS, not
+sign-off's register.
+
+A fix was written and tried on run 14p's database outside the release: the
+views script runs one session for each mode and corner, and the shift SDC
+holds the flops' SE pins at 1 in place of the ``scan_en`` port, so that the
+gates stay open to the timer. With both, every hand-off SDC named sign-off's
+registers, every output port of the shift SS model matched sign-off within
+0.1 ps, every clock pin got a rising arrival in shift, and
+``make exception-count`` lost no endpoint (``clk`` in shift from 6,008 to
+17,061 endpoints). The changed shift SDC was not run through sign-off, so
+neither change is in release 1.2.1, whose views (run 15) carry the offset
+described here.
+
