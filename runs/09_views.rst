@@ -758,7 +758,14 @@ gates stay open to the timer. With both, every hand-off SDC named sign-off's
 registers, every output port of the shift SS model matched sign-off within
 0.1 ps, every clock pin got a rising arrival in shift, and
 ``make exception-count`` lost no endpoint (``clk`` in shift from 6,008 to
-17,061 endpoints). The changed shift SDC was not run through sign-off, so
-neither change is in release 1.2.1, whose views (run 15) carry the offset
-described here.
+17,061 endpoints). ``signoff run --only`` of sdc, constrained, exceptions,
+slack, clocks and electrical on run 14p's database with the changed shift
+SDC failed ``sdc``, because ``scan_en`` then becomes a timed input in
+``shift`` without a port budget::
+
+  fail input_delay/shift: scan_en: no [[timing.port]] gives input_ns (the SDC has [0, 2] ns against the mean clock arrival at SS)
+
+Sign-off already clocks every register in ``shift``, so the shift SDC stays
+as it is. Neither change is in release 1.2.1, whose views (run 15) carry the
+offset described here.
 
