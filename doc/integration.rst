@@ -19,13 +19,13 @@ ports and registers are specified in doc/specification.rst and
 doc/interface.rst. This document gives what the PA owners, the front-end
 owners and chip integration need to place, connect and time the block.
 
-These notes go with release 1.1 of the block, which is the RTL,
-constraints and flow of commit 23ffb13 as run 12 built them. The figures
-come from run 12, the closing ``make signoff`` of that commit, and from the
-views that it built from its final database and read back
-(runs/09_views.rst, section 8). A figure that run 12 did not produce names
-the run that measured it. Run 12 gave ``SIGNOFF PASS`` and passed every
-project check (section 12).
+These notes go with release 1.2.1 of the block, which is the RTL,
+constraints and flow of commit e2f4bb8 as run 15 built them. Release 1.2.1
+keeps the RTL and constraints of release 1.2 and changes only the flow. The
+figures come from run 15, the closing ``make signoff`` of that commit, and
+from the views that it built from its final database and read back. A figure
+that run 15 did not produce names the run that measured it. Run 15 gave
+``SIGNOFF PASS`` and passed every project check (section 12).
 
 2 Views
 =======
@@ -52,11 +52,10 @@ File                                  Content
 ``hrpd_*.clocks``                     clock arrivals that the port budgets count from (section 6.4)
 ===================================== ================================================================
 
-The tie cells (113 ``TIELOx1`` in run 12) are in both netlists, because
-they drive the constant nets. The SDC files stand alone: each port budget
-names a register of the block as ``-reference_pin``, so they apply to
-``hrpd.v`` and to a chip netlist that holds it flat under the instance's
-path.
+The tie cells (113 ``TIELOx1`` in run 15) are in both netlists, because they
+drive the constant nets. The SDC files stand alone: each port budget names a
+register of the block as ``-reference_pin``, so they apply to ``hrpd.v`` and
+to a chip netlist that holds it flat under the instance's path.
 
 3 Outline and pins
 ==================
@@ -74,7 +73,7 @@ Core                        243.54 x 121.77 um
 Long side                   west to east
 Signal layers               M1 to M7, pins on M4 and M5
 Supply layers               M8 (horizontal straps), M9 (pins)
-Cells after routing         86,513 and 8 macros, taps included (run 12)
+Cells after routing         85,942 and 8 macros, taps included (run 15)
 =========================== ===========================================
 
 3.2 Pin map
@@ -84,7 +83,7 @@ West and east pins are on M4, north and south pins on M5. Signal pins are
 0.084 by 0.024 um, except ``clk`` and ``rst_n``, which are 1.0 um long. The
 table gives each group's edge, layer and span along the edge, in um from the
 south-west corner (x along north and south, y along west and east), as the
-abstract of run 12 holds them.
+abstract of run 15 holds them.
 
 =================== ====== ====== ===== ================
 Pins                Edge   Layer  Count Span (um)
@@ -108,17 +107,18 @@ Pins                Edge   Layer  Count Span (um)
 ``test_mode``       north  M5     1     117.264
 ``scan_in[7:0]``    north  M5     8     117.360 to 118.704
 ``scan_out[7:0]``   north  M5     8     117.456 to 118.800
-``clk``             north  M5     1     121.838
-``rst_n``           north  M5     1     123.838
+``clk``             north  M5     1     121.824
+``rst_n``           north  M5     1     123.840
 ``scan_in[14:8]``   north  M5     7     213.360 to 214.512
 ``scan_out[14:8]``  north  M5     7     213.456 to 214.608
 =================== ====== ====== ===== ================
 
-Every pin of run 12's abstract is where run 10 placed it. The east pins lie
-0.288 um further north than in run 06, and every other pin is where run 06
-placed it. Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``,
-0.096 um apart. ``s_axis_tdata[31:28]`` are reserved, have a pin and reach
-no logic.
+In run 15 ``clk`` lies 0.014 um further west and ``rst_n`` lies 0.002 um
+further east than in release 1.2, because both now stand on an M5 routing
+track. Every other pin is where run 10 placed it. The east pins lie 0.288 um
+further north than in run 06, and every other pin is where run 06 placed it.
+Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``, 0.096 um apart.
+``s_axis_tdata[31:28]`` are reserved, have a pin and reach no logic.
 
 3.3 Abstract and layout
 -----------------------
@@ -152,15 +152,15 @@ VSS    12    4.28 + 20k, k = 0 to 11 (4.28 to 224.28)
 4.2 IR drop
 -----------
 
-The static drop inside the block was taken with every M9 strap of the net
-as a source. It is given below against the specification's 3% per rail,
-from run 12's sign-off at 0.7 V.
+The static drop inside the block was taken with every M9 strap of the net as
+a source. It is given below against the specification's 3% per rail, from
+run 15's sign-off at 0.7 V.
 
 ==== ============== ===================== =========================
 Rail Drop           Share of the 3% limit Left for the levels above
 ==== ============== ===================== =========================
-VDD  1.37% (9.6 mV) 46%                   1.63%
-VSS  1.15% (8.1 mV) 38%                   1.85%
+VDD  1.20% (8.4 mV) 40%                   1.80%
+VSS  1.08% (7.5 mV) 36%                   1.92%
 ==== ============== ===================== =========================
 
 The drops of the levels add. Where the chip holds the cells to 3%, its grid
@@ -172,30 +172,29 @@ estimates, because the SRAM has no power model of its own.
 ---------
 
 The bench's sustained workload (43 us, one sample a cycle with adaptation
-running) dissipates 54.3 mW in run 14's sign-off (release 1.2, commit
-0dd041c), at TT and 0.7 V, against 61.3 mW in release 1.1's run 12. The idle
-case (4.4 us, the forward path streaming with adaptation never enabled, so the
-estimation side stays clock-gated) is measured by ``make power-profile
-POWER_CASE=idle`` on the same final database and extraction. The split by
-class is given below, with the specification's 3 mW for each macro.
+running) dissipates 54.3 mW in run 15's sign-off, at TT and 0.7 V, against
+54.3 mW in release 1.2's run 14 and 61.3 mW in release 1.1's run 12. The
+idle case (4.4 us, the forward path streaming with adaptation never enabled,
+so the estimation side stays clock-gated) is measured by ``make
+power-profile POWER_CASE=idle`` on the same final database and extraction.
+The split by class is given below, with the specification's 3 mW for each
+macro.
 
 =========================== ========= =========
 Group                       Workload  Idle
 =========================== ========= =========
 SRAM macros                 27.7      25.2
 Combinational cells         13.7      10.2
-Sequential cells            9.4       7.0
+Sequential cells            9.3       7.0
 Clock tree and clock gates  3.5       2.4
-Total                       54.3      44.9
+Total                       54.3      44.8
 =========================== ========= =========
 
-The workload column is sign-off's, which the profile reads within 0.04 mW
-(54.298 mW). Of the sequential figure, 5.7 mW (workload) and 3.8 mW (idle)
-is the registers' clock pins. The SRAM share and so the totals are estimates,
-since the SRAM has only a typical view without its own power model, and
-24.0 mW of the macro share is the specification's figure. Note that run 14 is
-not signed off (runs/21_closing_run_1_2.rst), and the other figures
-of these notes are of run 12.
+The workload column is sign-off's, which the profile reads within 0.03 mW
+(54.253 mW). Of the sequential figure, 5.7 mW (workload) and 3.8 mW (idle)
+is the registers' clock pins. The SRAM share and so the totals are
+estimates, since the SRAM has only a typical view without its own power
+model, and 24.0 mW of the macro share is the specification's figure.
 
 5 Clocks
 ========
@@ -205,14 +204,14 @@ of these notes are of run 12.
 
 Both clocks enter on the north edge, ``clk`` at its middle, where the core
 tree's root stands, and ``ring_clk`` near the north-west corner. The two
-clocks are asynchronous. Their figures are given below, with the flop
-counts of run 12.
+clocks are asynchronous. Their figures are given below, with the flop counts
+of run 15.
 
 ============ ========= ========= ===================== ==================
 Clock        func      shift     Uncertainty           Drives
 ============ ========= ========= ===================== ==================
 ``clk``      1.000 ns  10 ns     30 ps setup, 8 ps     15 scan chains,
-                                 hold                  8,067 flops, SRAMs
+                                 hold                  8,212 flops, SRAMs
 ``ring_clk`` 4.000 ns  10 ns     100 ps setup and hold ring node, ring
                                                        registers, 419 flops
 ============ ========= ========= ===================== ==================
@@ -222,21 +221,21 @@ Clock        func      shift     Uncertainty           Drives
 
 The insertion delay is counted from an ideal edge at the block's clock pin.
 The mean is taken over the flops, and the range over every register that the
-model's clock-tree arcs cover, as the views of run 12 give them
+model's clock-tree arcs cover, as the views of run 15 give them
 (``hrpd_*.clocks`` and the models).
 
 ============ ====== =========== ==================
 Clock        Corner Mean (ps)   Range (ps)
 ============ ====== =========== ==================
-``clk``      SS     295.5       271.3 to 320.9
-``clk``      FF     189.4       167.0 to 206.4
-``ring_clk`` SS     142.8       131.6 to 171.7
-``ring_clk`` FF     100.6       92.1 to 121.8
+``clk``      SS     281.2       249.7 to 313.3
+``clk``      FF     179.7       161.4 to 200.7
+``ring_clk`` SS     103.7       85.5 to 171.7
+``ring_clk`` FF     69.2        57.8 to 127.5
 ============ ====== =========== ==================
 
 A neighbour that exchanges data with the block should clock its own port
 registers at the arrival at the ``hrpd`` clock pin plus this mean. The
-sign-off figures of run 12 (319.4 ps for ``clk`` at SS, 199.0 ps at FF) are
+sign-off figures of run 15 (305.2 ps for ``clk`` at SS, 189.5 ps at FF) are
 larger by the delay of the ``BUFx4`` cell that drives the clock port in the
 block's constraints.
 
@@ -288,28 +287,27 @@ Ports                Port registers
 6.3 Slack at the ports
 ----------------------
 
-The worst slack of each interface, timed flat on run 12's netlist and SPEF
-with the hand-off SDC, is given below in ps. It agrees within 0.4 ps with
-every port path that the sign-off report of run 12 names in func mode at FF.
-At SS the flat slack of the two output paths that sign-off names is 2.8 ps
-(``pa_code[79]`` setup) and 2.7 ps (``scan_out[7]`` hold) above the sign-off
-figure, whose cause was not traced (runs/09_views.rst, section 8.2).
+The worst slack of each interface, timed flat on run 15's netlist and SPEF
+with the hand-off SDC, is given below in ps. It agrees within 0.3 ps with
+every port path that the sign-off report of run 15 names in func mode at SS
+and FF. The offset of up to 2.8 ps above sign-off that release 1.1 showed at
+SS does not appear.
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF
 ================== =========== ========== =========== ==========
-``s_axis_*``       48.0        28.3       275.3       9.5
-``fb_*``           266.8       43.0       357.6       19.3
-``pa_*``           318.8       102.1      419.4       50.4
-``ring_in_*``      1,342.0     116.7      1,787.4     13.0
-``ring_out_*``     1,934.0     109.2      2,116.7     12.7
-``scan_in``        517.2       30.2       635.6       11.6
-``scan_out``       537.4       92.9       637.6       44.7
+``s_axis_*``       29.2        25.9       267.9       7.3
+``fb_*``           269.9       45.6       362.2       15.6
+``pa_*``           335.2       96.9       425.8       46.3
+``ring_in_*``      1,378.5     111.7      1,799.3     16.2
+``ring_out_*``     1,940.3     103.3      2,119.8     10.2
+``scan_in``        512.9       35.4       633.9       11.0
+``scan_out``       546.2       91.4       644.2       40.4
 ================== =========== ========== =========== ==========
 
 The west stream has the least setup slack, because its input register must
 also zero the bubbles and form the 3θ and 5θ sums. It also has the least
-hold slack at FF (``s_axis_tdata[0]``).
+hold slack at FF (``s_axis_tdata[3]``).
 
 6.4 Using the timing models
 ---------------------------
@@ -321,27 +319,35 @@ the early one as the minimum library (in OpenSTA ``read_liberty -max`` and
 ``read_liberty -min``). Read alone, the late model times output hold with
 its late clock-to-output delay and reads it optimistic.
 
-The models were written with one corner loaded and without port drivers.
-To time them at the top, each port delay of the hand-off SDC moves from its
+The models were written with one corner loaded and without port drivers. To
+time them at the top, each port delay of the hand-off SDC moves from its
 reference register to the ``hrpd`` clock pin by the register's arrival in
 ``hrpd_*.clocks``: a ``-max`` delay by the late arrival and a ``-min`` delay
 by the early one, later for an input and earlier for an output. The clock
 pins are then taken as ideal, as the models assume. The reference registers
-are ``u_est.u_track.ratio_track.product[28]_reg`` for ``clk`` in func,
-``u_forward.u_phase_project.st16_y3[15]_reg`` for ``clk`` in shift and
-``u_ring_regs.trim_read[14]_reg`` for ``ring_clk``. Their arrivals in the
-views of run 12 are given below.
+of the hand-off SDC are ``u_est.lag[0].u_correlator.re_high[14]_reg`` for
+``clk`` in func, ``u_forward.u_trim_mult.st15_product_slice1[6][13]_reg``
+for ``clk`` in shift and ``u_ring_regs.trim_read[48]_reg`` for ``ring_clk``.
+Their arrivals in the views of run 15 are given below.
 
 ===== ====== ============ ========== =========
 Mode  Corner Clock        Early (ps) Late (ps)
 ===== ====== ============ ========== =========
-func  SS     ``clk``      273.2      319.3
-func  SS     ``ring_clk`` 131.5      153.8
-func  FF     ``clk``      175.7      204.0
-func  FF     ``ring_clk`` 93.0       108.7
-shift SS     ``clk``      280.7      322.9
-shift SS     ``ring_clk`` 131.5      153.8
+func  SS     ``clk``      260.0      303.2
+func  SS     ``ring_clk`` 96.1       111.3
+func  FF     ``clk``      166.8      193.2
+func  FF     ``ring_clk`` 64.1       74.5
+shift SS     ``clk``      263.3      303.3
+shift SS     ``ring_clk`` 96.1       111.3
 ===== ====== ============ ========== =========
+
+Each mode's SDC is written in one session with both corners loaded, so its
+registers can differ from those of sign-off, which resolves the budgets for
+each corner on its own. In both modes of run 15 sign-off counts from
+``u_est.u_basis.u_replica_angle.st02_residue[7]_reg`` at SS and
+``u_est.u_lms.iteration_count[6]_reg`` at FF for ``clk``, and from
+``u_ring_regs.trim_read[48]_reg`` at SS and FF for ``ring_clk``. The flat
+port slacks of section 6.3 show what the difference amounts to.
 
 Every arc of the models is fitted to the block's own timing, flat on
 ``hrpd.v`` and the SPEF with the hand-off SDC and its 5% derates, at the
@@ -360,45 +366,47 @@ and with no clocked input delay. The clock-tree arcs, which give the
 insertion delay of section 5.2, are the tool's own and carry no derate.
 
 The margins that the models need at the top are the largest differences
-between their port slacks and the block's flat slacks. They were measured
-by the ``make views-check`` of run 12 on its own views (runs/09_views.rst,
-section 8). The table below gives, for each interface, the largest amount by
-which a model reads slack above flat timing, in ps, at the 0.1 ps resolution
-of the port tables. Each figure holds for setup and for hold.
+between their port slacks and the block's flat slacks. They were measured by
+the ``make views-check`` of run 15 on its own views. The table below gives,
+for each interface, the largest amount by which a model reads slack above
+flat timing, in ps, at the 0.1 ps resolution of the port tables. Each figure
+holds for setup and for hold.
 
 ========================================== ======= ======= ========
 Interface                                  func SS func FF shift SS
 ========================================== ======= ======= ========
 West stream (``s_axis_*``)                 0.0     0.0     0.0
-East PA drivers (``pa_*``)                 0.0     0.1     0.0
+East PA drivers (``pa_*``)                 0.0     0.0     0.0
 South feedback (``fb_*``)                  0.0     0.0     no path
 North ring (``ring_in_*``, ``ring_out_*``) 0.0     0.0     0.0
 Test (``scan_*``)                          0.0     0.0     0.0
 Resets (``rst_n``, ``ring_rst_n``)         0.0     0.0     0.0
 ========================================== ======= ======= ========
 
-The 0.1 ps is the setup of ``pa_code[39]`` at FF. No port reads slack below
-flat timing, so the models carry no margin of their own. The figures hold at
-the SDC's drivers and loads only. With 20 fF on every output in place of
-5 fF, the func SS models of run 10's database read output setup up to 1.7 ps
-optimistic and output hold up to 1.3 ps pessimistic, because the scaling
-does not follow the slew of the output stage exactly. That trial was not
-repeated on run 12. The input constraint arcs are scalars fitted at the
-``BUFx4`` driver, so a weaker driver at the top is not covered either. Any
-slack read through the models rests on an abstract and is an
-estimate, so chip sign-off should time the block flat, from ``hrpd.v`` and
-the SPEF with the hand-off SDC.
+Every figure is 0.0, and no port reads slack below flat timing, so the
+models carry no margin of their own. The figures hold at the SDC's drivers
+and loads only. With 20 fF on every output in place of 5 fF, the func SS
+models of run 10's database read output setup up to 1.7 ps optimistic and
+output hold up to 1.3 ps pessimistic, because the scaling does not follow
+the slew of the output stage exactly. That trial has not been repeated
+since. The input constraint arcs are scalars fitted at the ``BUFx4`` driver,
+so a weaker driver at the top is not covered either. Any slack read through
+the models rests on an abstract and is an estimate, so chip sign-off should
+time the block flat, from ``hrpd.v`` and the SPEF with the hand-off SDC.
 
-In shift mode the models and any OpenSTA run with the kit's clock-gate view
-leave out the registers behind the estimation side's clock gates, whose
-test enable holds them open (4,099 of 8,265 register clock pins in run 06,
-the run that counted them, and not counted again in run 12), and the
-feedback ports have no arcs there. The reset bound still reaches those
-registers in flat timing, and the models give it to the reset port's
-tightest arc of the same transition. In run 12 these are the ``ring_clk``
-arc of ``ring_rst_n`` rising and the ``clk`` arc of ``ring_rst_n`` falling.
-The func models give an unclocked path of ``rst_n`` falling to its
-``ring_clk`` arc in the same way.
+In shift mode sign-off clocks every register, because its clock-gate views
+pass the clock while the test enable is held at 1. Its shift timing of run
+15 gives an arrival at 8,631 register clock pins (8,212 on ``clk`` and 419
+on ``ring_clk``). OpenSTA with the kit's libraries, which the views are
+built with, passes only the falling edge through such a gate. The shift
+models and any flat timing with the kit's views therefore leave the
+registers behind the 18 clock gates without a clock (5,152 flops and 8 SRAM
+clock pins in run 15), and the feedback ports have no arcs there. The reset
+bound still reaches those registers in flat timing, and the models give it
+to the reset port's tightest arc of the same transition. In run 15 these are
+the ``clk`` arcs of ``ring_rst_n`` rising and falling. The func models give
+unclocked paths of ``ring_rst_n`` falling to its ``clk`` arc and ``rst_n``
+falling to its ``ring_clk`` arc in the same way.
 
 7 Forward stream and latency
 ============================
@@ -423,12 +431,13 @@ the 10-bit code of LO phase p·45°. Coefficients change only at a switch,
 which applies to one sample and every later one (doc/specification.rst,
 section 6).
 
-The bench of run 12's sign-off measured 17 cycles for every sample, with a
-spread of 0. Run 12 holds the registered LMS write, which loads the shadows
-and ``tok_c`` one cycle after the commit and the readout snapshot two cycles
-after it, and one copy of the stage-14 amplitude register for each pair of
-phases (doc/specification.rst, sections 7.1, 7.8 and 7.9). These and the
-registered reset copies of section 8 leave the forward latency unchanged.
+The bench of run 15's sign-off measured 17 cycles for every sample, with a
+spread of 0. The RTL of run 15 holds the registered LMS write, which loads
+the shadows and ``tok_c`` one cycle after the commit and the readout
+snapshot two cycles after it, and one copy of the stage-14 amplitude
+register for each pair of phases (doc/specification.rst, sections 7.1, 7.8
+and 7.9). These and the registered reset copies of section 8 leave the
+forward latency unchanged.
 
 8 Resets
 ========
@@ -489,9 +498,9 @@ by the (h + 1)-th instance that it reaches, so the instances need no strap.
 
 All ring pins lie on M5 between x = 18.96 and 20.78 um on the north edge.
 Connected directly, two neighbours have these hold margins: at FF the
-sender's ``ring_out_*`` slack of 12.7 ps plus the receiver's ``ring_in_*``
-slack of 13.0 ps plus the wire delay, less the lateness of the receiver's
-``ring_clk`` against the sender's (section 6.3, run 12). Each slack already
+sender's ``ring_out_*`` slack of 10.2 ps plus the receiver's ``ring_in_*``
+slack of 16.2 ps plus the wire delay, less the lateness of the receiver's
+``ring_clk`` against the sender's (section 6.3, run 15). Each slack already
 holds the 100 ps hold uncertainty. Setup has over 1.3 ns at every corner.
 
 10 Scan
@@ -501,31 +510,31 @@ The block is fully scanned with 16 chains of SDFH flops, stitched by
 location: 15 on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en``
 and ``test_mode`` are 1 and both clocks run at 100 MHz. SDFH has only an
 inverted output, so each flop inverts the data, and a chain of odd length
-returns the shifted pattern inverted. The chains of run 12 are given below
+returns the shifted pattern inverted. The chains of run 15 are given below
 with the x position of their input and output pins on the north edge.
 
 ===== ============ =============== ================ ====== ================
 Chain Clock        Input           Output           Length Pins at x (um)
 ===== ============ =============== ================ ====== ================
-0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  537    117.360, 117.456
-1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  538    117.552, 117.648
-2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  538    117.744, 117.840
-3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  538    117.936, 118.032
-4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  538    118.128, 118.224
-5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  537    118.320, 118.416
-6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  538    118.512, 118.608
-7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  538    118.704, 118.800
-8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  538    213.360, 213.456
-9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  538    213.552, 213.648
-10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 537    213.744, 213.840
-11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 538    213.936, 214.032
-12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 538    214.128, 214.224
-13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 538    214.320, 214.416
-14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 538    214.512, 214.608
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  547    117.360, 117.456
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  547    117.552, 117.648
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  548    117.744, 117.840
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  547    117.936, 118.032
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  548    118.128, 118.224
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  547    118.320, 118.416
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  548    118.512, 118.608
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  547    118.704, 118.800
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  548    213.360, 213.456
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  547    213.552, 213.648
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 548    213.744, 213.840
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 547    213.936, 214.032
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 548    214.128, 214.224
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 547    214.320, 214.416
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 548    214.512, 214.608
 15    ``ring_clk`` ``scan_in[15]`` ``scan_out[15]`` 419    20.880, 20.976
 ===== ============ =============== ================ ====== ================
 
-The chains hold 8,486 flops. A shift through all 16 chains of run 12's final
+The chains hold 8,631 flops. A shift through all 16 chains of run 15's final
 netlist passes in the project's scan-shift simulation, and so does the
 capture cycle. No chain ends on a synchronizer's first stage.
 
@@ -552,26 +561,27 @@ switched (section 8). ``s_axis_tdata[31:28]`` are ignored.
 12 Status of the figures
 ========================
 
-Run 12 gave ``SIGNOFF PASS`` with 28 groups passed, and six groups did not
+Run 15 gave ``SIGNOFF PASS`` with 28 groups passed, and six groups did not
 apply (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
 ``record``). Every project check of ``make signoff`` passed as well. The
-least setup slack is 5.0 ps in func at SS, on an internal path from
-``u_est.u_seq.slot_shift[0]_reg_clone`` to
-``u_est.lag[0].u_interp.inner_early_low[0][16]_reg``, and every port has
+least setup slack is 13.2 ps in func at SS, on an internal path from
+``u_coef_bank.g3_shadow[5]_reg`` to
+``u_forward.u_replica_gain.st05_gain3_slice3[18]_reg``, and every port has
 positive slack (section 6.3). Hold is met in both modes at every corner, by
-8.2 ps at FF at the least. No pin exceeds the slew or capacitance limit
-(worst slew 0.272 ns against 0.32 ns, worst load 14.6 fF against 23.0 fF,
-both at SS).
+0.1 ps at FF at the least, on an internal scan path into
+``u_forward.u_trim_mult.st14_trim[3][9]_reg``. No pin exceeds the slew or
+capacitance limit (worst slew 0.285 ns against 0.32 ns at SS, worst load
+18.7 fF against 23.0 fF at FF).
 
 The SRAM has only a typical Liberty view, which stands in at SS and FF under
 a 10% derate. The power, the SRAM share of it and the IR drop are therefore
 estimates, and so is the timing of every path through an SRAM. No port
 path passes through one.
 
-The views of run 12 were read back by ``make views-check``, which passed.
+The views of run 15 were read back by ``make views-check``, which passed.
 KLayout read the GDS, OpenROAD read the LEF and each model in a one-instance
 wrapper, and OpenSTA read each SDC against ``hrpd.v`` and the SPEF. The
-comparison failed on models with one arc moved by 5 ps, as it must
-(``make views-check-test`` on run 12's views). ``hrpd_physical.v`` was not
-read back, no model was written at TT or for shift at FF, and the abstract
-was not used in a chip-level placement.
+comparison failed on models with one arc moved by 5 ps, as it must (``make
+views-check-test`` on run 15's views). ``hrpd_physical.v`` was not read
+back, no model was written at TT or for shift at FF, and the abstract was
+not used in a chip-level placement.

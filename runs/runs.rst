@@ -13,7 +13,7 @@ cause and fix of each run that decided something.
 runs/signoff.csv holds the figures of the last full sign-off run
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
-that scripts/placement_boxes.tcl writes of run 12's 6_final.odb.
+that scripts/placement_boxes.tcl writes of run 15's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -76,7 +76,13 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 14   0dd041c                   detail route +8.0      0.0        +0.5     ..         0     17,772       21_closing_run_1_2.rst
 14   0dd041c                   ECO round 1  +3.9      0.0        +4.8     ..         0     ..           21_closing_run_1_2.rst
 14   0dd041c, signoff          final        +3.9      0.0        -2.4     ..         0     17,659 [1]_  21_closing_run_1_2.rst
-14p  1c0e8e3 patch, signoff   final        +7.7      0.0        +5.3     ..         0     17,659 [1]_  21_closing_run_1_2.rst
+14p  1c0e8e3 patch, signoff    final        +7.7      0.0        +5.3     ..         0     17,659 [1]_  21_closing_run_1_2.rst
+15   e2f4bb8, make signoff     detail place -23.6     -0.7       ..       ..         ..    17,362       22_closing_run_1_2_1.rst
+15   e2f4bb8                   clock tree   -0.1      -0.0       +4.8     ..         ..    17,713       22_closing_run_1_2_1.rst
+15   e2f4bb8                   global route +5.2      0.0        +4.8     0          ..    17,768       22_closing_run_1_2_1.rst
+15   e2f4bb8                   detail route +12.6     0.0        -6.6     ..         0     17,768       22_closing_run_1_2_1.rst
+15   e2f4bb8                   ECO round 1  +13.2     0.0        +0.1     ..         0     17,795       22_closing_run_1_2_1.rst
+15   e2f4bb8, signoff          final        +13.2     0.0        +0.1     ..         0     17,656 [1]_  22_closing_run_1_2_1.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The

@@ -2,17 +2,17 @@ name,figure,value
 hrpd,bench_forward_latency_cycles,17
 hrpd,bench_forward_samples_per_cycle,1
 hrpd,bench_iteration_cycles,4416
-hrpd,cell_area_um2,12041.4
+hrpd,cell_area_um2,12037.7
 hrpd,core_area_um2,29655.9
 hrpd,die_area_um2,30449.6
-hrpd,excepted_endpoints,4944
+hrpd,excepted_endpoints,4932
 hrpd,exceptions,10
 hrpd,forward_latency_spread,0
-hrpd,hold_slack_ns,0.005328
+hrpd,hold_slack_ns,0.000144
 hrpd,max_delays_ns,11
 hrpd,period_ns,1
-hrpd,power_mw,54.332
-hrpd,setup_slack_ns,0.007709
+hrpd,power_mw,54.285
+hrpd,setup_slack_ns,0.013174
 hrpd,synth_cells,79861
-hrpd,timed_endpoints,35797
-hrpd,wire_length_um,403286
+hrpd,timed_endpoints,35789
+hrpd,wire_length_um,402166
