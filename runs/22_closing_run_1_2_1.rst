@@ -80,8 +80,8 @@ failed as it must::
   FAIL pins: clk at 121.850 um on M5 is off its layer's track grid
   FAIL pins: rst_n at 123.850 um on M5 is off its layer's track grid
 
-In run 15 the ECO round routed no clock net again and kept the wires of the
-other 442, and the open check of the round passed::
+In run 15 the ECO round routed no clock net again and kept the wires of all
+442, and the open check of the round passed::
 
   eco: 261 instances added, resized or moved; 520 nets changed and 994 nets met at a cell edge routed again; 1641 signal nets without wires
   eco: 0 clock nets routed again (), 442 unchanged clock nets kept
@@ -114,10 +114,10 @@ Endpoint                                             SDC before   SDC after    O
 ==================================================== =========== ============ ============
 
 The one-corner session equals sign-off's figures exactly. The ECO's view
-(SDC before the SPEF) therefore saw these endpoints above its margin and
-left them. With the SDC read after the parasitics, the two-corner session
-picks a register within 1 ps of sign-off's, and the ECO's view and
-sign-off agree on the port endpoints (section 3).
+(SDC before the SPEF) therefore read these endpoints 11 to 12 ps better than
+sign-off and did not repair them. With the SDC read after the parasitics,
+the two-corner session reads them within 1 ps of sign-off, and the ECO's
+view and sign-off agree on the port endpoints (section 3).
 
 Two attempts to move the port registers' clock arrivals back to the mean
 were made on run 14's placed database at the clock-tree stage and were not
@@ -128,7 +128,9 @@ their own, each a copy of its leaf's buffer at their centre, spread them
 to -14.9 to +14.3 ps at SS (-11.4 to +12.9 ps at FF) when the new leaves
 were driven from the old leaf's parent net, and to -35.1 to +24.9 ps at SS
 (-25.6 to +15.0 ps at FF) when driven from the level above. The clock-tree
-stage now only reports the spread. The port registers' spread after routing is given below, from sign-off's
+stage now only reports the spread.
+
+The port registers' spread after routing is given below, from sign-off's
 ``port_skew`` items (largest distance from the mean, ps) and the clock
 report (offsets from the mean, ps).
 
@@ -246,8 +248,9 @@ Figure                     Run 14  Run 15
 ``leakage_power_mw``       1.184   1.181
 ========================== ======= =======
 
-SLVT is 5.2% of 85,942 cells (5.3% of 85,980 in run 14). No RVT cell is used, since the recovery stage is not in the run. With
-the stage, run 14p's database read 0.874 mW less (section 5).
+SLVT is 5.2% of 85,942 cells (5.3% of 85,980 in run 14). No RVT cell is
+used, since the recovery stage is not in the run. With the stage, run 14p's
+database read 0.874 mW less (section 5).
 
 7 Hand-off
 ==========
@@ -259,8 +262,8 @@ sign-off's within 0.3 ps in func at SS and FF (doc/integration.rst, section
 6.3), although the reference registers differ: the views name
 ``u_est.lag[0].u_correlator.re_high[14]_reg`` for ``clk`` in func, and
 sign-off ``u_est.u_basis.u_replica_angle.st02_residue[7]_reg`` at SS and
-``u_est.u_lms.iteration_count[6]_reg`` at FF, whose arrivals happen to
-match. Shift at SS was not compared with sign-off on run 15.
+``u_est.u_lms.iteration_count[6]_reg`` at FF. Shift at SS was not compared
+with sign-off on run 15.
 
 The hand-off SDC files are still written in one session with both corners
 loaded, so their reference registers can differ from sign-off's, and in
@@ -281,10 +284,12 @@ clock gates without a clock (runs/09_views.rst, section 9). Sign-off's own
 - The recovery stage qualified on run 14p's database but is not in the run
   and stays behind ``RECOVER=1`` (section 5). Its saving on run 15's
   database was not measured.
-- The hand-off views of run 15 carry the reference-register offset of
-  runs/09_views.rst, section 9. A fix of the views script (one session for
-  each corner) was tried on run 14p's data outside the release and is not
-  in the release.
+- The hand-off SDC of run 15 names other reference registers than
+  sign-off (section 7). Its func port figures agree with sign-off within
+  0.3 ps, shift was not compared, and on run 14p this cause put the shift
+  SS outputs 6.1 ps above sign-off (runs/09_views.rst, section 9). A fix of
+  the views script (one session for each corner) was tried on run 14p's
+  data outside the release and is not in the release.
 - Run 15 places 8,631 flops on ``clk`` and ``ring_clk`` against 8,633 in run
   14 (85,942 cells against 85,983), from the placement-driven register
   copies; the scan chains hold 8,631 flops.
