@@ -122,7 +122,9 @@ Reads are refused only for reason 3, and then return 0x0000.
 
 Addresses and data are those of bytes 1 to 3. The ring holds a copy of every
 configuration register for reads. An accepted write updates the ring copy at
-the edge that samples byte 4 and crosses to the core.
+the edge that samples byte 4 and crosses to the core. ``TRIM``, ``G3``,
+``PHI3``, ``G5`` and ``PHI5`` have no ring copy, so a write to them leaves the
+value read at the last snapshot.
 
 ======= ================= ====== ======== ==================================================
 Addr    Name              Access Reset    Function
@@ -171,7 +173,9 @@ ring refuses writes (reason 0)   writes decided from E3 of ``ring_clk`` after ``
                                  up to F2 of ``ring_clk`` after it rises
 ``ring_out_frame`` low           from E3 of ``ring_clk`` after ``ring_rst_n`` falls
 first ring byte read             the first framed byte after a frame-low cycle sampled at F3 or
-                                 later of ``ring_clk`` after ``ring_rst_n`` rises
+                                 later of ``ring_clk`` after ``ring_rst_n`` rises. Framed bytes
+                                 that arrive before that frame-low cycle are dropped, with
+                                 ``ring_out_frame`` low and ``ring_out_data`` 0x00
 core configuration at reset      from E4 of ``clk`` after ``ring_rst_n`` falls
 held write applied               at F4 of ``clk`` after ``rst_n`` rises at the earliest
 ================================ ================================================================
@@ -232,9 +236,13 @@ or a snapshot is captured
 TVALID low during a capture                The bubble is captured as a zero-amplitude reference. Its basis is
                                            zero, so it adds nothing to the correlations.
 ``DELAY_INIT`` write during an iteration   The running iteration uses its own d. At its commit, d takes the
-                                           written value in place of the tracker's result, the stored tracker
-                                           ratios are cleared and the settle count restarts. While idle the
-                                           write takes effect at once.
+                                           written value in place of the tracker's result, the settle count
+                                           restarts, the stored tracker ratios are cleared and the commit
+                                           stores no ratio of its own. A write applied in the commit cycle
+                                           itself is taken at the next commit. When the iteration is cancelled
+                                           (clearing write or ring reset), a pending write loads d, restarts
+                                           the settle count and clears the ratios as soon as the sequencer is
+                                           idle. While idle the write takes effect at once.
 Configuration write during an iteration    Step, shift and threshold registers must not change while
                                            adaptation runs. Clear ``adapt_enable`` first.
 ========================================== ====================================================================

@@ -193,9 +193,11 @@ outstanding, so a reset on one side never cuts a transfer in half. A write that
 the ring accepted before the core reset is applied after the core reset ends.
 
 In test mode (``test_mode`` = 1) every copy, both held resets and the ring
-reset follow their port directly, so the tester controls reset in the capture cycle without the
-synchronizers. After a scan test the copies hold chain data, so both resets
-must be asserted as at power-up before the block runs in ``func``.
+reset follow their port directly, so the tester controls reset in the capture
+cycle without the synchronizers. The core status (``STATUS[0]`` and the
+reason-0 refusals) stays synchronized. After a scan test the copies hold chain
+data, so both resets must be asserted as at power-up before the block runs in
+``func``.
 
 3.3 Clock gating
 ----------------
@@ -504,8 +506,10 @@ applied in one cycle. The LMS write takes precedence if they are.
 
 While ``adapt_enable`` is 1 the estimation side runs iterations back to back.
 Captures are numbered c = 0, 1, 2 and so on from the core reset, and capture c
-works on harmonic k = 3 when c is even and k = 5 when c is odd. An iteration
-captures, reads out, updates and switches.
+works on harmonic k = 3 when c is even and k = 5 when c is odd. The capture
+number is the 16-bit iteration count and wraps with it, so the ``N_LAG`` = 1
+lag pattern of section 7.7 restarts at the wrap. An iteration captures, reads
+out, updates and switches.
 
 Let S be the first cycle of capture and o = d >> 3 the offset, with d the delay
 estimate at S. The schedule is fixed.
@@ -630,7 +634,7 @@ N_LAG   Lags of capture c               Step
                                         the threshold, else as for 3
 5       −2 to +2                        ±2 toward the larger outer lag if it exceeds
                                         M(0) and M(0) reaches the threshold, else as
-                                        for 3
+                                        for 3, also when M(−2) = M(+2)
 ======= =============================== ===============================================
 
 The stored ratios are cleared by the core reset and by a write of
