@@ -120,8 +120,12 @@ stage-slack: $(FLOW_OUT)/3_5_place.odb
 vt-share: $(FLOW_OUT)/3_5_place.odb
 	$(OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(LOGS)/vt_share.log
 
-check-floorplan: $(FLOW_OUT)/3_3_scan_stitch.odb
-	STAGE=3_3_scan_stitch $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+# CI checks the stitched database, where the cells are not legal yet and
+# only the rows are held to the halos. make signoff passes STAGE=6_final.
+FLOORPLAN_STAGE := $(or $(STAGE),3_3_scan_stitch)
+
+check-floorplan: $(FLOW_OUT)/$(FLOORPLAN_STAGE).odb
+	STAGE=$(FLOORPLAN_STAGE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_$(FLOORPLAN_STAGE).log
 
 signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
 	signoff run signoff/hrpd.toml --early $(FLOW_OUT)/3_3_scan_stitch.odb --out build/signoff_early

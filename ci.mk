@@ -38,5 +38,5 @@ signoff-function:
 	signoff run signoff/hrpd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
 
 # The floorplan check catches each deliberately broken input
-check-floorplan-test: $(FLOW_OUT)/3_3_scan_stitch.odb
-	STAGE=3_3_scan_stitch $(OPENROAD) scripts/test_check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_test.log
+check-floorplan-test: $(FLOW_OUT)/$(FLOORPLAN_STAGE).odb
+	STAGE=$(FLOORPLAN_STAGE) $(OPENROAD) scripts/test_check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_test_$(FLOORPLAN_STAGE).log

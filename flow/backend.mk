@@ -119,7 +119,7 @@ endef
 # project check passed.
 signoff: $(FLOW_OUT)/6_final.gds
 	@failed=""; \
-	for check in signoff-full check-opens check-opens-test clock-report scan-shift xcheck stage-slack vt-share exception-count views views-check; do \
+	for check in signoff-full check-opens check-opens-test clock-report scan-shift xcheck stage-slack vt-share exception-count check-floorplan check-floorplan-test views views-check; do \
 	  $(MAKE) --no-print-directory $$check STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; else echo "signoff: every project check passed"; fi; \

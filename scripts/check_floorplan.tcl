@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 
 set target_utilization 0.54
+set frozen_netlist_um2 15887.0
 set target_aspect      2.0
 set frozen_core_um     {243.54 121.77}
 set frozen_die_um      {245.70 123.93}
@@ -57,9 +58,17 @@ proc check_outline {stat_file} {
     fail "outline: no synthesized area in $stat_file"
     return
   }
+  # The outline was sized for the netlist frozen at RTL freeze. Later RTL
+  # changes keep the outline, so the current netlist may fill less of it,
+  # never more than the target allows.
+  set frozen_utilization [expr {$::frozen_netlist_um2 / ($width * $height)}]
+  if {abs($frozen_utilization - $::target_utilization) > 0.01} {
+    fail [format "outline: the frozen netlist fills %.1f%% of the core, not %.0f%%" \
+      [expr {100 * $frozen_utilization}] [expr {100 * $::target_utilization}]]
+  }
   set utilization [expr {$synth_area / ($width * $height)}]
-  if {abs($utilization - $::target_utilization) > 0.01} {
-    fail [format "outline: synthesized area fills %.1f%% of the core, not %.0f%%" \
+  if {$utilization > $::target_utilization + 0.01} {
+    fail [format "outline: synthesized area fills %.1f%% of the core, above %.0f%%" \
       [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
   }
 
@@ -68,8 +77,9 @@ proc check_outline {stat_file} {
     set master [$inst getMaster]
     set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  puts [format "outline: core %.2f x %.2f um, synthesized %.1f%%, placed %.1f%%" \
-    $width $height [expr {100 * $utilization}] [expr {100 * $placed / ($width * $height)}]]
+  puts [format "outline: core %.2f x %.2f um, frozen netlist %.1f%%, synthesized %.1f%%, placed %.1f%%" \
+    $width $height [expr {100 * $frozen_utilization}] [expr {100 * $utilization}] \
+    [expr {100 * $placed / ($width * $height)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -127,7 +137,9 @@ proc check_macros {} {
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-proc check_keepouts {} {
+# The zones stop 10 nm short of a micron, so a row or cell that abuts the
+# halo passes
+proc halo_zones {} {
   set block [ord::get_db_block]
   set halo [expr {round(($::macro_halo_um - 0.01) * [$block getDbUnitsPerMicron])}]
   set zones {}
@@ -136,24 +148,44 @@ proc check_keepouts {} {
     lappend zones [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  foreach row [$block getRows] {
-    set box [$row getBBox]
+  return $zones
+}
+
+# Depth in um from the nearest edge of the full halo, or nothing when clear
+proc halo_depth {box zone} {
+  lassign $zone name x0 y0 x1 y1
+  if {!([$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax])} {
+    return ""
+  }
+  set margin [expr {round(0.01 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set depth [expr {min([$box xMax] - $x0, $x1 - [$box xMin], [$box yMax] - $y0, $y1 - [$box yMin]) + $margin}]
+  return [format "%.3f" [um $depth]]
+}
+
+# Rows are final after the floorplan
+proc check_row_keepouts {} {
+  set zones [halo_zones]
+  foreach row [[ord::get_db_block] getRows] {
     foreach zone $zones {
-      lassign $zone name x0 y0 x1 y1
-      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-        fail "keep-out: row [$row getName] enters the halo of $name"
+      set depth [halo_depth [$row getBBox] $zone]
+      if {$depth ne ""} {
+        fail "keep-out: row [$row getName] enters the halo of [lindex $zone 0] by $depth um"
       }
     }
   }
-  foreach inst [$block getInsts] {
+}
+
+# Cells hold their final places only once they are legalized
+proc check_cell_keepouts {} {
+  set zones [halo_zones]
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$inst getBBox]
     foreach zone $zones {
-      lassign $zone name x0 y0 x1 y1
-      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-        fail "keep-out: [$inst getName] enters the halo of $name"
+      set depth [halo_depth [$inst getBBox] $zone]
+      if {$depth ne ""} {
+        fail "keep-out: [$inst getName] ([[$inst getMaster] getName]) enters the halo of [lindex $zone 0] by $depth um"
       }
     }
   }
@@ -255,6 +287,25 @@ proc clock_port {net} {
   return ""
 }
 
+# Port and repair buffers from 3_4_repair on, and hold buffers from
+# 4_1_cts on, sit between the stitched flops, so a scan net is followed back
+# through any buffer
+proc unbuffered {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc read_chains {chain_file} {
   set chains {}
   set file [open $chain_file]
@@ -296,7 +347,7 @@ proc check_chains {chain_file} {
         return
       }
       dict incr seen $name
-      if {[[$flop findITerm SI] getNet] ne $previous} {
+      if {[unbuffered [[$flop findITerm SI] getNet]] ne $previous} {
         fail "chains: $name in chain $index does not follow the previous flop"
       }
       if {[clock_port [[$flop findITerm CLK] getNet]] ne $clock} {
@@ -304,7 +355,7 @@ proc check_chains {chain_file} {
       }
       set previous [[$flop findITerm QN] getNet]
     }
-    if {[[$block findBTerm $output] getNet] ne $previous} {
+    if {[unbuffered [[$block findBTerm $output] getNet]] ne $previous} {
       fail "chains: $output is not driven by the last flop of chain $index"
     }
     if {[string match *first_stage* [lindex $flops end]]} {
@@ -378,15 +429,18 @@ proc check_layers {} {
 # Run
 # ----------------------------------------------------------------------------
 
+# Global placement, cloning and scan stitching leave cells off the rows
+set unlegalized_stages {3_1_global_place 3_2_clone 3_3_scan_stitch}
+
 proc check_all {stat_file chain_file} {
   set ::failures {}
   check_outline $stat_file
   check_macros
-  # Global placement is not legal yet, so its cells may still sit in a halo
+  check_row_keepouts
   if {[info exists ::legalized] && !$::legalized} {
-    puts "keep-outs: not judged, the database is not legalized"
+    puts "keep-outs: rows judged, cells not judged before legalization"
   } else {
-    check_keepouts
+    check_cell_keepouts
   }
   check_pins
   check_chains $chain_file
@@ -400,13 +454,13 @@ proc check_all {stat_file chain_file} {
 if {![info exists ::check_floorplan_library]} {
   source flow/setup.tcl
   set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
-  set legalized [expr {$stage ni {3_1_global_place 3_2_clone 3_3_scan_stitch}}]
+  set legalized [expr {$stage ni $unlegalized_stages}]
   read_stage $stage
   set count [check_all $flow_out/synth_stat.rpt $flow_out/scan_chains.txt]
   if {$count} {
-    puts "check_floorplan: $count failures"
+    puts "check_floorplan: $count failures at $stage"
     exit 1
   }
-  set judged [expr {$legalized ? "outline, macros, keep-outs" : "outline, macros"}]
-  puts "check_floorplan: $judged, pins, chains and layers as planned"
+  set keepouts [expr {$legalized ? "rows and cells clear of the macro halos" : "rows clear of the macro halos"}]
+  puts "check_floorplan: outline, macros, $keepouts, pins, chains and layers as planned at $stage"
 }

@@ -6,7 +6,7 @@ set check_floorplan_library 1
 source scripts/check_floorplan.tcl
 source flow/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place"}]
-set legalized [expr {$stage ni {3_1_global_place 3_2_clone 3_3_scan_stitch}}]
+set legalized [expr {$stage ni $unlegalized_stages}]
 read_stage $stage
 
 set stat_file  $flow_out/synth_stat.rpt
@@ -38,7 +38,7 @@ if {[check_all $stat_file $chain_file]} {
 # Broken inputs
 # ----------------------------------------------------------------------------
 
-# Synthesized area doubled, so the outline no longer sits at 54%
+# Synthesized area doubled, far above the outline's 54%
 set source [open $stat_file]
 set text [read $source]
 close $source
@@ -49,6 +49,14 @@ close $target
 set failures {}
 check_outline $broken/synth_stat.rpt
 expect_failure "outline" "outline:*"
+
+# Frozen netlist figure that no longer gives 54% of the core
+set frozen $frozen_netlist_um2
+set frozen_netlist_um2 [expr {1.1 * $frozen}]
+set failures {}
+check_outline $stat_file
+expect_failure "frozen netlist" "outline: the frozen netlist*"
+set frozen_netlist_um2 $frozen
 
 # Die one site wider than the frozen outline
 set failures {}
@@ -75,6 +83,56 @@ close $target
 set failures {}
 check_chains $broken/scan_chains.txt
 expect_failure "chain order" "chains:*does not follow*"
+
+# The row segment west of the third macro rebuilt ten sites longer, so that
+# it runs into the halo
+set block [ord::get_db_block]
+set macro [lindex [macros_by_x] 2]
+set macro_box [$macro getBBox]
+set row ""
+foreach candidate [$block getRows] {
+  set box [$candidate getBBox]
+  if {[$box yMin] >= [$macro_box yMin] && [$box yMax] <= [$macro_box yMax] && [$box xMax] <= [$macro_box xMin]
+      && ($row eq "" || [$box xMax] > [[$row getBBox] xMax])} {
+    set row $candidate
+  }
+}
+set row_name [$row getName]
+set site     [$row getSite]
+lassign [$row getOrigin] x y
+set orient    [$row getOrient]
+set direction [$row getDirection]
+set sites     [$row getSiteCount]
+set spacing   [$row getSpacing]
+odb::dbRow_destroy $row
+odb::dbRow_create $block $row_name $site $x $y $orient $direction [expr {$sites + 10}] $spacing
+set failures {}
+check_row_keepouts
+expect_failure "row in a halo" "keep-out: row $row_name enters the halo of [$macro getName] *"
+
+# A buffer moved into the pair channel, half a micron in front of the pins
+# of the third macro. The cell half is called directly, so that the stitched
+# database of CI shows it failing too.
+set buffer ""
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^[A-Za-z0-9_.]+$} [$inst getName]]} {
+    set buffer $inst
+    break
+  }
+}
+set dbu        [$block getDbUnitsPerMicron]
+set row_pitch  [expr {round(0.270 * $dbu)}]
+set site_pitch [expr {round(0.054 * $dbu)}]
+set core       [$block getCoreArea]
+set x [expr {[$macro_box xMax] + 10 * $site_pitch}]
+set middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+set y [expr {[$core yMin] + $row_pitch * (($middle - [$core yMin]) / $row_pitch)}]
+$buffer setLocation $x $y
+$buffer setOrient R0
+$buffer setPlacementStatus PLACED
+set failures {}
+check_cell_keepouts
+expect_failure "cell in a halo" "keep-out: [$buffer getName] (*) enters the halo of [$macro getName] *"
 
 # West macro of the first pair turned with its pins away from the channel
 set failures {}
