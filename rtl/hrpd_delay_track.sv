@@ -9,7 +9,7 @@ module hrpd_delay_track #(
   input  logic                rst,
   input  logic                start,
   input  logic [N_LAG*80-1:0] correlation,
-  input  logic [39:0]         replica_energy,
+  input  logic [39:0]         energy,
   input  logic [15:0]         capture,
   input  logic [10:0]         delay,
   input  logic [15:0]         delay_thresh,
@@ -55,11 +55,11 @@ module hrpd_delay_track #(
   endfunction
 
   // Value mod 3, summing base-4 digits since 4 = 1 mod 3
-  function automatic logic [1:0] residue_mod3(input logic [14:0] value);
+  function automatic logic [1:0] residue_mod3(input logic [15:0] value);
     logic [15:0] padded;
     logic [2:0]  total;
     logic [1:0]  residue;
-    padded  = {1'b0, value};
+    padded  = value;
     residue = '0;
     for (int digit = 0; digit < 8; digit++) begin
       total   = 3'(residue) + 3'(padded[2*digit +: 2]);
@@ -104,7 +104,7 @@ module hrpd_delay_track #(
       for (int slot = 0; slot < N_LAG; slot++)
         metric[slot] <= lag_metric(correlation[80*slot +: 80]);
       held_delay <= delay;
-      late_side  <= capture[1];
+      late_side  <= (N_LAG == 2) ? capture[0] : capture[1];
     end
   end
 
@@ -174,9 +174,10 @@ module hrpd_delay_track #(
       // Capture classes, N_LAG 1 and 2
       // ======================================================================
 
-      // With one lag only captures with j mod 3 = 0 (lag -1) are kept and
-      // only those with j mod 3 = 1 (lag +1) compare. With two lags every
-      // capture does both.
+      // With one lag, captures with c mod 3 = 0 (lag -1) are kept and the
+      // next ones (lag +1) compare. With two lags, even captures are kept
+      // and odd ones compare. Either way the partner is the previous
+      // capture, of the other harmonic, at the same d.
       logic        harmonic;
       logic        compare_capture;
       logic        store_capture;
@@ -195,14 +196,14 @@ module hrpd_delay_track #(
       if (N_LAG == 1) begin : single_lag_class
         always_ff @(posedge clk) begin
           if (start) begin
-            compare_capture <= residue_mod3(capture[15:1]) == 2'd1;
-            store_capture   <= residue_mod3(capture[15:1]) == 2'd0;
-            energy_key      <= normalize(replica_energy);
+            compare_capture <= residue_mod3(capture) == 2'd1;
+            store_capture   <= residue_mod3(capture) == 2'd0;
+            energy_key      <= normalize(energy);
           end
         end
       end else begin : two_lag_class
-        assign compare_capture = 1'b1;
-        assign store_capture   = 1'b1;
+        assign compare_capture = harmonic;
+        assign store_capture   = !harmonic;
         assign energy_key      = '0;
       end
 
@@ -289,9 +290,9 @@ module hrpd_delay_track #(
       logic [21:0] partner_denominator;
 
       assign current_is_late     = (N_LAG == 1) || late_side;
-      assign partner_valid       = harmonic ? stored_valid[1] : stored_valid[0];
-      assign partner_numerator   = harmonic ? stored_numerator[1] : stored_numerator[0];
-      assign partner_denominator = harmonic ? stored_denominator[1] : stored_denominator[0];
+      assign partner_valid       = harmonic ? stored_valid[0] : stored_valid[1];
+      assign partner_numerator   = harmonic ? stored_numerator[0] : stored_numerator[1];
+      assign partner_denominator = harmonic ? stored_denominator[0] : stored_denominator[1];
 
       // One multiplier serves both mantissa products, the partner's
       // m(N) m(D current) first and the current m(N) m(D partner) one cycle

@@ -61,6 +61,7 @@ module hrpd_est #(
   // ==========================================================================
 
   logic               running;
+  logic               was_idle;
   logic               cancel;
   logic               capture_start;
   logic               feedback_start;
@@ -74,6 +75,7 @@ module hrpd_est #(
   logic               harmonic5;
   logic [15:0]        phi;
   logic               update_coefficients;
+  logic               update_trims;
   logic [2:0]         on_time_slot;
   logic [N_LAG*2-1:0] slot_shift;
   logic [N_LAG*3-1:0] slot_phase;
@@ -92,6 +94,7 @@ module hrpd_est #(
     .phi3_shadow          (phi3_shadow),
     .phi5_shadow          (phi5_shadow),
     .running              (running),
+    .was_idle             (was_idle),
     .cancel               (cancel),
     .capture_start        (capture_start),
     .feedback_start       (feedback_start),
@@ -106,6 +109,7 @@ module hrpd_est #(
     .harmonic5            (harmonic5),
     .phi                  (phi),
     .update_coefficients  (update_coefficients),
+    .update_trims         (update_trims),
     .on_time_slot         (on_time_slot),
     .slot_shift           (slot_shift),
     .slot_phase           (slot_phase)
@@ -353,11 +357,25 @@ module hrpd_est #(
   logic signed [13:0]  lag_y_i [N_LAG];
   logic signed [13:0]  lag_y_q [N_LAG];
   logic [N_LAG*80-1:0] correlation;
+  logic [N_LAG-1:0]    on_time_lag;
+
+  // The on-time lag correlates the replica basis for the LMS unit. The other
+  // lags correlate the weight basis, because the delay is tracked on the
+  // fundamental, which the replicas never cancel.
+  always_comb begin
+    for (int slot = 0; slot < N_LAG; slot++)
+      on_time_lag[slot] = (N_LAG % 2 == 1) ? (slot == (N_LAG - 1) / 2) : (on_time_slot == 3'(slot));
+  end
 
   generate
     for (genvar slot = 0; slot < N_LAG; slot++) begin : lag
       logic signed [39:0] acc_re;
       logic signed [39:0] acc_im;
+      logic signed [15:0] basis_i;
+      logic signed [15:0] basis_q;
+
+      assign basis_i = on_time_lag[slot] ? bk_i : bw_i;
+      assign basis_q = on_time_lag[slot] ? bk_q : bw_q;
 
       hrpd_cubic_interp u_interp (
         .clk      (readout_clk),
@@ -375,8 +393,8 @@ module hrpd_est #(
         .valid  (sample_valid),
         .y_i    (lag_y_i[slot]),
         .y_q    (lag_y_q[slot]),
-        .b_i    (bk_i),
-        .b_q    (bk_q),
+        .b_i    (basis_i),
+        .b_q    (basis_q),
         .acc_re (acc_re),
         .acc_im (acc_im)
       );
@@ -394,7 +412,6 @@ module hrpd_est #(
   logic signed [39:0] weight_re;
   logic signed [39:0] weight_im;
   logic [39:0]        weight_energy;
-  logic [39:0]        replica_energy;
 
   always_comb begin
     on_time_y_i = lag_y_i[0];
@@ -428,28 +445,21 @@ module hrpd_est #(
     .energy (weight_energy)
   );
 
-  generate
-    if (N_LAG == 1) begin : replica_energy_sum
-      hrpd_basis_energy u_replica_energy (
-        .clk    (readout_clk),
-        .clear  (sample_first),
-        .valid  (sample_valid),
-        .b_i    (bk_i),
-        .b_q    (bk_q),
-        .energy (replica_energy)
-      );
-    end else begin : no_replica_energy
-      assign replica_energy = '0;
-    end
-  endgenerate
-
   // ==========================================================================
   // Delay tracker
   // ==========================================================================
 
-  logic        clear_history;
-  logic [10:0] delay_next;
-  logic        track_done;
+  logic                clear_history;
+  logic [10:0]         delay_next;
+  logic                track_done;
+  logic [N_LAG*80-1:0] track_correlation;
+
+  // The tracker sees the fundamental at every lag, from the weight
+  // correlator at the on-time lag
+  always_comb begin
+    for (int slot = 0; slot < N_LAG; slot++)
+      track_correlation[80*slot +: 80] = on_time_lag[slot] ? {weight_re, weight_im} : correlation[80*slot +: 80];
+  end
 
   hrpd_delay_track #(
     .N_LAG (N_LAG)
@@ -457,8 +467,8 @@ module hrpd_est #(
     .clk            (update_clk),
     .rst            (rst_update),
     .start          (track_start),
-    .correlation    (correlation),
-    .replica_energy (replica_energy),
+    .correlation    (track_correlation),
+    .energy         (weight_energy),
     .capture        (iteration_count),
     .delay          (delay_estimate),
     .delay_thresh   (delay_thresh),
@@ -485,6 +495,7 @@ module hrpd_est #(
     .clk                 (update_clk),
     .rst                 (rst_update),
     .running             (running),
+    .was_idle            (was_idle),
     .track_start         (track_start),
     .track_done          (track_done),
     .commit              (commit),
@@ -498,6 +509,7 @@ module hrpd_est #(
     .delay_init_write    (delay_init_write),
     .harmonic5           (harmonic5),
     .update_coefficients (update_coefficients),
+    .update_trims        (update_trims),
     .replica_re          (on_time_correlation[79:40]),
     .replica_im          (on_time_correlation[39:0]),
     .weight_re           (weight_re),

@@ -18,6 +18,7 @@ module hrpd_est_seq #(
 
   // Schedule
   output logic               running,
+  output logic               was_idle,
   output logic               cancel,
   output logic               capture_start,
   output logic               feedback_start,
@@ -36,6 +37,7 @@ module hrpd_est_seq #(
   output logic               harmonic5,
   output logic [15:0]        phi,
   output logic               update_coefficients,
+  output logic               update_trims,
   output logic [2:0]         on_time_slot,
   output logic [N_LAG*2-1:0] slot_shift,
   output logic [N_LAG*3-1:0] slot_phase
@@ -116,6 +118,12 @@ module hrpd_est_seq #(
   // ==========================================================================
 
   assign running              = state != IDLE;
+
+  // A DELAY_INIT write is registered once before the LMS unit sees it, so
+  // the unit judges it by the state of the cycle in which it was applied
+  always_ff @(posedge clk) begin
+    was_idle <= state == IDLE;
+  end
   assign cancel               = running && adapt_stop;
   assign capture_start        = (state == RUN) && !aligned_q && (wait_count == 8'd0);
   assign feedback_start       = (state == RUN) && aligned && !aligned_q;
@@ -156,11 +164,11 @@ module hrpd_est_seq #(
   // ==========================================================================
 
   // Value mod 3, summing base-4 digits since 4 = 1 mod 3
-  function automatic logic [1:0] residue_mod3(input logic [14:0] value);
+  function automatic logic [1:0] residue_mod3(input logic [15:0] value);
     logic [15:0] padded;
     logic [2:0]  total;
     logic [1:0]  residue;
-    padded  = {1'b0, value};
+    padded  = value;
     residue = '0;
     for (int digit = 0; digit < 8; digit++) begin
       total   = 3'(residue) + 3'(padded[2*digit +: 2]);
@@ -170,15 +178,16 @@ module hrpd_est_seq #(
   endfunction
 
   // Slots hold consecutive lags from the lowest one
+  logic [1:0]        capture_residue;
   logic signed [2:0] lowest_lag;
+
+  assign capture_residue = residue_mod3(capture_count);
 
   generate
     if (N_LAG == 1) begin : single_lag
-      logic [1:0] harmonic_residue;
-      assign harmonic_residue = residue_mod3(capture_count[15:1]);
-      assign lowest_lag       = (harmonic_residue == 2'd0) ? -3'sd1 : (harmonic_residue == 2'd1) ? 3'sd1 : 3'sd0;
+      assign lowest_lag = (capture_residue == 2'd0) ? -3'sd1 : (capture_residue == 2'd1) ? 3'sd1 : 3'sd0;
     end else if (N_LAG == 2) begin : two_lags
-      assign lowest_lag = capture_count[1] ? 3'sd0 : -3'sd1;
+      assign lowest_lag = capture_count[0] ? 3'sd0 : -3'sd1;
     end else if (N_LAG == 4) begin : four_lags
       assign lowest_lag = capture_count[1] ? -3'sd1 : -3'sd2;
     end else begin : symmetric_lags
@@ -201,6 +210,7 @@ module hrpd_est_seq #(
     end
     on_time_slot        <= (N_LAG == 1) ? 3'd0 : 3'(-lowest_lag);
     update_coefficients <= (N_LAG != 1) || (lowest_lag != -3'sd1);
+    update_trims        <= (N_LAG != 1) || (lowest_lag != -3'sd1);
     phi                 <= capture_count[0] ? phi5_shadow : phi3_shadow;
   end
 

@@ -8,6 +8,7 @@ module hrpd_lms (
 
   // Schedule
   input  logic               running,
+  input  logic               was_idle,
   input  logic               track_start,
   input  logic               track_done,
   input  logic               commit,
@@ -25,6 +26,7 @@ module hrpd_lms (
   // Iteration results
   input  logic               harmonic5,
   input  logic               update_coefficients,
+  input  logic               update_trims,
   input  logic signed [39:0] replica_re,
   input  logic signed [39:0] replica_im,
   input  logic signed [39:0] weight_re,
@@ -58,8 +60,8 @@ module hrpd_lms (
   logic [3:0] settle_count;
   logic       track_busy;
 
-  // A DELAY_INIT write waits for the commit of a running iteration
-  assign init_apply    = (delay_init_write || init_pending) && (!running || commit);
+  // A DELAY_INIT write applied while the sequencer runs waits for the commit
+  assign init_apply    = (delay_init_write || init_pending) && (!running || was_idle || commit);
   assign clear_history = init_apply;
 
   always_ff @(posedge clk) begin
@@ -265,9 +267,10 @@ module hrpd_lms (
 
   assign lms_write = commit && (settle_count == 4'd0);
 
+  // A capture at lag -1 with one lag leaves the loop gain of its partner
   always_comb begin
     for (int p = 0; p < 8; p++)
-      lms_trim[10*p +: 10] = trim_new[p];
+      lms_trim[10*p +: 10] = update_trims ? trim_new[p] : trim_shadow[10*p +: 10];
   end
 
   assign lms_g3   = (update_coefficients && !harmonic5) ? gain_new : g3_shadow;
