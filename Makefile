@@ -134,15 +134,33 @@ signoff-early: $(FLOW_OUT)/3_3_scan_stitch.odb
 # Function checks outside CI
 # ----------------------------------------------------------------------------
 
-.PHONY: nlag-check mutant-tests mutant-proofs
+.PHONY: nlag-check mutant-tests mutant-proofs tracker-check tracker-check-test
 
-NLAG_OUT   ?= build/nlag
-MUTANT_OUT ?= build/mutants
-FORMAL_OUT ?= build/formal
+NLAG_OUT    ?= build/nlag
+MUTANT_OUT  ?= build/mutants
+FORMAL_OUT  ?= build/formal
+TRACKER_OUT ?= build/tracker_check
 
 # Closed-loop bench against the model at N_LAG 2 to 5
 nlag-check:
 	NLAG_OUT=$(NLAG_OUT) bash tests/nlag_check.sh
+
+# Model-only delay tracking on a non-repeating reference at N_LAG 1 to 5
+tracker-check:
+	mkdir -p $(TRACKER_OUT)
+	python3 tests/tracker_check.py --jobs 4 2>&1 | tee $(TRACKER_OUT)/tracker_check.log
+
+# The check must miss with the tracker of release 1.2.1 (6fb4501)
+tracker-check-test:
+	rm -rf $(TRACKER_OUT)/model_6fb4501
+	mkdir -p $(TRACKER_OUT)/model_6fb4501
+	for file in __init__.py hrpd_arith.py hrpd_model.py; do \
+	    git show 6fb4501:model/$$file > $(TRACKER_OUT)/model_6fb4501/$$file || exit 1; \
+	done
+	! python3 tests/tracker_check.py --jobs 4 --model $(TRACKER_OUT)/model_6fb4501 --lags 1 --cases a \
+	    2>&1 | tee $(TRACKER_OUT)/tracker_check_test.log
+	grep -q '^MISS a N_LAG=1' $(TRACKER_OUT)/tracker_check_test.log
+	grep -q '^tracker_check: 8 runs' $(TRACKER_OUT)/tracker_check_test.log
 
 # Directed run from a preset capture count, on the design and its mutants
 mutant-tests:

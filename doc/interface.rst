@@ -242,7 +242,10 @@ TVALID low during a capture                The bubble is captured as a zero-ampl
                                            itself is taken at the next commit. When the iteration is cancelled
                                            (clearing write or ring reset), a pending write loads d, restarts
                                            the settle count and clears the ratios as soon as the sequencer is
-                                           idle. While idle the write takes effect at once.
+                                           idle. After a ring reset d keeps that written value, while
+                                           ``DELAY_INIT`` reads back its reset value. A write applied while the sequencer is idle takes effect at
+                                           once, also in the cycle in which adaptation starts, so the first
+                                           iteration captures at the written delay.
 Configuration write during an iteration    Step, shift and threshold registers must not change while
                                            adaptation runs. Clear ``adapt_enable`` first.
 ========================================== ====================================================================

@@ -591,11 +591,11 @@ feedback y and a conjugated basis b, in 40-bit accumulators::
     Re C += (yI·bI + yQ·bQ) >>> 2
     Im C += (yQ·bI − yI·bQ) >>> 2
 
-The replica correlators use bk and the lags of section 7.7. The weight
-correlator uses bw and the interpolated feedback of the lag nearest on-time in
-the same capture (lag 0 when it is measured). The energies are
-Ew = Σ ((bwI² + bwQ²) >>> 3) and, with N_LAG = 1, Ek = Σ ((bkI² + bkQ²) >>> 3),
-both over the same n. The basis uses φk as held by the LMS unit at S.
+The lag correlators use the lags of section 7.7, with bk at the lag nearest
+on-time and bw at every other lag. The weight correlator uses bw and the
+interpolated feedback of the lag nearest on-time in the same capture (lag 0
+when it is measured). The weight energy is Ew = Σ ((bwI² + bwQ²) >>> 3) over
+the same n. The basis uses φk as held by the LMS unit at S.
 
 7.6 Metrics and ratio comparison
 --------------------------------
@@ -613,41 +613,62 @@ any non-zero one.
 7.7 Lags and delay tracking
 ---------------------------
 
-Lag −1 is early, 0 on-time and +1 late. A step is taken only when the larger of
-the early and late metrics is at least ``DELAY_THRESH``·2^16, so that a
-converged loop, whose residual is noise at every lag, holds its estimate. A
-step of two also needs the on-time metric to reach that threshold, because once
-the replicas cancel the harmonic the on-time metric falls below the outer ones
-and the outer rule would otherwise walk the estimate away. The
-estimate is then d = clamp(d + step, 0, 2047).
+Lag −1 is early, 0 on-time and +1 late. The delay is tracked on the
+fundamental, which the feedback always carries and the replicas never cancel.
+The on-time lag correlates bk for the LMS unit, and every other lag correlates
+bw (section 7.5). The tracker compares metrics of the fundamental, Mw(0) of
+the weight correlator at the on-time lag and M(λ) of the lag correlators at
+the others. With ``N_LAG`` = 1 and 2 it compares ratios of two consecutive
+captures, which are taken at the same d, and with more lags the lags of one
+capture. A step is taken only when the larger of the two compared outer
+metrics is at least ``DELAY_THRESH``·2^16, so that a loop without feedback
+holds its estimate. A step of two also needs Mw(0) to reach that threshold.
+The estimate is then d = clamp(d + step, 0, 2047).
 
 ======= =============================== ===============================================
 N_LAG   Lags of capture c               Step
 ======= =============================== ===============================================
-1       harmonic capture j = c >> 1:    at j mod 3 = 1, compare M(+1)/Ek with the
-        −1, +1, 0 for j mod 3 = 0, 1, 2 stored M(−1)/Ek of the same harmonic's previous
-                                        capture; −1 if early is larger, +1 if late
-2       0 and σ, σ = −1 when            compare M(σ)/M(0) with the stored M(−σ)/M(0)
-        (c >> 1) is even, else +1       of the same harmonic's previous capture
+1       −1, +1, 0 for c mod 3 = 0, 1, 2 at c mod 3 = 1, compare Mw(+1)/Ew with the
+                                        stored Mw(−1)/Ew of capture c − 1; −1 if
+                                        early is larger, +1 if late
+2       0 and σ, σ = −1 when c is even, at odd c, compare M(+1)/Mw(0) with the
+        else +1                         stored M(−1)/Mw(0) of capture c − 1
 3       −1, 0, +1                       compare M(−1) with M(+1)
-4       −1, 0, +1 and 2σ                ±2 toward 2σ if M(2σ) > M(0) and M(0) reaches
-                                        the threshold, else as for 3
+4       −1, 0, +1 and 2σ, σ = −1 when   ±2 toward 2σ if M(2σ) > Mw(0) and Mw(0)
+        c >> 1 is even, else +1         reaches the threshold, else as for 3
 5       −2 to +2                        ±2 toward the larger outer lag if it exceeds
-                                        M(0) and M(0) reaches the threshold, else as
-                                        for 3, also when M(−2) = M(+2)
+                                        Mw(0) and Mw(0) reaches the threshold, else
+                                        as for 3, also when M(−2) = M(+2)
 ======= =============================== ===============================================
 
-The stored ratios are cleared by the core reset and by a write of
-``DELAY_INIT``, and a comparison without a stored partner takes no step. With
-N_LAG = 1 a capture at lag −1 leaves g and φ of its harmonic unchanged, so that
-no coefficient update falls between the early and the late capture of one
-harmonic.
+With ``N_LAG`` = 1, Mw is the metric of the weight correlation at the
+capture's own lag. The stored ratio is cleared by the core reset and by a
+write of ``DELAY_INIT``, and a comparison without a stored partner takes no
+step. With ``N_LAG`` = 1 a capture at lag −1 leaves g, φ and the trims
+unchanged, so that both captures of a comparison run with the same
+coefficients.
+
+The tracker needs feedback that carries the fundamental above the threshold,
+and a reference whose fundamental decorrelates within a few samples, so that
+the metric falls measurably with each eighth away from the loop delay.
+Whether the reference repeats, and the state of the replicas, do not matter.
+The estimate moves one eighth a comparison, or two with four or five lags
+while the outer lag is the larger, and a comparison falls in every third
+capture with one lag, every second with two and every capture with more.
+Started 10 to 14 eighths off, it came within half a sample in 16 to 31
+iterations with one lag, 11 to 17 with two, 5 to 8 with three, 3 to 6 with
+four and 2 to 4 with five, and with both replica loops converging it stayed
+within three eighths of the loop delay (``make tracker-check``, 80 model
+runs on the autoregressive reference of model/README.rst). The
+interpolator's gain falls by 3.5% from phase 0 to phase 4, so the estimate
+can settle up to two eighths off the loop delay.
 
 7.8 LMS update
 --------------
 
 The commit cycle is U = S + o + 4160. In it the LMS unit commits the values
-below, unless its settle count is non-zero::
+below, unless its settle count is non-zero. With ``N_LAG`` = 1 a capture at
+lag −1 commits gk, φk and the trims unchanged::
 
     C* = replica correlation of the lag nearest on-time
     gk = clamp(gk − (Re C* >>> STEP_G), 0, 65535)
@@ -676,9 +697,13 @@ U + 2 follow also when x is U + 1 or U + 2. Only the core reset clears them. A
 core reset asserted in cycle U + 1 leaves no LMS write, token or snapshot, and
 one asserted in cycle U + 2 leaves the snapshot request low.
 
-A ``DELAY_INIT`` write during an iteration is applied at that iteration's
-commit cycle U in place of the tracker's result; while idle it is applied at
-once. The core reset also loads d from the core copy of ``DELAY_INIT``.
+A ``DELAY_INIT`` write applied in a cycle in which the sequencer is idle,
+cycle a included, is applied at once. The iteration that starts at S = a + 2
+then captures at the written delay, with the settle count reloaded and no
+stored ratio. A write applied while the sequencer runs, from cycle a + 1 to
+U, is applied at the commit in place of the tracker's result, and one applied
+in U itself at the next commit. The core reset also loads d from the core copy
+of ``DELAY_INIT``.
 
 7.9 Snapshot
 ------------
@@ -687,9 +712,9 @@ At the end of cycle U + 2 (S + o + 4162) the core loads the snapshot data and
 sets its snapshot request, which is high from cycle U + 3. The data is g3, φ3,
 g5, φ5 and t0 to t7 from the shadows, which hold the LMS write by then, and d
 and the iteration count of completed iterations (16 bits) as they stand in
-cycle U + 1. A ``DELAY_INIT`` write applied while idle in cycle U + 1 is
-therefore not in the snapshot. The data is held stable until the handshake completes. The ring captures them into its read registers. A snapshot due while
-the previous one is still crossing is skipped.
+cycle U + 1. The data is held stable until the handshake completes. The ring
+captures them into its read registers. A snapshot due while the previous one
+is still crossing is skipped.
 
 8 Control ring
 ==============
@@ -880,6 +905,19 @@ clocked only in the cycles in which it is read or written, and seven clock
 gates stop the register groups that hold in most cycles (section 3.3). No
 cycle at any port changes. The change adds seven ICG cells and one
 flip-flop, the previous-cycle reset of the stage-14 gate.
+
+A fifth change, for release 1.3, repairs the estimation side at two faults
+that the bench showed against the requirements. A ``DELAY_INIT`` write is
+judged by the sequencer state of the cycle that applied it, so a write
+applied in cycle a takes effect before the capture (section 7.8). The delay
+is tracked on the fundamental (section 7.7), because the replica correlation
+that the tracker compared is left with only the leakage of the fundamental
+and the other harmonic once the replicas converge, and that leakage changes
+from capture to capture on a reference that does not repeat. The lags off
+on-time correlate the weight basis, the one-lag tracker compares the weight
+correlation of two consecutive captures, and the basis energy of the
+replica basis is gone. L, the iteration schedule and the outline are
+unchanged. The synthesized netlist has 2,275 cells fewer (77,586).
 
 ============================== =====================================
 Item                           Value

@@ -190,15 +190,18 @@ def compare_ratios(num_a, den_a, num_b, den_b):
     return 0
 
 
+def capture_sign(capture):
+    return -1 if (capture >> 1) & 1 == 0 else 1
+
+
 def capture_lags(n_lag, capture):
     """Lags of capture c in ascending order, and the lag nearest on-time."""
-    j = (capture >> 1) & 0x7FFF
-    sigma = -1 if (capture >> 1) & 1 == 0 else 1
+    sigma = capture_sign(capture)
     if n_lag == 1:
-        lag = (-1, 1, 0)[j % 3]
+        lag = (-1, 1, 0)[capture % 3]
         return (lag,), lag
     if n_lag == 2:
-        return tuple(sorted((0, sigma))), 0
+        return tuple(sorted((0, -1 if capture & 1 == 0 else 1))), 0
     if n_lag == 3:
         return (-1, 0, 1), 0
     if n_lag == 4:
@@ -206,19 +209,25 @@ def capture_lags(n_lag, capture):
     return (-2, -1, 0, 1, 2), 0
 
 
-def track_delay(n_lag, capture, metrics, replica_energy, delay, threshold, history):
+def track_delay(n_lag, capture, metrics, weight_metric, weight_energy, delay, threshold, history):
     """Tracker step of one capture.
 
-    metrics maps lag to M. history maps harmonic (0 or 1) to the stored partner
-    (numerator, denominator). Returns the next delay and the partner this capture
+    metrics maps lag to M of the lag correlators, which correlate the weight
+    basis except at the on-time lag, and weight_metric is M of the weight
+    correlation, which stands for the on-time lag. history maps harmonic (0 or
+    1) to the partner (numerator, denominator) stored by a capture of that
+    harmonic; the partner of capture c is the one stored by capture c - 1, of
+    the other harmonic. Returns the next delay and the partner this capture
     stores at its commit (or None to leave the stored one as it is).
     """
     harmonic = capture & 1
-    j = (capture >> 1) & 0x7FFF
-    sigma = -1 if (capture >> 1) & 1 == 0 else 1
+    sigma = capture_sign(capture)
     limit = threshold << 16
     step = 0
     store = None
+    partner = history.get(1 - harmonic)
+    fundamental = dict(metrics)
+    fundamental[0] = weight_metric
 
     def direction(early_larger):
         if early_larger is None or early_larger == 0:
@@ -226,34 +235,32 @@ def track_delay(n_lag, capture, metrics, replica_energy, delay, threshold, histo
         return -1 if early_larger > 0 else 1
 
     if n_lag == 1:
-        phase = j % 3
+        phase = capture % 3
         if phase == 0:
-            store = (metrics[-1], replica_energy)
-        elif phase == 1 and harmonic in history:
-            early, early_energy = history[harmonic]
-            late = metrics[1]
+            store = (weight_metric, weight_energy)
+        elif phase == 1 and partner is not None:
+            early, early_energy = partner
+            late = weight_metric
             if max(early, late) >= limit:
-                step = direction(compare_ratios(early, early_energy, late, replica_energy))
+                step = direction(compare_ratios(early, early_energy, late, weight_energy))
     elif n_lag == 2:
-        store = (metrics[sigma], metrics[0])
-        if harmonic in history:
-            partner, partner_reference = history[harmonic]
-            if sigma < 0:
-                early, late = (metrics[-1], metrics[0]), (partner, partner_reference)
-            else:
-                early, late = (partner, partner_reference), (metrics[1], metrics[0])
+        if harmonic == 0:
+            store = (fundamental[-1], fundamental[0])
+        elif partner is not None:
+            early = partner
+            late = (fundamental[1], fundamental[0])
             if max(early[0], late[0]) >= limit:
                 step = direction(compare_ratios(early[0], early[1], late[0], late[1]))
     else:
-        early, late = metrics[-1], metrics[1]
+        early, late = fundamental[-1], fundamental[1]
         if max(early, late) >= limit:
             step = direction((early > late) - (early < late))
             outer = None
             if n_lag == 4:
                 outer = 2 * sigma
-            elif n_lag == 5 and metrics[-2] != metrics[2]:
-                outer = -2 if metrics[-2] > metrics[2] else 2
-            if outer is not None and metrics[outer] > metrics[0] and metrics[0] >= limit:
+            elif n_lag == 5 and fundamental[-2] != fundamental[2]:
+                outer = -2 if fundamental[-2] > fundamental[2] else 2
+            if outer is not None and fundamental[outer] > fundamental[0] and fundamental[0] >= limit:
                 step = outer
 
     return clamp(delay + step, 0, 2047), store
@@ -265,10 +272,12 @@ def track_delay(n_lag, capture, metrics, replica_energy, delay, threshold, histo
 
 def lms_update(gain, phase, trims, replica_corr, weight_corr, weight_energy,
                step_g, step_phi, step_trim, target_shift, update_coefficient=True):
+    """With update_coefficient false, g, phi and the trims stay as they are."""
+    if not update_coefficient:
+        return gain, phase, list(trims)
     real, imag = replica_corr
-    if update_coefficient:
-        gain = clamp(gain - (real >> step_g), 0, 65535)
-        phase = (phase - (imag >> step_phi)) & MASK16
+    gain = clamp(gain - (real >> step_g), 0, 65535)
+    phase = (phase - (imag >> step_phi)) & MASK16
     error_real = weight_corr[0] - (weight_energy >> target_shift)
     error_imag = weight_corr[1]
     projection = project(error_real, error_imag)

@@ -11,6 +11,7 @@ from . import hrpd_arith as arith
 
 TURN = 2.0 * math.pi / 65536.0
 BESSEL_J0_ZERO = 2.404825557695773
+STREAM_BLOCK = 65536
 
 
 class Environment:
@@ -35,8 +36,11 @@ class Environment:
                  period=2043,
                  amplitude_mean=0.62,
                  amplitude_swing=0.28,
-                 tones=(41, 97, 7)):
-        self.delay = delay
+                 tones=(41, 97, 7),
+                 reference="periodic",
+                 stream_seed=1,
+                 delay_eighths=None):
+        self.delay = delay if delay_eighths is None else delay_eighths / 8.0
         self.gain = gain
         self.cell_gain = tuple(cell_gain)
         self.rotation = rotation
@@ -50,11 +54,22 @@ class Environment:
         self.amplitude_mean = amplitude_mean
         self.amplitude_swing = amplitude_swing
         self.tones = tones
+        if reference not in ("periodic", "autoregressive"):
+            raise ValueError("reference must be periodic or autoregressive")
+        self.reference = reference
+        self.stream_seed = stream_seed
+        self.delay_eighths = delay_eighths
+        self._process = np.zeros(0, dtype=np.complex128)
+        self._process_rng = None
 
-        self.whole = int(math.floor(delay))
+        if delay_eighths is None:
+            self.whole = int(math.floor(delay))
+            self.taps = self._fractional_taps(delay - self.whole)
+        else:
+            self.whole = delay_eighths >> 3
+            self.taps = self._cubic_taps(delay_eighths & 7)
         if self.whole < 4:
             raise ValueError("the loop delay must be at least 4 samples")
-        self.taps = self._fractional_taps(delay - self.whole)
         self.cells = [gain * g * cmath.exp(1j * math.pi * p / 4) for p, g in enumerate(self.cell_gain)]
         self.loop = cmath.exp(1j * rotation)
         self.output = None
@@ -73,13 +88,25 @@ class Environment:
         total = sum(t for _, t in taps)
         return [(m, t / total) for m, t in taps]
 
+    # The block reads fb[n + i - 1 .. n + i + 2] with h0..h3 of fraction j to
+    # advance by j eighths. The same row, mirrored, delays by j eighths, so a
+    # delay estimate of exactly D eighths undoes it.
+    @staticmethod
+    def _cubic_taps(fraction):
+        row = arith.CATMULL_ROM_TAPS[fraction]
+        return [(m, row[m + 1] / 1024.0) for m in range(-1, 3)]
+
     # ==================================================================
     # Reference stream
     # ==================================================================
     def stream(self, n, start=0):
-        """Amplitude and phase words of samples start .. start + n - 1.
+        """Amplitude and phase words of samples start .. start + n - 1."""
+        if self.reference == "autoregressive":
+            return self._autoregressive_stream(n, start)
+        return self._periodic_stream(n, start)
 
-        Both phase tones have modulation indices at zeros of J0 (2 beta1 and
+    def _periodic_stream(self, n, start):
+        """Both phase tones have modulation indices at zeros of J0 (2 beta1 and
         4 beta2), so the fundamental, third and fifth harmonic are orthogonal
         over any 2043 consecutive samples.
         """
@@ -92,6 +119,27 @@ class Environment:
         amplitude = self.amplitude_mean + self.amplitude_swing * np.cos(omega * tone_am * index + 0.7)
         amplitude_word = np.clip(np.floor(amplitude * 4096.0 + 0.5), 0, 4095).astype(np.int64)
         theta_word = (np.floor(phase / (2.0 * np.pi) * 65536.0 + 0.5).astype(np.int64)) & 0xFFFF
+        return amplitude_word, theta_word
+
+    def process(self, end):
+        """x[0 .. end - 1] of x[n] = 0.8 x[n-1] + 0.6 w[n], with x[0] = w[0] of unit variance."""
+        if self._process_rng is None:
+            self._process_rng = np.random.default_rng(self.stream_seed)
+        while self._process.size < end:
+            drawn = self._process_rng.normal(0.0, math.sqrt(0.5), (STREAM_BLOCK, 2))
+            innovation = 0.6 * (drawn[:, 0] + 1j * drawn[:, 1])
+            block = np.empty(STREAM_BLOCK, dtype=np.complex128)
+            previous = self._process[-1] if self._process.size else None
+            for index, value in enumerate(innovation.tolist()):
+                previous = value / 0.6 if previous is None else 0.8 * previous + value
+                block[index] = previous
+            self._process = np.concatenate((self._process, block))
+        return self._process[:end]
+
+    def _autoregressive_stream(self, n, start):
+        x = self.process(start + n)[start:start + n]
+        amplitude_word = np.minimum(4000, np.floor(1400.0 * np.abs(x) + 300.0 + 0.5)).astype(np.int64)
+        theta_word = np.floor(np.angle(x) / (2.0 * np.pi) * 65536.0 + 0.5).astype(np.int64) & 0xFFFF
         return amplitude_word, theta_word
 
     # ==================================================================

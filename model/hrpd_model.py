@@ -182,6 +182,7 @@ class Model:
         self.switch_w_pulse = False
         self.switch_c_pulse = False
         self.delay_init_pulse = False
+        self.delay_init_idle = False
         self.lms_pending = None
 
         # Forward path
@@ -243,6 +244,7 @@ class Model:
         self.commits = []
         self.launches = []
         self.writes_applied = []
+        self.delay_loads = []
         self.snapshots = []
         self.trace = {"cycle": [], "d": [], "g3": [], "phi3": [], "g5": [], "phi5": [], "trims": []}
 
@@ -347,8 +349,9 @@ class Model:
         # Estimation side. The shadows take an update in the cycle after its commit.
         lms_values = None if rst else self.lms_pending
         lms_write = lms_values is not None
+        idle = self.iteration is None
         committed, commit_values, snapshot_load = self.estimation_cycle(
-            c, rst, adapt_stop, self.delay_init_pulse, amplitude, theta)
+            c, rst, adapt_stop, self.delay_init_pulse, self.delay_init_idle, amplitude, theta)
         self.lms_pending = commit_values if committed else None
         self._preset_count(c, rst)
 
@@ -404,6 +407,7 @@ class Model:
         self.switch_w_pulse = apply and address == ADDR_SWITCH
         self.switch_c_pulse = apply and address == ADDR_SWITCH and not adapt_enable
         self.delay_init_pulse = apply and address == ADDR_DELAY_INIT
+        self.delay_init_idle = idle
         if rst:
             self.active_w = (0,) * 8
             self.active_t = (0,) * 8
@@ -468,7 +472,7 @@ class Model:
     # ==================================================================
     # Estimation side, cycle c
     # ==================================================================
-    def estimation_cycle(self, c, rst, adapt_stop, delay_init_write, amplitude, theta):
+    def estimation_cycle(self, c, rst, adapt_stop, delay_init_write, delay_init_idle, amplitude, theta):
         if rst:
             if self.iteration is not None:
                 self.iteration["cancelled"] = True
@@ -486,6 +490,13 @@ class Model:
         snapshot_load = self.snapshot_due == c
         if snapshot_load:
             self.snapshot_due = None
+
+        # The write pulse is registered, so the choice between at once and at
+        # the commit rests on the sequencer state of the cycle that applied it
+        if delay_init_write and delay_init_idle:
+            self._load_delay_init(c)
+            delay_init_write = False
+
         lms_write = False
         lms_values = None
         it = self.iteration
@@ -516,18 +527,19 @@ class Model:
                     self.iteration = self._new_iteration(c + 1)
         else:
             if delay_init_write or self.delay_init_pending:
-                self._load_delay_init()
+                self._load_delay_init(c)
             if not adapt_stop and self.config[ADDR_CTRL] & 1:
                 self.iteration = self._new_iteration(c + 2)
                 self.iteration["a"] = c
 
         return lms_write, lms_values, snapshot_load
 
-    def _load_delay_init(self):
+    def _load_delay_init(self, c):
         self.delay = self.config[ADDR_DELAY_INIT]
         self.settle = self.config[ADDR_SETTLE]
         self.history = {}
         self.delay_init_pending = False
+        self.delay_loads.append((c, self.delay, self.settle))
 
     def _new_iteration(self, start):
         it = {"S": start, "a": None, "cancelled": False, "cancel_cycle": None, "o": None,
@@ -560,7 +572,8 @@ class Model:
 
         readout = self.readout(it)
         metrics = readout["metrics"]
-        delay_next, store = arith.track_delay(self.n_lag, it["c"], metrics, readout["ek"], it["d"], threshold, self.history)
+        delay_next, store = arith.track_delay(self.n_lag, it["c"], metrics, readout["mw"], readout["ew"], it["d"],
+                                              threshold, self.history)
 
         harmonic = 0 if it["k"] == 3 else 1
         gain = self.shadow_c[2 * harmonic]
@@ -589,7 +602,7 @@ class Model:
             self.commits.append(c)
 
         if self.delay_init_pending:
-            self._load_delay_init()
+            self._load_delay_init(c)
         else:
             self.delay = delay_next
             if store is not None:
@@ -627,14 +640,19 @@ class Model:
             y_i = arith.interpolate(it["fb_i"], fraction, lag, first, last)
             y_q = arith.interpolate(it["fb_q"], fraction, lag, first, last)
             interpolated[lag] = (y_i, y_q)
-            corr[lag] = arith.correlate(y_i, y_q, bk_i, bk_q)
+            # The on-time lag serves the LMS unit, every other lag the tracker
+            if lag == it["nearest"]:
+                corr[lag] = arith.correlate(y_i, y_q, bk_i, bk_q)
+            else:
+                corr[lag] = arith.correlate(y_i, y_q, bw_i, bw_q)
         y_i, y_q = interpolated[it["nearest"]]
+        weight_corr = arith.correlate(y_i, y_q, bw_i, bw_q)
         return {
             "corr": corr,
             "metrics": {lag: arith.metric(value) for lag, value in corr.items()},
-            "cw": arith.correlate(y_i, y_q, bw_i, bw_q),
+            "cw": weight_corr,
+            "mw": arith.metric(weight_corr),
             "ew": arith.energy(bw_i, bw_q),
-            "ek": arith.energy(bk_i, bk_q),
         }
 
     # ==================================================================
@@ -791,6 +809,7 @@ class Result:
         self.commits = model.commits
         self.launches = model.launches
         self.writes_applied = model.writes_applied
+        self.delay_loads = model.delay_loads
         self.snapshots = model.snapshots
         self.pa_code = model.pa_code
         self.pa_phase = model.pa_phase

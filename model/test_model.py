@@ -222,57 +222,102 @@ def test_ratio_adjacent_exponents():
 # Lag schedules and delay tracking
 # ============================================================================
 
+BIG = 20 << 16
+LIMIT = 16 << 16
+
+
 def test_lag_schedule_one_lag():
-    lags = [arith.capture_lags(1, c)[0] for c in range(12)]
-    assert lags == [(-1,), (-1,), (1,), (1,), (0,), (0,)] * 2
+    assert [arith.capture_lags(1, c) for c in range(9)] == [((-1,), -1), ((1,), 1), ((0,), 0)] * 3
+    wrap = [arith.capture_lags(1, c)[0] for c in (0xFFFD, 0xFFFE, 0xFFFF, 0, 1)]
+    assert wrap == [(1,), (0,), (-1,), (-1,), (1,)]
 
 
 def test_lag_schedule_two_to_five():
-    assert arith.capture_lags(2, 0) == ((-1, 0), 0)
-    assert arith.capture_lags(2, 2) == ((0, 1), 0)
+    assert [arith.capture_lags(2, c) for c in range(4)] == [((-1, 0), 0), ((0, 1), 0)] * 2
     assert arith.capture_lags(3, 9) == ((-1, 0, 1), 0)
-    assert arith.capture_lags(4, 1) == ((-2, -1, 0, 1), 0)
-    assert arith.capture_lags(4, 3) == ((-1, 0, 1, 2), 0)
+    assert [arith.capture_lags(4, c)[0] for c in range(8)] == [(-2, -1, 0, 1)] * 2 + [(-1, 0, 1, 2)] * 2 + \
+        [(-2, -1, 0, 1)] * 2 + [(-1, 0, 1, 2)] * 2
+    assert arith.capture_lags(4, 3)[1] == 0
     assert arith.capture_lags(5, 0) == ((-2, -1, 0, 1, 2), 0)
 
 
+def test_lag_sets():
+    # Across the 16-bit wrap σ of two lags keeps alternating and one lag sees lag -1 twice
+    wrap = (0xFFFE, 0xFFFF, 0, 1)
+    assert [arith.capture_lags(2, c)[0] for c in wrap] == [(-1, 0), (0, 1), (-1, 0), (0, 1)]
+    assert [arith.capture_lags(1, c)[0] for c in wrap] == [(0,), (-1,), (-1,), (1,)]
+    assert [arith.capture_lags(4, c)[0] for c in wrap] == [(-1, 0, 1, 2)] * 2 + [(-2, -1, 0, 1)] * 2
+    for n_lag in range(1, 6):
+        for c in range(12):
+            lags, nearest = arith.capture_lags(n_lag, c)
+            assert len(lags) == n_lag and list(lags) == sorted(lags)
+            assert nearest == min(lags, key=abs)
+
+
+@pytest.mark.parametrize("n_lag", [3, 4, 5])
+def test_tracker_steps_every_capture(n_lag):
+    for capture in range(12):
+        lags = arith.capture_lags(n_lag, capture)[0]
+        metrics = {lag: BIG for lag in lags}
+        metrics[-1], metrics[0] = BIG + 1, 1 << 39
+        assert arith.track_delay(n_lag, capture, metrics, 1, 0, 100, 16, {}) == (99, None)
+        metrics[-1], metrics[1] = BIG, BIG + 1
+        assert arith.track_delay(n_lag, capture, metrics, 1, 0, 100, 16, {}) == (101, None)
+
+
 def test_tracker_three_lags():
-    big = 20 << 16
-    metrics = {-1: big + 1, 0: big, 1: big}
-    assert arith.track_delay(3, 0, metrics, 0, 100, 16, {})[0] == 99
-    metrics = {-1: big, 0: big, 1: big + 1}
-    assert arith.track_delay(3, 0, metrics, 0, 100, 16, {})[0] == 101
-    metrics = {-1: 5, 0: 5, 1: 9}
-    assert arith.track_delay(3, 0, metrics, 0, 100, 16, {})[0] == 100
-    assert arith.track_delay(3, 0, {-1: big + 1, 0: 0, 1: big}, 0, 0, 16, {})[0] == 0
-    assert arith.track_delay(3, 0, {-1: big, 0: 0, 1: big + 1}, 0, 2047, 16, {})[0] == 2047
+    assert arith.track_delay(3, 0, {-1: BIG, 0: 1 << 39, 1: BIG}, BIG, 0, 100, 16, {})[0] == 100
+    assert arith.track_delay(3, 0, {-1: LIMIT - 1, 0: 0, 1: 5}, 0, 0, 100, 16, {})[0] == 100
+    assert arith.track_delay(3, 0, {-1: LIMIT, 0: 0, 1: 5}, 0, 0, 100, 16, {})[0] == 99
+    assert arith.track_delay(3, 0, {-1: BIG + 1, 0: 0, 1: BIG}, 0, 0, 0, 16, {})[0] == 0
+    assert arith.track_delay(3, 0, {-1: BIG, 0: 0, 1: BIG + 1}, 0, 0, 2047, 16, {})[0] == 2047
 
 
 def test_tracker_outer_lags():
-    big = 20 << 16
-    metrics = {-2: big * 3, -1: big, 0: big * 2, 1: big + 5, 2: big}
-    assert arith.track_delay(5, 0, metrics, 0, 100, 16, {})[0] == 98
-    metrics = {-2: big, -1: big, 0: big * 2, 1: big + 5, 2: big}
-    assert arith.track_delay(5, 0, metrics, 0, 100, 16, {})[0] == 101
-    metrics = {-1: big, 0: big, 1: big, 2: big + 1}
-    assert arith.track_delay(4, 2, metrics, 0, 100, 16, {})[0] == 102
+    # The weight metric stands for lag 0, never the replica metric of the on-time lag
+    metrics = {-2: BIG * 3, -1: BIG, 0: BIG * 9, 1: BIG + 5, 2: BIG}
+    assert arith.track_delay(5, 0, metrics, BIG * 2, 0, 100, 16, {})[0] == 98
+    assert arith.track_delay(5, 0, metrics, BIG * 4, 0, 100, 16, {})[0] == 101
+    assert arith.track_delay(5, 0, metrics, LIMIT - 1, 0, 100, 16, {})[0] == 101
+    assert arith.track_delay(5, 0, {**metrics, 2: BIG * 3}, BIG, 0, 100, 16, {})[0] == 101
+    metrics = {-1: BIG, 0: 0, 1: BIG, 2: BIG + 1}
+    assert arith.track_delay(4, 2, metrics, BIG, 0, 100, 16, {})[0] == 102
+    assert arith.track_delay(4, 3, metrics, BIG, 0, 100, 16, {})[0] == 102
+    assert arith.track_delay(4, 2, metrics, BIG + 1, 0, 100, 16, {})[0] == 100
+    metrics = {-2: BIG + 1, -1: BIG, 0: 0, 1: BIG}
+    assert arith.track_delay(4, 0, metrics, BIG, 0, 100, 16, {})[0] == 98
+    assert arith.track_delay(4, 5, metrics, BIG, 0, 100, 16, {})[0] == 98
 
 
 def test_tracker_one_lag_partner():
-    history = {}
-    _, store = arith.track_delay(1, 0, {-1: 100 << 16}, 1000, 50, 16, history)
-    assert store == (100 << 16, 1000)
-    history[0] = store
-    delay, store = arith.track_delay(1, 2, {1: 200 << 16}, 1000, 50, 16, history)
-    assert delay == 51 and store is None
-    delay, _ = arith.track_delay(1, 2, {1: 200 << 16}, 1000, 50, 16, {})
-    assert delay == 50
+    early, late = 100 << 16, 200 << 16
+    delay, store = arith.track_delay(1, 0, {-1: 5}, early, 1000, 50, 16, {})
+    assert (delay, store) == (50, (early, 1000))
+
+    # Capture 1 compares its Mw/Ew with the ratio that capture 0, of the other harmonic, stored
+    assert arith.track_delay(1, 1, {1: 5}, late, 1000, 50, 16, {0: store}) == (51, None)
+    assert arith.track_delay(1, 1, {1: 1 << 39}, late, 3000, 50, 16, {0: store}) == (49, None)
+    assert arith.track_delay(1, 1, {1: 5}, late, 1000, 50, 16, {1: store}) == (50, None)
+    assert arith.track_delay(1, 4, {1: 5}, late, 1000, 50, 16, {0: (300 << 16, 1000), 1: store}) == (51, None)
+    assert arith.track_delay(1, 1, {1: 5}, late, 1000, 50, 16, {}) == (50, None)
+
+    # Lag 0 neither compares nor stores
+    assert arith.track_delay(1, 2, {0: 5}, late, 1000, 50, 0, {0: store, 1: store}) == (50, None)
+
+    # Threshold on the larger numerator
+    partner = {0: (LIMIT - 2, 1000)}
+    assert arith.track_delay(1, 1, {1: 5}, LIMIT - 1, 1000, 50, 16, partner) == (50, None)
+    assert arith.track_delay(1, 1, {1: 5}, LIMIT, 1000, 50, 16, partner) == (51, None)
 
 
 def test_tracker_two_lag_partner():
-    history = {0: (300, 100)}
-    delay, store = arith.track_delay(2, 2, {0: 100, 1: 200 << 16}, 0, 50, 16, history)
-    assert delay == 51 and store == (200 << 16, 100)
+    delay, store = arith.track_delay(2, 0, {-1: 300 << 16, 0: 7}, 100 << 16, 0, 50, 16, {})
+    assert (delay, store) == (50, (300 << 16, 100 << 16))
+    assert arith.track_delay(2, 1, {0: 7, 1: 200 << 16}, 100 << 16, 0, 50, 16, {0: store}) == (49, None)
+    assert arith.track_delay(2, 1, {0: 1 << 39, 1: 200 << 16}, 50 << 16, 0, 50, 16, {0: store}) == (51, None)
+    assert arith.track_delay(2, 3, {0: 7, 1: 200 << 16}, 100 << 16, 0, 50, 16, {}) == (50, None)
+    assert arith.track_delay(2, 1, {0: 7, 1: 200 << 16}, 100 << 16, 0, 50, 301, {0: store}) == (50, None)
+    assert arith.track_delay(2, 2, {-1: 1, 0: 7}, 100 << 16, 0, 50, 0, {0: store, 1: store}) == (50, (1, 100 << 16))
 
 
 # ============================================================================
@@ -287,8 +332,11 @@ def test_lms_clamps_and_wraps():
 
 
 def test_lms_keeps_coefficient_on_early_capture():
-    gain, phase, _ = arith.lms_update(1000, 77, [0] * 8, (1 << 30, 1 << 30), (0, 0), 0, 4, 4, 4, 4, False)
-    assert (gain, phase) == (1000, 77)
+    trims = [5, -5, 100, -100, 511, -512, 0, 37]
+    arguments = (1000, 77, trims, (1 << 30, 12345 << 8), (1 << 30, 1 << 20), 1 << 30, 4, 4, 4, 4)
+    assert arith.lms_update(*arguments, False) == (1000, 77, trims)
+    gain, phase, new_trims = arith.lms_update(*arguments, True)
+    assert gain != 1000 and phase != 77 and new_trims != trims
 
 
 # ============================================================================
@@ -405,10 +453,10 @@ def closed_loop_run(n_core=45000):
 
 
 def test_closed_loop_settles():
-    result = closed_loop_run()
+    result = closed_loop_run(63000)
     trace = result.state_trace
-    assert len(trace["d"]) == 10
-    assert trace["d"][-2:] == [195, 195]
+    assert len(trace["d"]) == 14
+    assert all(abs(d - 195) <= 1 for d in trace["d"][3:])
     for key in ("g3", "g5"):
         assert abs(trace[key][-1] - 2600) < 80
         assert abs(trace[key][-1] - trace[key][-3]) <= 10
@@ -456,6 +504,221 @@ def test_capture_preset_only_while_idle():
     scenario.capture_preset = (60, 32764)
     result = hm.run(scenario)
     assert result.iterations[0]["a"] > 60
+
+
+# ============================================================================
+# Bases, pairing and freezing of the captures
+# ============================================================================
+
+def synthetic_iteration(lags, nearest):
+    rng = np.random.default_rng(17)
+    return {"ref_amplitude": rng.integers(0, 4096, 2048), "ref_theta": rng.integers(0, 65536, 2048),
+            "fb_i": rng.integers(-2048, 2048, 2048), "fb_q": rng.integers(-2048, 2048, 2048),
+            "k": 3, "phi_basis": 12345, "d": 13, "lags": lags, "nearest": nearest}
+
+
+def reference_bases(it):
+    amplitude, theta = it["ref_amplitude"][2:2045], it["ref_theta"][2:2045]
+    weight = arith.rotate_array(amplitude * 4, theta)
+    a3 = arith.power_chain(amplitude)[1]
+    replica = arith.rotate_array(a3 >> 2, (3 * theta + it["phi_basis"]) & 0xFFFF)
+    return weight, replica
+
+
+def reference_correlation(it, lag, basis):
+    y_i = arith.interpolate(it["fb_i"], it["d"] & 7, lag)
+    y_q = arith.interpolate(it["fb_q"], it["d"] & 7, lag)
+    return arith.correlate(y_i, y_q, *basis)
+
+
+@pytest.mark.parametrize("lags, nearest", [((-1,), -1), ((1,), 1), ((0, 1), 0), ((-1, 0, 1), 0),
+                                           ((-2, -1, 0, 1, 2), 0)])
+def test_lag_nearest_on_time_correlates_replica_basis(lags, nearest):
+    it = synthetic_iteration(lags, nearest)
+    readout = hm.Model(small_scenario()).readout(it)
+    weight, replica = reference_bases(it)
+    for lag in lags:
+        basis = replica if lag == nearest else weight
+        assert readout["corr"][lag] == reference_correlation(it, lag, basis)
+    assert readout["cw"] == reference_correlation(it, nearest, weight)
+    assert readout["mw"] == arith.metric(readout["cw"]) and readout["cw"] != readout["corr"][nearest]
+    assert readout["ew"] == arith.energy(*weight) and "ek" not in readout
+
+
+def adapting_run(n_lag, cycles, environment, delay_init, threshold=0x0010):
+    scenario = hm.Scenario(cycles, n_lag=n_lag)
+    scenario.rst_n[:40] = 0
+    scenario.ring_rst_n[:6] = 0
+    amplitude, theta = environment.stream(scenario.n_core)
+    scenario.tdata[:] = hm.pack_tdata(amplitude, theta)
+    scenario.tvalid[:] = 1
+    scenario.environment = environment
+    packets = [hm.write(hm.ADDR_WEIGHT0 + p, 2000) for p in range(8)]
+    packets += [hm.write(hm.ADDR_SWITCH, 0), hm.write(hm.ADDR_SETTLE, 0), hm.write(hm.ADDR_DELAY_THRESH, threshold),
+                hm.write(hm.ADDR_DELAY_INIT, delay_init), hm.write(hm.ADDR_CTRL, 1)]
+    scenario.put_ring(20, hm.ring_packets(packets, gap=2))
+    result = hm.run(scenario)
+    return result, [it for it in result.iterations if it.get("d_next") is not None]
+
+
+def test_one_lag_capture_at_lag_minus_one_freezes_everything():
+    result, done = adapting_run(1, 17500, Environment(), 192)
+    assert [it["lags"] for it in done] == [(-1,), (1,), (0,), (-1,)]
+    shadows = {"g3": 0, "phi3": 0, "g5": 0, "phi5": 0, "trims": [0] * 8}
+    for index, it in enumerate(done):
+        after = {key: result.state_trace[key][index] for key in shadows}
+        assert it["committed"]
+        if it["lags"] == (-1,):
+            assert after == shadows
+        else:
+            harmonic = "3" if it["k"] == 3 else "5"
+            assert after["g" + harmonic] != shadows["g" + harmonic] and after["trims"] != shadows["trims"]
+        shadows = after
+    assert len([launch for launch in result.launches if launch[2] == "lms"]) == 4
+
+
+def test_one_lag_tracker_pairs_with_previous_capture():
+    environment = Environment(reference="autoregressive", stream_seed=4, delay_eighths=200)
+    _, done = adapting_run(1, 13200, environment, 188, threshold=1)
+    early, late, on_time = done[:3]
+    assert early["lags"] == (-1,) and late["lags"] == (1,) and early["k"] != late["k"]
+    assert early["ew"] != late["ew"] and late["mw"] != late["metrics"][1]
+    decision = arith.compare_ratios(early["mw"], early["ew"], late["mw"], late["ew"])
+    assert decision != 0 and late["d_next"] == late["d"] + (1 if decision < 0 else -1) == 189
+    assert early["d_next"] == early["d"] and on_time["d_next"] == on_time["d"]
+
+
+def test_two_lag_tracker_pairs_with_previous_capture():
+    environment = Environment(reference="autoregressive", stream_seed=4, delay_eighths=200)
+    _, done = adapting_run(2, 9000, environment, 188, threshold=1)
+    early, late = done[:2]
+    assert early["lags"] == (-1, 0) and late["lags"] == (0, 1) and early["k"] != late["k"]
+    decision = arith.compare_ratios(early["metrics"][-1], early["mw"], late["metrics"][1], late["mw"])
+    assert decision != 0 and late["d_next"] == late["d"] + (1 if decision < 0 else -1)
+    assert early["d_next"] == early["d"] == 188
+
+
+def test_three_lag_tracker_steps_every_capture():
+    environment = Environment(reference="autoregressive", stream_seed=4, delay_eighths=200)
+    _, done = adapting_run(3, 13200, environment, 188, threshold=1)
+    assert len(done) == 3
+    for it in done:
+        early, late = it["metrics"][-1], it["metrics"][1]
+        assert early != late and it["d_next"] == it["d"] + (1 if late > early else -1)
+
+
+# ============================================================================
+# DELAY_INIT write
+# ============================================================================
+
+def idle_decision_model(settle=3):
+    model = hm.Model(small_scenario())
+    model.config[hm.ADDR_CTRL] = 1
+    model.config[hm.ADDR_DELAY_INIT] = 1600
+    model.config[hm.ADDR_SETTLE] = settle
+    model.history = {0: (1, 1)}
+    model.estimation_cycle(100, False, False, False, False, 0, 0)
+    assert model.iteration["a"] == 100 and model.iteration["S"] == 102
+    return model
+
+
+def test_delay_init_applied_while_idle_takes_effect_in_prepare():
+    model = idle_decision_model()
+    model.estimation_cycle(101, False, False, True, True, 0, 0)
+    assert model.delay == 1600 and model.settle == 3 and model.history == {}
+    assert not model.delay_init_pending and model.delay_loads == [(101, 1600, 3)]
+    model.estimation_cycle(102, False, False, False, False, 0, 0)
+    assert model.iteration["d"] == 1600 and model.iteration["o"] == 200
+    assert model.iteration["commit_cycle"] == 102 + 200 + 4160
+
+
+def test_delay_init_applied_in_prepare_waits_for_commit():
+    model = idle_decision_model()
+    model.estimation_cycle(102, False, False, True, False, 0, 0)
+    assert model.delay == 0x00C0 and model.delay_init_pending and model.history == {0: (1, 1)}
+    assert model.iteration["d"] == 0x00C0
+
+
+def test_held_delay_init_write_in_cycle_a():
+    scenario = small_scenario(700)
+    scenario.tvalid[:] = 1
+    packets = [hm.write(hm.ADDR_SETTLE, 0), hm.write(hm.ADDR_DELAY_INIT, 64), hm.write(hm.ADDR_CTRL, 1)]
+    scenario.put_ring(20, hm.ring_packets(packets, gap=2))
+    fall = 400
+    first_edge = (4 * fall - 1) // 16 + 1
+    scenario.put_ring(first_edge - 5, hm.ring_packets([hm.write(hm.ADDR_DELAY_INIT, 0x0640)], gap=1))
+    scenario.rst_n[fall:fall + 33] = 0
+    result = hm.run(scenario)
+    apply = fall + 33 + hm.CORE_RESET_EDGES
+    assert result.status_bytes[-1] == 0x01
+    assert (apply, hm.ADDR_DELAY_INIT, 0x0640) in result.writes_applied
+    iteration = [it for it in result.iterations if it["S"] > fall][0]
+    assert iteration["a"] == apply and iteration["S"] == apply + 2
+    assert iteration["d"] == 1600 and iteration["o"] == 200
+    assert result.delay_loads[-1] == (apply + 1, 1600, 0)
+
+
+# ============================================================================
+# Closed-loop environment
+# ============================================================================
+
+@pytest.mark.parametrize("delay", [160, 163, 196, 207])
+def test_cubic_delay_reproduces_ramp(delay):
+    environment = Environment(delay_eighths=delay, noise=0.0)
+    environment.reset(256)
+    environment.output[:] = 8.0 * np.arange(256)
+    for cycle in range((delay >> 3) + 3, 256):
+        assert environment.feedback(cycle) == (8 * cycle - delay, 0)
+
+
+def aligned_correlations(delay, span=4):
+    environment = Environment(reference="autoregressive", stream_seed=3, delay_eighths=delay, noise=0.0)
+    cycles = 6000
+    amplitude, theta = environment.stream(cycles)
+    environment.reset(cycles)
+    environment.output[:] = 0.2 * amplitude * np.exp(2j * np.pi * theta / 65536.0)
+    feedback = np.array([environment.feedback(cycle) for cycle in range(cycles)])
+    start = 3000
+    b_i, b_q = arith.rotate_array(amplitude[start + 2:start + 2045] * 4, theta[start + 2:start + 2045])
+    correlations = {}
+    for d in range(delay - span, delay + span + 1):
+        window = slice(start + (d >> 3), start + (d >> 3) + 2048)
+        y_i = arith.interpolate(feedback[window, 0], d & 7, 0)
+        y_q = arith.interpolate(feedback[window, 1], d & 7, 0)
+        correlations[d] = arith.correlate(y_i, y_q, b_i, b_q)
+    return correlations
+
+
+@pytest.mark.parametrize("delay", [168, 196, 232])
+def test_cubic_delay_correlation_peaks_at_loop_delay(delay):
+    correlations = aligned_correlations(delay)
+    assert max(correlations, key=lambda d: arith.metric(correlations[d])) == delay
+
+
+@pytest.mark.parametrize("fraction", range(8))
+def test_cubic_delay_is_symmetric_at_loop_delay(fraction):
+    environment = Environment(delay_eighths=160 + fraction, noise=0.0)
+    shift, taps = arith.lag_taps(fraction, 0)
+    kernel = {}
+    for t, block_tap in enumerate(taps):
+        for m, loop_tap in environment.taps:
+            offset = shift + t - 1 - m
+            kernel[offset] = kernel.get(offset, 0.0) + block_tap / 1024.0 * loop_tap
+    assert abs(sum(kernel.values()) - 1.0) < 1e-12
+    for offset, value in kernel.items():
+        assert abs(value - kernel.get(-offset, 0.0)) < 1e-12
+
+
+def test_autoregressive_stream():
+    environment = Environment(reference="autoregressive", stream_seed=5)
+    amplitude, theta = environment.stream(70000)
+    later = environment.stream(1000, 65000)
+    assert np.array_equal(later[0], amplitude[65000:66000]) and np.array_equal(later[1], theta[65000:66000])
+    x = environment.process(70000)
+    assert abs(np.mean(np.abs(x) ** 2) - 1.0) < 0.05
+    assert abs(np.mean(x[1:] * np.conj(x[:-1])) - 0.8) < 0.03
+    assert amplitude.max() == 4000 and amplitude.min() >= 300
+    assert np.array_equal(amplitude[:100], np.minimum(4000, np.floor(1400 * np.abs(x[:100]) + 300.5)))
 
 
 # ============================================================================

@@ -215,6 +215,17 @@ def after_commit(iteration, state):
     return list(weights), list(iteration["trims"]), coefficients
 
 
+def freezes(iteration):
+    """With one lag, a capture at lag -1 commits g, phi and the trims unchanged."""
+    return iteration["lags"] == (-1,)
+
+
+def require_frozen(iteration, state, what):
+    """A lag -1 capture's commit leaves the state as it was."""
+    require(freezes(iteration) and list(after_commit(iteration, state)) == [list(part) for part in state],
+            "%s: capture %d at lag -1 changes g, phi or the trims" % (what, iteration["c"]))
+
+
 # ============================================================================
 # Common ring sequences
 # ============================================================================
@@ -322,12 +333,13 @@ LOOP_THRESHOLD = 0x0200
 LOOP_STEPS = [write(ADDR_STEP_G, 17), write(ADDR_STEP_PHI, 15), write(ADDR_STEP_TRIM, 22),
               write(ADDR_DELAY_THRESH, LOOP_THRESHOLD)]
 WORKLOAD_ITERATIONS = 10
+LOOP_DELAY          = int(round(Environment().delay * 8))
 
 
 @case_run
 def workload():
     case = loop_case(43000)
-    case.send(LOOP_STEPS + adaptation_setup(LOOP_WEIGHTS, settle=1))
+    case.send(LOOP_STEPS + adaptation_setup(LOOP_WEIGHTS, settle=1, delay_init=LOOP_DELAY))
     first = case.simulate()
     reads = read_after_snapshots(case, first)
 
@@ -339,7 +351,9 @@ def workload():
     require(len(reads) >= WORKLOAD_ITERATIONS, "workload: snapshots not all read")
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "workload")
-    require(done[-1]["d_next"] == done[-1]["d"] == done[-2]["d_next"], "workload: delay estimate still moving")
+    errors = [it["d_next"] - LOOP_DELAY for it in done]
+    require(max(abs(error) for error in errors) <= 2 and abs(errors[-1]) <= 1,
+            "workload: delay estimate leaves the loop delay by %s" % errors)
     for harmonic in (3, 5):
         updates = [it for it in done if it["k"] == harmonic and it["lags"] != (-1,)]
         last, before = updates[-1], updates[-2]
@@ -356,22 +370,35 @@ def workload():
 
 @case_run
 def offset255():
-    case = loop_case(5300)
+    case = loop_case(9800)
     case.send(adaptation_setup(NOMINAL_WEIGHTS, delay_init=255 * 8 + 5))
     first = case.simulate()
-    iteration = completed(first)[0]
-    snapshot_start = case.send(snapshot_reads(), at=first.snapshots[0]["ring_cycle"] + 1)
+    reads = read_after_snapshots(case, first)
     require(case.ring < case.sc.n_ring - 4, "offset255: traffic does not fit")
 
     result = case.simulate("offset255", iteration_cycles="auto")
 
     # Intent
-    iteration = completed(result)[0]
-    require(iteration["o"] == 255 and iteration["committed"], "offset255: iteration not committed at offset 255")
-    require(iteration["iteration_cycles"] == 4416, "offset255: iteration_cycles %d" % iteration["iteration_cycles"])
-    old = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["launch_cycle"], old, after_commit(iteration, old), "offset255 commit")
-    require_snapshot_reads(result, snapshot_start, result.snapshots[0], "offset255")
+    done = completed(result)
+    require(len(done) == 2 and all(it["o"] == 255 and it["committed"] for it in done),
+            "offset255: two iterations not committed at offset 255")
+    require(all(it["iteration_cycles"] == 4416 for it in done),
+            "offset255: iteration_cycles %s" % [it["iteration_cycles"] for it in done])
+
+    # With one lag the first capture is at lag -1, so the second commit is the one the codes show
+    state = (NOMINAL_WEIGHTS, [0] * 8, [0, 0, 0, 0])
+    for iteration in done:
+        after = after_commit(iteration, state)
+        if freezes(iteration):
+            require_frozen(iteration, state, "offset255")
+        else:
+            require_switch_at(case, result, iteration["launch_cycle"], state, after,
+                              "offset255 commit of capture %d" % iteration["c"])
+        state = after
+    require(not all(freezes(it) for it in done), "offset255: no commit changes the codes")
+    require(len(reads) == 2, "offset255: both snapshots read")
+    for snapshot, start in zip(result.snapshots, reads):
+        require_snapshot_reads(result, start, snapshot, "offset255")
     return result
 
 
@@ -391,9 +418,12 @@ def require_first_sample(case, result, rise, what):
                 "%s: sample %d valid should be %d" % (what, sample, valid))
 
 
+HELD_DELAY = 0x0640
+
+
 @case_run
 def core_reset():
-    case = Case(3200)
+    case = Case(16600)
     case.stream(0, case.cycles, seed=21)
     weights = [0x0E00, 0x0A10, 0x0FFF, 0x0C40, 0x0B00, 0x0D80, 0x0900, 0x0F00]
     case.send(weight_writes(weights) + trim_writes(MIXED_TRIMS) +
@@ -431,6 +461,22 @@ def core_reset():
                                at=start_for_decision(first_ring_edge_after(rise) + 2))
     case.send(weight_writes([0x0E00, 0x0123] + weights[2:]) + [write(ADDR_SWITCH, 0), read(ADDR_WEIGHT0 + 1)])
     third = (fall, rise, first_accepted)
+
+    # Adaptation at d = 64. SETTLE = 1 keeps the first capture after each
+    # load of the settle count from writing, so only the capture after it
+    # shows in the codes when the held write lands.
+    case.send([write(ADDR_SETTLE, 1), write(ADDR_DELAY_INIT, 64), write(ADDR_CTRL, 1)])
+    adapting = case.simulate()
+
+    # Fourth reset in the second iteration, with a DELAY_INIT write decided at E1 and held
+    fall = completed(adapting)[0]["commit_cycle"] + 1000
+    rise = fall + CORE_RESET + 1
+    case.core_reset(fall, rise - fall)
+    delay_held = case.send([write(ADDR_DELAY_INIT, HELD_DELAY)], at=start_for_decision(first_ring_edge_after(fall)))
+    delay_status = case.send([read(ADDR_STATUS)])
+    adapting = case.simulate()
+    delay_reads = read_after_snapshots(case, adapting, reads=[read(ADDR_DELAY), read(ADDR_ITER)])
+    fourth = (fall, rise, delay_held, delay_status, delay_reads)
     require(case.ring < case.sc.n_ring - 4, "core_reset: traffic does not fit")
 
     result = case.simulate("core_reset")
@@ -451,8 +497,46 @@ def core_reset():
     fall, rise, first_accepted = third
     expect_status(result, first_accepted, STATUS_EXECUTED, "first accepted edge")
     require_first_sample(case, result, rise, "third reset")
-    require(int(result.pa_code[case.cycles - 1].max()) > 0, "codes back after the switch")
+    require(int(result.pa_code[fourth[0] - 1].max()) > 0, "codes back after the switch")
+    require_held_delay_init(case, result, fourth)
     return result
+
+
+def require_held_delay_init(case, result, segment):
+    """A held DELAY_INIT write applied in the idle cycle a after a core reset takes effect at once."""
+    fall, rise, held, status, reads = segment
+    apply = rise + CORE_RESET_EDGES
+    what = "core_reset delay write"
+    expect_status(result, held, STATUS_EXECUTED, "%s decided at E1 after the fall" % what)
+    require(read_value(result, status) == 3, "%s: STATUS shows the core reset and the held write" % what)
+    require([cycle for cycle in applied_at(result, ADDR_DELAY_INIT) if cycle > fall] == [apply],
+            "%s: held write not applied at F4" % what)
+    before = [it for it in completed(result) if it["S"] < fall]
+    require(len(before) == 1 and before[0]["d"] == 64 and before[0]["o"] == 8 and not before[0]["committed"],
+            "%s: first iteration not at d = 64 with the settle count at 1" % what)
+    restarted = [it for it in result.iterations if it["S"] > fall]
+    require(restarted and restarted[0]["a"] == apply and restarted[0]["S"] == apply + 2,
+            "%s: the write is not applied in the idle cycle a" % what)
+    require([load for load in result.delay_loads if load[0] > fall] == [(apply + 1, HELD_DELAY, 1)],
+            "%s: settle count and ratios not reloaded in the prepare cycle" % what)
+
+    # Capture 0 waits out the settle count and capture 1 commits, both at the written delay
+    settling, writing = restarted[0], restarted[1]
+    for capture, iteration in enumerate((settling, writing)):
+        require(iteration["c"] == capture and iteration["d"] == HELD_DELAY and iteration["o"] == HELD_DELAY >> 3,
+                "%s: capture %d after the reset does not run at the written delay" % (what, capture))
+    require(settling["commit_cycle"] == settling["S"] + (HELD_DELAY >> 3) + 4160 and not settling["committed"] and
+            writing["S"] == settling["commit_cycle"] + 1 and writing["committed"] and not freezes(writing),
+            "%s: capture 1 after the reset does not commit" % what)
+    require(not [launch for launch in result.launches if fall < launch[0] < writing["launch_cycle"]],
+            "%s: a token leaves before capture 1 commits" % what)
+    old = ([0] * 8, [0] * 8, [0, 0, 0, 0])
+    require_switch_at(case, result, writing["launch_cycle"], old, after_commit(writing, old), what)
+    require(len(reads) == 3, "%s: every snapshot read" % what)
+    values = [read_value(result, start) for start in reads]
+    require(values == [64, HELD_DELAY, HELD_DELAY], "%s: DELAY reads %s" % (what, values))
+    for snapshot, start in zip(result.snapshots, reads):
+        require(read_value(result, start + PACKET_CYCLES) == snapshot["data"]["iter"], "%s: ITER read" % what)
 
 
 # ----------------------------------------------------------------------------
@@ -623,7 +707,7 @@ def crossing_resets():
 
 @case_run
 def gated_reset():
-    case = loop_case(16400)
+    case = loop_case(34000)
     weights = NOMINAL_WEIGHTS
     case.send(adaptation_setup(weights))
     first = case.simulate()
@@ -645,38 +729,67 @@ def gated_reset():
     case.send(weight_writes(weights) + [write(ADDR_SWITCH, 0)],
               at=first_ring_edge_after(update_fall + CORE_RESET) + 4)
     third = case.simulate()
-    snapshot_start = case.send(snapshot_reads(), at=third.snapshots[0]["ring_cycle"] + 1)
+    snapshot_starts = [case.send(snapshot_reads(), at=snapshot["ring_cycle"] + 1) for snapshot in third.snapshots[:2]]
 
-    # Core reset seen in the cycle after the next commit, which leaves no
-    # LMS write, token or snapshot of that commit
-    following = completed(third)[1]
+    # Core reset seen in the cycle after the commit of capture 2, which
+    # leaves no LMS write, token or snapshot of that commit
+    following = completed(third)[2]
     after_fall = following["commit_cycle"] + 1 - CORE_RESET_EDGES
     case.core_reset(after_fall)
     after_reads = case.send(snapshot_reads(), at=first_ring_edge_after(after_fall + CORE_RESET) + 4)
+
+    # Adaptation again, and a core reset in test mode once a commit has
+    # changed the trims and coefficients, so that every copy, the bank's
+    # too, must clear its unit from rst_n at once
+    case.send(adaptation_setup(weights))
+    fourth = case.simulate()
+    changed = [it for it in completed(fourth) if it["S"] > after_fall and not freezes(it)][0]
+    test_fall = changed["launch_cycle"] + 300
+    case.core_reset(test_fall)
+    case.sc.test_mode[test_fall - 8:test_fall + CORE_RESET + 8] = 1
     require(case.ring < case.sc.n_ring - 4, "gated_reset: traffic does not fit")
 
     result = case.simulate("gated_reset")
 
     # Intent
     cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 3 and cancelled[0]["cancel_cycle"] == readout_fall and
+    require(len(cancelled) == 4 and cancelled[0]["cancel_cycle"] == readout_fall and
+            cancelled[3]["cancel_cycle"] == test_fall and
             cancelled[1]["cancel_cycle"] == update_fall + CORE_RESET_EDGES,
             "gated_reset: both iterations cut by the core reset")
-    following = completed(result)[1]
+    done = [it for it in completed(result) if it["S"] < after_fall]
+    following = done[2]
     after = following["commit_cycle"] + 1
-    require(following["committed"] and cancelled[2]["S"] == cancelled[2]["cancel_cycle"] == after,
-            "gated_reset: core reset in the cycle after the commit")
+    require(following["committed"] and not freezes(following) and
+            cancelled[2]["S"] == cancelled[2]["cancel_cycle"] == after,
+            "gated_reset: core reset in the cycle after a commit that changes the coefficients")
     require(not [launch for launch in result.launches if launch[0] == after] and
-            not [snapshot for snapshot in result.snapshots if snapshot["load_cycle"] > following["commit_cycle"]],
+            not [snapshot for snapshot in result.snapshots
+                 if following["commit_cycle"] < snapshot["load_cycle"] < after_fall + CORE_RESET],
             "gated_reset: a reset in commit + 1 must leave no token and no snapshot")
-    iteration = completed(result)[0]
-    require(iteration["c"] == 0 and iteration["committed"] and iteration["d"] == 0x00C0,
-            "gated_reset: fresh iteration starts from capture 0 at DELAY_INIT")
-    old = (weights, [0] * 8, [0, 0, 0, 0])
-    require_switch_at(case, result, iteration["launch_cycle"], old, after_commit(iteration, old),
-                      "gated_reset commit")
-    require_snapshot_reads(result, snapshot_start, result.snapshots[0], "gated_reset")
-    require_snapshot_reads(result, after_reads, result.snapshots[0], "gated_reset snapshot kept through the reset")
+    require([it["c"] for it in done] == [0, 1, 2] and all(it["committed"] and it["d"] == 0x00C0 for it in done[:2]),
+            "gated_reset: fresh iterations start from capture 0 at DELAY_INIT")
+
+    # With one lag capture 0 is at lag -1, so the codes show capture 1
+    state = (weights, [0] * 8, [0, 0, 0, 0])
+    for iteration in done[:2]:
+        after_state = after_commit(iteration, state)
+        if freezes(iteration):
+            require_frozen(iteration, state, "gated_reset")
+        else:
+            require_switch_at(case, result, iteration["launch_cycle"], state, after_state,
+                              "gated_reset commit of capture %d" % iteration["c"])
+        state = after_state
+    require(not all(freezes(it) for it in done[:2]), "gated_reset: no commit changes the codes")
+    for snapshot, start in zip(result.snapshots, snapshot_starts):
+        require_snapshot_reads(result, start, snapshot, "gated_reset")
+    require_snapshot_reads(result, after_reads, result.snapshots[1], "gated_reset snapshot kept through the reset")
+    restarted = [it for it in completed(result) if after_fall < it["S"] < test_fall]
+    require(restarted and not freezes(restarted[-1]) and restarted[-1]["commit_cycle"] < test_fall and
+            int(result.pa_code[test_fall - 40].max()) > 0,
+            "gated_reset: the test-mode reset must follow a commit that changed the codes")
+    require(int(result.pa_code[test_fall + CORE_RESET + 8:].max()) == 0,
+            "gated_reset: codes after the test-mode reset must stay zero until the weights return")
     return result
 
 
@@ -868,17 +981,22 @@ def datapath_edges():
 # Estimation arithmetic at its limits
 # ----------------------------------------------------------------------------
 
+ESTIMATION_CAPTURES = 15
+
+
 @case_run
 def estimation_edges():
     # Random samples give every capture its own basis energy, so the tracker's ratios differ.
-    # The run lasts to capture 20, the first whose lag needs a reduction in
-    # the second base-4 digit of the sequencer's mod-3 sum (j = c >> 1 = 10).
-    case = Case(89000, environment=Environment())
+    # The run lasts to capture 14, the first whose lag takes a reduction
+    # from a total of 5 in a base-4 digit of the sequencer's mod-3 sum
+    # (digit 1, after a residue of 2 from digit 0).
+    case = Case(64000, environment=Environment())
     case.stream(0, case.cycles, seed=61)
 
     # Steps of zero saturate every update and expose the low bits of Im C in the phases
+    start_coefficients = [0, 0xC000, 0xFFFF, 0xC000]
     case.send([write(ADDR_STEP_G, 0), write(ADDR_STEP_PHI, 0), write(ADDR_STEP_TRIM, 0), write(ADDR_TARGET_SHIFT, 0),
-               write(ADDR_DELAY_THRESH, 0)] + coefficient_writes(0, 0xC000, 0xFFFF, 0xC000) +
+               write(ADDR_DELAY_THRESH, 0)] + coefficient_writes(*start_coefficients) +
               adaptation_setup(LOOP_WEIGHTS, delay_init=200))
     first = case.simulate()
     reads = read_after_snapshots(case, first)
@@ -888,14 +1006,32 @@ def estimation_edges():
 
     # Intent
     done = completed(result)
-    require(len(done) == 21 and len(reads) == 21, "estimation_edges: 21 iterations, each read")
-    require([it["d_next"] - it["d"] for it in done[2:4]] == [1, -1], "estimation_edges: tracker steps both ways")
-    require(done[2]["g"] == 65535 and done[3]["g"] == 0, "estimation_edges: gains clamp at both ends")
-    require(511 in done[0]["trims"] and -512 in done[0]["trims"], "estimation_edges: trims clamp at both ends")
-    require(done[0]["ek"] != done[2]["ek"] and done[1]["ek"] != done[3]["ek"],
+    last = ESTIMATION_CAPTURES - 1
+    require(len(done) == ESTIMATION_CAPTURES and len(reads) == ESTIMATION_CAPTURES,
+            "estimation_edges: %d iterations, each read" % ESTIMATION_CAPTURES)
+    steps = [it["d_next"] - it["d"] for it in done]
+    require({1, -1} <= {step for it, step in zip(done, steps) if compares(it["c"])} and
+            not [step for it, step in zip(done, steps) if step and not compares(it["c"])],
+            "estimation_edges: tracker must step both ways, and only where it compares: %s" % steps)
+    harmonic3 = [it for it in done if it["k"] == 3 and not freezes(it)]
+    require(harmonic3[0]["g"] == 65535 and harmonic3[1]["g"] == 0, "estimation_edges: gains clamp at both ends")
+    trims = [it["trims"] for it in done if not freezes(it)][0]
+    require(511 in trims and -512 in trims, "estimation_edges: trims clamp at both ends")
+    pairs = [(done[it["c"] - 1], it) for it in done if compares(it["c"]) and it["c"] >= 1][:2]
+    require(len(pairs) == 2 and all(early["ew"] != late["ew"] for early, late in pairs),
             "estimation_edges: partner captures share their basis energy")
-    require(done[20]["lags"] == (1,) and (done[20]["g"], done[20]["phi"]) != (done[18]["g"], done[18]["phi"]),
-            "estimation_edges: late capture 20 must move g3 or phi3")
+    state = ([0] * 8, [0] * 8, start_coefficients)
+    for iteration in done:
+        if freezes(iteration):
+            require_frozen(iteration, state, "estimation_edges")
+        state = after_commit(iteration, state)
+    before = [it for it in done[:last] if it["k"] == 3][-1]
+    require(done[last]["lags"] == arith.capture_lags(N_LAG, last)[0] and
+            (done[last]["g"], done[last]["phi"]) != (before["g"], before["phi"]),
+            "estimation_edges: capture %d must move g3 or phi3" % last)
+    if N_LAG == 1:
+        require(done[last]["lags"] == (0,) and residue_mod3(last, 1) != residue_mod3(last) == last % 3,
+                "estimation_edges: capture %d does not reach a total of 5 in digit 1" % last)
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "estimation_edges")
     return result
@@ -914,23 +1050,22 @@ EXPONENT_BIT  = 1 << 2
 ENERGY_BIT    = 1 << 28
 
 
-def replica_terms(amplitude, theta, harmonic, phi):
-    """Replica basis of each reference sample and its term of Ek."""
-    _, a3, _, a5 = arith.power_chain(np.asarray(amplitude, dtype=np.int64))
-    power = a3 if harmonic == 3 else a5
-    b_i, b_q = arith.rotate_array(power >> 2, (harmonic * np.asarray(theta, dtype=np.int64) + phi) & 0xFFFF)
+def weight_terms(amplitude, theta):
+    """Weight basis of each reference sample and its term of Ew."""
+    b_i, b_q = arith.rotate_array(np.asarray(amplitude, dtype=np.int64) * 4, np.asarray(theta, dtype=np.int64))
     return b_i, b_q, (b_i * b_i + b_q * b_q) >> 3
 
 
-def shape_ratio_capture(case, iteration, lag, metric, energy_low, energy_high):
-    """Reference amplitudes and one feedback impulse that set a capture's metric and Ek.
+def shape_ratio_capture(case, iteration, lag, wanted, energy_low, energy_high):
+    """Reference amplitudes and one feedback impulse that set a capture's weight metric and Ew.
 
     The impulse meets a basis sample through the largest interpolator tap
     only, because the samples under its other taps carry zero amplitude. All
     other correlated samples share two neighbouring amplitudes, split so
-    that Ek falls in [energy_low, energy_high).
+    that Ew falls in [energy_low, energy_high). The metric is the first of
+    wanted that one amplitude gives.
     """
-    start, offset, harmonic = iteration["S"], iteration["o"], iteration["k"]
+    start, offset = iteration["S"], iteration["o"]
     shift, taps = arith.lag_taps(iteration["d"] & 7, lag)
     main = max(range(4), key=lambda t: taps[t])
     impulse = RATIO_CENTRE + shift - 1 + main
@@ -941,22 +1076,22 @@ def shape_ratio_capture(case, iteration, lag, metric, energy_low, energy_high):
     require(taps[main] * level >> 10 == 1, "ratio_edges: impulse level")
     theta = int(case.sc.tdata[start + RATIO_CENTRE]) & 0xFFFF
     amplitudes = np.arange(4096)
-    b_i, b_q, _ = replica_terms(amplitudes, np.full(4096, theta), harmonic, 0)
+    b_i, b_q, _ = weight_terms(amplitudes, np.full(4096, theta))
     metrics = np.abs(b_i >> 2) + np.abs(-b_q >> 2)
-    found = np.flatnonzero(metrics == metric)
-    require(found.size > 0, "ratio_edges: no amplitude gives metric %d" % metric)
-    centre_amplitude = int(found[0])
+    given = [metric for metric in wanted if (metrics == metric).any()]
+    require(given, "ratio_edges: no amplitude gives a metric in %s" % list(wanted))
+    centre_amplitude = int(np.flatnonzero(metrics == given[0])[0])
 
-    # Ek from two neighbouring amplitudes
+    # Ew from two neighbouring amplitudes
     window = np.arange(CAPTURE_FIRST, CAPTURE_LAST + 1)
     bulk = np.array([n for n in window if n != RATIO_CENTRE and n not in quiet])
     thetas = case.sc.tdata[start + bulk] & 0xFFFF
-    fixed = int(replica_terms([centre_amplitude], [theta], harmonic, 0)[2][0])
+    fixed = int(weight_terms([centre_amplitude], [theta])[2][0])
 
     def total(level_amplitude, raised):
         amplitude = np.full(bulk.size, level_amplitude)
         amplitude[:raised] += 1
-        return fixed + int(replica_terms(amplitude, thetas, harmonic, 0)[2].sum())
+        return fixed + int(weight_terms(amplitude, thetas)[2].sum())
 
     low, high = 0, 4094
     while low < high:
@@ -972,7 +1107,7 @@ def shape_ratio_capture(case, iteration, lag, metric, energy_low, energy_high):
         raised += step
     while total(base, raised) < energy_low:
         raised += 1
-    require(total(base, raised) < energy_high, "ratio_edges: Ek cannot be placed")
+    require(total(base, raised) < energy_high, "ratio_edges: Ew cannot be placed")
 
     amplitude = np.full(2048, base)
     amplitude[bulk[:raised]] += 1
@@ -984,23 +1119,24 @@ def shape_ratio_capture(case, iteration, lag, metric, energy_low, energy_high):
 
 
 def ratio_keys(iteration, lag):
-    return iteration["metrics"][lag], iteration["ek"]
+    require(iteration["lags"] == (lag,), "ratio_edges: capture %d is not at lag %d" % (iteration["c"], lag))
+    return iteration["mw"], iteration["ew"]
 
 
 @case_run
 def ratio_edges():
-    case = Case(12720)
+    case = Case(8800)
     case.stream(0, case.cycles, seed=71)
     case.send([write(ADDR_DELAY_THRESH, 0), write(ADDR_DELAY_INIT, RATIO_DELAY), write(ADDR_CTRL, 1)])
     first = case.simulate()
     iterations = completed(first)
-    require(len(iterations) >= 3, "ratio_edges: three captures")
+    require(len(iterations) >= 2, "ratio_edges: two captures")
 
-    # Early side: a metric of 64 over Ek just below 2^29. Late side: 31 over
-    # Ek just above 2^28. Early wins by about 7 %, on an exponent difference
-    # of two against a mantissa product under half the late one.
-    shape_ratio_capture(case, iterations[0], -1, 64, (1 << 29) - (1 << 24), 1 << 29)
-    shape_ratio_capture(case, iterations[2], 1, 31, 1 << 28, (1 << 28) + (1 << 23))
+    # Early side: a metric just above 64 over Ew just below 2^29. Late side:
+    # one just below 32 over Ew just above 2^28. Early wins on an exponent
+    # difference of two against a mantissa product under half the late one.
+    shape_ratio_capture(case, iterations[0], -1, range(64, 80), (1 << 29) - (1 << 24), 1 << 29)
+    shape_ratio_capture(case, iterations[1], 1, range(31, 23, -1), 1 << 28, (1 << 28) + (1 << 23))
     reads = read_after_snapshots(case, first, reads=[read(ADDR_DELAY), read(ADDR_ITER)])
     require(case.ring < case.sc.n_ring - 4, "ratio_edges: traffic does not fit")
 
@@ -1009,22 +1145,24 @@ def ratio_edges():
     # Intent
     done = completed(result)
     early, early_energy = ratio_keys(done[0], -1)
-    late, late_energy = ratio_keys(done[2], 1)
-    require(done[2]["lags"] == (1,) and done[0]["k"] == done[2]["k"] == 3, "ratio_edges: captures 0 and 2 pair")
-    require((early, late) == (64, 31), "ratio_edges: metrics %d and %d" % (early, late))
+    late, late_energy = ratio_keys(done[1], 1)
+    require([it["c"] for it in done[:2]] == [0, 1] and done[0]["k"] == 3 and done[1]["k"] == 5,
+            "ratio_edges: captures 0 and 1 pair across the harmonics")
+    require(64 <= early < 80 and 24 <= late < 32, "ratio_edges: metrics %d and %d" % (early, late))
     for value in (early, late):
         require(arith.leading_one(value) < 8 and arith.leading_one(value) & EXPONENT_BIT,
                 "ratio_edges: metric exponents must have bit 2 set")
     require(late_energy & ENERGY_BIT and late_energy < ENERGY_BIT + (1 << 24) and early_energy & ENERGY_BIT,
-            "ratio_edges: Ek of both captures must carry bit 28")
+            "ratio_edges: Ew of both captures must carry bit 28")
     exponent_difference = (arith.leading_one(early) + arith.leading_one(late_energy)) - \
                           (arith.leading_one(late) + arith.leading_one(early_energy))
     early_product = arith.mantissa(early) * arith.mantissa(late_energy)
     late_product = arith.mantissa(late) * arith.mantissa(early_energy)
     require(exponent_difference == 2 and 2 * early_product <= late_product,
             "ratio_edges: the decision must rest on the exponents alone")
-    require(done[2]["d_next"] == RATIO_DELAY - 1, "ratio_edges: the early side must win")
-    require(len(reads) == 3, "ratio_edges: every snapshot read")
+    require(done[0]["d_next"] == RATIO_DELAY and done[1]["d_next"] == RATIO_DELAY - 1,
+            "ratio_edges: the early side must win")
+    require(len(reads) == 2, "ratio_edges: every snapshot read")
     for snapshot, start in zip(result.snapshots, reads):
         require([read_value(result, start), read_value(result, start + PACKET_CYCLES)] ==
                 [snapshot["data"]["d"], snapshot["data"]["iter"]], "ratio_edges: snapshot reads")
@@ -1040,9 +1178,17 @@ def last_slot(cycle):
     return cycle - (cycle - 2) % 4
 
 
+OWNERSHIP_DELAY = 220
+
+
+def changing_commits(done):
+    """Indices of the completed iterations whose commits may change g, phi or the trims."""
+    return [index for index, iteration in enumerate(done) if not freezes(iteration)]
+
+
 @case_run
 def switch_ownership():
-    case = loop_case(13400)
+    case = loop_case(17700)
     first_weights = NOMINAL_WEIGHTS
     second_weights = [value - 0x0300 for value in NOMINAL_WEIGHTS]
     third_weights = [value + 0x00C0 for value in NOMINAL_WEIGHTS]
@@ -1053,31 +1199,33 @@ def switch_ownership():
               coefficient_writes(*start_coefficients))
 
     # Offset 25 puts the first commit in a cycle that a ring write can reach,
-    # and offset 27 from the first commit on keeps the later ones there
+    # and offset 27 from the first commit on keeps the later ones there. A
+    # tracker step from d = 220 leaves the offset at 27.
     case.send(adaptation_setup(first_weights, delay_init=207))
     first = case.simulate()
     iteration = completed(first)[0]
-    case.send([write(ADDR_DELAY_INIT, 223)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
+    case.send([write(ADDR_DELAY_INIT, OWNERSHIP_DELAY)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
     first = case.simulate()
 
-    # Weight load across the first LMS launch, switched only afterwards
-    launch = completed(first)[0]["launch_cycle"]
+    # Weight load across the first LMS launch that changes the codes, switched only afterwards
+    changing = changing_commits(completed(first))[0]
+    launch = completed(first)[changing]["launch_cycle"]
     load = [write(ADDR_WEIGHT0 + p, value) for p, value in enumerate(second_weights)]
     load_start = start_for_apply(last_slot(launch - 1)) - 3 * PACKET_CYCLES
     load_starts = case.send_each(load + [write(ADDR_SWITCH, 0)], at=load_start)
     load_switch = apply_cycle(load_starts[-1]) + 1
     second = case.simulate()
 
-    # Switch command applied in the second commit cycle, so that its token
+    # Switch command applied in the next commit cycle, so that its token
     # and the LMS token leave together
-    commit = completed(second)[1]["commit_cycle"]
+    commit = completed(second)[changing + 1]["commit_cycle"]
     update_switch = last_slot(commit)
     case.send(weight_writes(third_weights), at=start_for_apply(update_switch) - 9 * PACKET_CYCLES)
     case.send([write(ADDR_SWITCH, 0)], at=start_for_apply(update_switch))
     third = case.simulate()
 
-    # Adaptation cleared in the third commit cycle itself, then ring trims stand
-    commit = completed(third)[2]["commit_cycle"]
+    # Adaptation cleared in the following commit cycle itself, then ring trims stand
+    commit = completed(third)[changing + 2]["commit_cycle"]
     stop = last_slot(commit)
     case.send([write(ADDR_CTRL, 0)], at=start_for_apply(stop))
     ring_trims = [5, -5, 100, -100, 511, -512, 0, 37]
@@ -1090,19 +1238,26 @@ def switch_ownership():
 
     # Intent
     done = completed(result)
-    require(len(done) == 2 and all(it["committed"] for it in done), "switch_ownership: two commits")
-    first_launch, second_commit = done[0]["launch_cycle"], done[1]["commit_cycle"]
-    second_launch = done[1]["launch_cycle"]
-    require(load_switch > first_launch > apply_cycle(load_starts[0]), "switch_ownership: load spans the launch")
+    require(len(done) == changing + 2 and all(it["committed"] for it in done),
+            "switch_ownership: %d commits" % (changing + 2))
+    require(done[0]["o"] == 25 and all(it["o"] == 27 for it in done[1:]) and
+            result.delay_loads[-1] == (done[0]["commit_cycle"], OWNERSHIP_DELAY, 0),
+            "switch_ownership: delay write not applied at the first commit")
     state = (first_weights, [0] * 8, start_coefficients)
-    after_first = after_commit(done[0], state)
+    for iteration in done[:changing]:
+        require_frozen(iteration, state, "switch_ownership")
+    first_launch, second_commit = done[changing]["launch_cycle"], done[changing + 1]["commit_cycle"]
+    second_launch = done[changing + 1]["launch_cycle"]
+    require(load_switch > first_launch > apply_cycle(load_starts[0]), "switch_ownership: load spans the launch")
+    after_first = after_commit(done[changing], state)
     require_switch_at(case, result, first_launch, state, after_first, "LMS launch during a weight load")
     loaded = (second_weights,) + after_first[1:]
     require_switch_at(case, result, load_switch, after_first, loaded, "weights after the load")
     require(second_commit - 20 <= update_switch <= second_commit, "switch_ownership: switch inside the update")
     switched = (third_weights,) + loaded[1:]
-    after_second = after_commit(done[1], switched)
-    require(done[1]["o"] == 27 and update_switch == second_commit, "switch_ownership: switch in the commit cycle")
+    after_second = after_commit(done[changing + 1], switched)
+    require(update_switch == second_commit and not freezes(done[changing + 1]),
+            "switch_ownership: switch in a commit cycle that changes the codes")
     require_switch_at(case, result, second_launch, loaded, after_second, "switch and LMS launch in one token")
     cancelled = [it for it in result.iterations if it["cancelled"]]
     require(cancelled and cancelled[0]["cancel_cycle"] == stop == cancelled[0]["commit_cycle"],
@@ -1112,27 +1267,50 @@ def switch_ownership():
     require_switch_at(case, result, trim_switch, after_second, (third_weights, ring_trims, coefficients),
                       "ring trims after the cancelled commit")
     require(all(0 < it["g"] < 65535 for it in done), "switch_ownership: gain steps clamp")
-    require(len(reads) == 2, "switch_ownership: both snapshots read")
+    require(len(reads) == len(done), "switch_ownership: every snapshot read")
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "switch_ownership")
     return result
 
 
 # ----------------------------------------------------------------------------
-# Delay tracker hold, delay writes and correlation range
+# Delay tracking on a reference that does not repeat, then the tracker's
+# hold, rerun, delay write and correlation range
 # ----------------------------------------------------------------------------
 
 class PinnedFeedback(Environment):
     """Closed loop whose feedback is replaced by fixed values in chosen cycles."""
 
-    def __init__(self):
-        super().__init__()
+    def __init__(self, **settings):
+        super().__init__(**settings)
         self.pinned = {}
 
     def feedback(self, cycle):
         if cycle in self.pinned:
             return self.pinned[cycle]
         return super().feedback(cycle)
+
+
+class SwitchedLoop:
+    """Feedback of one closed loop before a boundary cycle and of another from it on."""
+
+    def __init__(self, first, second):
+        self.first = first
+        self.second = second
+        self.boundary = None
+
+    def reset(self, n):
+        self.first.reset(n)
+        self.second.reset(n)
+
+    def push(self, *sample):
+        self.first.push(*sample)
+        self.second.push(*sample)
+
+    def feedback(self, cycle):
+        if self.boundary is None or cycle < self.boundary:
+            return self.first.feedback(cycle)
+        return self.second.feedback(cycle)
 
 
 # Full-scale values just outside every capture window
@@ -1149,58 +1327,227 @@ def pin_outside(environment, iterations, inward=0):
             environment.pinned[first + offset + shift] = EXTREMES[index % len(EXTREMES)]
 
 
+def compares(capture):
+    """The tracker of capture c compares two metrics."""
+    if N_LAG == 1:
+        return capture % 3 == 1
+    if N_LAG == 2:
+        return capture % 2 == 1
+    return True
+
+
+def comparison_captures(count):
+    return [capture for capture in range(64) if compares(capture)][:count]
+
+
+def planned_lags(capture):
+    """Lags of capture c as the lag table gives them."""
+    if N_LAG == 1:
+        return ((-1,), (1,), (0,))[capture % 3]
+    if N_LAG == 2:
+        return ((-1, 0), (0, 1))[capture % 2]
+    if N_LAG == 4:
+        return ((-2, -1, 0, 1), (-1, 0, 1, 2))[(capture >> 1) % 2]
+    return tuple(range(-(N_LAG // 2), N_LAG // 2 + 1))
+
+
+def stored_ratio(iteration):
+    """The ratio that a storing capture keeps for the next one (one and two lags)."""
+    if N_LAG == 1:
+        return iteration["mw"], iteration["ew"]
+    return iteration["metrics"][-1], iteration["mw"]
+
+
+def late_ratio(iteration):
+    if N_LAG == 1:
+        return iteration["mw"], iteration["ew"]
+    return iteration["metrics"][1], iteration["mw"]
+
+
+def compared_numerators(done, index):
+    """The early and late numerators that capture done[index] holds against DELAY_THRESH.
+
+    With one and two lags the partner is the capture before, of the other harmonic.
+    """
+    iteration = done[index]
+    require(compares(iteration["c"]), "tracker: capture %d does not compare" % iteration["c"])
+    if N_LAG > 2:
+        return iteration["metrics"][-1], iteration["metrics"][1]
+    partner = done[index - 1]
+    require(index >= 1 and partner["c"] == iteration["c"] - 1 and partner["k"] != iteration["k"] and
+            planned_lags(partner["c"])[0] == -1, "tracker: partner of capture %d" % iteration["c"])
+    return stored_ratio(partner)[0], late_ratio(iteration)[0]
+
+
+def segment(result, first, last=None):
+    """Completed iterations that start between two cycles."""
+    return [it for it in completed(result) if it["S"] > first and (last is None or it["S"] < last)]
+
+
+# Non-repeating reference: the loop delay and the first estimate, in eighths
+STREAM_DELAY  = 196
+STREAM_START  = 184
+STREAM_SEED   = 11
+STREAM_ROUNDS = 4
+
+# Lower amplitude keeps the weight metrics of the second segment within reach of DELAY_THRESH
+TRACKER_AMPLITUDE = (0.45, 0.20)
+TRACKER_DELAY     = 192
+WRITTEN_DELAY     = 207
+
+
+def tracker_plan():
+    """Captures of the second segment: hold, rerun, the delay write and the last one."""
+    hold, rerun, third = comparison_captures(3)
+    delay_write = max(rerun + 1, third - 1)
+    return hold, rerun, delay_write, delay_write + 1
+
+
+def tracker_case(state, hold_threshold, rerun_threshold):
+    hold, rerun, delay_write, last = tracker_plan()
+    stream_captures = comparison_captures(STREAM_ROUNDS)[-1] + 1
+    stream_loop = Environment(reference="autoregressive", stream_seed=STREAM_SEED, delay_eighths=STREAM_DELAY)
+    pinned_loop = PinnedFeedback(amplitude_mean=TRACKER_AMPLITUDE[0], amplitude_swing=TRACKER_AMPLITUDE[1])
+    loop = SwitchedLoop(stream_loop, pinned_loop)
+    cycles = 3600 + stream_captures * ((STREAM_DELAY >> 3) + 4161) + (last + 1) * ((WRITTEN_DELAY >> 3) + 4161)
+    case = Case(cycles, environment=loop)
+    amplitude, theta = stream_loop.stream(cycles)
+    case.sc.tdata[:] = pack_tdata(amplitude, theta)
+    case.sc.tvalid[:] = 1
+
+    # First segment: the reference does not repeat, the replica loops start
+    # from zero and the estimate 12 eighths from the loop delay
+    case.send([write(ADDR_STEP_G, 40), write(ADDR_STEP_PHI, 40), write(ADDR_STEP_TRIM, 50),
+               write(ADDR_DELAY_THRESH, 1)] + adaptation_setup(LOOP_WEIGHTS, settle=0, delay_init=STREAM_START))
+    first = case.simulate()
+
+    # Adaptation cleared after the last comparison, then a core reset that
+    # clears the capture number and the stored ratios
+    stream_last = completed(first)[stream_captures - 1]
+    stop = last_slot(stream_last["commit_cycle"] + 600)
+    case.send([write(ADDR_CTRL, 0)], at=start_for_apply(stop))
+    fall = stop + 200
+    rise = fall + CORE_RESET
+    case.core_reset(fall)
+    loop.boundary = fall
+    amplitude, theta = pinned_loop.stream(cycles - fall, fall)
+    case.sc.tdata[fall:] = pack_tdata(amplitude, theta)
+
+    # Second segment: converged coefficients on the periodic reference, with
+    # the delay estimate at a whole sample
+    case.ring = first_ring_edge_after(rise) + 4
+    case.send(LOOP_STEPS[:3] + [write(ADDR_DELAY_THRESH, hold_threshold)] + weight_writes(LOOP_WEIGHTS) +
+              trim_writes(state["trims"]) + coefficient_writes(state["g3"], state["phi3"], state["g5"], state["phi5"]) +
+              [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0), write(ADDR_DELAY_INIT, TRACKER_DELAY),
+               write(ADDR_CTRL, 1)])
+    second = case.simulate()
+
+    # Second comparison cancelled and rerun with its own threshold
+    rerun_from = segment(second, rise)[rerun]["S"] + 500
+    case.send([write(ADDR_CTRL, 0), write(ADDR_DELAY_THRESH, rerun_threshold), write(ADDR_CTRL, 1)],
+              at=start_for_apply(last_slot(rerun_from)))
+    third = case.simulate()
+
+    # A later capture cancelled and rerun with the least threshold, and a
+    # delay write during the rerun at seven eighths of a sample. With one and
+    # two lags that capture stores a ratio, which the write clears.
+    clear_from = segment(third, rise)[delay_write]["S"] + 500
+    case.send([write(ADDR_CTRL, 0), write(ADDR_DELAY_THRESH, 1), write(ADDR_CTRL, 1)],
+              at=start_for_apply(last_slot(clear_from)))
+    fourth = case.simulate()
+    iteration = segment(fourth, rise)[delay_write]
+    case.send([write(ADDR_DELAY_INIT, WRITTEN_DELAY)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
+    fifth = case.simulate()
+    reads = read_after_snapshots(case, fifth)
+
+    # The same values one sample inside the windows must change the correlations
+    pin_outside(pinned_loop, segment(fifth, rise), inward=1)
+    inside = case.simulate()
+    pin_outside(pinned_loop, segment(fifth, rise))
+    require(case.ring < case.sc.n_ring - 4, "tracker: traffic does not fit")
+    return case, (fall, rise, stop, rerun_from, clear_from), reads, inside
+
+
+def require_stream_tracking(result, fall, stop):
+    """Every comparison on the non-repeating reference steps toward the loop delay."""
+    done = segment(result, 0, fall)
+    require([it["c"] for it in done] == list(range(len(done))), "tracker: stream captures are not numbered in order")
+    comparisons = [it for it in done if compares(it["c"])]
+    require(len(comparisons) >= STREAM_ROUNDS, "tracker: %d comparisons on the stream" % len(comparisons))
+    for it in comparisons:
+        error, after = it["d"] - STREAM_DELAY, it["d_next"] - STREAM_DELAY
+        require(abs(error) <= 1 or abs(after) < abs(error) and after * error >= 0,
+                "tracker: stream capture %d steps from %d to %d against the loop delay %d" % (
+                    it["c"], it["d"], it["d_next"], STREAM_DELAY))
+    steps = [it["c"] for it in done if it["d_next"] != it["d"]]
+    require(steps == [it["c"] for it in comparisons[:len(steps)]] and len(steps) >= STREAM_ROUNDS,
+            "tracker: stream steps in captures %s" % steps)
+    cancelled = [it for it in result.iterations if it["cancelled"] and it["S"] < fall]
+    require(len(cancelled) == 1 and cancelled[0]["cancel_cycle"] == stop,
+            "tracker: clearing adapt_enable does not end the stream segment")
+
+
 @case_run
 def tracker():
     converged = RESULTS["workload"] if "workload" in RESULTS else workload()
     state = converged.snapshots[-1]["data"]
-    environment = PinnedFeedback()
-    case = Case(22600, environment=environment)
-    case.stream_environment(0, case.cycles)
+    hold, rerun, delay_write, last = tracker_plan()
 
-    # Converged coefficients, with the delay estimate at a whole sample
-    case.send(LOOP_STEPS + weight_writes(LOOP_WEIGHTS) + trim_writes(state["trims"]) +
-              coefficient_writes(state["g3"], state["phi3"], state["g5"], state["phi5"]) +
-              [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0), write(ADDR_DELAY_INIT, 192), write(ADDR_CTRL, 1)])
-    first = case.simulate()
-
-    # Fourth capture cancelled and rerun with a zero threshold, so its comparison decides
-    rerun_from = completed(first)[3]["S"] + 500
-    case.send([write(ADDR_CTRL, 0), write(ADDR_DELAY_THRESH, 0), write(ADDR_CTRL, 1)],
-              at=start_for_apply(last_slot(rerun_from)))
-    second = case.simulate()
-
-    # Delay write during the fifth capture, at seven eighths of a sample
-    iteration = completed(second)[4]
-    case.send([write(ADDR_DELAY_INIT, 207)], at=start_for_apply(last_slot(iteration["S"] + 1000)))
-    third = case.simulate()
-    reads = read_after_snapshots(case, third)
-
-    # The same values one sample inside the windows must change the correlations
-    pin_outside(environment, completed(third), inward=1)
-    inside = case.simulate()
-    pin_outside(environment, completed(third))
-    require(case.ring < case.sc.n_ring - 4, "tracker: traffic does not fit")
+    # Thresholds one above the hold capture's larger numerator and exactly at the rerun's
+    case, (_, rise, _, _, _), _, _ = tracker_case(state, 0xFFFF, 0)
+    trial = segment(case.simulate(), rise)
+    hold_threshold = (max(compared_numerators(trial, hold)) >> 16) + 1
+    rerun_threshold = max(compared_numerators(trial, rerun)) >> 16
+    require(hold_threshold <= 0xFFFF and rerun_threshold >= 1, "tracker: numerators out of the threshold's range")
+    case, (fall, rise, stop, rerun_from, clear_from), reads, inside = tracker_case(state, hold_threshold,
+                                                                                 rerun_threshold)
 
     result = case.simulate("tracker")
 
-    # Intent
-    done = completed(result)
-    planned = [arith.capture_lags(N_LAG, it["c"])[0] for it in done]
-    if N_LAG == 1:
-        planned = [(-1,), (-1,), (1,), (1,), (0,)]
-    require([it["lags"] for it in done] == planned, "tracker: captures are not at the planned lags")
-    early, late = done[0]["metrics"][-1], done[2]["metrics"][1]
-    require(done[2]["d"] == done[2]["d_next"] == 192 and max(early, late) < LOOP_THRESHOLD << 16,
-            "tracker: converged loop does not hold its estimate")
-    cancelled = [it for it in result.iterations if it["cancelled"]]
-    require(len(cancelled) == 1 and cancelled[0]["S"] < rerun_from < done[3]["S"] and done[3]["d_next"] != done[3]["d"],
-            "tracker: rerun capture with a zero threshold takes no step")
-    require(result.snapshots[4]["data"]["d"] == 207, "tracker: delay write not applied at the commit")
+    # Intent of the first segment
+    require_stream_tracking(result, fall, stop)
+
+    # Intent of the second segment
+    done = segment(result, rise)
+    require(len(done) > last and [it["c"] for it in done] == list(range(len(done))),
+            "tracker: captures are not numbered in order after the core reset")
+    require([it["lags"] for it in done] == [planned_lags(it["c"]) for it in done],
+            "tracker: captures are not at the planned lags")
+    require(compared_numerators(done, hold) == compared_numerators(trial, hold) and
+            compared_numerators(done, rerun) == compared_numerators(trial, rerun),
+            "tracker: numerators depend on the threshold")
+    require(done[hold]["d"] == done[hold]["d_next"] == TRACKER_DELAY and
+            max(compared_numerators(done, hold)) < hold_threshold << 16,
+            "tracker: numerators one below the threshold must hold the estimate")
+    cancelled = [it for it in result.iterations if it["cancelled"] and it["S"] > rise]
+    require(len(cancelled) == 2 and cancelled[0]["S"] < rerun_from < done[rerun]["S"] and
+            cancelled[0]["S"] == done[rerun - 1]["commit_cycle"] + 1 and
+            max(compared_numerators(done, rerun)) >> 16 == rerun_threshold and
+            done[rerun]["d_next"] != done[rerun]["d"],
+            "tracker: rerun capture whose numerator reaches the threshold takes no step")
+    require(cancelled[1]["S"] < clear_from < done[delay_write]["S"] and
+            cancelled[1]["S"] == done[delay_write - 1]["commit_cycle"] + 1,
+            "tracker: capture %d not cancelled and rerun" % delay_write)
+    written = [snapshot for snapshot in result.snapshots
+               if snapshot["load_cycle"] == done[delay_write]["commit_cycle"] + 2]
+    require(written and written[0]["data"]["d"] == WRITTEN_DELAY and done[last]["d"] == WRITTEN_DELAY and
+            done[delay_write]["d_next"] != WRITTEN_DELAY,
+            "tracker: delay write not applied at the commit")
+    if N_LAG <= 2:
+        # The write cleared the ratio its capture stored, so the next comparison has no partner
+        early, late = stored_ratio(done[delay_write]), late_ratio(done[last])
+        decision = arith.compare_ratios(early[0], early[1], late[0], late[1])
+        require(compares(done[last]["c"]) and max(early[0], late[0]) >= 1 << 16 and
+                decision not in (None, 0) and done[last]["d_next"] == WRITTEN_DELAY,
+                "tracker: the comparison after the delay write must find no stored ratio")
+    else:
+        require(done[last]["d_next"] != WRITTEN_DELAY, "tracker: capture %d after the delay write holds" % last)
     for index in (0, 2):
-        require(completed(inside)[index]["corr"] != done[index]["corr"],
+        require(segment(inside, rise)[index]["corr"] != done[index]["corr"],
                 "tracker: window edge of capture %d not tight" % index)
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "tracker")
+    require(len(reads) == len(result.snapshots), "tracker: snapshots not all read")
     return result
 
 
@@ -1220,14 +1567,15 @@ def residue_mod3(value, stuck_digit=None):
     return residue
 
 
-# Capture 32764 has j = 0x3FFE, whose reduction gives a total of 5 in every
-# digit from 1 to 6, so a reduction bit stuck in any of them changes its lag
-PRESET_CAPTURE = 32764
+# Capture 0xFFFE has a residue of 2 after digit 0 and 3 in every digit
+# above, so its reduction gives a total of 5 in every digit from 1 to 7 and a
+# reduction bit stuck in any of them changes its lag. The count then wraps.
+PRESET_CAPTURE = 0xFFFE
 
 
 @extra_run
 def capture_preset():
-    case = loop_case(9900)
+    case = loop_case(14200)
     case.send(LOOP_STEPS + weight_writes(LOOP_WEIGHTS) + [write(ADDR_SWITCH, 0), write(ADDR_SETTLE, 0),
                                                           write(ADDR_DELAY_INIT, 192)])
     preset_cycle = 4 * case.ring + 16
@@ -1241,16 +1589,21 @@ def capture_preset():
 
     # Intent
     done = completed(result)
-    require(len(done) == 2 and len(reads) == 2, "capture_preset: two iterations, each read")
-    require([it["c"] for it in done] == [PRESET_CAPTURE, PRESET_CAPTURE + 1], "capture_preset: capture numbers")
+    require(len(done) == 3 and len(reads) == 3, "capture_preset: three iterations, each read")
+    require([it["c"] for it in done] == [PRESET_CAPTURE, PRESET_CAPTURE + 1, 0],
+            "capture_preset: capture numbers do not wrap after the preset")
     require(result.iterations[0]["a"] > preset_cycle, "capture_preset: preset after the sequencer left idle")
-    for iteration in done:
-        harmonic = iteration["c"] >> 1
-        require(iteration["lags"] == (0,) and iteration["committed"], "capture_preset: capture %d" % iteration["c"])
-        for digit in range(1, 7):
-            require(residue_mod3(harmonic, digit) != residue_mod3(harmonic) == harmonic % 3,
-                    "capture_preset: digit %d does not change the lag" % digit)
+    require([it["lags"] for it in done] == [planned_lags(it["c"]) for it in done] and
+            all(it["committed"] for it in done), "capture_preset: lags or commits")
+    for digit in range(1, 8):
+        require(residue_mod3(PRESET_CAPTURE, digit) != residue_mod3(PRESET_CAPTURE) == PRESET_CAPTURE % 3,
+                "capture_preset: digit %d does not change the lag" % digit)
     require((done[0]["g"], done[0]["phi"]) != (0, 0), "capture_preset: the on-time capture must move g3 or phi3")
+    state = after_commit(done[0], (LOOP_WEIGHTS, [0] * 8, [0, 0, 0, 0]))
+    for iteration in done[1:]:
+        if N_LAG == 1:
+            require_frozen(iteration, state, "capture_preset")
+        state = after_commit(iteration, state)
     for snapshot, start in zip(result.snapshots, reads):
         require_snapshot_reads(result, start, snapshot, "capture_preset")
     return result
@@ -1302,7 +1655,7 @@ def gated_idle():
 
 # Gate-level and mutant runs repeat every case many times
 RUN_CYCLES_LIMIT   = 90000
-TOTAL_CYCLES_LIMIT = 230000
+TOTAL_CYCLES_LIMIT = 320000
 
 
 def main():
