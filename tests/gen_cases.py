@@ -1132,11 +1132,13 @@ def ratio_edges():
     iterations = completed(first)
     require(len(iterations) >= 2, "ratio_edges: two captures")
 
-    # Early side: a metric just above 64 over Ew just below 2^29. Late side:
-    # one just below 32 over Ew just above 2^28. Early wins on an exponent
+    # Early side: a metric just above 32 over Ew just below 2^29. Late side:
+    # one just below 16 over Ew just above 2^28. Early wins on an exponent
     # difference of two against a mantissa product under half the late one.
-    shape_ratio_capture(case, iterations[0], -1, range(64, 80), (1 << 29) - (1 << 24), 1 << 29)
-    shape_ratio_capture(case, iterations[1], 1, range(31, 23, -1), 1 << 28, (1 << 28) + (1 << 23))
+    # Only the early exponent (5) has bit 2 set, so a normalizer that loses
+    # that bit reverses the decision.
+    shape_ratio_capture(case, iterations[0], -1, range(32, 48), (1 << 29) - (1 << 24), 1 << 29)
+    shape_ratio_capture(case, iterations[1], 1, range(15, 11, -1), 1 << 28, (1 << 28) + (1 << 23))
     reads = read_after_snapshots(case, first, reads=[read(ADDR_DELAY), read(ADDR_ITER)])
     require(case.ring < case.sc.n_ring - 4, "ratio_edges: traffic does not fit")
 
@@ -1148,10 +1150,9 @@ def ratio_edges():
     late, late_energy = ratio_keys(done[1], 1)
     require([it["c"] for it in done[:2]] == [0, 1] and done[0]["k"] == 3 and done[1]["k"] == 5,
             "ratio_edges: captures 0 and 1 pair across the harmonics")
-    require(64 <= early < 80 and 24 <= late < 32, "ratio_edges: metrics %d and %d" % (early, late))
-    for value in (early, late):
-        require(arith.leading_one(value) < 8 and arith.leading_one(value) & EXPONENT_BIT,
-                "ratio_edges: metric exponents must have bit 2 set")
+    require(32 <= early < 48 and 12 <= late < 16, "ratio_edges: metrics %d and %d" % (early, late))
+    require(arith.leading_one(early) & EXPONENT_BIT and not arith.leading_one(late) & EXPONENT_BIT,
+            "ratio_edges: bit 2 must be set in the early metric's exponent only")
     require(late_energy & ENERGY_BIT and late_energy < ENERGY_BIT + (1 << 24) and early_energy & ENERGY_BIT,
             "ratio_edges: Ew of both captures must carry bit 28")
     exponent_difference = (arith.leading_one(early) + arith.leading_one(late_energy)) - \

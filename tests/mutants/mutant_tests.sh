@@ -19,9 +19,9 @@ python3 tests/gen_cases.py --out "$out/tests/cases" capture_preset
 # ----------------------------------------------------------------------------
 
 # Bit 1 of the reduction total - 3 stuck at 0 in one base-4 digit of the
-# sequencer's mod-3 sum. Digits 0 and 7 never reach a total of 5.
+# sequencer's mod-3 sum. Digit 0 never reaches a total of 5.
 variants="original"
-for digit in 1 2 3 4 5 6; do
+for digit in 1 2 3 4 5 6 7; do
   mkdir -p "$out/digit$digit"
   python3 tests/mutants/mutate.py rtl/hrpd_est_seq.sv "$out/digit$digit/hrpd_est_seq.sv" \
     "      residue = (total >= 3'd3) ? 2'(total - 3'd3) : 2'(total);" \
