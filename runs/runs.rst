@@ -13,7 +13,7 @@ cause and fix of each run that decided something.
 runs/signoff.csv holds the figures of the last full sign-off run
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
-that scripts/placement_boxes.tcl writes of run 15's 6_final.odb.
+that scripts/placement_boxes.tcl writes of run 16's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -83,6 +83,12 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 15   e2f4bb8                   detail route +12.6     0.0        -6.6     ..         0     17,768       22_closing_run_1_2_1.rst
 15   e2f4bb8                   ECO round 1  +13.2     0.0        +0.1     ..         0     17,795       22_closing_run_1_2_1.rst
 15   e2f4bb8, signoff          final        +13.2     0.0        +0.1     ..         0     17,656 [1]_  22_closing_run_1_2_1.rst
+16   ecaf6ff, make gds         detail place -78.3     -10.0      ..       ..         ..    17,027       23_closing_run_1_3.rst
+16   ecaf6ff                   clock tree   +0.8      0.0        +4.6     ..         ..    17,408       23_closing_run_1_3.rst
+16   ecaf6ff                   global route +5.2      0.0        +9.0     0          ..    17,470       23_closing_run_1_3.rst
+16   ecaf6ff                   detail route +12.4     0.0        -10.3    ..         0     17,470       23_closing_run_1_3.rst
+16   ecaf6ff                   ECO round 1  +13.7     0.0        +5.2     ..         0     17,497       23_closing_run_1_3.rst
+16   1c11af3, signoff          final        +13.7     0.0        +5.2     ..         0     17,358 [1]_  23_closing_run_1_3.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
