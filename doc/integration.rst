@@ -19,13 +19,27 @@ ports and registers are specified in doc/specification.rst and
 doc/interface.rst. This document gives what the PA owners, the front-end
 owners and chip integration need to place, connect and time the block.
 
-These notes go with release 1.2.1 of the block, which is the RTL,
-constraints and flow of commit e2f4bb8 as run 15 built them. Release 1.2.1
-keeps the RTL and constraints of release 1.2 and changes only the flow. The
-figures come from run 15, the closing ``make signoff`` of that commit, and
-from the views that it built from its final database and read back. A figure
-that run 15 did not produce names the run that measured it. Run 15 gave
-``SIGNOFF PASS`` and passed every project check (section 12).
+The estimation side aligns the feedback to the reference by tracking the
+loop delay on the fundamental (doc/specification.rst, section 7.7). The
+tracker needs feedback that carries the fundamental with a metric of at
+least ``DELAY_THRESH``·2^16, below which the estimate holds, and a
+reference whose fundamental decorrelates within a few samples, so that the
+metric falls measurably with each eighth away from the loop delay. A single
+tone gives it no information and can move the estimate. ``DELAY_INIT``
+should be set to the designed loop delay, in eighths of a sample. The
+estimate can settle up to two eighths off the loop delay, because the
+interpolator's gain changes with its phase.
+
+These notes go with release 1.3 of the block, which is the RTL of commit
+ecaf6ff with the constraints and flow of release 1.2.1. Release 1.3 repairs
+the estimation side (doc/specification.rst, sections 7.7, 7.8 and 14) and
+keeps the outline, the latency and every port budget. The figures come from
+run 16, which built ecaf6ff with ``make gds`` and then ran ``make signoff``
+on that database after an update of the clone that changed no input of a
+flow stage, and from the views that it built from its final database and
+read back. A figure that run 16 did not produce names the run that measured
+it. Run 16 gave ``SIGNOFF PASS`` and passed every project check (section
+12).
 
 2 Views
 =======
@@ -52,7 +66,7 @@ File                                  Content
 ``hrpd_*.clocks``                     clock arrivals that the port budgets count from (section 6.4)
 ===================================== ================================================================
 
-The tie cells (113 ``TIELOx1`` in run 15) are in both netlists, because they
+The tie cells (107 ``TIELOx1`` in run 16) are in both netlists, because they
 drive the constant nets. The SDC files stand alone: each port budget names a
 register of the block as ``-reference_pin``, so they apply to ``hrpd.v`` and
 to a chip netlist that holds it flat under the instance's path.
@@ -65,16 +79,16 @@ to a chip netlist that holds it flat under the instance's path.
 
 The outline is fixed since RTL freeze. Its figures are given below.
 
-=========================== ===========================================
+=========================== =================================================
 Item                        Value
-=========================== ===========================================
+=========================== =================================================
 Die                         245.70 x 123.93 um (30,449.6 um²)
 Core                        243.54 x 121.77 um
 Long side                   west to east
 Signal layers               M1 to M7, pins on M4 and M5
 Supply layers               M8 (horizontal straps), M9 (pins)
-Cells after routing         85,942 and 8 macros, taps included (run 15)
-=========================== ===========================================
+Cells after routing         83,749 and 8 macros, besides 4,780 taps (run 16)
+=========================== =================================================
 
 3.2 Pin map
 -----------
@@ -83,16 +97,16 @@ West and east pins are on M4, north and south pins on M5. Signal pins are
 0.084 by 0.024 um, except ``clk`` and ``rst_n``, which are 1.0 um long. The
 table gives each group's edge, layer and span along the edge, in um from the
 south-west corner (x along north and south, y along west and east), as the
-abstract of run 15 holds them.
+abstract of run 16 holds them.
 
 =================== ====== ====== ===== ================
 Pins                Edge   Layer  Count Span (um)
 =================== ====== ====== ===== ================
 ``s_axis_tdata``    west   M4     32    81.360 to 84.336
 ``s_axis_tvalid``   west   M4     1     84.432
-``pa_code``         east   M4     80    80.496 to 88.080
-``pa_phase``        east   M4     16    88.176 to 89.616
-``pa_valid``        east   M4     1     89.712
+``pa_code``         east   M4     80    79.440 to 87.024
+``pa_phase``        east   M4     16    87.120 to 88.560
+``pa_valid``        east   M4     1     88.656
 ``fb_i``            south  M5     12    123.504 to 124.560
 ``fb_q``            south  M5     12    124.656 to 125.712
 ``ring_clk``        north  M5     1     18.960
@@ -113,12 +127,10 @@ Pins                Edge   Layer  Count Span (um)
 ``scan_out[14:8]``  north  M5     7     213.456 to 214.608
 =================== ====== ====== ===== ================
 
-In run 15 ``clk`` lies 0.014 um further west and ``rst_n`` lies 0.002 um
-further east than in release 1.2, because both now stand on an M5 routing
-track. Every other pin is where run 10 placed it. The east pins lie 0.288 um
-further north than in run 06, and every other pin is where run 06 placed it.
-Scan pins alternate, ``scan_in[k]`` then ``scan_out[k]``, 0.096 um apart.
-``s_axis_tdata[31:28]`` are reserved, have a pin and reach no logic.
+The east pins lie 1.056 um further south than in release 1.2.1 (run 15),
+and every other pin is where run 15 placed it. Scan pins alternate,
+``scan_in[k]`` then ``scan_out[k]``, 0.096 um apart. ``s_axis_tdata[31:28]``
+are reserved, have a pin and reach no logic.
 
 3.3 Abstract and layout
 -----------------------
@@ -154,13 +166,13 @@ VSS    12    4.28 + 20k, k = 0 to 11 (4.28 to 224.28)
 
 The static drop inside the block was taken with every M9 strap of the net as
 a source. It is given below against the specification's 3% per rail, from
-run 15's sign-off at 0.7 V.
+run 16's sign-off at 0.7 V.
 
 ==== ============== ===================== =========================
 Rail Drop           Share of the 3% limit Left for the levels above
 ==== ============== ===================== =========================
-VDD  1.20% (8.4 mV) 40%                   1.80%
-VSS  1.08% (7.5 mV) 36%                   1.92%
+VDD  1.01% (7.1 mV) 34%                   1.99%
+VSS  0.91% (6.4 mV) 30%                   2.09%
 ==== ============== ===================== =========================
 
 The drops of the levels add. Where the chip holds the cells to 3%, its grid
@@ -172,29 +184,31 @@ estimates, because the SRAM has no power model of its own.
 ---------
 
 The bench's sustained workload (43 us, one sample a cycle with adaptation
-running) dissipates 54.3 mW in run 15's sign-off, at TT and 0.7 V, against
-54.3 mW in release 1.2's run 14 and 61.3 mW in release 1.1's run 12. The
+running) dissipates 54.0 mW in run 16's sign-off, at TT and 0.7 V, against
+54.3 mW in release 1.2.1's run 15 and 61.3 mW in release 1.1's run 12. The
 idle case (4.4 us, the forward path streaming with adaptation never enabled,
 so the estimation side stays clock-gated) is measured by ``make
-power-profile POWER_CASE=idle`` on the same final database and extraction.
-The split by class is given below, with the specification's 3 mW for each
-macro.
+power-profile POWER_CASE=idle`` on a final database and its extraction. Run
+16 did not run the profile, so the idle figures are those of run 15's
+database. The split by class is given below in mW, with the specification's
+3 mW for each macro.
 
-=========================== ========= =========
-Group                       Workload  Idle
-=========================== ========= =========
-SRAM macros                 27.7      25.2
-Combinational cells         13.7      10.2
-Sequential cells            9.3       7.0
-Clock tree and clock gates  3.5       2.4
-Total                       54.3      44.8
-=========================== ========= =========
+=========================== ================= ==============
+Group                       Workload (run 16) Idle (run 15)
+=========================== ================= ==============
+SRAM macros                 27.7              25.2
+Combinational cells         13.6              10.2
+Sequential cells            9.2               7.0
+Clock tree and clock gates  3.4               2.4
+Total                       54.0              44.8
+=========================== ================= ==============
 
-The workload column is sign-off's, which the profile reads within 0.03 mW
-(54.253 mW). Of the sequential figure, 5.7 mW (workload) and 3.8 mW (idle)
-is the registers' clock pins. The SRAM share and so the totals are
-estimates, since the SRAM has only a typical view without its own power
-model, and 24.0 mW of the macro share is the specification's figure.
+The workload column is sign-off's. On run 15's database the profile read
+the workload within 0.03 mW of sign-off, and the registers' clock pins took
+5.7 mW of the workload's sequential figure and 3.8 mW of the idle one. The
+SRAM share and so the totals are estimates, since the SRAM has only a
+typical view without its own power model, and 24.0 mW of the macro share is
+the specification's figure.
 
 5 Clocks
 ========
@@ -205,13 +219,13 @@ model, and 24.0 mW of the macro share is the specification's figure.
 Both clocks enter on the north edge, ``clk`` at its middle, where the core
 tree's root stands, and ``ring_clk`` near the north-west corner. The two
 clocks are asynchronous. Their figures are given below, with the flop counts
-of run 15.
+of run 16.
 
 ============ ========= ========= ===================== ==================
 Clock        func      shift     Uncertainty           Drives
 ============ ========= ========= ===================== ==================
 ``clk``      1.000 ns  10 ns     30 ps setup, 8 ps     15 scan chains,
-                                 hold                  8,212 flops, SRAMs
+                                 hold                  8,018 flops, SRAMs
 ``ring_clk`` 4.000 ns  10 ns     100 ps setup and hold ring node, ring
                                                        registers, 419 flops
 ============ ========= ========= ===================== ==================
@@ -221,21 +235,21 @@ Clock        func      shift     Uncertainty           Drives
 
 The insertion delay is counted from an ideal edge at the block's clock pin.
 The mean is taken over the flops, and the range over every register that the
-model's clock-tree arcs cover, as the views of run 15 give them
+model's clock-tree arcs cover, as the views of run 16 give them
 (``hrpd_*.clocks`` and the models).
 
 ============ ====== =========== ==================
 Clock        Corner Mean (ps)   Range (ps)
 ============ ====== =========== ==================
-``clk``      SS     281.2       249.7 to 313.3
-``clk``      FF     179.7       161.4 to 200.7
-``ring_clk`` SS     103.7       85.5 to 171.7
-``ring_clk`` FF     69.2        57.8 to 127.5
+``clk``      SS     283.4       250.7 to 336.1
+``clk``      FF     181.8       157.1 to 222.5
+``ring_clk`` SS     104.5       90.7 to 169.0
+``ring_clk`` FF     70.3        59.3 to 126.2
 ============ ====== =========== ==================
 
 A neighbour that exchanges data with the block should clock its own port
 registers at the arrival at the ``hrpd`` clock pin plus this mean. The
-sign-off figures of run 15 (305.2 ps for ``clk`` at SS, 189.5 ps at FF) are
+sign-off figures of run 16 (307.4 ps for ``clk`` at SS, 191.9 ps at FF) are
 larger by the delay of the ``BUFx4`` cell that drives the clock port in the
 block's constraints.
 
@@ -287,27 +301,29 @@ Ports                Port registers
 6.3 Slack at the ports
 ----------------------
 
-The worst slack of each interface, timed flat on run 15's netlist and SPEF
-with the hand-off SDC, is given below in ps. It agrees within 0.3 ps with
-every port path that the sign-off report of run 15 names in func mode at SS
-and FF. The offset of up to 2.8 ps above sign-off that release 1.1 showed at
-SS does not appear.
+The worst slack of each interface, timed flat on run 16's netlist and SPEF
+with the hand-off SDC, is given below in ps. In func mode it agrees with the
+worst port path of the same interface in run 16's sign-off within 0.5 ps at
+SS. At FF the ``clk`` ports read up to 1.2 ps above sign-off on the outputs
+and up to 1.2 ps below it on the inputs. The two count the ``clk`` budgets
+from different registers (section 6.4).
 
 ================== =========== ========== =========== ==========
 Ports              Setup SS    Hold SS    Setup FF    Hold FF
 ================== =========== ========== =========== ==========
-``s_axis_*``       29.2        25.9       267.9       7.3
-``fb_*``           269.9       45.6       362.2       15.6
-``pa_*``           335.2       96.9       425.8       46.3
-``ring_in_*``      1,378.5     111.7      1,799.3     16.2
-``ring_out_*``     1,940.3     103.3      2,119.8     10.2
-``scan_in``        512.9       35.4       633.9       11.0
-``scan_out``       546.2       91.4       644.2       40.4
+``s_axis_*``       33.6        50.7       277.7       10.1
+``fb_*``           267.3       41.1       356.7       16.8
+``pa_*``           318.7       107.6      414.8       56.6
+``ring_in_*``      1,480.6     100.4      1,861.9     14.1
+``ring_out_*``     1,937.2     103.0      2,118.1     10.0
+``scan_in``        505.1       33.4       633.9       10.0
+``scan_out``       523.0       94.5       636.5       43.0
 ================== =========== ========== =========== ==========
 
 The west stream has the least setup slack, because its input register must
-also zero the bubbles and form the 3θ and 5θ sums. It also has the least
-hold slack at FF (``s_axis_tdata[3]``).
+also zero the bubbles and form the 3θ and 5θ sums. The least hold slack at
+FF, 10.0 ps, is on ``ring_out_data[7]`` and ``scan_in[5]``, and the west
+stream follows at 10.1 ps (``s_axis_tdata[0]``).
 
 6.4 Using the timing models
 ---------------------------
@@ -325,29 +341,34 @@ reference register to the ``hrpd`` clock pin by the register's arrival in
 ``hrpd_*.clocks``: a ``-max`` delay by the late arrival and a ``-min`` delay
 by the early one, later for an input and earlier for an output. The clock
 pins are then taken as ideal, as the models assume. The reference registers
-of the hand-off SDC are ``u_est.lag[0].u_correlator.re_high[14]_reg`` for
-``clk`` in func, ``u_forward.u_trim_mult.st15_product_slice1[6][13]_reg``
-for ``clk`` in shift and ``u_ring_regs.trim_read[48]_reg`` for ``ring_clk``.
-Their arrivals in the views of run 15 are given below.
+of the hand-off SDC are ``u_est.lag[0].u_correlator.re_term[20]_reg`` for
+``clk`` in func, ``u_forward.u_trim_mult.st13_amplitude[10]_reg`` for
+``clk`` in shift and ``u_ring_regs.trim_read[17]_reg`` for ``ring_clk``.
+Their arrivals in the views of run 16 are given below.
 
 ===== ====== ============ ========== =========
 Mode  Corner Clock        Early (ps) Late (ps)
 ===== ====== ============ ========== =========
-func  SS     ``clk``      260.0      303.2
-func  SS     ``ring_clk`` 96.1       111.3
-func  FF     ``clk``      166.8      193.2
-func  FF     ``ring_clk`` 64.1       74.5
-shift SS     ``clk``      263.3      303.3
-shift SS     ``ring_clk`` 96.1       111.3
+func  SS     ``clk``      262.2      305.2
+func  SS     ``ring_clk`` 98.4       114.1
+func  FF     ``clk``      169.1      195.7
+func  FF     ``ring_clk`` 64.9       75.1
+shift SS     ``clk``      274.1      314.4
+shift SS     ``ring_clk`` 98.4       114.1
 ===== ====== ============ ========== =========
 
 Each mode's SDC is written in one session with both corners loaded, so its
 registers can differ from those of sign-off, which resolves the budgets for
-each corner on its own. In both modes of run 15 sign-off counts from
-``u_est.u_basis.u_replica_angle.st02_residue[7]_reg`` at SS and
-``u_est.u_lms.iteration_count[6]_reg`` at FF for ``clk``, and from
-``u_ring_regs.trim_read[48]_reg`` at SS and FF for ``ring_clk``. The flat
-port slacks of section 6.3 show what the difference amounts to.
+each corner on its own. In both modes of run 16 sign-off counts from
+``u_est.lag[0].u_interp.inner_late_high[1][11]_reg`` at SS and
+``u_forward.u_trim_mult.st15_product_slice1[5][3]_reg`` at FF for ``clk``,
+and from ``u_ring_regs.trim_read[17]_reg`` at SS and
+``u_ring_regs.trim_read[25]_reg`` at FF for ``ring_clk``. In func mode the
+flat port slacks of section 6.3 show what the difference amounts to. In
+shift at SS it is larger. On the data ports of run 16, flat timing with the
+hand-off SDC reads input hold up to 12.9 ps and output setup up to 10.3 ps
+above sign-off, and output hold up to 12.9 ps and input setup up to 10.2 ps
+below it.
 
 Every arc of the models is fitted to the block's own timing, flat on
 ``hrpd.v`` and the SPEF with the hand-off SDC and its 5% derates, at the
@@ -367,7 +388,7 @@ insertion delay of section 5.2, are the tool's own and carry no derate.
 
 The margins that the models need at the top are the largest differences
 between their port slacks and the block's flat slacks. They were measured by
-the ``make views-check`` of run 15 on its own views. The table below gives,
+the ``make views-check`` of run 16 on its own views. The table below gives,
 for each interface, the largest amount by which a model reads slack above
 flat timing, in ps, at the 0.1 ps resolution of the port tables. Each figure
 holds for setup and for hold.
@@ -396,17 +417,18 @@ time the block flat, from ``hrpd.v`` and the SPEF with the hand-off SDC.
 
 In shift mode sign-off clocks every register, because its clock-gate views
 pass the clock while the test enable is held at 1. Its shift timing of run
-15 gives an arrival at 8,631 register clock pins (8,212 on ``clk`` and 419
+16 gives an arrival at 8,437 register clock pins (8,018 on ``clk`` and 419
 on ``ring_clk``). OpenSTA with the kit's libraries, which the views are
 built with, passes only the falling edge through such a gate. The shift
 models and any flat timing with the kit's views therefore leave the
-registers behind the 18 clock gates without a clock (5,152 flops and 8 SRAM
-clock pins in run 15), and the feedback ports have no arcs there. The reset
+registers behind the 18 clock gates without a clock (4,950 flops and 8 SRAM
+clock pins in run 16), and the feedback ports have no arcs there. The reset
 bound still reaches those registers in flat timing, and the models give it
-to the reset port's tightest arc of the same transition. In run 15 these are
-the ``clk`` arcs of ``ring_rst_n`` rising and falling. The func models give
-unclocked paths of ``ring_rst_n`` falling to its ``clk`` arc and ``rst_n``
-falling to its ``ring_clk`` arc in the same way.
+to the reset port's tightest arc of the same transition. In run 16 these are
+the ``ring_clk`` arcs of ``ring_rst_n`` rising and falling and the ``clk``
+arc of ``rst_n`` falling. The func models give unclocked paths of
+``ring_rst_n`` and ``rst_n`` falling to their ``ring_clk`` arcs in the same
+way.
 
 7 Forward stream and latency
 ============================
@@ -431,8 +453,8 @@ the 10-bit code of LO phase p·45°. Coefficients change only at a switch,
 which applies to one sample and every later one (doc/specification.rst,
 section 6).
 
-The bench of run 15's sign-off measured 17 cycles for every sample, with a
-spread of 0. The RTL of run 15 holds the registered LMS write, which loads
+The bench of run 16's sign-off measured 17 cycles for every sample, with a
+spread of 0. The RTL of run 16 holds the registered LMS write, which loads
 the shadows and ``tok_c`` one cycle after the commit and the readout
 snapshot two cycles after it, and one copy of the stage-14 amplitude
 register for each pair of phases (doc/specification.rst, sections 7.1, 7.8
@@ -498,10 +520,10 @@ by the (h + 1)-th instance that it reaches, so the instances need no strap.
 
 All ring pins lie on M5 between x = 18.96 and 20.78 um on the north edge.
 Connected directly, two neighbours have these hold margins: at FF the
-sender's ``ring_out_*`` slack of 10.2 ps plus the receiver's ``ring_in_*``
-slack of 16.2 ps plus the wire delay, less the lateness of the receiver's
-``ring_clk`` against the sender's (section 6.3, run 15). Each slack already
-holds the 100 ps hold uncertainty. Setup has over 1.3 ns at every corner.
+sender's ``ring_out_*`` slack of 10.0 ps plus the receiver's ``ring_in_*``
+slack of 14.1 ps plus the wire delay, less the lateness of the receiver's
+``ring_clk`` against the sender's (section 6.3, run 16). Each slack already
+holds the 100 ps hold uncertainty. Setup has over 1.4 ns at every corner.
 
 10 Scan
 =======
@@ -510,31 +532,31 @@ The block is fully scanned with 16 chains of SDFH flops, stitched by
 location: 15 on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en``
 and ``test_mode`` are 1 and both clocks run at 100 MHz. SDFH has only an
 inverted output, so each flop inverts the data, and a chain of odd length
-returns the shifted pattern inverted. The chains of run 15 are given below
+returns the shifted pattern inverted. The chains of run 16 are given below
 with the x position of their input and output pins on the north edge.
 
 ===== ============ =============== ================ ====== ================
 Chain Clock        Input           Output           Length Pins at x (um)
 ===== ============ =============== ================ ====== ================
-0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  547    117.360, 117.456
-1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  547    117.552, 117.648
-2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  548    117.744, 117.840
-3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  547    117.936, 118.032
-4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  548    118.128, 118.224
-5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  547    118.320, 118.416
-6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  548    118.512, 118.608
-7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  547    118.704, 118.800
-8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  548    213.360, 213.456
-9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  547    213.552, 213.648
-10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 548    213.744, 213.840
-11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 547    213.936, 214.032
-12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 548    214.128, 214.224
-13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 547    214.320, 214.416
-14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 548    214.512, 214.608
+0     ``clk``      ``scan_in[0]``  ``scan_out[0]``  534    117.360, 117.456
+1     ``clk``      ``scan_in[1]``  ``scan_out[1]``  535    117.552, 117.648
+2     ``clk``      ``scan_in[2]``  ``scan_out[2]``  534    117.744, 117.840
+3     ``clk``      ``scan_in[3]``  ``scan_out[3]``  535    117.936, 118.032
+4     ``clk``      ``scan_in[4]``  ``scan_out[4]``  534    118.128, 118.224
+5     ``clk``      ``scan_in[5]``  ``scan_out[5]``  535    118.320, 118.416
+6     ``clk``      ``scan_in[6]``  ``scan_out[6]``  534    118.512, 118.608
+7     ``clk``      ``scan_in[7]``  ``scan_out[7]``  535    118.704, 118.800
+8     ``clk``      ``scan_in[8]``  ``scan_out[8]``  534    213.360, 213.456
+9     ``clk``      ``scan_in[9]``  ``scan_out[9]``  535    213.552, 213.648
+10    ``clk``      ``scan_in[10]`` ``scan_out[10]`` 534    213.744, 213.840
+11    ``clk``      ``scan_in[11]`` ``scan_out[11]`` 535    213.936, 214.032
+12    ``clk``      ``scan_in[12]`` ``scan_out[12]`` 534    214.128, 214.224
+13    ``clk``      ``scan_in[13]`` ``scan_out[13]`` 535    214.320, 214.416
+14    ``clk``      ``scan_in[14]`` ``scan_out[14]`` 535    214.512, 214.608
 15    ``ring_clk`` ``scan_in[15]`` ``scan_out[15]`` 419    20.880, 20.976
 ===== ============ =============== ================ ====== ================
 
-The chains hold 8,631 flops. A shift through all 16 chains of run 15's final
+The chains hold 8,437 flops. A shift through all 16 chains of run 16's final
 netlist passes in the project's scan-shift simulation, and so does the
 capture cycle. No chain ends on a synchronizer's first stage.
 
@@ -561,27 +583,28 @@ switched (section 8). ``s_axis_tdata[31:28]`` are ignored.
 12 Status of the figures
 ========================
 
-Run 15 gave ``SIGNOFF PASS`` with 28 groups passed, and six groups did not
+Run 16 gave ``SIGNOFF PASS`` with 28 groups passed, and six groups did not
 apply (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
 ``record``). Every project check of ``make signoff`` passed as well. The
-least setup slack is 13.2 ps in func at SS, on an internal path from
-``u_coef_bank.g3_shadow[5]_reg`` to
-``u_forward.u_replica_gain.st05_gain3_slice3[18]_reg``, and every port has
-positive slack (section 6.3). Hold is met in both modes at every corner, by
-0.1 ps at FF at the least, on an internal scan path into
-``u_forward.u_trim_mult.st14_trim[3][9]_reg``. No pin exceeds the slew or
-capacitance limit (worst slew 0.285 ns against 0.32 ns at SS, worst load
-18.7 fF against 23.0 fF at FF).
+least setup slack is 13.7 ps in func at SS, on an internal path from
+``u_forward.st03_token_w_reg`` to
+``u_est.u_track.ratio_track.stored_denominator[0][18]_reg``, and every port
+has positive slack (section 6.3). Hold is met in both modes at every corner,
+by 5.2 ps at FF at the least, on an internal scan path into
+``u_est.u_basis.u_replica_rotator.st10_x[15]_reg``. No pin exceeds the slew
+or capacitance limit (worst slew 0.267 ns against 0.32 ns at SS, worst load
+20.1 fF against 23.0 fF at FF).
 
 The SRAM has only a typical Liberty view, which stands in at SS and FF under
 a 10% derate. The power, the SRAM share of it and the IR drop are therefore
 estimates, and so is the timing of every path through an SRAM. No port
 path passes through one.
 
-The views of run 15 were read back by ``make views-check``, which passed.
+The views of run 16 were read back by ``make views-check``, which passed.
 KLayout read the GDS, OpenROAD read the LEF and each model in a one-instance
 wrapper, and OpenSTA read each SDC against ``hrpd.v`` and the SPEF. The
-comparison failed on models with one arc moved by 5 ps, as it must (``make
-views-check-test`` on run 15's views). ``hrpd_physical.v`` was not read
-back, no model was written at TT or for shift at FF, and the abstract was
-not used in a chip-level placement.
+comparison failed on models with one arc moved by 5 ps, as it must, in
+``make views-check-test`` on run 15's views. That test was not run on run
+16's views. ``hrpd_physical.v`` was not read back, no model was written at
+TT or for shift at FF, and the abstract was not used in a chip-level
+placement.

@@ -917,7 +917,7 @@ from capture to capture on a reference that does not repeat. The lags off
 on-time correlate the weight basis, the one-lag tracker compares the weight
 correlation of two consecutive captures, and the basis energy of the
 replica basis is gone. L, the iteration schedule and the outline are
-unchanged. The synthesized netlist has 2,275 cells fewer (77,586).
+unchanged. The synthesized netlist has 2,283 cells fewer (77,578).
 
 ============================== =====================================
 Item                           Value

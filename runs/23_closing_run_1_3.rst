@@ -138,7 +138,7 @@ Sign-off passes::
 with setup +13.7 ps at SS, hold +5.2 ps at FF, 53.960 mW at the workload
 (54.285 mW in run 15), clock pin slew 56.0 ps at TT (limit 60), port
 register skew 40.6 ps on ``clk`` (limit 50) and 62.8 ps on ``ring_clk``
-(limit 200), IR drop 1.01%, 83,749 placed cells and 8,437 clock pins.
+(limit 200), IR drop 1.01%, 83,749 placed cells and 8,445 clock pins (8,437 flops and 8 SRAM pins).
 Every project check of ``make signoff`` passed: open check and its test on
 a cut copy, clock report, scan shift (16 chains, 8,437 flops), reset
 X-check, stage slack (23.1 ps at stage 3 to 214.1 ps at stage 6), SLVT
@@ -165,3 +165,7 @@ with ``record`` passing 19 of 19 items against runs/signoff.csv, which run
   survive and were judged equivalent at the ports by reasoning only.
 - Idle power (``make power-profile``) was not measured on run 16.
 - The recovery stage was not run.
+- The 97 east pins (``pa_*``) lie 1.056 um further south than in run 15,
+  which changes the abstract; the cause in the floorplan's pin placement
+  was not traced. The hand-off SDC reads shift SS input hold up to 12.9 ps
+  more optimistic than sign-off (doc/integration.rst, section 6.4).

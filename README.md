@@ -44,7 +44,7 @@ The release repairs two faults of the estimation side at their cause
   `N_LAG` 1 to 5, where the tracker of release 1.2.1 misses 55).
 
 The outline, the latency of 17 cycles, the iteration bound and every limit
-are unchanged, and the synthesized netlist has 2,275 cells fewer. The
+are unchanged, and the synthesized netlist has 2,283 cells fewer. The
 floorplan check now judges the macro keep-outs, the rows in CI and the cells
 on the final database in `make signoff`. The layout is a new run, so the
 release has no ECO script or patch of its own. The only earlier patch, of
@@ -92,6 +92,9 @@ Open:
   104, 105 and 108 in control logic (16 of 20). 9, 22 and 28 look
   equivalent at the ports by reasoning; no proof was run on them, and
   `make mutant-proofs` was not run on this RTL.
+- The 97 east pins lie 1.056 um further south than in run 15, so the
+  abstract changed for the PA owners (`doc/integration.rst` 3.2); the
+  cause was not traced.
 - The placed setup WNS was -78.3 ps (run 15: -23.6 ps); the clock-tree
   stage repaired it to +0.8 ps. The paths were the interpolator's tap
   select and the weight rotator, which the change does not touch.
@@ -101,8 +104,8 @@ Open:
   on run 14p's database and saved 0.874 mW there, but it is not in run 16
   and runs only with `RECOVER=1`.
 - The hand-off SDC files are written with both corners loaded, so their
-  reference registers can differ from sign-off's (run 14p: shift SS outputs
-  6.1 ps optimistic), and the views' shift timing leaves the registers
+  reference registers can differ from sign-off's (run 16: shift SS input
+  hold up to 12.9 ps optimistic, `doc/integration.rst` 6.4), and the views' shift timing leaves the registers
   behind the 18 clock gates without a clock. Sign-off itself clocks all
   8,445 clock pins in `shift` (`runs/09_views.rst`, section 9).
 - The interpolator's select register still launches late from a separate
