@@ -25,7 +25,8 @@ release 1.2.1, built and checked by run 16 (`runs/23_closing_run_1_3.rst`):
 `make gds THREADS=12` in a clean clone of ecaf6ff, then `make signoff
 THREADS=12` in the same clone at commit 1c11af3, which changes cases, the
 model and documents but no stage input, so make rebuilt no stage. Every
-flow and sign-off figure below comes from run 16.
+flow and sign-off figure below comes from run 16. Later commits add the run
+record and documents only.
 
 The release repairs two faults of the estimation side at their cause
 (`doc/specification.rst`, sections 7.7, 7.8 and 14):
