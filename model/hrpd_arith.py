@@ -5,7 +5,7 @@
 import numpy as np
 
 MASK16 = 0xFFFF
-METRIC_MAX = (1 << 40) - 1
+METRIC_ROTATIONS = 4
 
 CORDIC_ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -154,8 +154,21 @@ def energy(b_i, b_q):
 
 
 def metric(correlation):
-    real, imag = correlation
-    return min(abs(real) + abs(imag), METRIC_MAX)
+    """M of section 7.6: abs(C) by four vectoring rotations, scaled by 55/64.
+
+    The larger and smaller of the two parts, each inverted when negative
+    (abs less one), start the rotations, which turn the vector toward the
+    real axis with a gain of 1.1637. The scale of 1 - 1/8 - 1/64 leaves M
+    within 0.2% below abs(C) at any phase.
+    """
+    real, imag = (part if part >= 0 else ~part for part in correlation)
+    x, y = max(real, imag), min(real, imag)
+    for shift in range(1, METRIC_ROTATIONS + 1):
+        if y >= 0:
+            x, y = x + (y >> shift), y - (x >> shift)
+        else:
+            x, y = x - (y >> shift), y + (x >> shift)
+    return x - (x >> 3) - (x >> 6)
 
 
 # ============================================================================

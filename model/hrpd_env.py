@@ -39,6 +39,7 @@ class Environment:
                  tones=(41, 97, 7),
                  reference="periodic",
                  stream_seed=1,
+                 carrier=0.0,
                  delay_eighths=None):
         self.delay = delay if delay_eighths is None else delay_eighths / 8.0
         self.gain = gain
@@ -58,6 +59,7 @@ class Environment:
             raise ValueError("reference must be periodic or autoregressive")
         self.reference = reference
         self.stream_seed = stream_seed
+        self.carrier = carrier
         self.delay_eighths = delay_eighths
         self._process = np.zeros(0, dtype=np.complex128)
         self._process_rng = None
@@ -137,9 +139,12 @@ class Environment:
         return self._process[:end]
 
     def _autoregressive_stream(self, n, start):
+        """The carrier offset, in turns a sample, moves the spectrum off zero frequency."""
         x = self.process(start + n)[start:start + n]
+        index = np.arange(start, start + n, dtype=np.float64)
+        turns = np.angle(x) / (2.0 * np.pi) + self.carrier * index
         amplitude_word = np.minimum(4000, np.floor(1400.0 * np.abs(x) + 300.0 + 0.5)).astype(np.int64)
-        theta_word = np.floor(np.angle(x) / (2.0 * np.pi) * 65536.0 + 0.5).astype(np.int64) & 0xFFFF
+        theta_word = np.floor(turns * 65536.0 + 0.5).astype(np.int64) & 0xFFFF
         return amplitude_word, theta_word
 
     # ==================================================================

@@ -184,9 +184,31 @@ def test_correlation_shifts_each_term():
     assert arith.energy(b_i, b_q) == 2
 
 
-def test_metric_saturates():
-    assert arith.metric((-(1 << 39), -(1 << 39))) == (1 << 40) - 1
-    assert arith.metric((-5, 7)) == 12
+def test_metric_magnitude():
+    # x, y = 4194304, 3145728 -> (5767168, 1048576) -> (6029312, -393216)
+    # -> (6078464, 360448) -> (6100992, -19456), and 6100992 - 762624 - 95328
+    x, y = 4194304, 3145728
+    for shift in (1, 2, 3, 4):
+        x, y = (x + (y >> shift), y - (x >> shift)) if y >= 0 else (x - (y >> shift), y + (x >> shift))
+    assert (x, y) == (6100992, -19456)
+    assert arith.metric((3 << 20, 4 << 20)) == 6100992 - 762624 - 95328 == 5243040
+    # A negative part is inverted, so -(2^22 + 1) counts as 2^22
+    assert arith.metric((-(4 << 20) - 1, 3 << 20)) == 5243040
+    assert arith.metric((-1, -1)) == 0
+    assert arith.metric((0, 0)) == 0
+    assert arith.metric((-5, 7)) == 9
+    # The largest correlation stays below 2^40 without a clamp
+    assert arith.metric((-(1 << 39), -(1 << 39))) == 777414246400 < 1 << 40
+
+
+def test_metric_is_phase_invariant():
+    radius = 1 << 36
+    ratios = []
+    for step in range(4096):
+        angle = 2.0 * np.pi * step / 4096
+        real, imag = int(round(radius * np.cos(angle))), int(round(radius * np.sin(angle)))
+        ratios.append(arith.metric((real, imag)) / float(np.hypot(real, imag)))
+    assert 0.998 <= min(ratios) and max(ratios) <= 1.0001
 
 
 # ============================================================================

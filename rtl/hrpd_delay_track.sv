@@ -18,25 +18,27 @@ module hrpd_delay_track #(
   output logic                done
 );
 
-  localparam int LATENCY = (N_LAG <= 2) ? 7 : 3;
+  // The magnitude takes six cycles from start, five more than a metric
+  // register alone
+  localparam int MAGNITUDE_LATENCY = 5;
+  localparam int LATENCY           = ((N_LAG <= 2) ? 7 : 3) + MAGNITUDE_LATENCY;
 
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
 
-  // min(|Re C| + |Im C|, 2^40 - 1)
-  // Both negations are folded into one sum as inversions plus two carry-in
-  // bits, so the metric costs one carry chain instead of three.
-  function automatic logic [39:0] lag_metric(input logic [79:0] slot);
-    logic        re_negative;
-    logic        im_negative;
-    logic [40:0] magnitude_sum;
-    re_negative   = slot[79];
-    im_negative   = slot[39];
-    magnitude_sum = {1'b0, slot[79:40] ^ {40{re_negative}}}
-                  + {1'b0, slot[39:0] ^ {40{im_negative}}}
-                  + {39'd0, re_negative && im_negative, re_negative != im_negative};
-    return magnitude_sum[39:0] | {40{magnitude_sum[40]}};
+  // Larger and smaller part of C, each inverted when negative. Inversion
+  // leaves a negative part one LSB short and keeps an incrementer out of
+  // the start stage.
+  function automatic logic [79:0] fold(input logic [79:0] slot);
+    logic [39:0] real_magnitude;
+    logic [39:0] imag_magnitude;
+    real_magnitude = slot[79:40] ^ {40{slot[79]}};
+    imag_magnitude = slot[39:0] ^ {40{slot[39]}};
+    if (real_magnitude >= imag_magnitude)
+      return {real_magnitude, imag_magnitude};
+    else
+      return {imag_magnitude, real_magnitude};
   endfunction
 
   // Key {exponent, mantissa} of a 40-bit value, zero for zero. Keys order
@@ -92,17 +94,56 @@ module hrpd_delay_track #(
   assign done = stage_valid[LATENCY-1];
 
   // ==========================================================================
-  // Lag metrics, held from start
+  // Lag metrics
   // ==========================================================================
 
-  logic [39:0] metric [N_LAG];
-  logic [10:0] held_delay;
-  logic        late_side;
+  // Four rotations by atan(2^-i), i = 1 to 4, one a cycle, turn each lag's
+  // vector toward the real axis. M is then 55/64 of x, which cancels their
+  // gain of 1.1637 to within 0.2%, so that M follows |C| at any phase of C.
+  // x stays below 2^40 and |y| below 2^39 at every step. Outside the four
+  // rotation cycles both shifted terms are zero, so the vector holds.
+  logic [39:0]        vector_x [N_LAG];
+  logic signed [40:0] vector_y [N_LAG];
+  logic [39:0]        metric   [N_LAG];
+  logic [10:0]        held_delay;
+  logic               late_side;
+  logic [3:0]         rotation;
+
+  assign rotation = stage_valid[3:0];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < N_LAG; slot++) begin
+      logic [79:0]        folded;
+      logic [39:0]        x_shifted;
+      logic signed [40:0] y_shifted;
+      folded    = fold(correlation[80*slot +: 80]);
+      x_shifted = '0;
+      y_shifted = '0;
+      for (int step = 0; step < 4; step++) begin
+        if (rotation[step]) begin
+          x_shifted = vector_x[slot] >> (step + 1);
+          y_shifted = vector_y[slot] >>> (step + 1);
+        end
+      end
+      if (start) begin
+        vector_x[slot] <= folded[79:40];
+        vector_y[slot] <= signed'({1'b0, folded[39:0]});
+      end else begin
+        if (vector_y[slot] < 0) begin
+          vector_x[slot] <= vector_x[slot] - 40'(y_shifted);
+          vector_y[slot] <= vector_y[slot] + 41'(x_shifted);
+        end else begin
+          vector_x[slot] <= vector_x[slot] + 40'(y_shifted);
+          vector_y[slot] <= vector_y[slot] - 41'(x_shifted);
+        end
+      end
+      if (stage_valid[4])
+        metric[slot] <= vector_x[slot] - (vector_x[slot] >> 3) - (vector_x[slot] >> 6);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      for (int slot = 0; slot < N_LAG; slot++)
-        metric[slot] <= lag_metric(correlation[80*slot +: 80]);
       held_delay <= delay;
       late_side  <= (N_LAG == 2) ? capture[0] : capture[1];
     end
@@ -164,7 +205,7 @@ module hrpd_delay_track #(
       end
 
       always_ff @(posedge clk) begin
-        if (stage_valid[1])
+        if (stage_valid[1 + MAGNITUDE_LATENCY])
           delay_next <= step_delay(held_delay, step);
       end
 
@@ -256,7 +297,7 @@ module hrpd_delay_track #(
           stored_valid  <= 2'b00;
         end else begin
           stored_valid <= stored_valid | promote;
-          if (stage_valid[0] && store_capture && !clear_seen)
+          if (stage_valid[MAGNITUDE_LATENCY] && store_capture && !clear_seen)
             pending_valid <= 1'b1;
           else if (start)
             pending_valid <= 1'b0;
@@ -270,7 +311,7 @@ module hrpd_delay_track #(
             stored_denominator[h] <= pending_denominator;
           end
         end
-        if (stage_valid[0] && store_capture) begin
+        if (stage_valid[MAGNITUDE_LATENCY] && store_capture) begin
           pending_numerator   <= numerator_key;
           pending_denominator <= denominator_key;
           pending_harmonic    <= harmonic;
@@ -308,7 +349,7 @@ module hrpd_delay_track #(
       logic [31:0] current_product;
 
       always_ff @(posedge clk) begin
-        if (stage_valid[0]) begin
+        if (stage_valid[MAGNITUDE_LATENCY]) begin
           multiplicand <= partner_numerator[15:0];
           multiplier   <= denominator_key[15:0];
         end else begin
@@ -324,7 +365,7 @@ module hrpd_delay_track #(
       end
 
       always_ff @(posedge clk) begin
-        if (stage_valid[3])
+        if (stage_valid[3 + MAGNITUDE_LATENCY])
           partner_product <= product;
       end
 
@@ -405,7 +446,7 @@ module hrpd_delay_track #(
       end
 
       always_ff @(posedge clk) begin
-        if (stage_valid[5])
+        if (stage_valid[5 + MAGNITUDE_LATENCY])
           delay_next <= step_delay(held_delay, step);
       end
 

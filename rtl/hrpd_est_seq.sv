@@ -48,11 +48,13 @@ module hrpd_est_seq #(
   // ==========================================================================
 
   // The correlations are final at 4106. The update datapath has no load
-  // enables and settles within 14 cycles of its gate opening.
+  // enables and settles within 14 cycles of its gate opening. The tracker
+  // takes up to 12 cycles, so its estimate is ready two cycles before the
+  // commit.
   localparam int CAPTURE_LAST  = 2051;
   localparam int READOUT_FIRST = ((REFERENCE_READ < FEEDBACK_READ) ? REFERENCE_READ : FEEDBACK_READ) - 1;
   localparam int UPDATE_FIRST  = 4139;
-  localparam int TRACK_START   = 4150;
+  localparam int TRACK_START   = 4146;
   localparam int COMMIT        = 4160;
 
   // ==========================================================================
