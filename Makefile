@@ -150,7 +150,8 @@ tracker-check:
 	mkdir -p $(TRACKER_OUT)
 	python3 tests/tracker_check.py --jobs 4 2>&1 | tee $(TRACKER_OUT)/tracker_check.log
 
-# The check must miss with the tracker of release 1.2.1 (6fb4501)
+# The check must miss with the tracker of release 1.2.1 (6fb4501), and with
+# the phase-dependent metric of release 1.3 (f1eeda8) on a carrier offset
 tracker-check-test:
 	rm -rf $(TRACKER_OUT)/model_6fb4501
 	mkdir -p $(TRACKER_OUT)/model_6fb4501
@@ -160,7 +161,17 @@ tracker-check-test:
 	! python3 tests/tracker_check.py --jobs 4 --model $(TRACKER_OUT)/model_6fb4501 --lags 1 --cases a \
 	    2>&1 | tee $(TRACKER_OUT)/tracker_check_test.log
 	grep -q '^MISS a N_LAG=1' $(TRACKER_OUT)/tracker_check_test.log
-	grep -q '^tracker_check: 8 runs' $(TRACKER_OUT)/tracker_check_test.log
+	grep -q '^tracker_check: 12 runs' $(TRACKER_OUT)/tracker_check_test.log
+	rm -rf $(TRACKER_OUT)/model_f1eeda8
+	mkdir -p $(TRACKER_OUT)/model_f1eeda8
+	for file in __init__.py hrpd_arith.py hrpd_model.py; do \
+	    git show f1eeda8:model/$$file > $(TRACKER_OUT)/model_f1eeda8/$$file || exit 1; \
+	done
+	! python3 tests/tracker_check.py --jobs 4 --model $(TRACKER_OUT)/model_f1eeda8 --lags 1 --cases a \
+	    2>&1 | tee $(TRACKER_OUT)/tracker_check_test_f1eeda8.log
+	grep -q '^MISS a N_LAG=1 stream [0-9]* f0 [+-]' $(TRACKER_OUT)/tracker_check_test_f1eeda8.log
+	grep -q '^summary case a N_LAG=1 f0 0: 4 of 4 passed' $(TRACKER_OUT)/tracker_check_test_f1eeda8.log
+	grep -q '^tracker_check: 12 runs' $(TRACKER_OUT)/tracker_check_test_f1eeda8.log
 
 # Directed run from a preset capture count, on the design and its mutants
 mutant-tests:

@@ -5,6 +5,7 @@
 
 import argparse
 import cmath
+import fractions
 import importlib
 import importlib.util
 import math
@@ -20,7 +21,7 @@ sys.path.insert(0, ROOT)
 
 from model.hrpd_env import Environment  # noqa: E402
 
-STREAMS         = 8
+STREAMS         = 12
 LAG_VALUES      = (1, 2, 3, 4, 5)
 DELAY_LOW       = 160
 DELAY_HIGH      = 240
@@ -42,11 +43,23 @@ RESIDUAL_SLACK  = 0.02
 HOLD_THRESHOLD  = 0xFFFF
 CORDIC_GAIN     = 1.6467602581
 
+# Carrier offset of stream i in turns a sample, CARRIERS[i mod 6], so every
+# signed offset comes twice in twelve streams and a third of them stay at zero
+CARRIERS = tuple(fractions.Fraction(turn) for turn in ("0", "1/16", "-1/16", "0", "1/32", "-1/32"))
+
+# The replica loops and the trims correct without a loop phase, so they
+# diverge beyond 90 degrees of psi. Case (b) draws psi within 60 degrees.
+PSI_LOOPS = math.pi / 3
+
 hm = None
 
 
 def load_model(folder):
-    """The model package in folder, under a name of its own."""
+    """The model package in folder, under a name of its own.
+
+    Only hrpd_model and what it imports come from there. Environment stays the
+    one of model/hrpd_env.py, so an older model runs on the same streams.
+    """
     global hm
     if folder is None:
         hm = importlib.import_module("model.hrpd_model")
@@ -132,17 +145,29 @@ def residual(g, phi, harmonic, coupling):
 
 
 def stream_plan(index):
+    """Seed, delay, start offset, carrier and psi of cases (a) and (b) of stream index."""
     rng = np.random.default_rng(7000 + index)
     delay = int(rng.integers(DELAY_LOW, DELAY_HIGH + 1))
     offset = int(rng.integers(10, 15)) * (1 if rng.random() < 0.5 else -1)
-    return 100 + index, delay, offset
+    psi = float(rng.uniform(0.0, 2.0 * math.pi))
+    psi_loops = float(rng.uniform(-PSI_LOOPS, PSI_LOOPS))
+    return 100 + index, delay, offset, CARRIERS[index % len(CARRIERS)], psi, psi_loops
+
+
+def carrier_name(carrier):
+    return "f0 " + ("0" if carrier == 0 else "%+d/%d" % (carrier.numerator, carrier.denominator))
+
+
+def stream_environment(seed, delay, carrier, psi, **settings):
+    return Environment(reference="autoregressive", stream_seed=seed, delay_eighths=delay, seed=seed + 500,
+                       carrier=float(carrier), rotation=psi, **settings)
 
 
 def tracker_run(task):
     """Case (a): only the tracker moves."""
     n_lag, index = task
-    seed, delay, offset = stream_plan(index)
-    environment = Environment(reference="autoregressive", stream_seed=seed, delay_eighths=delay, seed=seed + 500)
+    seed, delay, offset, carrier, psi, _ = stream_plan(index)
+    environment = stream_environment(seed, delay, carrier, psi)
     phi3, phi5 = aligned_phases(environment)
     started = time.time()
     done = simulate(environment, n_lag, TRACKER_ITERATIONS, delay + offset, (40, 40, 50, 1), (0, phi3, 0, phi5))
@@ -153,10 +178,10 @@ def tracker_run(task):
     steps = sum(1 for it in done if it["d_next"] != it["d"])
     outside = [index for index, error in enumerate(errors) if abs(error) > TOLERANCE]
     settled = outside[-1] + 1 if outside else 0
-    line = ("a N_LAG=%d stream %d D=%d start %d end %d (error %+d), last third %+d to %+d, "
+    line = ("a N_LAG=%d stream %d %s psi %.2f D=%d start %d end %d (error %+d), last third %+d to %+d, "
             "within %d from iteration %d, %d steps, %.0f s") % (
-        n_lag, seed, delay, delay + offset, estimates[-1], errors[-1], min(tail), max(tail), TOLERANCE, settled,
-        steps, time.time() - started)
+        n_lag, seed, carrier_name(carrier), psi, delay, delay + offset, estimates[-1], errors[-1], min(tail),
+        max(tail), TOLERANCE, settled, steps, time.time() - started)
     return "a", n_lag, passed, line, (settled, settled)
 
 
@@ -178,11 +203,11 @@ def loop_run(task):
     gives the residual that the replica loops reach on it.
     """
     n_lag, index, threshold = task
-    seed, delay, _ = stream_plan(index)
+    seed, delay, _, carrier, _, psi = stream_plan(index)
     started = time.time()
     runs = {}
     for name, limit in (("tracked", threshold), ("held", HOLD_THRESHOLD)):
-        environment = Environment(reference="autoregressive", stream_seed=seed, delay_eighths=delay, seed=seed + 500)
+        environment = stream_environment(seed, delay, carrier, psi)
         done = simulate(environment, n_lag, LOOP_ITERATIONS, delay, (17, 15, 22, limit))
         runs[name] = ([it["d_next"] - delay for it in done], residual_levels(environment, done))
     errors, levels = runs["tracked"]
@@ -191,9 +216,9 @@ def loop_run(task):
     converged = all(levels[k][0] <= RESIDUAL_MARGIN * held_levels[k][0] + RESIDUAL_SLACK and levels[k][0] < 1.0
                     for k in (3, 5))
     passed = max(abs(e) for e in errors) <= TOLERANCE and converged and not any(held_errors)
-    line = ("b N_LAG=%d stream %d D=%d threshold %d, error %+d to %+d, end %+d, residual over the last third "
-            "3rd %.3f (max %.3f, held %.3f) 5th %.3f (max %.3f, held %.3f), %.0f s") % (
-        n_lag, seed, delay, threshold, min(errors), max(errors), errors[-1],
+    line = ("b N_LAG=%d stream %d %s psi %+.2f D=%d threshold %d, error %+d to %+d, end %+d, residual over the "
+            "last third 3rd %.3f (max %.3f, held %.3f) 5th %.3f (max %.3f, held %.3f), %.0f s") % (
+        n_lag, seed, carrier_name(carrier), psi, delay, threshold, min(errors), max(errors), errors[-1],
         levels[3][0], levels[3][1], held_levels[3][0], levels[5][0], levels[5][1], held_levels[5][0],
         time.time() - started)
     if any(held_errors):
@@ -202,11 +227,14 @@ def loop_run(task):
 
 
 def dispatch(task):
-    kind = task[0]
+    kind, n_lag, index = task[:3]
     try:
         return tracker_run(task[1:]) if kind == "a" else loop_run(task[1:])
     except Exception as error:  # a run that cannot finish is a miss
-        return kind, task[1], False, "%s N_LAG=%d stream %d: %s" % (kind, task[1], stream_plan(task[2])[0], error), None
+        seed, _, _, carrier, psi, psi_loops = stream_plan(index)
+        line = "%s N_LAG=%d stream %d %s psi %.2f: %s" % (
+            kind, n_lag, seed, carrier_name(carrier), psi if kind == "a" else psi_loops, error)
+        return kind, n_lag, False, line, None
 
 
 # ============================================================================
@@ -242,25 +270,30 @@ def main():
 
     results = []
     with multiprocessing.get_context("fork").Pool(arguments.jobs) as pool:
-        for kind, n_lag, passed, line, figure in pool.imap(dispatch, tasks):
+        for task, (kind, n_lag, passed, line, figure) in zip(tasks, pool.imap(dispatch, tasks)):
             print("%s %s" % ("PASS" if passed else "MISS", line), flush=True)
-            results.append((kind, n_lag, passed, figure))
+            with_carrier = stream_plan(task[2])[3] != 0
+            results.append((kind, n_lag, with_carrier, passed, figure))
 
     # Case (a) gives the iterations until the estimate stays within the tolerance, case (b) the error
-    misses = 0
+    misses = sum(1 for result in results if not result[3])
     names = {"a": "iterations to %d eighths" % TOLERANCE, "b": "error"}
     formats = {"a": "%d to %d", "b": "%+d to %+d"}
+    groups = ((False, "f0 0"), (True, "f0 +-1/32 +-1/16"))
     for kind in arguments.cases:
         for n_lag in arguments.lags:
-            runs = [(passed, figure) for k, n, passed, figure in results if k == kind and n == n_lag]
-            passes = [passed for passed, _ in runs].count(True)
-            misses += len(runs) - passes
-            figures = [figure for _, figure in runs if figure is not None]
-            span = "none"
-            if figures:
-                span = formats[kind] % (min(f[0] for f in figures), max(f[1] for f in figures))
-            print("summary case %s N_LAG=%d: %d of %d passed, %s %s" % (
-                kind, n_lag, passes, len(runs), names[kind], span))
+            for with_carrier, group in groups:
+                runs = [(passed, figure) for k, n, c, passed, figure in results
+                        if k == kind and n == n_lag and c == with_carrier]
+                if not runs:
+                    continue
+                passes = [passed for passed, _ in runs].count(True)
+                figures = [figure for _, figure in runs if figure is not None]
+                span = "none"
+                if figures:
+                    span = formats[kind] % (min(f[0] for f in figures), max(f[1] for f in figures))
+                print("summary case %s N_LAG=%d %s: %d of %d passed, %s %s" % (
+                    kind, n_lag, group, passes, len(runs), names[kind], span))
     print("tracker_check: %d runs, %d missed, %.0f s" % (len(results), misses, time.time() - started))
     return 1 if misses else 0
 
