@@ -249,12 +249,14 @@ def snapshot_reads():
     return [read(address) for address in SNAPSHOT_READS]
 
 
-def read_after_snapshots(case, first_pass, reads=None):
-    """Reads the snapshot registers once each snapshot has reached the ring."""
+def read_after_snapshots(case, first_pass, reads=None, after=-1, before=None):
+    """Reads the snapshot registers once each snapshot loaded between two core cycles has reached the ring."""
     reads = snapshot_reads() if reads is None else reads
     starts = []
     for snapshot in first_pass.snapshots:
-        if snapshot["ring_cycle"] is None:
+        if snapshot["ring_cycle"] is None or snapshot["load_cycle"] <= after:
+            continue
+        if before is not None and snapshot["load_cycle"] >= before:
             continue
         at = snapshot["ring_cycle"] + 1
         while case.busy[at:at + PACKET_CYCLES * len(reads)].any():
@@ -1043,6 +1045,7 @@ def estimation_edges():
 
 # Offset 1 keeps the iterations short
 RATIO_DELAY   = 9
+RATIO_CYCLES  = 8800
 RATIO_CENTRE  = 1024
 CAPTURE_FIRST = 2
 CAPTURE_LAST  = 2044
@@ -1077,7 +1080,7 @@ def shape_ratio_capture(case, iteration, lag, wanted, energy_low, energy_high):
     theta = int(case.sc.tdata[start + RATIO_CENTRE]) & 0xFFFF
     amplitudes = np.arange(4096)
     b_i, b_q, _ = weight_terms(amplitudes, np.full(4096, theta))
-    metrics = np.abs(b_i >> 2) + np.abs(-b_q >> 2)
+    metrics = np.array([arith.metric((int(real), int(imag))) for real, imag in zip(b_i >> 2, -b_q >> 2)])
     given = [metric for metric in wanted if (metrics == metric).any()]
     require(given, "ratio_edges: no amplitude gives a metric in %s" % list(wanted))
     centre_amplitude = int(np.flatnonzero(metrics == given[0])[0])
@@ -1125,48 +1128,60 @@ def ratio_keys(iteration, lag):
 
 @case_run
 def ratio_edges():
-    case = Case(8800)
-    case.stream(0, case.cycles, seed=71)
+    case = Case(RATIO_CYCLES + offset_cycles())
+    loop = SwitchedLoop(DrivenFeedback(case.sc), offset_environment())
+    case.sc.environment = case.environment = loop
+
+    # First segment on driven feedback, second on the offset reference after a core reset
+    case.stream(0, RATIO_CYCLES, seed=71)
     case.send([write(ADDR_DELAY_THRESH, 0), write(ADDR_DELAY_INIT, RATIO_DELAY), write(ADDR_CTRL, 1)])
+    fall, rise = offset_segment(case, loop, RATIO_CYCLES)
     first = case.simulate()
-    iterations = completed(first)
+    iterations = segment(first, 0, fall)
     require(len(iterations) >= 2, "ratio_edges: two captures")
 
     # Early side: a metric just above 32 over Ew just below 2^29. Late side:
     # one just below 16 over Ew just above 2^28. Early wins on an exponent
     # difference of two against a mantissa product under half the late one.
     # Only the early exponent (5) has bit 2 set, so a normalizer that loses
-    # that bit reverses the decision.
-    shape_ratio_capture(case, iterations[0], -1, range(32, 48), (1 << 29) - (1 << 24), 1 << 29)
-    shape_ratio_capture(case, iterations[1], 1, range(15, 11, -1), 1 << 28, (1 << 28) + (1 << 23))
-    reads = read_after_snapshots(case, first, reads=[read(ADDR_DELAY), read(ADDR_ITER)])
+    # that bit reverses the decision. The shaping needs one lag, where
+    # captures 0 and 1 each hold one ratio at lags -1 and 1.
+    if N_LAG == 1:
+        shape_ratio_capture(case, iterations[0], -1, range(32, 48), (1 << 29) - (1 << 24), 1 << 29)
+        shape_ratio_capture(case, iterations[1], 1, range(15, 11, -1), 1 << 28, (1 << 28) + (1 << 23))
+    reads = read_after_snapshots(case, first, reads=[read(ADDR_DELAY), read(ADDR_ITER)], before=fall)
+    offset_reads = read_after_snapshots(case, first, after=fall)
     require(case.ring < case.sc.n_ring - 4, "ratio_edges: traffic does not fit")
 
     result = case.simulate("ratio_edges")
 
-    # Intent
-    done = completed(result)
-    early, early_energy = ratio_keys(done[0], -1)
-    late, late_energy = ratio_keys(done[1], 1)
-    require([it["c"] for it in done[:2]] == [0, 1] and done[0]["k"] == 3 and done[1]["k"] == 5,
-            "ratio_edges: captures 0 and 1 pair across the harmonics")
-    require(32 <= early < 48 and 12 <= late < 16, "ratio_edges: metrics %d and %d" % (early, late))
-    require(arith.leading_one(early) & EXPONENT_BIT and not arith.leading_one(late) & EXPONENT_BIT,
-            "ratio_edges: bit 2 must be set in the early metric's exponent only")
-    require(late_energy & ENERGY_BIT and late_energy < ENERGY_BIT + (1 << 24) and early_energy & ENERGY_BIT,
-            "ratio_edges: Ew of both captures must carry bit 28")
-    exponent_difference = (arith.leading_one(early) + arith.leading_one(late_energy)) - \
-                          (arith.leading_one(late) + arith.leading_one(early_energy))
-    early_product = arith.mantissa(early) * arith.mantissa(late_energy)
-    late_product = arith.mantissa(late) * arith.mantissa(early_energy)
-    require(exponent_difference == 2 and 2 * early_product <= late_product,
-            "ratio_edges: the decision must rest on the exponents alone")
-    require(done[0]["d_next"] == RATIO_DELAY and done[1]["d_next"] == RATIO_DELAY - 1,
-            "ratio_edges: the early side must win")
+    # Intent of the first segment
+    done = segment(result, 0, fall)
+    if N_LAG == 1:
+        early, early_energy = ratio_keys(done[0], -1)
+        late, late_energy = ratio_keys(done[1], 1)
+        require([it["c"] for it in done[:2]] == [0, 1] and done[0]["k"] == 3 and done[1]["k"] == 5,
+                "ratio_edges: captures 0 and 1 pair across the harmonics")
+        require(32 <= early < 48 and 12 <= late < 16, "ratio_edges: metrics %d and %d" % (early, late))
+        require(arith.leading_one(early) & EXPONENT_BIT and not arith.leading_one(late) & EXPONENT_BIT,
+                "ratio_edges: bit 2 must be set in the early metric's exponent only")
+        require(late_energy & ENERGY_BIT and late_energy < ENERGY_BIT + (1 << 24) and early_energy & ENERGY_BIT,
+                "ratio_edges: Ew of both captures must carry bit 28")
+        exponent_difference = (arith.leading_one(early) + arith.leading_one(late_energy)) - \
+                              (arith.leading_one(late) + arith.leading_one(early_energy))
+        early_product = arith.mantissa(early) * arith.mantissa(late_energy)
+        late_product = arith.mantissa(late) * arith.mantissa(early_energy)
+        require(exponent_difference == 2 and 2 * early_product <= late_product,
+                "ratio_edges: the decision must rest on the exponents alone")
+        require(done[0]["d_next"] == RATIO_DELAY and done[1]["d_next"] == RATIO_DELAY - 1,
+                "ratio_edges: the early side must win")
     require(len(reads) == 2, "ratio_edges: every snapshot read")
     for snapshot, start in zip(result.snapshots, reads):
         require([read_value(result, start), read_value(result, start + PACKET_CYCLES)] ==
                 [snapshot["data"]["d"], snapshot["data"]["iter"]], "ratio_edges: snapshot reads")
+
+    # Intent of the second segment
+    require_offset_tracking(result, fall, rise, offset_reads)
     return result
 
 
@@ -1553,6 +1568,154 @@ def tracker():
 
 
 # ----------------------------------------------------------------------------
+# Delay tracking on a reference moved off zero frequency, the second segment
+# of ratio_edges
+# ----------------------------------------------------------------------------
+
+# The carrier turns the phase of C by 2 pi f0 / 8 an eighth of lag. At this
+# PA phase the early and late correlations sit where abs(Re C) + abs(Im C)
+# gains more from that turn than abs(C) loses, so a metric that depends on
+# the phase of C steps away from the loop delay.
+OFFSET_DELAY     = 181
+OFFSET_START     = 169
+OFFSET_SEED      = 11
+OFFSET_CARRIER   = 1.0 / 16
+OFFSET_ROTATION  = 0.40
+OFFSET_THRESHOLD = 0x0C00
+OFFSET_ROUNDS    = 3
+OFFSET_LEAD      = 545
+
+
+class DrivenFeedback:
+    """Feedback as the case drives it in fb_i and fb_q, with no loop behind it."""
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+
+    def reset(self, n):
+        pass
+
+    def push(self, *sample):
+        pass
+
+    def feedback(self, cycle):
+        return int(self.scenario.fb_i[cycle]), int(self.scenario.fb_q[cycle])
+
+
+def offset_environment():
+    return Environment(reference="autoregressive", stream_seed=OFFSET_SEED, seed=OFFSET_SEED + 500,
+                       delay_eighths=OFFSET_DELAY, rotation=OFFSET_ROTATION, carrier=OFFSET_CARRIER)
+
+
+def offset_captures():
+    return comparison_captures(OFFSET_ROUNDS)[-1] + 1
+
+
+def offset_cycles():
+    return 1200 + offset_captures() * ((max(OFFSET_DELAY, OFFSET_START) >> 3) + 4162)
+
+
+def turns(angle):
+    return int(round(angle / (2.0 * np.pi) * 65536.0)) & 0xFFFF
+
+
+def sum_metric(correlation):
+    real, imag = correlation
+    return min(abs(real) + abs(imag), (1 << 40) - 1)
+
+
+def compared_ratios(done, index, metric):
+    """Early and late ratios of the comparison in done[index], under a given metric of C.
+
+    With more than two lags the denominators are 1.
+    """
+    iteration = done[index]
+    if N_LAG == 1:
+        partner = done[index - 1]
+        return (metric(partner["cw"]), partner["ew"]), (metric(iteration["cw"]), iteration["ew"])
+    if N_LAG == 2:
+        partner = done[index - 1]
+        return ((metric(partner["corr"][-1]), metric(partner["cw"])),
+                (metric(iteration["corr"][1]), metric(iteration["cw"])))
+    return (metric(iteration["corr"][-1]), 1), (metric(iteration["corr"][1]), 1)
+
+
+def step_direction(done, index, metric):
+    """Sign of the one-eighth step that the compared ratios give, 0 when equal."""
+    (early, early_energy), (late, late_energy) = compared_ratios(done, index, metric)
+    early_larger = arith.compare_ratios(early, early_energy, late, late_energy)
+    if not early_larger:
+        return 0
+    return -1 if early_larger > 0 else 1
+
+
+def offset_segment(case, loop, start):
+    """Closes loop.second on its own reference after cycle start, behind a core reset."""
+    environment = loop.second
+
+    # Adaptation cleared, then a core reset that clears the capture number and the stored ratios
+    at = max(case.ring, start // 4)
+    case.send([write(ADDR_CTRL, 0)], at=at)
+    fall = apply_cycle(at) + 200
+    rise = fall + CORE_RESET
+    case.core_reset(fall)
+    loop.boundary = fall
+
+    # Replica loops held at zero gain and aligned phases, so only the tracker moves
+    phi3, phi5 = turns(np.angle(-environment.harmonic3)), turns(np.angle(-environment.harmonic5))
+    case.ring = first_ring_edge_after(rise) + 4
+    case.send([write(ADDR_STEP_G, 40), write(ADDR_STEP_PHI, 40), write(ADDR_STEP_TRIM, 50),
+               write(ADDR_DELAY_THRESH, OFFSET_THRESHOLD)] + coefficient_writes(0, phi3, 0, phi5) +
+              adaptation_setup(LOOP_WEIGHTS, settle=0, delay_init=OFFSET_START))
+
+    # Only some stretches of the reference tell the two metrics apart in the
+    # first comparison, so the reference starts at the core reset with
+    # capture 0 placed at its sample OFFSET_LEAD.
+    lead = segment(case.simulate(), rise)[0]["S"] - fall
+    require(lead <= OFFSET_LEAD, "ratio_edges: offset capture 0 starts %d cycles after the core reset" % lead)
+    amplitude, theta = environment.stream(case.cycles - fall, OFFSET_LEAD - lead)
+    case.sc.tdata[fall:] = pack_tdata(amplitude, theta)
+    case.sc.tvalid[fall:] = 1
+    return fall, rise
+
+
+def require_offset_tracking(result, fall, rise, reads):
+    """Every comparison after the core reset steps toward the loop delay, the first one only under abs(C)."""
+    done = segment(result, rise)
+    captures = offset_captures()
+    require(len(done) >= captures and [it["c"] for it in done] == list(range(len(done))),
+            "ratio_edges: %d offset captures, not numbered in order" % len(done))
+    require([it["lags"] for it in done] == [planned_lags(it["c"]) for it in done],
+            "ratio_edges: offset captures are not at the planned lags")
+    comparisons = [index for index, it in enumerate(done) if compares(it["c"])]
+    require(len(comparisons) >= OFFSET_ROUNDS, "ratio_edges: %d offset comparisons" % len(comparisons))
+    for index in comparisons:
+        it = done[index]
+        error, after = it["d"] - OFFSET_DELAY, it["d_next"] - OFFSET_DELAY
+        require(abs(error) <= 1 or abs(after) < abs(error) and after * error >= 0,
+                "ratio_edges: offset capture %d steps from %d to %d against the loop delay %d" % (
+                    it["c"], it["d"], it["d_next"], OFFSET_DELAY))
+        early, late = compared_ratios(done, index, arith.metric)
+        require(min(early[0], late[0]) >= OFFSET_THRESHOLD << 18,
+                "ratio_edges: DELAY_THRESH is above a quarter of a metric of offset capture %d" % it["c"])
+    steps = [index for index, it in enumerate(done) if it["d_next"] != it["d"]]
+    require(steps == comparisons[:len(steps)] and len(steps) >= OFFSET_ROUNDS,
+            "ratio_edges: offset steps in captures %s" % [done[index]["c"] for index in steps])
+
+    # The first comparison must tell a phase-invariant metric from abs(Re C) + abs(Im C)
+    toward = 1 if OFFSET_DELAY > OFFSET_START else -1
+    require(step_direction(done, comparisons[0], arith.metric) == toward and
+            step_direction(done, comparisons[0], sum_metric) == -toward,
+            "ratio_edges: abs(Re C) + abs(Im C) does not step away from the loop delay in offset capture %d" %
+            done[comparisons[0]]["c"])
+
+    snapshots = [snapshot for snapshot in result.snapshots if snapshot["load_cycle"] > fall]
+    require(len(reads) == len(snapshots) >= captures, "ratio_edges: offset snapshots not all read")
+    for snapshot, start in zip(snapshots, reads):
+        require_snapshot_reads(result, start, snapshot, "ratio_edges offset segment")
+
+
+# ----------------------------------------------------------------------------
 # Capture count preset by a bench force
 # ----------------------------------------------------------------------------
 
@@ -1656,7 +1819,7 @@ def gated_idle():
 
 # Gate-level and mutant runs repeat every case many times
 RUN_CYCLES_LIMIT   = 90000
-TOTAL_CYCLES_LIMIT = 320000
+TOTAL_CYCLES_LIMIT = 340000
 
 
 def main():

@@ -7,7 +7,7 @@ set -euo pipefail
 
 out=${NLAG_OUT:-build/nlag}
 lags=${NLAG_VALUES:-2 3 4 5}
-runs=${NLAG_RUNS:-workload tracker}
+runs=${NLAG_RUNS:-workload tracker ratio_edges}
 jobs=${NLAG_JOBS:-4}
 root=$(pwd)
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
