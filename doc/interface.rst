@@ -138,7 +138,8 @@ Addr    Name              Access Reset    Function
 0x05    ``TARGET_SHIFT``  rw     0x0004   [5:0] fundamental target shift
 0x06    ``SETTLE``        rw     0x0002   [3:0] iterations without update after a reset or a
                                           ``DELAY_INIT`` write
-0x07    ``DELAY_THRESH``  rw     0x0010   [15:0] tracker threshold, in units of 2^16
+0x07    ``DELAY_THRESH``  rw     0x0010   [15:0] tracker threshold, in units of 2^16 of the
+                                          metric, which is abs(C) within 0.2% at any phase
 0x08    ``DELAY_INIT``    rw     0x00C0   [10:0] designed loop delay, in eighths of a sample
 0x09    ``SWITCH``        w      ..       any write launches a ring token
 0x10+p  ``WEIGHT[p]``     rw     0x0000   [11:0] weight shadow w_p; reads return the ring copy

@@ -600,10 +600,23 @@ the same n. The basis uses φk as held by the LMS unit at S.
 7.6 Metrics and ratio comparison
 --------------------------------
 
-The metric of a lag is M = min(abs(Re C) + abs(Im C), 2^40 − 1). Two ratios Na/Da and
-Nb/Db are compared through 16-bit mantissas. For x > 0, e(x) is the index of its
-leading one and m(x) its 16 bits from the leading one down (x shifted so that
-m lies in 2^15 to 2^16 − 1). Then Pa = m(Na)·m(Db) with ea = e(Na) + e(Db), and
+The metric of a lag is M, which follows abs(C) whatever the phase of C. Each
+part of C is inverted when it is negative (−p − 1 for a part p < 0), and the
+larger of the two starts as x, the smaller as y. Four vectoring rotations
+follow, for i = 1 to 4::
+
+    y ≥ 0:   x, y = x + (y >>> i), y − (x >> i)
+    y < 0:   x, y = x − (y >>> i), y + (x >> i)
+
+and M = x − (x >> 3) − (x >> 6). The rotations have a gain of 1.1637, which
+the last step cancels, so that M lies within 0.2% of abs(C) at any phase
+(beyond the rounding of a few LSBs) and stays below 2^40. Each lag has a
+magnitude unit of its own, which folds C in the cycle that the tracker
+starts and then rotates once a cycle, so M is ready six cycles later.
+
+Two ratios Na/Da and Nb/Db are compared through 16-bit mantissas. For v > 0,
+e(v) is the index of its leading one and m(v) its 16 bits from the leading
+one down (v shifted so that m lies in 2^15 to 2^16 − 1). Then Pa = m(Na)·m(Db) with ea = e(Na) + e(Db), and
 Pb = m(Nb)·m(Da) with eb = e(Nb) + e(Da). a is larger when ea ≥ eb + 2, or when
 ea = eb + 1 and 2·Pa > Pb, or ea = eb and Pa > Pb, or ea = eb − 1 and
 Pa > 2·Pb. b is larger in the mirrored cases, and otherwise they are equal. A
@@ -651,17 +664,30 @@ coefficients.
 The tracker needs feedback that carries the fundamental above the threshold,
 and a reference whose fundamental decorrelates within a few samples, so that
 the metric falls measurably with each eighth away from the loop delay.
-Whether the reference repeats, and the state of the replicas, do not matter.
-The estimate moves one eighth a comparison, or two with four or five lags
-while the outer lag is the larger, and a comparison falls in every third
-capture with one lag, every second with two and every capture with more.
-Started 10 to 14 eighths off, it came within half a sample in 16 to 31
-iterations with one lag, 11 to 17 with two, 5 to 8 with three, 3 to 6 with
-four and 2 to 4 with five, and with both replica loops converging it stayed
-within three eighths of the loop delay (``make tracker-check``, 80 model
-runs on the autoregressive reference of model/README.rst). The
-interpolator's gain falls by 3.5% from phase 0 to phase 4, so the estimate
-can settle up to two eighths off the loop delay.
+Whether the reference repeats, the state of the replicas, the PA's phase and
+a carrier offset of up to a sixteenth of the sample rate either way do not
+matter, because the metric is the magnitude of the correlation, whose peak
+they do not move. A carrier offset only adds up to one eighth of settling
+error through the interpolator's gain, as given below. The estimate
+moves one eighth a comparison, or two with four or five lags while the outer
+lag is the larger, and a comparison falls in every third capture with one
+lag, every second with two and every capture with more.
+
+The figures below come from ``make tracker-check`` (120 model runs on the
+autoregressive reference of model/README.rst, with carrier offsets of 0,
+±1/32 and ±1/16 of the sample rate and the PA's phase drawn over the full
+circle). Started 10 to 14 eighths off, the estimate came within half a sample
+in 16 to 28 iterations with one lag, 11 to 19 with two, 5 to 9 with three,
+3 to 6 with four and 2 to 4 with five, and then stayed within three eighths
+of the loop delay. Started at the loop delay with both replica loops
+converging, it stayed within three eighths too. Those runs keep the PA's
+phase within 60°, since the replica loops themselves diverge beyond about
+90° (model/README.rst, section 4). The interpolator's gain falls by 3.5% from phase 0 to phase 4 on
+this reference, so the estimate can settle up to two eighths off the loop
+delay, three with a carrier offset. The fall grows with the distance of the
+spectrum from zero frequency, to 4% at 3/16 of the sample rate and 12% at a
+quarter for a single tone. Model runs of the same kind converged at ±1/8 and
+±3/16 and did not at ±1/4.
 
 7.8 LMS update
 --------------
@@ -918,6 +944,16 @@ on-time correlate the weight basis, the one-lag tracker compares the weight
 correlation of two consecutive captures, and the basis energy of the
 replica basis is gone. L, the iteration schedule and the outline are
 unchanged. The synthesized netlist has 2,283 cells fewer (77,578).
+
+A sixth change, for release 1.4, makes the tracker's metric the magnitude of
+the correlation (section 7.6). The sum abs(Re C) + abs(Im C) depends on the
+phase of C, and with the reference's spectrum off zero frequency that phase
+turns with the lag, so the sum had peaks away from the loop delay that the
+tracker could settle on. Each lag's magnitude unit takes six cycles, so the
+tracker starts at S + o + 4146, four cycles earlier than before and 40
+cycles after the correlations are final, and its estimate is ready at
+S + o + 4158. L, the iteration schedule, every port cycle and the outline
+are unchanged. The synthesized netlist has 1,894 cells more (79,472).
 
 ============================== =====================================
 Item                           Value
