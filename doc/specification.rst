@@ -682,9 +682,9 @@ in 16 to 28 iterations with one lag, 11 to 19 with two, 5 to 9 with three,
 of the loop delay. Started at the loop delay with both replica loops
 converging, it stayed within three eighths too. Those runs keep the PA's
 phase within 60°, since the replica loops themselves diverge beyond about
-90° (model/README.rst, section 4). The interpolator's gain falls by 3.5% from phase 0 to phase 4 on
-this reference, so the estimate can settle up to two eighths off the loop
-delay, three with a carrier offset. The fall grows with the distance of the
+90° (model/README.rst, section 4). The interpolator's gain falls by 3.5%
+from phase 0 to phase 4 on this reference, so the estimate can settle up to
+two eighths off the loop delay, three with a carrier offset. The fall grows with the distance of the
 spectrum from zero frequency, to 4% at 3/16 of the sample rate and 12% at a
 quarter for a single tone. Model runs of the same kind converged at ±1/8 and
 ±3/16 and did not at ±1/4.

@@ -13,7 +13,7 @@ cause and fix of each run that decided something.
 runs/signoff.csv holds the figures of the last full sign-off run
 and is written by ``signoff run --record``, which ``make signoff`` passes.
 doc/placement.png is drawn by scripts/placement_picture.py from the boxes
-that scripts/placement_boxes.tcl writes of run 16's 6_final.odb.
+that scripts/placement_boxes.tcl writes of run 17's 6_final.odb.
 
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overflow   DRC   Area (um²)   Record
@@ -89,6 +89,13 @@ Run  Commit and configuration  Stage        WNS (ps)  TNS (ns)   Hold     Overfl
 16   ecaf6ff                   detail route +12.4     0.0        -10.3    ..         0     17,470       23_closing_run_1_3.rst
 16   ecaf6ff                   ECO round 1  +13.7     0.0        +5.2     ..         0     17,497       23_closing_run_1_3.rst
 16   1c11af3, signoff          final        +13.7     0.0        +5.2     ..         0     17,358 [1]_  23_closing_run_1_3.rst
+17   97a5356, make gds         detail place -28.0     -1.0       ..       ..         ..    17,287       24_closing_run_1_4.rst
+17   97a5356                   clock tree   +5.6      0.0        +4.8     ..         ..    17,664       24_closing_run_1_4.rst
+17   97a5356                   global route +5.1      0.0        +9.0     0          ..    17,721       24_closing_run_1_4.rst
+17   97a5356                   detail route -3.6      -0.0       -10.0    ..         0     17,721       24_closing_run_1_4.rst
+17   97a5356                   ECO round 1  +11.4     0.0        +6.9     ..         0     17,750       24_closing_run_1_4.rst
+17   af4d92c, signoff          final        +11.4     0.0        +6.9     ..         0     17,611 [1]_  24_closing_run_1_4.rst
+18   a98e083, make signoff     final        +11.4     0.0        +6.9     ..         0     17,611 [1]_  24_closing_run_1_4.rst
 ==== ========================= ============ ========= ========== ======== ========== ===== ============ ===========================
 
 .. [1] Cells and macros without taps and fill, from flow/finish.tcl. The
